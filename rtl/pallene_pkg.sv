@@ -1,0 +1,28 @@
+// ------------------------------------------------------------------
+// pallene_pkg.sv
+// Shared sizes and constants of the solver
+// ------------------------------------------------------------------
+
+package pallene_pkg;
+
+  // frame and pixel geometry
+  localparam int PIXELS        = 64;
+  localparam int PEAKS         = 8;
+  localparam int PAIRINGS      = PEAKS * PEAKS;
+  localparam int BIN_BITS      = 16;
+  localparam int MAG_BITS      = 12;
+  localparam int TAG_BITS      = 4;
+  localparam int WORD_BITS     = 256;
+  localparam int QUEUE_WORDS   = 128;
+
+  // coefficient format (Q2.16)
+  localparam int COEF_BITS     = 18;
+
+  // lane pipeline, input registers to score register
+  localparam int LANE_LATENCY  = 5;
+
+  function automatic int pixel_cycles(input int lanes);
+    return (PAIRINGS + lanes - 1) / lanes;
+  endfunction
+
+endpackage
