@@ -1,0 +1,622 @@
+=========================
+Pallene-RVS Specification
+=========================
+
+1. Design
+=========
+
+Pallene-RVS is the range-velocity solver of the lidar SoC. For every pixel it
+receives the FFT peaks of three chirp slopes (A, B and C), tests each pairing of
+a slope-A peak with a slope-B peak against the slope-C peaks, keeps the two best
+pairings and reports their range and velocity. It serves the 64 receive channels
+of the chip. The block is one flat ASAP7 hard macro, ``pallene_rvs``, of about
+50,000 placed cells and seven SRAM macros, closed at 1.125 GHz (889 ps) at SS.
+
+Data flows from west to east. Each of the three ingress ports packs a pixel's
+peaks into one 256-bit word of its slope's current bank. When all three slopes
+have filled a frame of 64 pixels with the same frame tag, the pixel loader reads
+the frame one pixel at a time and loads the three words into registers. The
+broadcast stage computes the shared slope-A term and hands each of the L
+hypothesis lanes a copy of the operands. The lanes do not stall, so the
+latency from bank read to score is fixed. A best-two selector keeps the two
+lowest scores of each pixel, the target solver converts them to range and
+velocity, and a 128-word queue holds the results for the egress port. The
+configuration is written over APB and reaches the core through a commit
+handshake.
+
+The ports, registers and data formats are given in the Pallene-RVS Interface.
+What chip integration needs is given in the Pallene-RVS Integration Notes.
+
+2. Algorithm
+============
+
+The computation below is bit exact. The reference model and the RTL follow it
+bit for bit, and the testbench compares every output word.
+
+2.1 Number formats
+------------------
+
+The operands have the formats below. The FFT length of 4,096 bins is 65,536 LSB
+of a bin value, so a wrap modulo the FFT length keeps the low 16 bits.
+
+.. table:: Table 1. Operand formats
+
+   ================================  =====  ====================  ==========================
+   Quantity                          Bits   Format                Range
+   ================================  =====  ====================  ==========================
+   bin f (f_A, f_B, f_C)             16     unsigned Q12.4        0 to 4095.9375 bins
+   magnitude m                       12     unsigned              0 to 4095
+   K_A, K_B, K_RA, K_RB, K_VA, K_VB  18     signed Q2.16          -2.0 to +1.9999847
+   K_0                               16     Q12.4                 taken modulo 2^16
+   DIST_WINDOW                       16     unsigned, bin LSB     0 to 4095.9375 bins
+   WEIGHT W                          8      unsigned Q4.4         0 to 15.9375
+   RANGE_MIN, RANGE_MAX              16     unsigned              0 to 65535
+   VEL_MIN, VEL_MAX                  16     signed                -32768 to 32767
+   ================================  =====  ====================  ==========================
+
+A product of a coefficient and a bin is formed in full, as a 34-bit signed value
+in units of 2^-20 bin. It is brought back to bin LSB by one rounding,
+
+   rnd16(X) = floor((X + 2^15) / 2^16),
+
+which rounds half up and is taken on the signed value (an arithmetic shift).
+
+2.2 Prediction and unfolding
+----------------------------
+
+The predicted slope-C bin of a pairing is
+
+   pred0 = (rnd16(K_A * f_A) + rnd16(K_B * f_B) + K_0) mod 2^16.
+
+The B bin is unfolded by u FFT lengths, u = -1, 0 or +1, which adds 65,536u to
+f_B. Because K_B * 65,536u is a multiple of 2^16, rnd16(K_B * (f_B + 65,536u))
+equals rnd16(K_B * f_B) + u * K_B exactly, with K_B taken as its 18-bit integer
+value. The three predictions are therefore
+
+   pred(u) = (pred0 + u * K_B) mod 2^16.
+
+Since only the low 16 bits of the rounded products are used, only the low 32
+bits of each product are built. The term a_term = (rnd16(K_A * f_A) + K_0) mod
+2^16 depends on the A peak alone and is computed once in the broadcast stage.
+
+Nothing is saturated before the wrap. The slope-C peak is observed modulo the
+FFT length, so the prediction must be formed modulo the same length, and a
+clamped product changes the residue. For example, K_A = 1.5, K_B = -0.5, f_A =
+3000 bins and f_B = 1000 bins predict 4000 bins. Clamping each product to the
+bin range would give 4095.9375 bins and reject the true pairing. The identity
+for pred(u) also holds only for the unclamped sum. Saturation is applied only
+where a result is narrowed, which is in the weighted mismatch, the score, the
+range and the velocity.
+
+2.3 Distance and minimum
+------------------------
+
+For each u and each valid C slot k the wrapped distance is
+
+   d(u,k) = min((pred(u) - f_Ck) mod 2^16, (f_Ck - pred(u)) mod 2^16),
+
+a 16-bit value from 0 to 32768. The up to 24 candidates are reduced to the least
+distance d_min and its index (u, k). Among equal distances the candidate with
+the lowest order index urank * 8 + k wins, with urank = 0 for u = 0, 1 for u =
+-1 and 2 for u = +1. Ties therefore go to u = 0, then u = -1, then u = +1, and
+then to the lower k.
+
+The order puts u = 0 first because a K_B of -2.0, -1.0, 0 or +1.0 makes u * K_B a
+multiple of 2^16, so all three predictions are equal. The u = 0 hypothesis is
+the physical one in ordinary use, and ranking another first would give every
+such target the wrong range.
+
+2.4 Score and rejection
+-----------------------
+
+A pairing is rejected when it does not exist (A slot or B slot invalid), when no
+C slot is valid, or when d_min is greater than DIST_WINDOW. A d_min equal to the
+window is accepted. For an accepted pairing, with k the chosen C slot, the score
+is formed as follows.
+
+.. table:: Table 2. Score arithmetic
+
+   =====================================================  =====  ===========================
+   Step                                                   Bits   Saturation
+   =====================================================  =====  ===========================
+   mm = \|m_A - m_B\| + \|m_A - m_C(k)\|                  13     none (0 to 8190)
+   W * mm + 8                                             21     none
+   wmm = min(65535, floor((W * mm + 8) / 16))             16     at 65535
+   score = min(65535, d_min + wmm)                        16     at 65535
+   =====================================================  =====  ===========================
+
+The weighted mismatch wmm rounds half up. Because mm does not depend on the
+distances, the eight weighted mismatches of a pairing are computed beside the
+distances and carried with the candidates through the minimum.
+
+2.5 Best two
+------------
+
+Among the accepted pairings of a pixel, the lowest score is rank 0 and the next
+lowest is rank 1. Equal scores go to the lower pairing index n = 8a + b, where a
+is the A slot and b the B slot. A rank without an accepted pairing is reported
+with valid = 0, range 0, velocity 0, score 0xFFFF and u code 00.
+
+2.6 Conversion
+--------------
+
+Each winner is converted with its unfolded B bin f_B' = f_B + 65,536u, an
+18-bit signed value. The sums are formed in full (36 bits) and are rounded once.
+
+   R = clamp(rnd16(K_RA * f_A + K_RB * f_B'), 0, 65535)
+
+   V = clamp(rnd16(K_VA * f_A + K_VB * f_B'), -32768, 32767)
+
+The winner is reported valid when RANGE_MIN <= R <= RANGE_MAX and VEL_MIN <= V
+<= VEL_MAX. A winner outside either window keeps its range, velocity and score,
+with valid = 0. The 16-bit range takes the scale that the coefficients give it.
+
+3. Lane count and throughput
+============================
+
+The lane count L is the sizing parameter (``LANES``, 4 to 6). A pixel takes P =
+ceil(64 / L) cycles, in which lane l handles pairing n = t * L + l in cycle t
+of the pixel. Lane cycles with n >= 64 are idle. The chip's 64 channels need 64
+Mpixels/s, which is P of 17 or less. The table below gives the rate at 1.125
+GHz and the channel count that it serves at 1 Mpixel/s per channel.
+
+.. table:: Table 3. Lane count and pixel rate
+
+   ===  ==  ==================  ==============  ==========
+   L    P   Idle lane cycles    Mpixels/s       Channels
+   ===  ==  ==================  ==============  ==========
+   3    22  2                   51.1            51
+   4    16  0                   70.3            70
+   5    13  1                   86.5            86
+   6    11  2                   102.3           102
+   ===  ==  ==================  ==============  ==========
+
+L = 3 cannot serve 64 channels and is excluded. The sustained workload run of
+the testbench measures the cycles per pixel, which must be 17.5 or fewer (64
+Mpixels/s).
+
+L is chosen from the first syntheses of L = 4, 5 and 6. Each synthesized cell
+count is raised by an allowance for cells that appear only after synthesis, and
+the L whose estimate comes nearest 50,000 placed cells is chosen. The first
+placed run confirms the choice. The allowance is set out below.
+
+.. table:: Table 4. Allowance for cells added after synthesis
+
+   ===========================  ==============  ==========================================
+   Cells                        Allowance       Basis
+   ===========================  ==============  ==========================================
+   scan hold buffers            about 2,000     hold on the scan paths in shift mode
+   clock tree buffers           about 350       both clock trees
+   SRAM input hold buffers      none            SRAM clocks about 60 ps early (section 10)
+   total                        about 2,350
+   ===========================  ==============  ==========================================
+
+Without the early SRAM clock, the 1,657 SRAM inputs would need hold buffers, and
+the cells added after synthesis would come to 6,600 to 10,600. That is about one
+lane's worth and could change the choice between two values of L. The counts of
+the three syntheses and of the first placed run are entered in the table below.
+
+.. table:: Table 5. Cell counts for the choice of L
+
+   ===  ==================  =====================  =================
+   L    Synthesized cells   Estimate (+2,350)      First placed run
+   ===  ==================  =====================  =================
+   4
+   5
+   6
+   ===  ==================  =====================  =================
+
+4. Clocks, modes and resets
+===========================
+
+4.1 Clocks and modes
+--------------------
+
+The block has two clocks, which are asynchronous to each other.
+
+.. table:: Table 6. Clocks
+
+   ========  ==================  ==========================================
+   Clock     Frequency           Use
+   ========  ==================  ==========================================
+   clk_core  1.125 GHz (889 ps)  everything except the APB register file
+   clk_apb   200 MHz (5 ns)      APB register file and commit request
+   ========  ==================  ==========================================
+
+The block is timed in two modes.
+
+.. table:: Table 7. Modes
+
+   ======  ==================  =======  =========
+   Mode    Clocks              scan_en  test_mode
+   ======  ==================  =======  =========
+   func    both at speed       0        0
+   shift   both at 100 MHz     1        1
+   ======  ==================  =======  =========
+
+Every register bank is clocked through an integrated clock gate behind a
+wrapper, with its test enable on scan_en. The wrapper ORs the domain's
+synchronized reset into the enable, because a synchronous reset cannot reach a
+flop whose clock is stopped. Clock-domain crossings are limited to the commit
+handshake and the status flags (section 5).
+
+4.2 Resets
+----------
+
+Each reset pin (``rst_core_n``, ``rst_apb_n``) is asynchronous and active low.
+It passes through a two-stage synchronizer clocked by its domain's clock, and
+the synchronized reset is active high inside the block. Every other flop has a
+synchronous reset, or none where it is a datapath register qualified by a valid
+bit that is reset. ASAP7's scan flops have no asynchronous reset. In test_mode
+the synchronizer is bypassed and the inverted pin drives the internal reset
+directly. The synchronizer flops are not scanned.
+
+A reset must be held for at least 8 cycles of its domain's clock with that clock
+running. The internal reset follows the pin by at most 3 rising edges of the
+clock in each direction. One cycle of internal reset clears every flop that has
+a reset, because each clock gate opens during reset. The APB reset must also be held with
+clk_core running, so that the core sees the commit request fall and finishes
+its side of the handshake within a few clk_core cycles, long before the APB
+side leaves reset. A commit write in the first access after an APB reset
+therefore finds the handshake idle.
+
+From the third rising edge after the pin falls until the pin rises, the ports
+of the domain in reset accept nothing. Their values are given below.
+
+.. table:: Table 8. Ports while a domain is in reset
+
+   ======  =================================================================
+   Domain  Ports
+   ======  =================================================================
+   core    s_axis_a/b/c_tready = 0, m_axis_tvalid = 0
+   APB     apb_pready = 0, apb_pslverr = 0, apb_prdata = 0
+   ======  =================================================================
+
+Traffic may start as soon as TREADY or PREADY returns to 1. A reset of one
+domain alone has the outcomes below.
+
+.. table:: Table 9. Outcome of each reset
+
+   ===========  ================================================================
+   Reset        Outcome
+   ===========  ================================================================
+   core alone   Bank states, pointers, pixels in flight and queue pointers are
+                cleared, so queued results are lost and an offered egress word
+                is withdrawn. The shadow registers reset to 0, so ENABLE = 0 and
+                no frame is solved until the core holds a committed set. Sticky
+                flags and the acknowledge clear. Each slope has no frame open
+                and drops beats until a frame start. SRAM contents are kept but
+                are not read before they are written. The APB domain keeps
+                running.
+   APB alone    The visible registers, the request, PREADY and PRDATA reset. The
+                transfer set and the core are untouched, so the core keeps
+                solving with its shadow values. FLAGS and STATUS show the
+                core's values again within 3 clk_apb cycles after the reset.
+   both         Each domain resets as if alone. The handshake ends idle, the
+                shadows hold reset values and the transfer set is not loaded.
+                The order in which the two pins are released does not matter.
+   ===========  ================================================================
+
+5. Configuration commit
+=======================
+
+Software writes the visible (RW) registers over APB. They take effect only
+through a commit, which copies them into the core's shadow registers in one
+cycle between frames, so every pixel of a frame is solved with one
+configuration. The commit is a four-phase handshake of two levels, req in the
+APB domain and ack in the core, each crossing through a two-stage synchronizer.
+
+1. The APB side is idle when req = 0 and the synchronized ack is 0. STATUS.BUSY
+   is the OR of the two.
+2. A COMMIT write while idle copies every visible register, and CLEAR_FLAGS,
+   into the transfer set and sets req = 1.
+3. When the core sees req = 1 with ack = 0, the commit hold applies. The loader
+   finishes a frame that has already been granted and admits no pixel of a new
+   frame. Once no pixel is in flight and no frame is being read, all shadow
+   registers load from the transfer set in one cycle, the sticky flags clear if
+   CLEAR_FLAGS was set, and ack = 1.
+4. When the APB side sees ack = 1, req returns to 0. When the core sees req =
+   0, ack returns to 0.
+
+A pixel is in flight from its admission until both of its result words are
+written into the queue. The transfer set has no reset, and its clock gate has no
+reset term. It is written only by an accepted commit write (and shifts with
+scan_en), so it is stable from req rising until the handshake is idle again and
+may cross to the core without a synchronizer.
+
+An APB reset alone clears req. The core then either has loaded the whole
+committed set (its ack was given, or is given in the two or three cycles before
+it sees req fall) or keeps its old set. It never holds a mix of the two.
+
+A core reset alone resets the shadows and ack. A commit whose req is still 1
+when the core leaves reset is loaded after the reset. A commit that the APB side
+had already seen acknowledged is not repeated, and the core keeps reset values.
+Either way the core holds the reset values or one whole committed set, and
+software reads STATUS.CORE_ENABLE after a core reset and commits again when it
+is 0.
+
+The status flags are sticky levels in the core. Each bit crosses to the APB
+domain through a two-stage synchronizer of its own.
+
+6. Frame control
+================
+
+Each of the six banks is EMPTY, FILLING or FULL, and carries a 4-bit frame tag
+once it has been opened. The tag is the frame count modulo 16 that the source
+sends with each frame start. Each slope has a write pointer for its ingress and
+a read pointer for the solver. Both start at bank 0 after a core reset, with
+every bank EMPTY. An ingress opens only an EMPTY bank and the loader reads only
+FULL banks, so the ingress and the solver do not meet on one bank.
+
+When the three banks under the read pointers are all FULL, frame control acts as
+follows.
+
+1. If the three tags are equal, ENABLE = 1 in the shadow and no commit hold is
+   active, the frame is granted to the loader. After the loader has read all 64
+   pixels, the three banks become EMPTY and the read pointers toggle.
+2. If the tags differ, tag t_i is older than t_j when (t_j - t_i) mod 16 lies
+   in 1 to 7. Each bank whose tag is older than another of the three is
+   discarded, which makes it EMPTY and toggles its read pointer. If no tag is
+   older than another but they are not all equal (differences of 8), all three
+   are discarded. Each discard sets TAG_MISMATCH. No pixel of a discarded bank is
+   solved.
+3. If the tags are equal but ENABLE = 0 or a commit hold is active, the frame
+   waits.
+
+Without tags, one missed frame start would pair slopes from different frames
+for good. For example, if slope A misses the frame start of frame 5, it fills
+its next bank with frame 6 while B and C fill frame 5. Rule 2 discards B5 and
+C5, and the next frame is solved as A6, B6 and C6. The same rule realigns the
+slopes after a spurious frame start or a core reset that leaves them in
+different frames. A frame held back by ENABLE = 0 keeps its banks, so a slope
+whose two banks are FULL stops taking beats at its next frame start.
+
+7. Memories
+===========
+
+The seven macros are the kit's fakeram7 views. Each has one read-write port, a
+218 ps access time, a typical timing view only and all pins on one vertical edge
+on M4.
+
+.. table:: Table 10. SRAM macros
+
+   ===============  =====  ===============  =========================================
+   Macro            Count  Size (um)        Use
+   ===============  =====  ===============  =========================================
+   fakeram7_64x256  6      33.25 x 46.80    banks A0, A1, B0, B1, C0, C1, one pixel
+                                            per word
+   fakeram7_128x64  1      16.72 x 21.60    egress result queue, one word per result
+   ===============  =====  ===============  =========================================
+
+The macro area is 9,698 um2. A bank can be written in every cycle, because a
+pixel of one or two peaks is one beat. The macro has no write mask, so each word
+is written whole from a double-buffered packing register. A bank is read once
+per pixel, at most once every P cycles. Frame control keeps the ingress and the
+loader on different banks of a pair, so one port is enough. The queue is
+written twice per pixel by the target solver, which has the port whenever it
+writes, and is read into a two-word output skid buffer in the other cycles.
+The macros sit behind wrappers, and the project keeps simulation models of
+both, written from their Liberty pins.
+
+8. Pipeline
+===========
+
+The pipeline is cut by estimated delay rather than by function. The table below
+gives the starting cut, counted from the bank read of a pixel's first pairing.
+
+.. table:: Table 11. Pipeline from bank read to score
+
+   =====  =========  ========  ===========================================================
+   Cycle  Unit       Stage     Work
+   =====  =========  ========  ===========================================================
+   0      loader     read      bank address and chip enable at the three active banks
+   1      loader     load      SRAM access (218 ps plus 10% derate), bank select, pixel
+                               load registers
+   2      broadcast  A select  A peak of each lane's next pairing, K_A partial products
+   3      broadcast  A term    a_term wrapped to 16 bits, B peaks and \|m_A - m_B\| into
+                               per-lane copies
+   4      lane       multiply  K_B * f_B partial products with the rounding row,
+                               compressed to carry-save, low 32 bits
+   5      lane       predict   three predictions and 24 differences in carry-save, final
+                               adds, wrapped-distance negation, eight mismatches
+   6      lane       reduce    minimum of 24 to 4 with index, eight weight products
+   7      lane       select    minimum of 4 to 1 with index and weighted mismatch, add,
+                               saturate, window test
+   8      selector   score     score register at the selector input
+   =====  =========  ========  ===========================================================
+
+The read-to-score latency is 8 cycles against the specification's limit of 14,
+which leaves room for a further lane stage if the balance needs one. The read
+for a pixel is issued a fixed number of cycles before its first pairing, so the
+latency holds whatever the stalls. The shared A term needs one multiplier at L =
+4, where every lane of a cycle has the same A peak, and two at L = 5 or 6.
+
+Every operand is registered in step with the stage that uses it. A lane's copy
+of the C peaks is loaded when the pixel's first pairing enters the predict stage
+and is held for P cycles, and the C magnitudes travel as weighted mismatches
+with the candidates. The last pairings of a pixel therefore do not see the next
+pixel's peaks when pixels run back to back. Pixels are admitted at most one
+every P cycles, and only when the queue has room for the two results of the
+pixel and of every pixel in flight (a credit count of 128 queue words).
+
+A lane stage is a register-to-register stage whose capture registers lie in a
+lane, up to the score register. After routing, each lane stage's worst delay
+must lie within 133 ps (15% of the period) of the slowest lane stage's, so the
+stages are filled to a band of about 740 to 860 ps at SS. The lane is
+synthesized and placed alone before the other units, and its cut is moved until
+every stage lies in the band. The lane stages and their capture registers are
+given in the table below.
+
+.. table:: Table 12. Lane stages and capture registers
+
+   =====  ========  ========================  =========================
+   Cycle  Stage     Captured at               Capture registers
+   =====  ========  ========================  =========================
+   4      multiply  end of cycle 4
+   5      predict   end of cycle 5
+   6      reduce    end of cycle 6
+   7      select    score register (cycle 8)
+   =====  ========  ========================  =========================
+
+No flop in the lanes or the broadcast may drive more than 16 sinks after
+routing, counted through repeaters and including a scan-in pin. Every such flop
+with more than 15 sinks in the synthesized netlist is replicated in the RTL. This
+covers the C peaks, the A terms, the coefficient copies, the lane valids, the
+pairing counters and the candidate indices. The copy counts are set from placed
+fanout and kept through synthesis.
+
+9. Floorplan
+============
+
+The outline is a rectangle 3:2 wide, sized for a starting utilization of 54%.
+Utilization is the standard-cell area after scan replacement plus the macro
+area, over the core area. With 9,698 um2 of macros and an estimated 6,500 um2 of
+cells, the core area is (9,698 + 6,500) / 0.54 = 30,000 um2, which at 3:2 gives
+a core of about 212 x 141 um. The first scan-replaced floorplan sets the real
+cell area, and the outline is frozen with the RTL.
+
+The floorplan follows the data flow. The regions from west to east are given
+below, with approximate widths.
+
+.. table:: Table 13. Floorplan regions from west to east
+
+   ==================================  ==========  ===============================================
+   Region                              Width (um)  Content
+   ==================================  ==========  ===============================================
+   ingress strip                       10          port registers within 10 um of their pins, A
+                                                   to the north, then B, then C
+   bank column A and channel           47          banks A0 and A1 stacked, mirrored (MY) so the
+                                                   pins face east into a 12 um channel with the
+                                                   packer, write port and read mux
+   bank column B and channel           47          as column A
+   bank column C and channel           47          as column A
+   lane field                          about 45    pixel load and broadcast registers at the
+                                                   west, then L lanes as horizontal strips
+                                                   flowing west to east, selector at their east
+                                                   ends
+   east strip                          about 16    target solver and egress, queue macro in the
+                                                   north-east corner with its pins facing west
+   ==================================  ==========  ===============================================
+
+The bank columns stand at the north edge. The APB register file, the
+configuration shadow and the reset synchronizers lie in the strip along the
+south edge under the banks. Every macro has a 2 um halo, which keeps rows off
+its edges. The channels leave room for hold buffers on the SRAM inputs, should
+any be needed. Macros and pins are placed by script from the data flow, on the
+manufacturing grid, and the scripts find every object by query.
+
+The pins are placed by edge. The 228 ingress pins are on the west edge, A to the
+north, and the 67 egress pins on the east edge, both on M4. The 125 APB, clock,
+reset and test pins are on the south edge on M5, with the clock pins near the
+register centroid.
+
+10. Clocking
+============
+
+clk_core enters on the south edge and is built as one tree to the registers, the
+clock gates and the macros. The macros' clock pins are clocked about 60 ps ahead
+of the channel registers that drive them. The macro inputs have a 50 ps hold
+requirement, 55 ps with the derate, on 1,657 inputs (264 on each bank and 73 on
+the queue). The early clock covers it without hold buffers. It costs 60 ps on
+the register-to-macro paths, which are short channel paths, and adds 60 ps to
+the read path, whose margin is large. The port registers are clocked near the
+tree's mean arrival, because their skew counts against the port budgets.
+clk_apb drives the small APB register file along the south edge.
+
+11. Power grid
+==============
+
+The grid uses M1 and M2 rails along the cell rows, M5 and M6 straps, M7 straps at
+a wider pitch, and M8 and M9 straps, which form the block's supply pins. Each bank
+gets M5 straps across its M4 supply pins. Signals route on M1 to M7 only. The
+static drop is analysed with feed points that model the SoC's bumps. VDD and VSS
+bumps each lie on a 50 um pitch, the two rails offset by 25 um, and each bump is
+a 16 um square on the M9 straps beneath it.
+
+12. Budgets
+===========
+
+The budgets below are derived from the targets and the kit's figures. The usable
+logic per register-to-register stage is
+
+   (889 - 27 - 24 - 8) / 1.05 - 73 = 717 ps, taken as 715 ps,
+
+with 27 ps setup uncertainty, 24 ps setup and 73 ps clock-to-Q of the scan flop
+(SDFHx1), 8 ps for clock variation and a 5% derate. The port and memory paths
+have the budgets below.
+
+.. table:: Table 14. Path budgets
+
+   ============================  ====================================  ==========  ===========
+   Path                          Period less delays                    Left (ps)   Derated (ps)
+   ============================  ====================================  ==========  ===========
+   ingress pin to first flop     889 - 578 - 27 uncertainty - 24       260         248
+                                 setup
+   ingress flop to TREADY pin    889 - 578 - 27 - 73 clock-to-Q        211         201
+   egress TREADY pin to load     889 - 400 - 27 - 24                   438         417
+   enables (buffer tree)
+   egress flop to pin            889 - 400 - 27 - 73                   389         370
+   APB pin to flop               5000 - 2500 - 27 - 24                 2,449       2,332
+   SRAM read to load register    889 + 60 early clock - 27 - 24 - 8    650         619
+                                 - 240 access with 10% derate
+   ============================  ====================================  ==========  ===========
+
+The skew of the port registers against the clock's mean arrival also comes out
+of the port figures. With about 30 ps of skew, the ingress input path keeps
+about 215 ps for wire and gates from the pin to the first flop. The SRAM read
+path has its margin for up to 100 um of wire and the bank select.
+
+The power estimate below is at the typical corner. The SRAM figures rest on the
+typical-only model, so every figure here is an estimate, to be replaced by the
+figure from the sustained workload's activity.
+
+.. table:: Table 15. Power estimate at TT
+
+   ======================  ===========  ==========================
+   Part                    Power (mW)   Basis
+   ======================  ===========  ==========================
+   logic                   about 25     estimate
+   banks                   21           6 x 3.5 mW per 64x256
+   queue                   2            128x64 macro
+   total                   about 48     about 1.6 W/mm2 of core
+   ======================  ===========  ==========================
+
+The static drop is held within 3% per rail, which is 21 mV at 0.7 V, measured
+from the modelled bumps. This is the block's whole share of the drop.
+
+13. Targets
+===========
+
+The specification's limits are listed below. No limit is relaxed, and every
+timing exception carries a written reason.
+
+.. table:: Table 16. Targets
+
+   ==============================  ========================================================
+   Target                          Limit
+   ==============================  ========================================================
+   core clock                      1.125 GHz (889 ps) at SS, 0.63 V, 100 C
+   hold                            met at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   clock uncertainty               27 ps setup, 8 ps hold
+   on-chip variation               5% derate, 10% on macros with a typical view only
+   APB clock                       200 MHz, asynchronous to clk_core
+   ingress port delay              578 ps input and output (65% of the period)
+   egress port delay               400 ps input and output (45% of the period)
+   APB port delay                  2,500 ps input and output
+   port driver and load            BUFx2 driver, 10 fF load
+   scan                            shift at 100 MHz, 17 chains balanced within one flop
+   threshold voltage               SLVT at most 35% of cells, LVT unrestricted
+   read-to-score latency           at most 14 cycles, fixed
+   lane and broadcast fanout       at most 16 sinks per flop after routing
+   lane stage balance              every lane stage within 15% of the period (133 ps) of
+                                   the slowest lane stage, after routing
+   throughput                      at least 64 Mpixels/s (17.5 cycles per pixel or fewer)
+   static IR drop                  3% per rail
+   layers                          signals on M1 to M7, M8 and M9 for power
+   outline                         3:2, 54% starting utilization, frozen with the RTL
+   ==============================  ========================================================
+
+The sign-off command judges timing in both modes, the drop, the layout and the
+testbench. Short scripts of the project check the stage balance, the flop fanout,
+the read-to-score latency, the starting utilization, the SLVT share and the scan
+shift through every chain.
