@@ -1,0 +1,266 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# gen_directed.py
+# Writes directed.hex, arithmetic corner cases with expected words
+# ------------------------------------------------------------------
+"""Directed arithmetic cases for the testbench's +test=directed run.
+
+The expected egress words are computed here from the arithmetic rules of
+the specification, apart from the SystemVerilog model, so the testbench can
+hold both the model and the design to them. A few results are also given as
+hand-computed numbers and asserted below.
+
+Usage: python3 tests/cases/gen_directed.py > tests/cases/directed.hex
+"""
+
+import random
+import sys
+
+# ------------------------------------------------------------------
+# Arithmetic
+# ------------------------------------------------------------------
+
+MASK16 = 0xFFFF
+
+
+def q216(value):
+    """Q2.16 coefficient as an 18-bit field."""
+    raw = int(round(value * 65536))
+    assert -(1 << 17) <= raw < (1 << 17)
+    return raw & 0x3FFFF
+
+
+def signed18(raw):
+    return raw - (1 << 18) if raw & (1 << 17) else raw
+
+
+def signed16(raw):
+    return raw - (1 << 16) if raw & (1 << 15) else raw
+
+
+def rnd16(value):
+    return (value + (1 << 15)) >> 16
+
+
+def bins(value):
+    """Bin position in Q12.4."""
+    return int(round(value * 16)) & MASK16
+
+
+def solve(cfg, a_peaks, b_peaks, c_peaks):
+    """Return (rank0, rank1), each None or (range, velocity, score, u, valid)."""
+    k_a = signed18(cfg["K_A"])
+    k_b = signed18(cfg["K_B"])
+    accepted = []
+    for n in range(64):
+        a, b = divmod(n, 8)
+        if a >= len(a_peaks) or b >= len(b_peaks) or not c_peaks:
+            continue
+        f_a, m_a = a_peaks[a]
+        f_b, m_b = b_peaks[b]
+        best = None
+        for u_rank, u in enumerate((0, -1, 1)):
+            # exact unfolded form, then wrapped
+            pred = (rnd16(k_a * f_a) + rnd16(k_b * (f_b + 65536 * u)) + cfg["K_0"]) & MASK16
+            for k, (f_c, _) in enumerate(c_peaks):
+                distance = min((pred - f_c) & MASK16, (f_c - pred) & MASK16)
+                key = (distance, u_rank * 8 + k)
+                if best is None or key < best[0]:
+                    best = (key, u, k)
+        (distance, _), u, k = best
+        if distance > cfg["DIST_WINDOW"]:
+            continue
+        mismatch = abs(m_a - m_b) + abs(m_a - c_peaks[k][1])
+        weighted = min(65535, (cfg["WEIGHT"] * mismatch + 8) // 16)
+        score = min(65535, distance + weighted)
+        accepted.append((score, n, f_a, f_b, u))
+    accepted.sort(key=lambda item: (item[0], item[1]))
+    ranks = []
+    for rank in range(2):
+        if rank >= len(accepted):
+            ranks.append(None)
+            continue
+        score, _, f_a, f_b, u = accepted[rank]
+        f_b_unfolded = f_b + 65536 * u
+        range_value = rnd16(signed18(cfg["K_RA"]) * f_a + signed18(cfg["K_RB"]) * f_b_unfolded)
+        range_value = max(0, min(65535, range_value))
+        velocity = rnd16(signed18(cfg["K_VA"]) * f_a + signed18(cfg["K_VB"]) * f_b_unfolded)
+        velocity = max(-32768, min(32767, velocity))
+        valid = (cfg["RANGE_MIN"] <= range_value <= cfg["RANGE_MAX"]
+                 and signed16(cfg["VEL_MIN"]) <= velocity <= signed16(cfg["VEL_MAX"]))
+        ranks.append((range_value, velocity, score, u, valid))
+    return ranks
+
+
+def egress_word(result, pixel, rank, tag):
+    word = (pixel << 48) | (rank << 54) | (tag << 56)
+    if result is None:
+        return word | (0xFFFF << 32)
+    range_value, velocity, score, u, valid = result
+    u_code = {0: 0, 1: 1, -1: 3}[u]
+    return (word | range_value | ((velocity & MASK16) << 16) | (score << 32)
+            | (int(valid) << 55) | (u_code << 60))
+
+
+# ------------------------------------------------------------------
+# Cases
+# ------------------------------------------------------------------
+
+REGISTERS = ["CTRL", "K_A", "K_B", "K_0", "DIST_WINDOW", "WEIGHT", "K_RA", "K_RB",
+             "K_VA", "K_VB", "RANGE_MIN", "RANGE_MAX", "VEL_MIN", "VEL_MAX"]
+
+
+def config(**fields):
+    cfg = {name: 0 for name in REGISTERS}
+    cfg.update(CTRL=1, RANGE_MAX=0xFFFF, VEL_MIN=0x8000, VEL_MAX=0x7FFF)
+    cfg.update(fields)
+    return cfg
+
+
+def random_peaks(rng, count):
+    return [(rng.randrange(65536), rng.randrange(4096)) for _ in range(count)]
+
+
+def random_pixel(rng):
+    return [random_peaks(rng, rng.randint(0, 8)) for _ in range(3)]
+
+
+def frames(rng):
+    result = []
+
+    # DR-1 saturation case, and the u = -1 / +1 tie
+    dr1 = config(K_A=q216(1.5), K_B=q216(-0.5), DIST_WINDOW=16, WEIGHT=0x10,
+                 K_RA=q216(1.0), K_RB=q216(-1.0), K_VA=q216(0.5), K_VB=q216(0.5))
+    pixels = [
+        [[(bins(3000), 1000)], [(bins(1000), 1000)], [(bins(4000), 1000)]],
+        [[(bins(3000), 1000)], [(bins(1000), 1000)], [(bins(1952), 1000)]],
+        [[(0, 0), (MASK16, 4095)], [(MASK16, 0), (0, 4095)], [(0, 2048), (MASK16, 7), (bins(2048), 0)]],
+        [[(MASK16, 100)], [(MASK16, 200)], [(bins(2047.9375), 300), (bins(1024), 0)]],
+    ]
+    pixels += [random_pixel(rng) for _ in range(20)]
+    result.append((1, dr1, pixels))
+
+    # coefficient extremes, saturated weight
+    extreme = config(K_A=0x20000, K_B=0x1FFFF, K_0=0xFFFF, DIST_WINDOW=0xFFFF, WEIGHT=0xFF,
+                     K_RA=0x1FFFF, K_RB=0x20000, K_VA=0x20000, K_VB=0x20000,
+                     RANGE_MIN=100, RANGE_MAX=60000, VEL_MIN=(-1000) & MASK16, VEL_MAX=1000)
+    pixels = [
+        [[(0, 0)], [(0, 4095)], [(0, 0)]],
+        [[(MASK16, 4095)], [(MASK16, 0)], [(MASK16, 4095), (0, 0)]],
+        [[(0, 0), (MASK16, 4095)], [(MASK16, 0), (0, 4095)], [(0, 4095), (MASK16, 0), (1, 1)]],
+        [random_peaks(rng, 8), random_peaks(rng, 8), random_peaks(rng, 8)],
+    ]
+    pixels += [random_pixel(rng) for _ in range(20)]
+    result.append((2, extreme, pixels))
+
+    # integer K_B: every u at distance 0, u = 0 must win, physical range
+    integer = config(K_A=q216(-2.0), K_B=q216(1.0), K_RA=q216(-1.0), K_RB=q216(1.0))
+    pixels = [
+        [[(bins(300), 500)], [(bins(700), 500)], [(bins(100), 500)]],
+        [[(bins(300), 9), (bins(400), 9)], [(bins(700), 9), (bins(900), 9)],
+         [(bins(100), 9), (bins(300), 9)]],
+        [[(bins(700), 1)], [(bins(300), 1)], [(bins(2996), 1)]],
+    ]
+    pixels += [random_pixel(rng) for _ in range(8)]
+    result.append((3, integer, pixels))
+
+    # window edges, with range = f_A + f_B' and velocity = f_A - f_B'
+    edges = config(K_A=q216(0.75), K_B=q216(-1.25), K_0=0x1234, DIST_WINDOW=100, WEIGHT=0x18,
+                   K_RA=q216(1.0), K_RB=q216(1.0), K_VA=q216(1.0), K_VB=q216(-1.0),
+                   RANGE_MIN=1000, RANGE_MAX=50000, VEL_MIN=(-2000) & MASK16, VEL_MAX=2000)
+
+    def predicted(f_a, f_b, u=0):
+        k_a = signed18(edges["K_A"])
+        k_b = signed18(edges["K_B"])
+        return (rnd16(k_a * f_a) + rnd16(k_b * f_b) + edges["K_0"] + u * k_b) & MASK16
+
+    pixels = []
+    for f_a, f_b, offset in [(500, 500, 0), (500, 499, 0), (25000, 25000, 100), (25000, 25001, 101),
+                             (1000, 3000, 0), (1000, 3001, 0), (3000, 1000, 0), (3001, 1000, 0),
+                             (20000, 30000, 50), (200, 300, 0)]:
+        c_bin = (predicted(f_a, f_b) + offset) & MASK16
+        pixels.append([[(f_a, 300)], [(f_b, 310)], [(c_bin, 290)]])
+    for u in (1, -1):
+        c_bin = predicted(7000, 9000, u)
+        pixels.append([[(7000, 50)], [(9000, 60)], [(c_bin, 70)]])
+    pixels += [random_pixel(rng) for _ in range(8)]
+    result.append((4, edges, pixels))
+
+    # random coefficients
+    for tag in (5, 6):
+        cfg = config(K_A=rng.randrange(1 << 18), K_B=rng.randrange(1 << 18), K_0=rng.randrange(65536),
+                     DIST_WINDOW=rng.randrange(2048, 16384), WEIGHT=rng.randrange(256),
+                     K_RA=rng.randrange(1 << 18), K_RB=rng.randrange(1 << 18),
+                     K_VA=rng.randrange(1 << 18), K_VB=rng.randrange(1 << 18),
+                     RANGE_MIN=rng.randrange(2048), RANGE_MAX=rng.randrange(49152, 65536),
+                     VEL_MIN=(-rng.randrange(16384, 32768)) & MASK16, VEL_MAX=rng.randrange(16384, 32768))
+        result.append((tag, cfg, [random_pixel(rng) for _ in range(16)]))
+    return result
+
+
+# ------------------------------------------------------------------
+# Hand-computed checks
+# ------------------------------------------------------------------
+
+def hand_checks(cases):
+    dr1 = cases[0]
+    rank0, rank1 = solve(dr1[1], *dr1[2][0])
+    # 1.5 * 3000 - 0.5 * 1000 = 4000 bins; range 3000 - 1000 bins; velocity 2000 bins
+    assert rank0 == (32000, 32000, 0, 0, True), rank0
+    assert rank1 is None
+    rank0, _ = solve(dr1[1], *dr1[2][1])
+    # u = -1 and +1 tie at distance 0, u = -1 first; range 3000 + 3096 bins clamps
+    assert rank0 == (65535, -768, 0, -1, True), rank0
+
+    integer = cases[2]
+    rank0, rank1 = solve(integer[1], *integer[2][0])
+    # -2 * 300 + 700 = 100 bins for every u; range 700 - 300 = 400 bins = 6400 LSB
+    assert rank0 == (6400, 0, 0, 0, True), rank0
+    assert rank1 is None
+    rank0, rank1 = solve(integer[1], *integer[2][1])
+    # all scores 0, so pairing order decides: n = 0 then n = 1
+    assert rank0 == (6400, 0, 0, 0, True), rank0
+    assert rank1 == (9600, 0, 0, 0, True), rank1
+
+
+# ------------------------------------------------------------------
+# Output
+# ------------------------------------------------------------------
+
+def slope_words(peaks):
+    words = [len(peaks)]
+    for slot in range(8):
+        if slot < len(peaks):
+            f, m = peaks[slot]
+            words.append(f | (m << 16))
+        else:
+            words.append(0)
+    return words
+
+
+def main():
+    rng = random.Random(20261222)
+    cases = frames(rng)
+    hand_checks(cases)
+    out = sys.stdout
+    out.write("// directed.hex, written by tests/cases/gen_directed.py; do not edit\n")
+    out.write("// frame: {tag, pixel count}, 14 registers, then per pixel\n")
+    out.write("// 3 x (peak count, 8 halves) and 4 words of expected rank 0 and rank 1\n")
+    for tag, cfg, pixels in cases:
+        out.write("// frame tag %d\n" % tag)
+        out.write("%08x\n" % ((tag << 8) | len(pixels)))
+        for name in REGISTERS:
+            out.write("%08x\n" % cfg[name])
+        for pixel, slopes in enumerate(pixels):
+            out.write("// pixel %d\n" % pixel)
+            for peaks in slopes:
+                out.write(" ".join("%08x" % w for w in slope_words(peaks)) + "\n")
+            ranks = solve(cfg, *slopes)
+            for rank in range(2):
+                word = egress_word(ranks[rank], pixel, rank, tag)
+                out.write("%08x %08x\n" % (word & 0xFFFFFFFF, word >> 32))
+    out.write("// end\n00000000\n")
+
+
+if __name__ == "__main__":
+    main()
