@@ -1,0 +1,169 @@
+=========================
+Pallene-RVS Design Review
+=========================
+
+1. Findings
+===========
+
+The architecture was reviewed before design work, against the requirements
+alone, by working concrete cases through it and recomputing its budgets.
+Findings DR-1 to DR-13 come from that review, and DR-14 to DR-16 from a second
+review of the revised architecture. The table below gives each failing case,
+its severity, the fix taken and the test or run that covers it. Testbench runs are named by their plusargs.
+
+.. list-table:: Table 1. Review findings
+   :header-rows: 1
+   :widths: 7 38 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - K_A = 1.5, K_B = -0.5, f_A = 3000, f_B = 1000 and f_C = 4000 bins.
+       Saturating each product to the bin range predicts 4095.9375 bins and
+       rejects the true pairing, and with a positive K_B every u = -1 product
+       clamps to 0.
+     - high
+     - Products are rounded at full width, the sum wraps modulo 2^16, and
+       pred(u) = pred0 + u * K_B. Only narrowed results saturate.
+     - +test=directed
+   * - DR-2
+     - At L = 4 with back-to-back 8-peak pixels, the lane copies of the C peaks
+       were reloaded for the next pixel while pairings 52 to 63 of the current
+       pixel still used them.
+     - high
+     - Every operand is registered in step with its stage. C copies load as
+       the first pairing enters the predict stage, and C magnitudes travel with
+       the candidates.
+     - +test=back_to_back
+   * - DR-3
+     - A core reset in mid-traffic with every functional enable low left the
+       shadow and skid-buffer clock gates closed, so a stale beat joined the
+       first pixel after reset.
+     - high
+     - The clock gate wrapper ORs the domain's synchronized reset into its
+       enable.
+     - +test=resets, four-state reset run
+   * - DR-4
+     - An APB reset during an open commit cleared the configuration and the
+       request while the core still saw the request, so a frame boundary then
+       loaded reset or partly changed values.
+     - high
+     - Four-phase handshake with a transfer set that has no reset and is
+       written only by a commit write while idle.
+     - +test=apb_reset_commit
+   * - DR-5
+     - Slope B loses pixel 17 of a frame. A bank that closes only after 64
+       pixels pairs every later B pixel with the previous A and C pixel until
+       a reset.
+     - high
+     - A bank closes at its 64th pixel or an early frame start. Short frames
+       are padded, late beats and extra peaks are dropped, each with a sticky
+       flag.
+     - +test=framing
+   * - DR-6
+     - With a registered egress TREADY, a word taken at one edge is shown again
+       in the next cycle, so it is sent twice or TVALID falls without a
+       transfer.
+     - high
+     - The TREADY pin enables the output and skid registers through a buffer
+       tree. Queue reads and credits use registered state.
+     - +test=backpressure
+   * - DR-7
+     - The score stage selected m_C through an 8:1 mux, then subtracted, added
+       and saturated, about 1,070 ps register to register (1.5 ns with the
+       weight product).
+     - high
+     - The eight weighted mismatches are formed beside the distances and carried
+       with the candidates, so the last stage only adds, saturates and tests the
+       window.
+     - placed lane at SS, routed run, stage balance and SLVT share checks
+   * - DR-8
+     - A 36-bit carry-propagate add, saturation and a three-operand 16-bit sum
+       in the multiply stage came to about 905 ps before wires.
+     - high
+     - The A term with K_0 is added in the broadcast, only the low 32 product
+       bits are built, and the unfolding enters the carry-save sum of the
+       predict stage.
+     - placed lane at SS, routed run, stage balance and SLVT share checks
+   * - DR-9
+     - An unfold stage of one 16-bit add (about 330 ps) beside a multiply stage
+       of 645 to 750 ps spreads over 300 ps against the 133 ps allowed.
+     - high
+     - The lane is cut by delay into a band of about 740 to 860 ps and re-cut
+       after placing it alone. Its stages are listed by register name.
+     - stage balance and read-to-score latency checks on the placed lane and
+       the routed run
+   * - DR-10
+     - With back-to-back frames, one frame's last pixel uses the configuration
+       until about cycle 37 after its read and the next frame's first pixel from
+       cycle 18, so a one-cycle load corrupts one of them.
+     - medium
+     - A pending commit holds admission at the frame boundary until the lanes,
+       selector and target solver are empty, then loads.
+     - +test=commit
+   * - DR-11
+     - Pixels of one or two peaks are one beat each, so a bank is written in
+       every cycle, and a single packing register merges one pixel into the
+       previous one's word.
+     - medium
+     - One write per cycle is allowed, the packing register is double-buffered,
+       and words are written whole.
+     - +test=one_beat
+   * - DR-12
+     - At L = 4 the pairing counter bit that selects the B peaks drives about
+       116 sinks, a candidate index bit about 48, and a prediction bit 16 plus
+       its scan-in pin.
+     - medium
+     - Every lane or broadcast flop with more than 15 sinks in the synthesized
+       netlist, counted through repeaters with scan-in, is replicated in the
+       RTL.
+     - flop fanout check on the synthesized, placed and routed netlists
+   * - DR-13
+     - Scan hold, SRAM hold and clock tree buffers add 6,600 to 10,600 cells
+       after synthesis, about one lane, which can change the choice of L.
+     - medium
+     - L is chosen on the synthesized count plus a stated allowance, the SRAMs
+       are clocked about 60 ps early to avoid hold buffers, and the first
+       placement confirms the choice.
+     - syntheses of L = 4, 5 and 6, first placed run, starting utilization
+       check
+   * - DR-14
+     - Slope A misses the frame start of frame 5 and fills its next bank with
+       frame 6 while B and C fill frame 5, so frames are solved as A6 with B5
+       and C5 from then on. A spurious mid-frame frame start, or a core reset
+       with the slopes in different frames, does the same.
+     - high
+     - A 4-bit frame tag in TDATA[31:28] of the frame-start beat is stored per
+       bank. Frame control discards the older banks until the three tags agree
+       and sets the sticky TAG_MISMATCH flag.
+     - +test=framing
+   * - DR-15
+     - An APB reset clocked the transfer set through the reset term of its
+       clock gate, writing the uncommitted visible registers and then their
+       reset values into it while the core could still be loading it.
+     - high
+     - The transfer set's clock gate has no reset term and is enabled only by
+       an accepted commit write (and scan_en).
+     - +test=apb_reset_commit
+   * - DR-16
+     - With an integer K_B the three unfoldings predict the same bin, and
+       ranking u = -1 first on ties gives ordinary targets the wrong range. K_A
+       = -2, K_B = 1, f_A = 300, f_B = 700 and f_C = 100 bins, with K_RA = -1
+       and K_RB = 1, give a range of -3696, saturated to 0, instead of 400.
+     - high
+     - Ties go to u = 0, then u = -1, then u = +1, then the lower k.
+     - +test=directed
+
+2. Figures that hold
+====================
+
+The first review also recomputed the figures below and found them holding:
+throughput at L = 4 (16 cycles per pixel, 70.3 Mpixels/s), the target solver's
+eight products within P = 11, four queue accesses per pixel, the egress
+credits, bank ownership, the best-two tie order, a macro area of 9,698 um2 at
+54% starting utilization on a 212 x 141 um core, the pin counts (228 west, 67
+east, 125 south), the ingress and egress port paths, the read-to-score latency
+and a power density of about 1.6 W/mm2.
