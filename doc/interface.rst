@@ -55,7 +55,7 @@ while its valid signal is low.
    ==================  ===  =====  ========  =========  ===============================================
 
 The module header lists the ports in the order clocks and resets, ingress A, B
-and C, egress, APB and test. In the RTL scan_out is tied to 0; after layout it
+and C, egress, APB and test. In the RTL scan_out is tied to 0, and after layout it
 is driven by the stitched chains.
 
 3. Ingress

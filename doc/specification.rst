@@ -154,11 +154,13 @@ with valid = 0. The 16-bit range takes the scale that the coefficients give it.
 3. Lane count and throughput
 ============================
 
-The lane count L is the sizing parameter (``LANES``, 4 to 6). A pixel takes P =
-ceil(64 / L) cycles, in which lane l handles pairing n = t * L + l in cycle t
-of the pixel. Lane cycles with n >= 64 are idle. The chip's 64 channels need 64
-Mpixels/s, which is P of 17 or less. The table below gives the rate at 1.125
-GHz and the channel count that it serves at 1 Mpixel/s per channel.
+The lane count L is the sizing parameter (``LANES``, 4 to 6, 4 until the choice
+below is made). A pixel takes P = ceil(64 / L) cycles (``PIXEL_CYCLES``). In
+cycle t of the pixel, lane l handles pairing n = t * L + l, which joins A slot
+a = n / 8 with B slot b = n mod 8. Lane cycles with n >= 64 are idle. The
+chip's 64 channels need 64 Mpixels/s, which is P of 17 or less. The table below
+gives the rate at 1.125 GHz and the channel count that it serves at 1 Mpixel/s
+per channel.
 
 .. table:: Table 3. Lane count and pixel rate
 
@@ -388,7 +390,21 @@ on M4.
    fakeram7_128x64  1      16.72 x 21.60    egress result queue, one word per result
    ===============  =====  ===============  =========================================
 
-The macro area is 9,698 um2. A bank can be written in every cycle, because a
+The macro area is 9,698 um2. A bank word holds one pixel of one slope, laid out
+as below.
+
+.. table:: Table 11. Bank word
+
+   ===============  ==========================================================
+   Bits             Content
+   ===============  ==========================================================
+   [28k+15:28k]     bin of slot k (k = 0 to 7)
+   [28k+27:28k+16]  magnitude of slot k
+   [231:224]        valid mask, bit 224 + k for slot k, filled from bit 224
+   [255:232]        zero
+   ===============  ==========================================================
+
+A bank can be written in every cycle, because a
 pixel of one or two peaks is one beat. The macro has no write mask, so each word
 is written whole from a double-buffered packing register. A bank is read once
 per pixel, at most once every P cycles. Frame control keeps the ingress and the
@@ -404,7 +420,7 @@ both, written from their Liberty pins.
 The pipeline is cut by estimated delay rather than by function. The table below
 gives the starting cut, counted from the bank read of a pixel's first pairing.
 
-.. table:: Table 11. Pipeline from bank read to score
+.. table:: Table 12. Pipeline from bank read to score
 
    =====  =========  ========  ===========================================================
    Cycle  Unit       Stage     Work
@@ -437,7 +453,15 @@ and is held for P cycles, and the C magnitudes travel as weighted mismatches
 with the candidates. The last pairings of a pixel therefore do not see the next
 pixel's peaks when pixels run back to back. Pixels are admitted at most one
 every P cycles, and only when the queue has room for the two results of the
-pixel and of every pixel in flight (a credit count of 128 queue words).
+pixel and of every pixel in flight. A credit counter starts at 128 queue words,
+falls by 2 at each admission and rises by 1 for each word read from the queue
+into the egress output stage.
+
+The loader reads pixel p of the granted frame from the three banks under the
+read pointers in one cycle (address p) and captures the three words in the
+pixel load registers in the next. The lane's latency from its input registers
+to the score register is the package constant ``LANE_LATENCY``, and the
+selector recovers the pairing index of a result from its cycle within the pixel.
 
 A lane stage is a register-to-register stage whose capture registers lie in a
 lane, up to the score register. After routing, each lane stage's worst delay
@@ -447,7 +471,7 @@ synthesized and placed alone before the other units, and its cut is moved until
 every stage lies in the band. The lane stages and their capture registers are
 given in the table below.
 
-.. table:: Table 12. Lane stages and capture registers
+.. table:: Table 13. Lane stages and capture registers
 
    =====  ========  ========================  =========================
    Cycle  Stage     Captured at               Capture registers
@@ -459,9 +483,9 @@ given in the table below.
    =====  ========  ========================  =========================
 
 No flop in the lanes or the broadcast may drive more than 16 sinks after
-routing, counted through repeaters and including a scan-in pin. Every such flop
-with more than 15 sinks in the synthesized netlist is replicated in the RTL. This
-covers the C peaks, the A terms, the coefficient copies, the lane valids, the
+routing, counted through repeaters and including a scan-in pin. A lane or
+broadcast flop with more than 15 sinks in the synthesized netlist is replicated
+in the RTL. This covers the C peaks, the A terms, the coefficient copies, the lane valids, the
 pairing counters and the candidate indices. The copy counts are set from placed
 fanout and kept through synthesis.
 
@@ -478,7 +502,7 @@ cell area, and the outline is frozen with the RTL.
 The floorplan follows the data flow. The regions from west to east are given
 below, with approximate widths.
 
-.. table:: Table 13. Floorplan regions from west to east
+.. table:: Table 14. Floorplan regions from west to east
 
    ==================================  ==========  ===============================================
    Region                              Width (um)  Content
@@ -545,7 +569,7 @@ with 27 ps setup uncertainty, 24 ps setup and 73 ps clock-to-Q of the scan flop
 (SDFHx1), 8 ps for clock variation and a 5% derate. The port and memory paths
 have the budgets below.
 
-.. table:: Table 14. Path budgets
+.. table:: Table 15. Path budgets
 
    ============================  ====================================  ==========  ===========
    Path                          Period less delays                    Left (ps)   Derated (ps)
@@ -570,7 +594,7 @@ The power estimate below is at the typical corner. The SRAM figures rest on the
 typical-only model, so every figure here is an estimate, to be replaced by the
 figure from the sustained workload's activity.
 
-.. table:: Table 15. Power estimate at TT
+.. table:: Table 16. Power estimate at TT
 
    ======================  ===========  ==========================
    Part                    Power (mW)   Basis
@@ -590,7 +614,7 @@ from the modelled bumps. This is the block's whole share of the drop.
 The specification's limits are listed below. No limit is relaxed, and every
 timing exception carries a written reason.
 
-.. table:: Table 16. Targets
+.. table:: Table 17. Targets
 
    ==============================  ========================================================
    Target                          Limit
@@ -620,3 +644,47 @@ The sign-off command judges timing in both modes, the drop, the layout and the
 testbench. Short scripts of the project check the stage balance, the flop fanout,
 the read-to-score latency, the starting utilization, the SLVT share and the scan
 shift through every chain.
+
+14. Verification
+================
+
+The reference model implements section 2 bit for bit and comes before the RTL.
+The self-checking testbench is written from this specification and the
+Pallene-RVS Interface by an engineer other than the RTL's author. It runs in the
+simulator with clock periods of 0.889 ns (clk_core) and 5.0 ns (clk_apb), and
+every run has a watchdog, ends with BENCH PASS and checks every output word
+against the model. AXI4-Stream protocol assertions watch the three ingress ports
+and the egress port in every run. There are at most 12 runs, which together take
+under 40 s. They are listed below.
+
+.. table:: Table 18. Testbench runs
+
+   ======================  ==================================================================
+   Plusargs                Covers
+   ======================  ==================================================================
+   +test=directed          arithmetic corner cases: negative coefficients, coefficients above
+                           1 and at -2^17, bins at 0 and 4095.9375, u = -1 and +1, and the
+                           tie order with an integer K_B
+   +test=back_to_back      full frames of back-to-back 8-peak pixels with distinct peaks in
+                           every pixel
+   +test=workload          sustained traffic over at least 4 frames in steady state, printing
+                           FIGURE cycles_per_pixel, and the activity for power
+   +test=backpressure      egress TREADY toggling every cycle, then low for 10,000 cycles and
+                           released
+   +test=commit            commits in mid-traffic and during a backlog of back-to-back frames
+   +test=apb_reset_commit  an APB reset in each cycle of the commit handshake, and around the
+                           load with visible registers unlike the committed set
+   +test=resets            each reset alone in mid-traffic and both together, at minimum
+                           length, from a random start state, with an access in the first
+                           cycle after each reset
+   +test=framing           early, missing and extra frame starts and nine or more peaks on
+                           each slope, realignment by tags within one frame, and a core reset
+                           with the slopes in different frames
+   +test=one_beat          a frame of one-beat pixels at full rate on every slope
+   +test=random +seed=N    random configurations and pixels
+   +test=registers         the APB map: reset values, strobes, read-only and unmapped
+                           addresses, and a commit while busy
+   ======================  ==================================================================
+
+The sign-off command runs the testbench on the RTL and on the netlists and
+appends +period_ns=0.889.
