@@ -1,0 +1,24 @@
+// ------------------------------------------------------------------
+// pallene_reset_sync.sv
+// Reset pin synchronizer with test bypass
+// ------------------------------------------------------------------
+
+module pallene_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst
+);
+
+  logic first_q;
+  logic second_q;
+
+  always_ff @(posedge clk) begin
+    first_q  <= ~rst_n;
+    second_q <= first_q;
+  end
+
+  // test bypass
+  assign rst = test_mode ? ~rst_n : second_q;
+
+endmodule
