@@ -1,0 +1,155 @@
+# ------------------------------------------------------------------
+# Makefile
+# Build, layout and check targets of the solver
+# ------------------------------------------------------------------
+
+SHELL := /bin/bash
+
+TOOLS_MK ?= tools/tools.mk
+include $(TOOLS_MK)
+
+# ------------------------------------------------------------------
+# Layout settings
+# ------------------------------------------------------------------
+
+FLOW_DIR       := build/flow
+FLOW_RESULTS   := $(CURDIR)/$(FLOW_DIR)/results
+FLOW_REPORTS   := $(CURDIR)/$(FLOW_DIR)/reports
+FLOW_LOGS      := $(FLOW_DIR)/logs
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+THREADS        := 8
+NETLIST        := $(CURDIR)/$(SYNTH_NETLIST)
+FLOW_SDC       := $(CURDIR)/constraints/pallene_rvs_func.sdc
+SYNC_INSTANCES  = $(shell python3 flow/sync_instances.py rtl/*.sv)
+PLACED_DEF     := $(CURDIR)/$(FLOW_DIR)/placed.def
+PICTURE        := runs/pallene_rvs_placed.png
+PICTURE_WIDTH  := 900
+SIGNOFF_CONFIG := signoff/pallene_rvs.toml
+
+export PLATFORM_DIR THREADS FLOW_RESULTS FLOW_REPORTS NETLIST FLOW_SDC SYNC_INSTANCES PLACED_DEF
+
+FLOW_COMMON := flow/settings.tcl flow/load.tcl
+
+# wall time and peak memory of each step, where the timer is installed
+TIMER = $(if $(wildcard /usr/bin/time),/usr/bin/time -f "%e s %M kB" -o $(FLOW_LOGS)/$(1).time,)
+
+# With scan_en and test_mode left free, the bound between the clocks also
+# times test_mode from its 2,500 ps APB input delay into core registers
+# (-2 ns), which would steer placement. The steps therefore run in func
+# mode until the constraints exempt the test pins there.
+FREE_TEST_PINS ?= 0
+
+define run_layout
+	@mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
+	@echo "layout: $(1)"
+	@SDC_FREE_TEST_PINS=$(2) $(call TIMER,$(1)) $(PNR_RUN) flow/$(3).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
+	  || { tail -n 25 $(FLOW_LOGS)/$(1).log; echo "layout: $(1) failed, see $(FLOW_LOGS)/$(1).log"; exit 1; }
+	@if [ -f $(FLOW_LOGS)/$(1).time ]; then echo "layout: $(1) took $$(cat $(FLOW_LOGS)/$(1).time)"; fi
+endef
+
+# ------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------
+
+$(FLOW_RESULTS)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/sync_instances.py $(FLOW_COMMON)
+	$(call run_layout,1_floorplan,$(FREE_TEST_PINS),floorplan)
+
+$(FLOW_RESULTS)/2_scan_replace.odb: $(FLOW_RESULTS)/1_floorplan.odb flow/scan_replace.tcl
+	$(call run_layout,2_scan_replace,$(FREE_TEST_PINS),scan_replace)
+
+$(FLOW_RESULTS)/3_pdn.odb: $(FLOW_RESULTS)/2_scan_replace.odb flow/pdn.tcl
+	$(call run_layout,3_pdn,$(FREE_TEST_PINS),pdn)
+
+$(FLOW_RESULTS)/4_place_global.odb: $(FLOW_RESULTS)/3_pdn.odb flow/place_global.tcl
+	$(call run_layout,4_place_global,$(FREE_TEST_PINS),place_global)
+
+$(FLOW_RESULTS)/5_scan_stitch.odb: $(FLOW_RESULTS)/4_place_global.odb flow/scan_stitch.tcl
+	$(call run_layout,5_scan_stitch,$(FREE_TEST_PINS),scan_stitch)
+
+$(FLOW_RESULTS)/6_place_detail.odb: $(FLOW_RESULTS)/5_scan_stitch.odb flow/place_detail.tcl
+	$(call run_layout,6_place_detail,$(FREE_TEST_PINS),place_detail)
+
+$(FLOW_REPORTS)/placed_summary.rpt: $(FLOW_RESULTS)/6_place_detail.odb flow/report_placed.tcl
+	$(call run_layout,report_placed,0,report_placed)
+	@cat $@
+
+.PHONY: floorplan scan_replace pdn place_global scan_stitch place_detail place report
+
+floorplan:    $(FLOW_RESULTS)/1_floorplan.odb
+scan_replace: $(FLOW_RESULTS)/2_scan_replace.odb
+pdn:          $(FLOW_RESULTS)/3_pdn.odb
+place_global: $(FLOW_RESULTS)/4_place_global.odb
+scan_stitch:  $(FLOW_RESULTS)/5_scan_stitch.odb
+place_detail: $(FLOW_RESULTS)/6_place_detail.odb
+report:       $(FLOW_REPORTS)/placed_summary.rpt
+place:        report
+
+# ------------------------------------------------------------------
+# Checks of the placed layout
+# ------------------------------------------------------------------
+
+# Fails on a constraint that matches nothing, an unconstrained endpoint,
+# a macro off grid, overlapping or outside the core, and an open supply pin.
+.PHONY: check-flow ci-flow early test-flow-check
+
+check-flow: $(FLOW_RESULTS)/5_scan_stitch.odb flow/check_placed.tcl
+	@CHECK_STAGE=5_scan_stitch CHECK_SDC=$(FLOW_SDC) \
+	  $(MAKE) --no-print-directory run-check CHECK_NAME=check_placed
+
+ci-flow: check-flow
+	@$(PNR_RUN) flow/write_def.tcl > $(FLOW_LOGS)/placed_def.log 2>&1 \
+	  || { tail -n 25 $(FLOW_LOGS)/placed_def.log; exit 1; }
+	@echo "layout: placed DEF in $(PLACED_DEF)"
+
+early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+.PHONY: run-check
+run-check:
+	$(call run_layout,$(CHECK_NAME),0,check_placed)
+
+# Each planted fault must make the check fail, and with its own message.
+FLOW_CASES := tests/cases/flow_unmatched_constraint.sdc:matches.nothing \
+              tests/cases/flow_unconstrained.sdc:unconstrained.endpoints \
+              tests/cases/flow_macro_overlap.tcl:overlaps \
+              tests/cases/flow_macro_overlap.tcl:off.the.site \
+              tests/cases/flow_open_supply.tcl:is.not.on.VSS
+
+test-flow-check: $(FLOW_RESULTS)/5_scan_stitch.odb flow/check_placed.tcl $(sort $(foreach case,$(FLOW_CASES),$(word 1,$(subst :, ,$(case)))))
+	@for entry in $(FLOW_CASES); do \
+	  case=$${entry%%:*}; expected=$${entry#*:}; \
+	  sdc=$(FLOW_SDC); edit=""; \
+	  case $$case in *.sdc) sdc=$(CURDIR)/$$case ;; *.tcl) edit=$(CURDIR)/$$case ;; esac; \
+	  name=check_$$(basename $$case | sed 's/\..*//'); \
+	  if CHECK_STAGE=5_scan_stitch CHECK_SDC=$$sdc CHECK_EDIT=$$edit \
+	       $(MAKE) --no-print-directory run-check CHECK_NAME=$$name > /dev/null 2>&1; then \
+	    echo "test-flow-check: $$case passed the check"; exit 1; \
+	  fi; \
+	  grep -q "^check_placed: .*$$expected" $(FLOW_LOGS)/$$name.log \
+	    || { echo "test-flow-check: $$case failed without '$$expected'"; exit 1; }; \
+	  echo "test-flow-check: $$case fails with '$$expected'"; \
+	done
+
+# ------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------
+
+.PHONY: picture
+picture: $(FLOW_RESULTS)/6_place_detail.odb flow/picture.tcl
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/6_place_detail.def \
+	  PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  openroad -no_init -threads $(THREADS) -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+	@echo "layout: picture in $(PICTURE)"
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+CI_TARGETS += ci-flow test-flow-check
+
+.PHONY: ci clean-flow
+ci: $(CI_TARGETS)
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(PLACED_DEF)

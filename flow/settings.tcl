@@ -1,0 +1,114 @@
+# ------------------------------------------------------------------
+# settings.tcl
+# Layout settings of the solver, by stage
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Platform and libraries
+# ------------------------------------------------------------------
+
+set platform       $::env(PLATFORM_DIR)
+set threads        $::env(THREADS)
+set results        $::env(FLOW_RESULTS)
+set reports        $::env(FLOW_REPORTS)
+set top            pallene_rvs
+
+set tech_lef       $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs      [list \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs     [list \
+  $platform/lef/fakeram7_64x256.lef \
+  $platform/lef/fakeram7_128x64.lef]
+
+# slow corner; the macros ship one typical view under this name
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend slow_libs \
+    $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_libs \
+  $platform/lib/NLDM/fakeram7_64x256.lib \
+  $platform/lib/NLDM/fakeram7_128x64.lib
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC*}
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+set site_name        asap7sc7p5t
+set utilization      0.54        ;# cells after scan swap plus macros, over core
+set aspect_wide      1.5         ;# core width over height
+set core_margin      1.08        ;# die edge to core, four rows
+set bank_master      fakeram7_64x256
+set queue_master     fakeram7_128x64
+set ingress_strip    16.2        ;# west edge to bank column A
+set bank_channel     12.0        ;# pin channel east of each column
+set macro_halo_x     2.16
+set macro_halo_y     1.08
+set macro_y_grid     0.048       ;# M4 track pitch, keeps macro pins on track
+set tap_master       TAPCELL_ASAP7_75t_R
+set tap_distance     25
+
+# pins by edge, in microns from the die corner
+set pin_layer_hor    M4
+set pin_layer_ver    M5
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+set rail_width       0.018
+set rail_pitch       0.54
+set m5_width         0.12
+set m5_spacing       0.072
+set m5_pitch         5.4
+set m5_offset        0.300
+set m6_width         0.288
+set m6_spacing       0.096
+set m6_pitch         5.4
+set m6_offset        0.513
+set m7_width         0.544
+set m7_spacing       0.352
+set m7_pitch         10.8
+set m7_offset        2.0
+set m8_width         1.6
+set m8_spacing       1.6
+set m8_pitch         25.0
+set m8_offset        5.0
+set m9_width         1.6
+set m9_spacing       1.6
+set m9_pitch         25.0
+set m9_offset        5.0
+set macro_m5_pitch   2.16
+set grid_halo        0.54        ;# inside the row halo, so edge rails reach a strap
+set m6_m7_cut_pitch  0.078
+set m8_m9_cut_pitch  0.114
+
+# M8 and M9 have no resistance in the platform's RC file
+set m8_resistance    8.4e-3
+set m9_resistance    8.9e-3
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+set scan_core_chains 16
+set scan_apb_chain   16          ;# scan_in and scan_out bit of the APB chain
+set scan_buffer      BUFx4_ASAP7_75t_R
+set scan_fanout      24
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set density_margin   0.10        ;# over the free area's starting fill
+set place_seed       1
