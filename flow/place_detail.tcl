@@ -14,6 +14,7 @@ load_stage 5_scan_stitch
 buffer_ports
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 
 # ------------------------------------------------------------------
 # Legalize

@@ -112,3 +112,4 @@ set signal_layers    M2-M7
 set clock_layers     M4-M7
 set density_margin   0.10        ;# over the free area's starting fill
 set place_seed       1
+set setup_margin     0           ;# ps kept in hand by setup repair
