@@ -19,7 +19,7 @@ package pallene_pkg;
   localparam int COEF_BITS     = 18;
 
   // lane pipeline, input registers to score register
-  localparam int LANE_LATENCY  = 4;
+  localparam int LANE_LATENCY  = 5;
 
   function automatic int pixel_cycles(input int lanes);
     return (PAIRINGS + lanes - 1) / lanes;
