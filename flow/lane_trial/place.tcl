@@ -27,12 +27,15 @@ foreach flavour $flavours {
   read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
 }
 
-# RVT clock gate of the wrapper
+# RVT clock gate of the wrapper, and no other RVT cell
 if {[lsearch $flavours RVT] < 0} {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+  set gate_only {DFF*_ASAP7_75t_R DHL*_ASAP7_75t_R DLL*_ASAP7_75t_R}
+} else {
+  set gate_only {}
 }
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFASRHQN*}
+set_dont_use [concat {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFASRHQN*} $gate_only]
 
 read_verilog $out_dir/pallene_lane.v
 link_design pallene_lane
@@ -75,4 +78,5 @@ report_input_fanout $fanout_limit
 report_design_area
 report_checks -path_delay max -group_path_count 4 -format end
 report_checks -path_delay max -fields {fanout}
+report_cell_usage
 write_def $out_dir/pallene_lane_placed.def
