@@ -1,0 +1,147 @@
+# ------------------------------------------------------------------
+# tools.mk
+# Tool commands and their make rules
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Sources and libraries
+# ------------------------------------------------------------------
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      ?= $(PLATFORM_DIR)/lib/NLDM
+
+LANES ?= 4
+
+RTL_FILES = rtl/pallene_pkg.sv $(filter-out rtl/pallene_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+SDC_FUNC  = constraints/pallene_rvs_func.sdc
+SDC_SHIFT = constraints/pallene_rvs_shift.sdc
+
+# SS corner, LVT first, macros last
+SLOW_LIBS = $(foreach flavour,LVT RVT SLVT, \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz) \
+            $(LIB_DIR)/fakeram7_64x256.lib \
+            $(LIB_DIR)/fakeram7_128x64.lib
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+SYNTH_DIR     = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/pallene_rvs.v
+
+# $(call synthesize,folder,lanes)
+define synthesize
+	@mkdir -p $(1)
+	SYNTH_OUT=$(1) LANES=$(2) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FUNC) \
+	  gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -n 20 $(1)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(1)/synth.log || true
+	@cat $(1)/summary.txt
+endef
+
+# a changed LANES rebuilds the netlist
+$(SYNTH_DIR)/lanes.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SYNTH_DIR)/lanes.txt
+	$(call synthesize,$(SYNTH_DIR),$(LANES))
+
+$(SYNTH_DIR)/L%/pallene_rvs.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+	$(call synthesize,$(SYNTH_DIR)/L$*,$*)
+
+.PHONY: synth synth-lanes FORCE
+synth: $(SYNTH_NETLIST)
+
+synth-lanes: $(SYNTH_NETLIST) $(SYNTH_DIR)/L5/pallene_rvs.v $(SYNTH_DIR)/L6/pallene_rvs.v
+
+FORCE:
+
+# ------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------
+
+# Runs an OpenROAD-language script and exits; the script reads its inputs
+# from the environment. Designs pass to openroad as DEF.
+PNR_RUN = laypnr -no_init -no_splash -threads 4 -exit
+
+# ------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------
+
+# A netlist from outside build/synth/ carries stitched scan: scan_en is held
+# at 0 and scan_out is taken off both sides. The stages of the synthesis that
+# made it (build/synth/ unless it lies in an L folder) guide the proof.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+in_synth       = $(filter $(SYNTH_DIR)/%,$(EQUIV_NETLIST))
+variant        = $(filter $(SYNTH_DIR)/L%/pallene_rvs.v,$(EQUIV_NETLIST))
+EQUIV_SCAN    ?= $(if $(in_synth),0,1)
+EQUIV_LANES   ?= $(if $(variant),$(patsubst $(SYNTH_DIR)/L%/pallene_rvs.v,%,$(variant)),$(LANES))
+EQUIV_SOURCE  ?= $(if $(in_synth),$(EQUIV_NETLIST),$(SYNTH_NETLIST))
+EQUIV_NAME    ?= $(if $(variant),synth_L$(EQUIV_LANES),$(if $(in_synth),synth,$(basename $(notdir $(EQUIV_NETLIST)))))
+EQUIV_DIR     ?= build/equiv/$(EQUIV_NAME)
+EQUIV_JOB      = tools/eqcheck/$(if $(filter 1,$(EQUIV_SCAN)),scan,synth).yaml
+
+# The checker refuses paths through links and inputs beside its job, so it
+# runs in the resolved folder with its inputs in in/.
+equiv_real = $(abspath $(shell mkdir -p $(EQUIV_DIR) && cd $(EQUIV_DIR) && pwd -P))
+
+.PHONY: equiv-synth
+equiv-synth: $(EQUIV_NETLIST) $(EQUIV_SOURCE)
+	rm -rf $(equiv_real)/in
+	mkdir -p $(equiv_real)/in
+	gatesyn ref --top pallene_rvs -G LANES=$(EQUIV_LANES) $(addprefix --lib ,$(SLOW_LIBS)) \
+	  $(if $(filter 1,$(EQUIV_SCAN)),--remove-port scan_out) \
+	  --findings $(equiv_real)/in/findings.txt -o $(equiv_real)/in/ref.v $(RTL_FILES) \
+	  > $(equiv_real)/ref.log 2>&1 || { cat $(equiv_real)/ref.log; exit 1; }
+	$(if $(filter 1,$(EQUIV_SCAN)), \
+	  python3 tools/eqcheck/drop_output.py pallene_rvs scan_out $(EQUIV_NETLIST) $(equiv_real)/in/net.v, \
+	  cp $(EQUIV_NETLIST) $(equiv_real)/in/net.v)
+	cp -r $(dir $(EQUIV_SOURCE))stages $(equiv_real)/in/stages
+	sed -e 's|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),"$(lib)",)|; s|,]|]|' $(EQUIV_JOB) > $(equiv_real)/job.yaml
+	cd $(equiv_real) && eqcheck --config job.yaml > eqcheck.out 2>&1 \
+	  || { tail -n 20 eqcheck.out; exit 1; }
+	@grep -h "Verdict" $(equiv_real)/eqcheck.out
+
+# A netlist with one gate swapped must be found unequal.
+EQUIV_FAULT = tests/cases/equiv_swapped_gate.sed
+
+.PHONY: test-equiv
+test-equiv: $(SYNTH_NETLIST) $(EQUIV_FAULT)
+	@mkdir -p build/equiv/fault
+	sed -f $(EQUIV_FAULT) $(SYNTH_NETLIST) > build/equiv/fault/swapped_gate.v
+	@cmp -s $(SYNTH_NETLIST) build/equiv/fault/swapped_gate.v && { echo "test-equiv: the fault changed nothing"; exit 1; } || true
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth EQUIV_NETLIST=build/equiv/fault/swapped_gate.v EQUIV_SCAN=0 \
+	     > build/equiv/fault/make.log 2>&1; then \
+	  echo "test-equiv: the swapped gate passed"; exit 1; \
+	fi
+	@grep -h "Verdict" build/equiv/swapped_gate/eqcheck.out
+	@grep -q "Verdict: NOT-EQUIVALENT" build/equiv/swapped_gate/eqcheck.out
+	@echo "test-equiv: the swapped gate fails as it must"
+
+# ------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------
+
+SIM_DIR  ?= build/sim
+SIM_FILES = $(RTL_FILES) \
+            $(sort $(wildcard model/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard model/*.sv))) \
+            $(sort $(wildcard tb/models/*.sv)) \
+            $(sort $(wildcard tb/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard tb/*.sv)))
+
+# Four-state run of the bench; only a last line of BENCH PASS passes.
+.PHONY: xcheck
+xcheck: $(SIM_FILES)
+	@mkdir -p $(SIM_DIR)
+	@echo "xcheck: four-state run, log in $(SIM_DIR)/xcheck.log"
+	@poppy sim --threads 4 --top pallene_rvs_tb $(SIM_FILES) +test=xcheck +period_ns=0.889 \
+	  > $(SIM_DIR)/xcheck.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $(SIM_DIR)/xcheck.log \
+	   || [ "$$(grep -v '^[[:space:]]*$$' $(SIM_DIR)/xcheck.log | tail -n 1)" != "BENCH PASS" ]; then \
+	  tail -n 20 $(SIM_DIR)/xcheck.log; echo "xcheck: failed (exit $$status)"; exit 1; \
+	fi
+	@echo "xcheck: BENCH PASS"
