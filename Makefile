@@ -20,10 +20,11 @@ PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 THREADS        := 8
 NETLIST        := $(CURDIR)/$(SYNTH_NETLIST)
 FLOW_SDC       := $(CURDIR)/constraints/pallene_rvs_func.sdc
+FLOW_SDC_SHIFT := $(CURDIR)/constraints/pallene_rvs_shift.sdc
 SYNC_INSTANCES  = $(shell python3 flow/sync_instances.py rtl/*.sv)
 PLACED_DEF     := $(CURDIR)/$(FLOW_DIR)/placed.def
 PICTURE        := runs/pallene_rvs_placed.png
-PICTURE_WIDTH  := 900
+PICTURE_WIDTH  := 1000
 SIGNOFF_CONFIG := signoff/pallene_rvs.toml
 
 export PLATFORM_DIR THREADS FLOW_RESULTS FLOW_REPORTS NETLIST FLOW_SDC SYNC_INSTANCES PLACED_DEF
@@ -92,8 +93,8 @@ place:        report
 # a macro off grid, overlapping or outside the core, and an open supply pin.
 .PHONY: check-flow ci-flow early test-flow-check
 
-check-flow: $(FLOW_RESULTS)/5_scan_stitch.odb flow/check_placed.tcl
-	@CHECK_STAGE=5_scan_stitch CHECK_SDC=$(FLOW_SDC) \
+check-flow: $(FLOW_RESULTS)/5_scan_stitch.odb flow/check_placed.tcl $(FLOW_SDC_SHIFT)
+	@CHECK_STAGE=5_scan_stitch CHECK_SDC=$(FLOW_SDC) CHECK_SDC_SHIFT=$(FLOW_SDC_SHIFT) \
 	  $(MAKE) --no-print-directory run-check CHECK_NAME=check_placed
 
 ci-flow: check-flow
@@ -118,10 +119,10 @@ FLOW_CASES := tests/cases/flow_unmatched_constraint.sdc:matches.nothing \
 test-flow-check: $(FLOW_RESULTS)/5_scan_stitch.odb flow/check_placed.tcl $(sort $(foreach case,$(FLOW_CASES),$(word 1,$(subst :, ,$(case)))))
 	@for entry in $(FLOW_CASES); do \
 	  case=$${entry%%:*}; expected=$${entry#*:}; \
-	  sdc=$(FLOW_SDC); edit=""; \
-	  case $$case in *.sdc) sdc=$(CURDIR)/$$case ;; *.tcl) edit=$(CURDIR)/$$case ;; esac; \
+	  sdc=$(FLOW_SDC); shift=$(FLOW_SDC_SHIFT); edit=""; \
+	  case $$case in *.sdc) sdc=$(CURDIR)/$$case; shift=$$sdc ;; *.tcl) edit=$(CURDIR)/$$case ;; esac; \
 	  name=check_$$(basename $$case | sed 's/\..*//'); \
-	  if CHECK_STAGE=5_scan_stitch CHECK_SDC=$$sdc CHECK_EDIT=$$edit \
+	  if CHECK_STAGE=5_scan_stitch CHECK_SDC=$$sdc CHECK_SDC_SHIFT=$$shift CHECK_EDIT=$$edit \
 	       $(MAKE) --no-print-directory run-check CHECK_NAME=$$name > /dev/null 2>&1; then \
 	    echo "test-flow-check: $$case passed the check"; exit 1; \
 	  fi; \
@@ -134,13 +135,20 @@ test-flow-check: $(FLOW_RESULTS)/5_scan_stitch.odb flow/check_placed.tcl $(sort 
 # Picture
 # ------------------------------------------------------------------
 
+# Below about 1,000 pixels across the viewer leaves out the standard cells.
+# Sixteen colours keep the committed file near 150 kB.
 .PHONY: picture
 picture: $(FLOW_RESULTS)/6_place_detail.odb flow/picture.tcl
-	@mkdir -p runs
+	@mkdir -p runs $(FLOW_LOGS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/6_place_detail.def \
-	  PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  PICTURE_PNG=$(CURDIR)/$(FLOW_DIR)/placed.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  openroad -no_init -threads $(THREADS) -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
-	@echo "layout: picture in $(PICTURE)"
+	@if command -v convert > /dev/null; then \
+	  convert $(FLOW_DIR)/placed.png -colors 16 PNG8:$(PICTURE); \
+	else \
+	  cp $(FLOW_DIR)/placed.png $(PICTURE); \
+	fi
+	@echo "layout: picture in $(PICTURE), $$(du -k $(PICTURE) | cut -f1) kB"
 
 # ------------------------------------------------------------------
 # Continuous integration

@@ -22,9 +22,13 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 # Constraints
 # ------------------------------------------------------------------
 
-# Every object query of the SDC must find something.
-set unmatched {}
-foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+# Every object query of either mode's SDC must find something, and ports
+# that a set_max_delay starts from are asynchronous inputs, timed by that
+# bound alone.
+set unmatched     {}
+set bounded_ports {}
+set queries       {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+foreach command $queries {
   rename $command checked_$command
   proc $command {args} [string map [list COMMAND $command] {
     set found [checked_COMMAND {*}$args]
@@ -34,22 +38,85 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     return $found
   }]
 }
-read_sdc $::env(CHECK_SDC)
-foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+rename set_max_delay checked_set_max_delay
+proc set_max_delay {args} {
+  set from [lsearch -exact $args -from]
+  if {$from >= 0} {
+    foreach port [lindex $args [expr {$from + 1}]] {
+      if {[catch {get_full_name $port} name] == 0} {
+        lappend ::bounded_ports $name
+      }
+    }
+  }
+  return [checked_set_max_delay {*}$args]
+}
+
+set modes [list func $::env(CHECK_SDC) shift $::env(CHECK_SDC_SHIFT)]
+foreach {mode sdc} $modes {
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc -mode $mode $sdc
+  define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+}
+foreach command [concat $queries set_max_delay] {
   rename $command ""
   rename checked_$command $command
 }
-foreach query $unmatched {
+foreach query [lsort -unique $unmatched] {
   lappend faults "constraint matches nothing: $query"
 }
 
 set_wire_values
-check_setup -verbose -unconstrained_endpoints > $reports/${stage}_unconstrained.rpt
-set file [open $reports/${stage}_unconstrained.rpt]
-set text [string trim [read $file]]
-close $file
-if {$text ne ""} {
-  lappend faults "unconstrained endpoints, see $reports/${stage}_unconstrained.rpt"
+
+# An endpoint passes if some mode times it, as sign-off takes it.
+proc untimed_ends {mode} {
+  global reports stage
+  set_mode $mode
+  set file_name $reports/${stage}_unconstrained_$mode.rpt
+  check_setup -verbose -unconstrained_endpoints > $file_name
+  set file [open $file_name]
+  set lines [split [read $file] "\n"]
+  close $file
+  set ends {}
+  foreach line $lines {
+    set end [string trim $line]
+    if {$end ne "" && ![string match "Warning:*" $end]} {
+      lappend ends $end
+    }
+  }
+  return $ends
+}
+
+set untimed {}
+foreach {mode sdc} $modes {
+  dict set untimed $mode [untimed_ends $mode]
+}
+set open_ends {}
+foreach end [dict get $untimed func] {
+  if {[lsearch -exact [dict get $untimed shift] $end] >= 0} {
+    lappend open_ends $end
+  }
+}
+
+set_mode func
+set unbounded {}
+foreach end $open_ends {
+  set objects [get_pins -quiet $end]
+  if {[llength $objects] == 0} {
+    set objects [get_ports -quiet $end]
+  }
+  set starts [lmap start [get_fanin -to $objects -startpoints_only] {get_full_name $start}]
+  set bounded [expr {[llength $starts] > 0}]
+  foreach start $starts {
+    if {[lsearch -exact $bounded_ports $start] < 0} {
+      set bounded 0
+    }
+  }
+  if {!$bounded} {
+    lappend unbounded $end
+  }
+}
+if {[llength $unbounded] > 0} {
+  lappend faults "[llength $unbounded] unconstrained endpoints in both modes, such as [lindex $unbounded 0]"
 }
 
 # ------------------------------------------------------------------

@@ -48,6 +48,9 @@ set core      [$block getCoreArea]
 set die       [$block getDieArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
+# a trial global route, without timing, that changes nothing
+set routable [check_routability -report_file $reports/placed_congestion.rpt]
+
 set summary [open $reports/placed_summary.rpt w]
 puts $summary [format "%-24s %.3f x %.3f um" die [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
 puts $summary [format "%-24s %.3f %.3f %.3f %.3f um" core \
@@ -65,6 +68,7 @@ puts $summary [format "%-24s %.1f %%" "utilization_with_taps" \
   [expr {100.0 * ([dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]) / $core_area}]]
 puts $summary [format "%-24s %.2f ps" wns [expr {[sta::worst_slack_cmd max] * 1e12}]]
 puts $summary [format "%-24s %.2f ps" tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+puts $summary [format "%-24s %s" routable [expr {$routable ? "yes" : "no, see placed_congestion.rpt"}]]
 close $summary
 
 # ------------------------------------------------------------------
@@ -79,9 +83,3 @@ report_failing_paths -format tsv -file $reports/placed_failing.tsv
 report_wns
 report_tns
 report_design_area
-
-# ------------------------------------------------------------------
-# Congestion
-# ------------------------------------------------------------------
-
-global_route -allow_congestion -congestion_report_file $reports/placed_congestion.rpt
