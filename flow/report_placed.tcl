@@ -79,6 +79,10 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {capaci
   > $reports/placed_setup.rpt
 report_checks -path_delay max -format end -group_path_count 40 -digits 1 \
   > $reports/placed_endpoints.rpt
+report_checks -path_delay max -from [all_inputs] -group_path_count 3 -sort_by_slack -digits 1 \
+  > $reports/placed_inputs.rpt
+report_checks -path_delay max -to [all_outputs] -group_path_count 3 -sort_by_slack -digits 1 \
+  > $reports/placed_outputs.rpt
 report_failing_paths -format tsv -file $reports/placed_failing.tsv
 report_wns
 report_tns
