@@ -36,7 +36,9 @@ module pallene_ingress (
 
   // The port flops take the pins with no logic in front of them. A beat in
   // them is valid while it has been neither taken nor moved to the skid.
+  // TREADY has a flop of its own, which drives the pin alone.
   logic        ready_q;
+  logic        port_ready_q;
   logic        input_clk;
   logic [63:0] input_data_q;
   logic [7:0]  input_keep_q;
@@ -61,7 +63,7 @@ module pallene_ingress (
     input_valid_q <= s_tvalid;
   end
 
-  assign s_tready = ready_q;
+  assign s_tready = port_ready_q;
 
   // ------------------------------------------------------------------
   // Skid register
@@ -104,10 +106,12 @@ module pallene_ingress (
     if (rst) begin
       skid_valid_q  <= 1'b0;
       ready_q       <= 1'b0;
+      port_ready_q  <= 1'b0;
       input_fresh_q <= 1'b0;
     end else begin
       skid_valid_q  <= skid_valid_next;
       ready_q       <= ~skid_valid_next;
+      port_ready_q  <= ~skid_valid_next;
       input_fresh_q <= ready_q | (input_fresh_q & ~(take & ~skid_valid_q));
     end
   end
