@@ -44,8 +44,9 @@ proc connect_supplies {} {
 
 proc save_stage {stage} {
   global results
-  write_db  $results/$stage.odb
-  write_def $results/$stage.def
+  write_db      $results/$stage.odb
+  write_def     $results/$stage.def
+  write_verilog $results/$stage.v
 }
 
 # ------------------------------------------------------------------
