@@ -224,11 +224,21 @@ module pallene_ingress (
   assign mask_before = first ? 8'd0 : mask_q;
   assign mask_after  = mask_before | load_low | load_high;
 
-  always_ff @(posedge clk) begin
+  logic pack_clk;
+
+  pallene_clock_gate u_pack_gate (
+    .clk       (clk),
+    .enable    (pack),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (pack_clk)
+  );
+
+  always_ff @(posedge pack_clk) begin
     if (rst) begin
       slot_count_q <= 4'd0;
       mask_q       <= 8'd0;
-    end else if (pack) begin
+    end else begin
       slot_count_q <= (count_sum > 5'd8) ? 4'd8 : count_sum[3:0];
       mask_q       <= mask_after;
     end

@@ -366,15 +366,35 @@ module pallene_target_solver (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (frame_end) begin
-      tag_head_q <= (grant_pulse & (tag_count_q == 2'd1)) ? grant_tag : tag_tail_q;
-    end else if (grant_pulse & (tag_count_q == 2'd0)) begin
-      tag_head_q <= grant_tag;
-    end
-    if (grant_pulse) begin
-      tag_tail_q <= grant_tag;
-    end
+  logic head_clk;
+  logic tail_clk;
+  logic head_load;
+
+  assign head_load = frame_end | (grant_pulse & (tag_count_q == 2'd0));
+
+  pallene_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  pallene_clock_gate u_tail_gate (
+    .clk       (clk),
+    .enable    (grant_pulse),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (tail_clk)
+  );
+
+  // a grant that meets the end of the only frame goes straight to the head
+  always_ff @(posedge head_clk) begin
+    tag_head_q <= (frame_end & ~(grant_pulse & (tag_count_q == 2'd1))) ? tag_tail_q : grant_tag;
+  end
+
+  always_ff @(posedge tail_clk) begin
+    tag_tail_q <= grant_tag;
   end
 
   logic        word_valid;
