@@ -101,6 +101,7 @@ package pallene_model_pkg;
                                                input pixel_word_t c_word,
                                                input int          pixel,
                                                input logic [3:0]  tag);
+    /*verilator no_inline_task*/
     longint k_a;
     longint k_b;
     longint k_0;
@@ -260,9 +261,14 @@ package pallene_model_pkg;
   logic [3:0]  slope_flags      [SLOPES];
   pixel_word_t slope_words      [SLOPES][PIXELS];
 
-  // closed banks waiting for the solver, 64 words a frame
-  pixel_word_t closed_words [SLOPES][$];
-  logic [3:0]  closed_tags  [SLOPES][$];
+  // closed banks waiting for the solver, a ring per slope
+  localparam int CLOSED_DEPTH = 8;
+
+  pixel_word_t closed_words [SLOPES][CLOSED_DEPTH][PIXELS];
+  logic [3:0]  closed_tags  [SLOPES][CLOSED_DEPTH];
+  int          closed_head  [SLOPES];
+  int          closed_count [SLOPES];
+  int          model_errors;
 
   // frame control
   bit          tag_mismatch;
@@ -280,11 +286,12 @@ package pallene_model_pkg;
       slope_packing[s]    = '0;
       slope_slots[s]      = 0;
       slope_flags[s]      = '0;
-      closed_words[s].delete();
-      closed_tags[s].delete();
+      closed_head[s]      = 0;
+      closed_count[s]     = 0;
     end
     tag_mismatch     = 0;
     discarded_frames = 0;
+    model_errors     = 0;
     solved_words.delete();
     solved_tags.delete();
   endfunction
@@ -314,30 +321,42 @@ package pallene_model_pkg;
   endfunction
 
   function automatic void close_bank(input int s);
-    for (int p = 0; p < PIXELS; p++) begin
-      closed_words[s].push_back(slope_words[s][p]);
-    end
-    closed_tags[s].push_back(slope_tag[s]);
+    int slot;
     slope_frame_open[s] = 0;
+    if (closed_count[s] == CLOSED_DEPTH) begin
+      model_errors++;
+      return;
+    end
+    slot = (closed_head[s] + closed_count[s]) % CLOSED_DEPTH;
+    for (int p = 0; p < PIXELS; p++) begin
+      closed_words[s][slot][p] = slope_words[s][p];
+    end
+    closed_tags[s][slot] = slope_tag[s];
+    closed_count[s]++;
+  endfunction
+
+  function automatic void drop_head(input int s);
+    closed_head[s] = (closed_head[s] + 1) % CLOSED_DEPTH;
+    closed_count[s]--;
   endfunction
 
   // grant or discard while all three heads are closed
   function automatic void resolve_frames();
-    while (closed_tags[0].size() > 0 && closed_tags[1].size() > 0 && closed_tags[2].size() > 0) begin
+    while (closed_count[0] > 0 && closed_count[1] > 0 && closed_count[2] > 0) begin
       logic [3:0] head [SLOPES];
       bit         older[SLOPES];
       bit         any_older;
 
       for (int s = 0; s < SLOPES; s++) begin
-        head[s] = closed_tags[s][0];
+        head[s] = closed_tags[s][closed_head[s]];
       end
 
       if (head[0] == head[1] && head[1] == head[2]) begin
         for (int s = 0; s < SLOPES; s++) begin
           for (int p = 0; p < PIXELS; p++) begin
-            solved_words.push_back(closed_words[s].pop_front());
+            solved_words.push_back(closed_words[s][closed_head[s]][p]);
           end
-          void'(closed_tags[s].pop_front());
+          drop_head(s);
         end
         solved_tags.push_back(head[0]);
         continue;
@@ -357,10 +376,7 @@ package pallene_model_pkg;
       // tags eight apart: nothing is older, so all three go
       for (int s = 0; s < SLOPES; s++) begin
         if (older[s] || !any_older) begin
-          for (int p = 0; p < PIXELS; p++) begin
-            void'(closed_words[s].pop_front());
-          end
-          void'(closed_tags[s].pop_front());
+          drop_head(s);
           discarded_frames++;
         end
       end
