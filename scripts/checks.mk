@@ -1,0 +1,162 @@
+# ------------------------------------------------------------------
+# checks.mk
+# Project checks of the targets that sign-off leaves
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------
+
+CHECK_DIR         := build/checks
+CHECK_THREADS     := 4
+CHECK_PLATFORM    ?= $(FLOW_HOME)/platforms/asap7
+CHECK_RESULTS     ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS),$(CURDIR)/build/flow/results)
+
+CHECK_SCAN_DEF    ?= $(CHECK_RESULTS)/2_scan_replace.def
+CHECK_PLACED_DEF  ?= $(CHECK_RESULTS)/6_place_detail.def
+CHECK_NETLIST     ?= $(CHECK_RESULTS)/6_place_detail.v
+CHECK_ROUTED_DEF  ?= $(CHECK_RESULTS)/8_route.def
+CHECK_ROUTED_SPEF ?= $(CHECK_RESULTS)/8_route.spef
+CHECK_CHAIN_REPORT ?= $(if $(FLOW_REPORTS),$(FLOW_REPORTS),$(CURDIR)/build/flow/reports)/scan_chains.rpt
+CHECK_SETTINGS    ?= flow/settings.tcl
+CHECK_SDC         ?= constraints/pallene_rvs_func.sdc
+
+CHECK_LEFS := $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+              $(foreach flavour,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+              $(CHECK_PLATFORM)/lef/fakeram7_64x256.lef \
+              $(CHECK_PLATFORM)/lef/fakeram7_128x64.lef
+
+CHECK_LIBS := $(foreach flavour,LVT RVT SLVT, \
+                $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib \
+                $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+                $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+                $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+                $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz) \
+              $(CHECK_PLATFORM)/lib/NLDM/fakeram7_64x256.lib \
+              $(CHECK_PLATFORM)/lib/NLDM/fakeram7_128x64.lib
+
+CHECK_LEF_ARGS := $(addprefix --lef ,$(CHECK_LEFS))
+
+# ------------------------------------------------------------------
+# Design names and limits
+# ------------------------------------------------------------------
+
+# register names of the two synchronizer wrappers
+SYNC_PATTERNS   ?= *_sync.first_q* *_sync.second_q* *_reset.first_q* *_reset.second_q*
+
+# macro keep-outs of the floorplan, east-west and north-south
+HALO_X_UM       ?= 2.16
+HALO_Y_UM       ?= 1.08
+
+FANOUT_SCOPE    ?= g_lane*.u_lane.* u_broadcast.*
+
+# lane stages by capture register, as the lane's table gives them
+STAGE_PATTERNS  ?= multiply=*u_lane.mul_* predict=*u_lane.pred_* reduce=*u_lane.red_* \
+                   select=*u_lane.sel_* score=*u_lane.score_*
+
+SYNC_ARGS       := $(foreach pattern,$(SYNC_PATTERNS),--sync-pattern '$(pattern)')
+FANOUT_ARGS     := $(foreach pattern,$(FANOUT_SCOPE),--scope '$(pattern)')
+FLOORPLAN_ARGS  := $(CHECK_LEF_ARGS) $(SYNC_ARGS) --halo-x-um $(HALO_X_UM) --halo-y-um $(HALO_Y_UM)
+
+# ------------------------------------------------------------------
+# Layout checks
+# ------------------------------------------------------------------
+
+.PHONY: check-utilization check-floorplan check-floorplan-routed check-slvt check-fanout \
+        check-stage-balance checks
+
+check-utilization:
+	@python3 scripts/check_utilization.py --def $(CHECK_SCAN_DEF) $(CHECK_LEF_ARGS)
+
+check-floorplan:
+	@python3 scripts/check_floorplan.py --def $(CHECK_PLACED_DEF) --settings $(CHECK_SETTINGS) $(FLOORPLAN_ARGS)
+
+check-floorplan-routed:
+	@python3 scripts/check_floorplan.py --def $(CHECK_ROUTED_DEF) --settings $(CHECK_SETTINGS) --routed $(FLOORPLAN_ARGS)
+
+check-slvt:
+	@python3 scripts/check_slvt.py --def $(CHECK_ROUTED_DEF) $(CHECK_LEF_ARGS)
+
+check-fanout:
+	@python3 scripts/check_fanout.py --def $(CHECK_ROUTED_DEF) $(CHECK_LEF_ARGS) $(FANOUT_ARGS)
+
+# ------------------------------------------------------------------
+# Stage balance
+# ------------------------------------------------------------------
+
+# STAGE_DEF and STAGE_SPEF pick another layout; an empty STAGE_SPEF times a
+# placed one with estimated wires and ideal clocks.
+STAGE_DEF  ?= $(CHECK_ROUTED_DEF)
+STAGE_SPEF ?= $(CHECK_ROUTED_SPEF)
+
+check-stage-balance:
+	@mkdir -p $(CHECK_DIR)/stages
+	@STAGE_THREADS=$(CHECK_THREADS) STAGE_DEF=$(STAGE_DEF) STAGE_SPEF="$(STAGE_SPEF)" STAGE_SDC=$(CHECK_SDC) \
+	  STAGE_RC=$(CHECK_PLATFORM)/setRC.tcl STAGE_LEFS="$(CHECK_LEFS)" STAGE_LIBS="$(CHECK_LIBS)" \
+	  STAGE_PATTERNS='$(STAGE_PATTERNS)' STAGE_TABLE=$(CHECK_DIR)/stages/stages.txt \
+	  STAGE_REPORT=$(CHECK_DIR)/stages/worst_paths.rpt \
+	  openroad -exit -no_init -threads $(CHECK_THREADS) scripts/stage_timing.tcl > $(CHECK_DIR)/stages/timing.log 2>&1 \
+	  || { tail -n 20 $(CHECK_DIR)/stages/timing.log; rm -f $(CHECK_DIR)/stages/stages.txt; \
+	       echo "FAIL stage balance: the timing run failed, see $(CHECK_DIR)/stages/timing.log"; exit 1; }
+	@python3 scripts/check_stage_balance.py --table $(CHECK_DIR)/stages/stages.txt
+
+checks: check-utilization check-floorplan check-floorplan-routed check-slvt check-fanout \
+        check-stage-balance check-latency check-scan
+
+# ------------------------------------------------------------------
+# Seen to fail
+# ------------------------------------------------------------------
+
+CASES := tests/cases/checks
+
+# $(call expect_fail,name,command,patterns): the command must fail and print
+# every pattern, each a line of its own
+define expect_fail
+	@mkdir -p $(CHECK_DIR)/selftest
+	@if $(2) > $(CHECK_DIR)/selftest/$(1).log 2>&1; then \
+	  cat $(CHECK_DIR)/selftest/$(1).log; echo "check-selftest: $(1) passed a bad input"; exit 1; \
+	fi; \
+	for pattern in $(3); do \
+	  grep -Eq "$$pattern" $(CHECK_DIR)/selftest/$(1).log \
+	    || { cat $(CHECK_DIR)/selftest/$(1).log; echo "check-selftest: $(1) failed without '$$pattern'"; exit 1; }; \
+	done; \
+	echo "check-selftest: $(1) fails as it should: $$(grep '^FAIL' $(CHECK_DIR)/selftest/$(1).log | head -n 1)"
+endef
+
+FLOORPLAN_FAULTS := '^  \[fail\] outline' \
+                    '\[fail\] macro count.*is R0 \(expected MY\)' \
+                    '\[fail\] macro arrangement.*not in the north-east' \
+                    '\[fail\] macro grid.*off the 0.001 um grid' \
+                    '\[fail\] macro keep-outs.*open at' \
+                    '\[fail\] pin sides.*m_axis_tvalid on west' \
+                    '\[fail\] pin sides.*s_axis_a_\* pins are not all north' \
+                    '\[fail\] routing layer setting.*sets M8' \
+                    '\[fail\] signal routing.*scan_en on M8' \
+                    '\[fail\] scan chains.*core chains range 1 to 3' \
+                    '\[fail\] scan chains.*in no chain' \
+                    '\[fail\] scan chains.*synchronizer flops in chains' \
+                    '\[fail\] scan chains.*not on clk_core' \
+                    '^FAIL floorplan and scan targets: 9 of 9'
+
+.PHONY: check-selftest
+check-selftest:
+	@mkdir -p $(CHECK_DIR)/selftest
+	@python3 scripts/check_floorplan.py --def $(CASES)/floorplan_good.def \
+	  --settings $(CASES)/floorplan_settings.tcl $(FLOORPLAN_ARGS) > $(CHECK_DIR)/selftest/floorplan_good.log 2>&1 \
+	  || { cat $(CHECK_DIR)/selftest/floorplan_good.log; echo "check-selftest: the good floorplan case fails"; exit 1; }
+	@echo "check-selftest: the good floorplan case passes"
+	$(call expect_fail,floorplan,python3 scripts/check_floorplan.py --def $(CASES)/floorplan_faults.def \
+	  --settings $(CASES)/floorplan_settings_faults.tcl $(FLOORPLAN_ARGS),$(FLOORPLAN_FAULTS))
+	$(call expect_fail,utilization,python3 scripts/check_utilization.py --def $(CASES)/utilization_low.def \
+	  $(CHECK_LEF_ARGS),'^FAIL utilization 23.18%')
+	$(call expect_fail,slvt,python3 scripts/check_slvt.py --def $(CASES)/slvt_excess.def \
+	  $(CHECK_LEF_ARGS),'^FAIL SLVT share 40.00%')
+	$(call expect_fail,fanout,python3 scripts/check_fanout.py --def $(CASES)/fanout_twenty.def \
+	  $(CHECK_LEF_ARGS) $(FANOUT_ARGS),'^FAIL flop fanout: worst 20 sinks')
+	$(call expect_fail,stage_balance,python3 scripts/check_stage_balance.py \
+	  --table $(CASES)/stages_unbalanced.txt,'^FAIL stage balance: spread 150.7 ps')
+	$(call expect_fail,missing_input,python3 scripts/check_slvt.py --def $(CASES)/no_such.def \
+	  $(CHECK_LEF_ARGS),'^FAIL SLVT share cannot be measured: missing file')
+	@echo "check-selftest: every check fails on its bad input"
+
+CI_TARGETS += check-utilization check-floorplan check-selftest
