@@ -96,13 +96,6 @@ set_input_delay  {*}$apb_outside  -min 0    $apb_scan_input
 set_output_delay {*}$apb_outside  -max 2500 $apb_scan_output
 set_output_delay {*}$apb_outside  -min 0    $apb_scan_output
 
-# In functional mode no flop selects its scan input and the tester samples no
-# scan output. The layout flow, which leaves the test pins free, times both.
-if {![info exists ::env(SDC_FREE_TEST_PINS)] || $::env(SDC_FREE_TEST_PINS) != 1} {
-  set_false_path -from [concat $core_scan_inputs $apb_scan_input]
-  set_false_path -to   [concat $core_scan_outputs $apb_scan_output]
-}
-
 # Both test pins reach registers of both clocks. They are timed only where the
 # layout flow leaves them free.
 set test_inputs [get_ports {scan_en test_mode}]

@@ -50,36 +50,28 @@ set_timing_derate -cell_delay -late  1.10 $sram_cells
 # Port budgets, from the mean clock arrival
 # ------------------------------------------------------------------
 
+# Every port takes the tester's budget at 100 MHz.
 source /opt/signoff/sdc.tcl
 
 set core_outside [at_mean_arrival clk_core]
 set apb_outside  [at_mean_arrival clk_apb]
 
-# ingress A, B and C on clk_core
-set ingress_inputs  [get_ports -filter "direction == input"  s_axis_*]
-set ingress_outputs [get_ports -filter "direction == output" s_axis_*]
+# ingress A, B and C, and egress, on clk_core
+set core_inputs  [get_ports -filter "direction == input"  {s_axis_* m_axis_*}]
+set core_outputs [get_ports -filter "direction == output" {s_axis_* m_axis_*}]
 
-set_input_delay  {*}$core_outside -max 578 $ingress_inputs
-set_input_delay  {*}$core_outside -min 0   $ingress_inputs
-set_output_delay {*}$core_outside -max 578 $ingress_outputs
-set_output_delay {*}$core_outside -min 0   $ingress_outputs
-
-# egress on clk_core
-set egress_inputs  [get_ports -filter "direction == input"  m_axis_*]
-set egress_outputs [get_ports -filter "direction == output" m_axis_*]
-
-set_input_delay  {*}$core_outside -max 400 $egress_inputs
-set_input_delay  {*}$core_outside -min 0   $egress_inputs
-set_output_delay {*}$core_outside -max 400 $egress_outputs
-set_output_delay {*}$core_outside -min 0   $egress_outputs
+set_input_delay  {*}$core_outside -max 4000 $core_inputs
+set_input_delay  {*}$core_outside -min 0    $core_inputs
+set_output_delay {*}$core_outside -max 4000 $core_outputs
+set_output_delay {*}$core_outside -min 0    $core_outputs
 
 # configuration on clk_apb
 set apb_inputs  [get_ports -filter "direction == input"  apb_*]
 set apb_outputs [get_ports -filter "direction == output" apb_*]
 
-set_input_delay  {*}$apb_outside -max 2500 $apb_inputs
+set_input_delay  {*}$apb_outside -max 4000 $apb_inputs
 set_input_delay  {*}$apb_outside -min 0    $apb_inputs
-set_output_delay {*}$apb_outside -max 2500 $apb_outputs
+set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0    $apb_outputs
 
 # test: chains 0 to 15 on clk_core, chain 16 on clk_apb
@@ -90,7 +82,6 @@ set core_scan_outputs [get_ports [lmap chain $core_chains { format {scan_out[%d]
 set apb_scan_input    [get_ports {scan_in[16]}]
 set apb_scan_output   [get_ports {scan_out[16]}]
 
-# the tester's budgets at 100 MHz
 set_input_delay  {*}$core_outside -max 4000 $core_scan_inputs
 set_input_delay  {*}$core_outside -min 0    $core_scan_inputs
 set_output_delay {*}$core_outside -max 4000 $core_scan_outputs
@@ -99,15 +90,6 @@ set_input_delay  {*}$apb_outside  -max 4000 $apb_scan_input
 set_input_delay  {*}$apb_outside  -min 0    $apb_scan_input
 set_output_delay {*}$apb_outside  -max 4000 $apb_scan_output
 set_output_delay {*}$apb_outside  -min 0    $apb_scan_output
-
-# ------------------------------------------------------------------
-# Functional ports
-# ------------------------------------------------------------------
-
-# While the chains shift, every flop takes its scan input, so no functional
-# input is captured and the tester samples no functional output.
-set_false_path -from [concat $ingress_inputs $egress_inputs $apb_inputs]
-set_false_path -to   [concat $ingress_outputs $egress_outputs $apb_outputs]
 
 # ------------------------------------------------------------------
 # Crossings between clk_core and clk_apb
