@@ -276,7 +276,7 @@ module pallene_broadcast
 
     logic upper_q;
 
-    if (MULTIPLIERS == 2) begin : g_upper
+    if (MULTIPLIERS == 2 && l > 0) begin : g_upper
       // The second multiplier's A slot, once n mod 8 has wrapped below
       // the lane index.
       always_ff @(posedge clk) begin
