@@ -103,7 +103,15 @@ module pallene_egress (
 
   always_ff @(posedge out_clk) begin
     out_data_q <= next_word;
-    out_last_q <= next_word[54];
+  end
+
+  // TLAST is reset so that no control output is unknown after reset
+  always_ff @(posedge out_clk) begin
+    if (rst) begin
+      out_last_q <= 1'b0;
+    end else begin
+      out_last_q <= next_word[54];
+    end
   end
 
   always_ff @(posedge skid_clk) begin

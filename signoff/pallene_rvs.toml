@@ -40,6 +40,25 @@ name = "shift"
 sdc  = ["constraints/pallene_rvs_shift.sdc"]
 
 # ------------------------------------------------------------------
+# Test port budgets
+# ------------------------------------------------------------------
+
+# scan_in and scan_out are parked in func mode; the 400 ps budget
+# keeps the ports timed there without bounding a real path
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# every port in shift mode, at 40% of the 10 ns shift period
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ------------------------------------------------------------------
 # Scan added by the layout flow
 # ------------------------------------------------------------------
 
