@@ -266,15 +266,15 @@ package pallene_model_pkg;
 
   pixel_word_t closed_words [SLOPES][CLOSED_DEPTH][PIXELS];
   logic [3:0]  closed_tags  [SLOPES][CLOSED_DEPTH];
-  int          closed_head  [SLOPES];
-  int          closed_count [SLOPES];
-  int          model_errors;
+  int          closed_head  [SLOPES] = '{default: 0};
+  int          closed_count [SLOPES] = '{default: 0};
+  int          model_errors = 0;
 
   // frame control
-  bit          tag_mismatch;
+  bit          tag_mismatch     = 0;
   pixel_word_t solved_words [$];
   logic [3:0]  solved_tags  [$];
-  int          discarded_frames;
+  int          discarded_frames = 0;
 
   function automatic void reset_framing();
     for (int s = 0; s < SLOPES; s++) begin

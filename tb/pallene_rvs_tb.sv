@@ -148,7 +148,8 @@ module pallene_rvs_tb;
 
   task automatic finish_run();
     if (errors == 0) begin
-      $display("test %s: %0d frames and %0d words checked", test_name, frames_checked, words_checked);
+      $display("test %s: %0d frames and %0d words checked, %0d with a winner, %0d valid",
+               test_name, frames_checked, words_checked, words_won, words_valid);
       $display("BENCH PASS");
     end else begin
       $display("test %s: %0d errors", test_name, errors);
@@ -192,6 +193,8 @@ module pallene_rvs_tb;
       accepted_beats[s] = 0;
       beat_head[s]      = 0;
       beat_count[s]     = 0;
+      source_pending[s] = 0;
+      source_held[s]    = '0;
     end
   end
 
@@ -388,6 +391,8 @@ module pallene_rvs_tb;
   int           frames_checked   = 0;
   int           frames_started   = 0;
   int           words_checked    = 0;
+  int           words_won        = 0;
+  int           words_valid      = 0;
   longint       frame_start_cycles [$];
   logic [3:0]   checked_tags     [$];
   logic [127:0] file_expect      [int];
@@ -500,6 +505,8 @@ module pallene_rvs_tb;
 
     // next word
     words_checked++;
+    words_won   += (word[47:32] != 16'hFFFF) ? 1 : 0;
+    words_valid += word[55] ? 1 : 0;
     check_rank++;
     if (check_rank == 2) begin
       check_rank = 0;
@@ -591,7 +598,7 @@ module pallene_rvs_tb;
         end
       end
     end
-    if (model_errors > 0) begin
+    if (core_reset_seen && model_errors > 0) begin
       fail("a slope closed more frames than the model holds");
       model_errors = 0;
     end
@@ -1219,7 +1226,11 @@ module pallene_rvs_tb;
     wait_frames_started(2);
     wait_pixel(1, 10);
 
-    // results back up into the queue, the loader and the ingress
+    // results back up into the queue, the loader and the ingress; the stop
+    // falls between the two words of a pixel to leave an odd credit count
+    while (check_rank != 1) begin
+      @(posedge clk_core);
+    end
     sink_mode = SINK_STOP;
     for (int f = 2; f < 5; f++) begin
       push_frames(4'(f), 0, 0, 8);
