@@ -5,11 +5,11 @@
 
 module pallene_rvs_tb;
 
-  import pallene_model_pkg::*;
-  import pallene_tb_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import pallene_model_pkg::*;
+  import pallene_tb_pkg::*;
 
   // ================================================================
   // Design under test
@@ -133,8 +133,12 @@ module pallene_rvs_tb;
   // Errors and end of run
   // ================================================================
 
-  int    errors    = 0;
-  string test_name = "";
+  int    errors         = 0;
+  string test_name      = "";
+  int    frames_checked = 0;
+  int    words_checked  = 0;
+  int    words_won      = 0;
+  int    words_valid    = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -174,11 +178,13 @@ module pallene_rvs_tb;
   beat_t  beat_store     [SLOPES][BEAT_DEPTH];
   int     beat_head      [SLOPES];
   int     beat_count     [SLOPES];
-  bit    source_taken   [SLOPES];
-  int    source_rate    [SLOPES];
-  bit    source_hold    [SLOPES];
-  int    accepted_beats [SLOPES];
-  longint accept_cycles [SLOPES][2 * PIXELS];
+  bit     source_taken   [SLOPES];
+  int     source_rate    [SLOPES];
+  bit     source_hold    [SLOPES];
+  int     accepted_beats [SLOPES];
+  bit     source_pending [SLOPES];
+  beat_t  source_held    [SLOPES];
+  longint accept_cycles  [SLOPES][2 * PIXELS];
 
   initial begin
     for (int s = 0; s < SLOPES; s++) begin
@@ -388,11 +394,7 @@ module pallene_rvs_tb;
   int           check_rank       = 0;
   logic [63:0]  candidate_mask   = '0;
   result_pair_t candidate_result [64];
-  int           frames_checked   = 0;
   int           frames_started   = 0;
-  int           words_checked    = 0;
-  int           words_won        = 0;
-  int           words_valid      = 0;
   longint       frame_start_cycles [$];
   logic [3:0]   checked_tags     [$];
   logic [127:0] file_expect      [int];
@@ -532,8 +534,6 @@ module pallene_rvs_tb;
   bit    core_reset_seen   = 0;
   bit    egress_pending    = 0;
   logic [64:0] egress_held = '0;
-  bit    source_pending    [SLOPES];
-  beat_t source_held       [SLOPES];
   bit    watch_tready      = 0;
 
   function automatic void flush_core();
@@ -574,7 +574,8 @@ module pallene_rvs_tb;
     // no unknown control output once reset has acted
     if (core_reset_seen) begin
       if ($isunknown({source_ready[0], source_ready[1], source_ready[2], m_axis_tvalid, m_axis_tlast})) begin
-        fail("unknown value on a core control output");
+        fail($sformatf("unknown value on a core control output: tready %b%b%b, tvalid %b, tlast %b",
+                       source_ready[0], source_ready[1], source_ready[2], m_axis_tvalid, m_axis_tlast));
       end
     end
 
@@ -668,7 +669,7 @@ module pallene_rvs_tb;
       fail("apb_pready is not 1 out of reset");
     end
     if (apb_reset_seen && $isunknown({apb_pready, apb_pslverr})) begin
-      fail("unknown value on an APB control output");
+      fail($sformatf("unknown value on an APB control output: pready %b, pslverr %b", apb_pready, apb_pslverr));
     end
   end
 
@@ -1101,12 +1102,15 @@ module pallene_rvs_tb;
 
   // loads the file and holds the model to its expected words
   task automatic load_directed();
-    int at;
-    int cases;
+    int    at;
+    int    cases;
+    string path;
+    path = "tests/cases/directed.hex";
+    void'($value$plusargs("cases=%s", path));
     for (int i = 0; i < 8192; i++) begin
       directed_memory[i] = '1;
     end
-    $readmemh("tests/cases/directed.hex", directed_memory);
+    $readmemh(path, directed_memory);
     at    = 0;
     cases = 0;
     while (directed_memory[at] != 32'd0) begin
@@ -1115,7 +1119,7 @@ module pallene_rvs_tb;
       int          count;
       int          tag;
       if (directed_memory[at] === '1 || at > 8000) begin
-        fail("tests/cases/directed.hex is missing or has no end mark");
+        fail($sformatf("%s is missing or has no end mark", path));
         finish_run();
       end
       count = directed_memory[at][7:0];
@@ -1152,7 +1156,7 @@ module pallene_rvs_tb;
       fail("no directed cases read");
       finish_run();
     end
-    $display("directed: model agrees with %0d cases of the file", cases);
+    $display("directed: model checked against %0d cases of %s", cases, path);
   endtask
 
   task automatic run_directed();

@@ -11,6 +11,10 @@ hold both the model and the design to them. A few results are also given as
 hand-computed numbers and asserted below.
 
 Usage: python3 tests/cases/gen_directed.py > tests/cases/directed.hex
+       python3 tests/cases/gen_directed.py --bad > tests/cases/directed_bad.hex
+
+With --bad, the expected range of the integer K_B case (frame tag 3, pixel 0,
+rank 0) is raised by one LSB, and the testbench must fail on that file.
 """
 
 import random
@@ -239,11 +243,16 @@ def slope_words(peaks):
 
 
 def main():
+    bad = "--bad" in sys.argv[1:]
     rng = random.Random(20261222)
     cases = frames(rng)
     hand_checks(cases)
     out = sys.stdout
-    out.write("// directed.hex, written by tests/cases/gen_directed.py; do not edit\n")
+    if bad:
+        out.write("// directed_bad.hex, written by tests/cases/gen_directed.py --bad; do not edit\n")
+        out.write("// the integer K_B case expects range 6401, so the testbench must fail\n")
+    else:
+        out.write("// directed.hex, written by tests/cases/gen_directed.py; do not edit\n")
     out.write("// frame: {tag, pixel count}, 14 registers, then per pixel\n")
     out.write("// 3 x (peak count, 8 halves) and 4 words of expected rank 0 and rank 1\n")
     for tag, cfg, pixels in cases:
@@ -258,6 +267,8 @@ def main():
             ranks = solve(cfg, *slopes)
             for rank in range(2):
                 word = egress_word(ranks[rank], pixel, rank, tag)
+                if bad and tag == 3 and pixel == 0 and rank == 0:
+                    word += 1
                 out.write("%08x %08x\n" % (word & 0xFFFFFFFF, word >> 32))
     out.write("// end\n00000000\n")
 
