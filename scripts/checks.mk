@@ -20,6 +20,7 @@ CHECK_ROUTED_SPEF ?= $(CHECK_RESULTS)/8_route.spef
 CHECK_CHAIN_REPORT ?= $(if $(FLOW_REPORTS),$(FLOW_REPORTS),$(CURDIR)/build/flow/reports)/scan_chains.rpt
 CHECK_SETTINGS    ?= flow/settings.tcl
 CHECK_SDC         ?= constraints/pallene_rvs_func.sdc
+CHECK_LANES       ?= $(if $(LANES),$(LANES),4)
 
 CHECK_LEFS := $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
               $(foreach flavour,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -100,6 +101,52 @@ check-stage-balance:
 	       echo "FAIL stage balance: the timing run failed, see $(CHECK_DIR)/stages/timing.log"; exit 1; }
 	@python3 scripts/check_stage_balance.py --table $(CHECK_DIR)/stages/stages.txt
 
+# ------------------------------------------------------------------
+# Simulations
+# ------------------------------------------------------------------
+
+CHECK_VERILATOR := verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+                   -Wno-TIMESCALEMOD
+
+LATENCY_DIR     := $(CHECK_DIR)/latency
+LATENCY_SOURCES := rtl/pallene_pkg.sv $(filter-out rtl/pallene_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+                   $(sort $(wildcard tb/models/*.sv)) \
+                   tests/latency/latency_events_pkg.sv tests/latency/latency_bank_probe.sv \
+                   tests/latency/latency_lane_probe.sv tests/latency/tb_latency.sv
+
+.PHONY: check-latency check-scan check-scan-case
+
+check-latency:
+	@mkdir -p $(LATENCY_DIR)
+	@rm -f $(LATENCY_DIR)/latency.txt
+	@$(CHECK_VERILATOR) --top-module tb_latency -GLANES=$(CHECK_LANES) $(addprefix $(CURDIR)/,$(LATENCY_SOURCES)) \
+	  --Mdir $(LATENCY_DIR)/obj > $(LATENCY_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(LATENCY_DIR)/build.log; echo "FAIL read-to-score latency: the testbench does not build"; exit 1; }
+	@$(LATENCY_DIR)/obj/Vtb_latency +table=$(LATENCY_DIR)/latency.txt > $(LATENCY_DIR)/run.log 2>&1 \
+	  || { tail -n 5 $(LATENCY_DIR)/run.log; echo "FAIL read-to-score latency: the testbench stopped"; exit 1; }
+	@python3 scripts/check_latency.py --table $(LATENCY_DIR)/latency.txt --lanes $(CHECK_LANES)
+
+# $(call scan_shift,folder,netlist,setup options): chain table and cell
+# views from the netlist, then the shift testbench on it
+define scan_shift
+	@mkdir -p $(1)
+	@rm -f $(1)/run.log
+	@python3 scripts/scan_setup.py --netlist $(2) $(CHECK_LEF_ARGS) --models $(CHECK_PLATFORM)/verilog/stdcell \
+	  --macro-model tb/models/fakeram7_64x256.sv --macro-model tb/models/fakeram7_128x64.sv $(3) --out $(1)
+	@cd $(1) && $(CHECK_VERILATOR) --top-module tb_scan --timescale 1ns/1ps --x-assign unique --x-initial unique \
+	  -I. -f models.f netlist.v $(CURDIR)/tests/scan/tb_scan.sv --Mdir obj > build.log 2>&1 \
+	  || { tail -n 20 build.log; echo "FAIL scan shift: the testbench does not build"; exit 1; }
+	@cd $(1) && ./obj/Vtb_scan +verilator+rand+reset+2 > run.log 2>&1; status=$$?; \
+	  grep -E '^(chain|PASS|FAIL)' run.log; \
+	  [ $$status -eq 0 ] && grep -q '^PASS scan shift' run.log
+endef
+
+check-scan:
+	$(call scan_shift,$(CHECK_DIR)/scan,$(CHECK_NETLIST),--chain-report $(CHECK_CHAIN_REPORT))
+
+check-scan-case:
+	$(call scan_shift,$(CHECK_DIR)/scan_case,$(CURDIR)/tests/cases/checks/scan_stuck_enable.v,)
+
 checks: check-utilization check-floorplan check-floorplan-routed check-slvt check-fanout \
         check-stage-balance check-latency check-scan
 
@@ -155,6 +202,10 @@ check-selftest:
 	  $(CHECK_LEF_ARGS) $(FANOUT_ARGS),'^FAIL flop fanout: worst 20 sinks')
 	$(call expect_fail,stage_balance,python3 scripts/check_stage_balance.py \
 	  --table $(CASES)/stages_unbalanced.txt,'^FAIL stage balance: spread 150.7 ps')
+	$(call expect_fail,latency,python3 scripts/check_latency.py --table $(CASES)/latency_uneven.txt \
+	  --lanes 4,'^FAIL read-to-score latency: latency varies' 'latency 15 exceeds 14')
+	$(call expect_fail,scan,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-case,\
+	  '^chain  5 .* [1-9][0-9]* wrong' '^FAIL scan shift: 1 of 17 chains')
 	$(call expect_fail,missing_input,python3 scripts/check_slvt.py --def $(CASES)/no_such.def \
 	  $(CHECK_LEF_ARGS),'^FAIL SLVT share cannot be measured: missing file')
 	@echo "check-selftest: every check fails on its bad input"
