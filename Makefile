@@ -7,19 +7,22 @@ SHELL := /bin/bash
 
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
+include tools/layout.mk
 
 # ------------------------------------------------------------------
 # Layout settings
 # ------------------------------------------------------------------
 
 FLOW_DIR       := build/flow
-FLOW_RESULTS   := $(CURDIR)/$(FLOW_DIR)/results
+RESULTS        := $(FLOW_DIR)/results
+FLOW_RESULTS   := $(CURDIR)/$(RESULTS)
 FLOW_REPORTS   := $(CURDIR)/$(FLOW_DIR)/reports
 FLOW_LOGS      := $(FLOW_DIR)/logs
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 THREADS        := 8
 NETLIST        := $(CURDIR)/$(SYNTH_NETLIST)
-FLOW_SDC       := $(CURDIR)/constraints/pallene_rvs_func.sdc
+SDC_FILE       := constraints/pallene_rvs_func.sdc
+FLOW_SDC       := $(CURDIR)/$(SDC_FILE)
 FLOW_SDC_SHIFT := $(CURDIR)/constraints/pallene_rvs_shift.sdc
 SYNC_INSTANCES  = $(shell python3 flow/sync_instances.py rtl/*.sv)
 PLACED_DEF     := $(CURDIR)/$(FLOW_DIR)/placed.def
@@ -29,7 +32,7 @@ SIGNOFF_CONFIG := signoff/pallene_rvs.toml
 
 export PLATFORM_DIR THREADS FLOW_RESULTS FLOW_REPORTS NETLIST FLOW_SDC SYNC_INSTANCES PLACED_DEF
 
-FLOW_COMMON := flow/settings.tcl flow/load.tcl
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILE)
 
 # wall time and peak memory of each step, where the timer is installed
 TIMER = $(if $(wildcard /usr/bin/time),/usr/bin/time -f "%e s %M kB" -o $(FLOW_LOGS)/$(1).time,)
@@ -41,47 +44,73 @@ TIMER = $(if $(wildcard /usr/bin/time),/usr/bin/time -f "%e s %M kB" -o $(FLOW_L
 FREE_TEST_PINS ?= 0
 
 define run_layout
-	@mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
+	@mkdir -p $(RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
 	@echo "layout: $(1)"
-	@SDC_FREE_TEST_PINS=$(2) $(call TIMER,$(1)) $(PNR_RUN) flow/$(3).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
+	@SDC_FREE_TEST_PINS=$(2) $(call TIMER,$(1)) $(LAYOUT_RUN) flow/$(3).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
 	  || { tail -n 25 $(FLOW_LOGS)/$(1).log; echo "layout: $(1) failed, see $(FLOW_LOGS)/$(1).log"; exit 1; }
 	@if [ -f $(FLOW_LOGS)/$(1).time ]; then echo "layout: $(1) took $$(cat $(FLOW_LOGS)/$(1).time)"; fi
 endef
 
 # ------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------
+
+# Stages depend on a stamp of each input, which holds its checksum and is
+# rewritten only when the checksum changes. A file touched without a change
+# then rebuilds nothing, and a stage whose output comes out the same stops
+# the rebuild there.
+STAMP_DIR := $(FLOW_DIR)/stamps
+stamps     = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+
+# $(call refresh_stamp,file,stamp)
+refresh_stamp = mkdir -p $(dir $(2)) && sum=$$(sha256sum < $(1) | cut -d ' ' -f 1) \
+                && { [ "$$(cat $(2) 2>/dev/null)" = "$$sum" ] || echo $$sum > $(2); }
+
+# Stamps of sources are brought up to date as the Makefile is read, so that
+# make -n also ignores a touched source.
+STAMPED_SOURCES := $(wildcard flow/*.tcl flow/*.py constraints/*.sdc)
+
+$(foreach file,$(STAMPED_SOURCES),$(shell $(call refresh_stamp,$(file),$(call stamps,$(file)))))
+
+$(call stamps,$(STAMPED_SOURCES)): ;
+
+$(STAMP_DIR)/build/%.sha256: build/%
+	@$(call refresh_stamp,$<,$@)
+
+# ------------------------------------------------------------------
 # Layout stages
 # ------------------------------------------------------------------
 
-$(FLOW_RESULTS)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/sync_instances.py $(FLOW_COMMON)
+$(RESULTS)/1_floorplan.odb: $(call stamps,$(SYNTH_NETLIST) flow/floorplan.tcl flow/sync_instances.py $(FLOW_COMMON))
 	$(call run_layout,1_floorplan,$(FREE_TEST_PINS),floorplan)
 
-$(FLOW_RESULTS)/2_scan_replace.odb: $(FLOW_RESULTS)/1_floorplan.odb flow/scan_replace.tcl
+$(RESULTS)/2_scan_replace.odb: $(call stamps,$(RESULTS)/1_floorplan.odb flow/scan_replace.tcl $(FLOW_COMMON))
 	$(call run_layout,2_scan_replace,$(FREE_TEST_PINS),scan_replace)
 
-$(FLOW_RESULTS)/3_pdn.odb: $(FLOW_RESULTS)/2_scan_replace.odb flow/pdn.tcl
+$(RESULTS)/3_pdn.odb: $(call stamps,$(RESULTS)/2_scan_replace.odb flow/pdn.tcl $(FLOW_COMMON))
 	$(call run_layout,3_pdn,$(FREE_TEST_PINS),pdn)
 
-$(FLOW_RESULTS)/4_place_global.odb: $(FLOW_RESULTS)/3_pdn.odb flow/place_global.tcl
+$(RESULTS)/4_place_global.odb: $(call stamps,$(RESULTS)/3_pdn.odb flow/place_global.tcl $(FLOW_COMMON))
 	$(call run_layout,4_place_global,$(FREE_TEST_PINS),place_global)
 
-$(FLOW_RESULTS)/5_scan_stitch.odb: $(FLOW_RESULTS)/4_place_global.odb flow/scan_stitch.tcl
+$(RESULTS)/5_scan_stitch.odb: $(call stamps,$(RESULTS)/4_place_global.odb flow/scan_stitch.tcl $(FLOW_COMMON))
 	$(call run_layout,5_scan_stitch,$(FREE_TEST_PINS),scan_stitch)
 
-$(FLOW_RESULTS)/6_place_detail.odb: $(FLOW_RESULTS)/5_scan_stitch.odb flow/place_detail.tcl
+$(RESULTS)/6_place_detail.odb: $(call stamps,$(RESULTS)/5_scan_stitch.odb flow/place_detail.tcl $(FLOW_COMMON))
 	$(call run_layout,6_place_detail,$(FREE_TEST_PINS),place_detail)
 
-$(FLOW_REPORTS)/placed_summary.rpt: $(FLOW_RESULTS)/6_place_detail.odb flow/report_placed.tcl
+$(FLOW_REPORTS)/placed_summary.rpt: $(call stamps,$(RESULTS)/6_place_detail.odb flow/report_placed.tcl $(FLOW_COMMON))
 	$(call run_layout,report_placed,0,report_placed)
 	@cat $@
 
 .PHONY: floorplan scan_replace pdn place_global scan_stitch place_detail place report
 
-floorplan:    $(FLOW_RESULTS)/1_floorplan.odb
-scan_replace: $(FLOW_RESULTS)/2_scan_replace.odb
-pdn:          $(FLOW_RESULTS)/3_pdn.odb
-place_global: $(FLOW_RESULTS)/4_place_global.odb
-scan_stitch:  $(FLOW_RESULTS)/5_scan_stitch.odb
-place_detail: $(FLOW_RESULTS)/6_place_detail.odb
+floorplan:    $(RESULTS)/1_floorplan.odb
+scan_replace: $(RESULTS)/2_scan_replace.odb
+pdn:          $(RESULTS)/3_pdn.odb
+place_global: $(RESULTS)/4_place_global.odb
+scan_stitch:  $(RESULTS)/5_scan_stitch.odb
+place_detail: $(RESULTS)/6_place_detail.odb
 report:       $(FLOW_REPORTS)/placed_summary.rpt
 place:        report
 
@@ -93,12 +122,12 @@ place:        report
 # a macro off grid, overlapping or outside the core, and an open supply pin.
 .PHONY: check-flow ci-flow early test-flow-check
 
-check-flow: $(FLOW_RESULTS)/5_scan_stitch.odb flow/check_placed.tcl $(FLOW_SDC_SHIFT)
+check-flow: $(RESULTS)/5_scan_stitch.odb flow/check_placed.tcl $(FLOW_SDC_SHIFT)
 	@CHECK_STAGE=5_scan_stitch CHECK_SDC=$(FLOW_SDC) CHECK_SDC_SHIFT=$(FLOW_SDC_SHIFT) \
 	  $(MAKE) --no-print-directory run-check CHECK_NAME=check_placed
 
 ci-flow: check-flow
-	@$(PNR_RUN) flow/write_def.tcl > $(FLOW_LOGS)/placed_def.log 2>&1 \
+	@$(LAYOUT_RUN) flow/write_def.tcl > $(FLOW_LOGS)/placed_def.log 2>&1 \
 	  || { tail -n 25 $(FLOW_LOGS)/placed_def.log; exit 1; }
 	@echo "layout: placed DEF in $(PLACED_DEF)"
 
@@ -116,7 +145,7 @@ FLOW_CASES := tests/cases/flow_unmatched_constraint.sdc:matches.nothing \
               tests/cases/flow_macro_overlap.tcl:off.the.site \
               tests/cases/flow_open_supply.tcl:is.not.on.VSS
 
-test-flow-check: $(FLOW_RESULTS)/5_scan_stitch.odb flow/check_placed.tcl $(sort $(foreach case,$(FLOW_CASES),$(word 1,$(subst :, ,$(case)))))
+test-flow-check: $(RESULTS)/5_scan_stitch.odb flow/check_placed.tcl $(sort $(foreach case,$(FLOW_CASES),$(word 1,$(subst :, ,$(case)))))
 	@for entry in $(FLOW_CASES); do \
 	  case=$${entry%%:*}; expected=$${entry#*:}; \
 	  sdc=$(FLOW_SDC); shift=$(FLOW_SDC_SHIFT); edit=""; \
@@ -138,7 +167,7 @@ test-flow-check: $(FLOW_RESULTS)/5_scan_stitch.odb flow/check_placed.tcl $(sort 
 # Below about 1,000 pixels across the viewer leaves out the standard cells.
 # Sixteen colours keep the committed file near 150 kB.
 .PHONY: picture
-picture: $(FLOW_RESULTS)/6_place_detail.odb flow/picture.tcl
+picture: $(RESULTS)/6_place_detail.odb flow/picture.tcl
 	@mkdir -p runs $(FLOW_LOGS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/6_place_detail.def \
 	  PICTURE_PNG=$(CURDIR)/$(FLOW_DIR)/placed.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
@@ -160,4 +189,4 @@ CI_TARGETS += ci-flow test-flow-check
 ci: $(CI_TARGETS)
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(PLACED_DEF)
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(STAMP_DIR) $(PLACED_DEF)
