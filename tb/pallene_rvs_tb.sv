@@ -1249,7 +1249,6 @@ module pallene_rvs_tb;
   endtask
 
   task automatic run_commit();
-    logic [31:0] status;
     start_up();
     commit_config(random_config());
     for (int f = 0; f < 8; f++) begin
@@ -1307,7 +1306,6 @@ module pallene_rvs_tb;
     commit(1);
     wait_commit_done();
     check_flags();
-    apb_read(ADDR_STATUS, status);
     push_frames(4'd9, 1, 0, 8);
     wait_quiet();
   endtask
@@ -1684,7 +1682,6 @@ module pallene_rvs_tb;
 
   initial begin
     int unsigned seed;
-    longint      limit_ns;
 
     $timeformat(-9, 3, " ns", 0);
     rst_core_n = 1'b0;
