@@ -67,8 +67,10 @@
       "+test=framing",
       "+test=one_beat",
       "+test=random +seed=1",
-      "+test=registers"
-    ]
+      "+test=registers",
+      "+test=xcheck"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/pallene_model_pkg.sv",

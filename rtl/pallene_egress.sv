@@ -105,12 +105,13 @@ module pallene_egress (
     out_data_q <= next_word;
   end
 
-  // TLAST is reset so that no control output is unknown after reset
+  // TLAST is reset and loads only a real word, so no control output is
+  // unknown after reset
   always_ff @(posedge out_clk) begin
     if (rst) begin
       out_last_q <= 1'b0;
     end else begin
-      out_last_q <= next_word[54];
+      out_last_q <= next_word[54] & (skid_valid_q | pending_q);
     end
   end
 

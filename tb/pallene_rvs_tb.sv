@@ -163,7 +163,7 @@ module pallene_rvs_tb;
   endtask
 
   function automatic string describe(input logic [63:0] word);
-    /*verilator no_inline_task*/
+    
     return $sformatf("range %0d velocity %0d score %0d channel %0d rank %0d valid %0d tag %0d u %b",
                      word[15:0], $signed(word[31:16]), word[47:32], word[53:48], word[54],
                      word[55], word[59:56], word[61:60]);
@@ -403,7 +403,7 @@ module pallene_rvs_tb;
   bit           seen_integer_kb  = 0;
 
   function automatic int lowest_bit(input logic [63:0] mask);
-    /*verilator no_inline_task*/
+    
     for (int c = 0; c < 64; c++) begin
       if (mask[c]) begin
         return c;
@@ -674,7 +674,7 @@ module pallene_rvs_tb;
   end
 
   function automatic int visible_index(input logic [11:0] address);
-    /*verilator no_inline_task*/
+    
     for (int i = 0; i < VISIBLE; i++) begin
       if (visible_address(i) == {address[11:2], 2'b00}) begin
         return i;
