@@ -13,7 +13,7 @@ CHECK_PLATFORM    ?= $(FLOW_HOME)/platforms/asap7
 CHECK_RESULTS     ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS),$(CURDIR)/build/flow/results)
 
 CHECK_SCAN_DEF    ?= $(CHECK_RESULTS)/2_scan_replace.def
-CHECK_PLACED_DEF  ?= $(CHECK_RESULTS)/6_place_detail.def
+CHECK_PLACED_DEF  ?= $(if $(PLACED_DEF),$(PLACED_DEF),$(CHECK_RESULTS)/6_place_detail.def)
 CHECK_NETLIST     ?= $(CHECK_RESULTS)/6_place_detail.v
 CHECK_ROUTED_DEF  ?= $(CHECK_RESULTS)/8_route.def
 CHECK_ROUTED_SPEF ?= $(CHECK_RESULTS)/8_route.spef
@@ -37,6 +37,11 @@ CHECK_LIBS := $(foreach flavour,LVT RVT SLVT, \
               $(CHECK_PLATFORM)/lib/NLDM/fakeram7_128x64.lib
 
 CHECK_LEF_ARGS := $(addprefix --lef ,$(CHECK_LEFS))
+
+# Layout steps that write those inputs, where the including Makefile has
+# them; they are read with the rules, so it sets them before the include.
+CHECK_SCAN_DEPS   ?= $(if $(RESULTS),$(RESULTS)/2_scan_replace.odb)
+CHECK_PLACED_DEPS ?= $(if $(PLACED_DEF),ci-flow)
 
 # ------------------------------------------------------------------
 # Design names and limits
@@ -66,10 +71,10 @@ FLOORPLAN_ARGS  := $(CHECK_LEF_ARGS) $(SYNC_ARGS) --halo-x-um $(HALO_X_UM) --hal
 .PHONY: check-utilization check-floorplan check-floorplan-routed check-slvt check-fanout \
         check-stage-balance checks
 
-check-utilization:
+check-utilization: $(CHECK_SCAN_DEPS)
 	@python3 scripts/check_utilization.py --def $(CHECK_SCAN_DEF) $(CHECK_LEF_ARGS)
 
-check-floorplan:
+check-floorplan: $(CHECK_PLACED_DEPS)
 	@python3 scripts/check_floorplan.py --def $(CHECK_PLACED_DEF) --settings $(CHECK_SETTINGS) $(FLOORPLAN_ARGS)
 
 check-floorplan-routed:
