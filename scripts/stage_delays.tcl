@@ -3,9 +3,8 @@
 # Worst data delay of each lane stage
 # ------------------------------------------------------------------
 
-# Sourced in a session that holds the timed design. STAGE_PATTERNS lists
-# stage=pattern pairs of capture register names, STAGE_TABLE names the table
-# and STAGE_REPORT the worst path of each stage.
+# The design must be loaded, with its constraints and parasitics, before this
+# file is sourced.
 
 set stage_patterns $::env(STAGE_PATTERNS)
 set table_path     $::env(STAGE_TABLE)
