@@ -90,14 +90,16 @@ check-fanout:
 # Stage balance
 # ------------------------------------------------------------------
 
-# STAGE_DEF and STAGE_SPEF pick another layout; an empty STAGE_SPEF times a
-# placed one with estimated wires and ideal clocks.
-STAGE_DEF  ?= $(CHECK_ROUTED_DEF)
-STAGE_SPEF ?= $(CHECK_ROUTED_SPEF)
+# STAGE_DEF and STAGE_SPEF pick another layout; an empty STAGE_SPEF estimates
+# wires from placement, and STAGE_CLOCKS=ideal times one without a clock tree.
+STAGE_DEF    ?= $(CHECK_ROUTED_DEF)
+STAGE_SPEF   ?= $(CHECK_ROUTED_SPEF)
+STAGE_CLOCKS ?= propagated
 
 check-stage-balance:
 	@mkdir -p $(CHECK_DIR)/stages
-	@STAGE_THREADS=$(CHECK_THREADS) STAGE_DEF=$(STAGE_DEF) STAGE_SPEF="$(STAGE_SPEF)" STAGE_SDC=$(CHECK_SDC) \
+	@STAGE_THREADS=$(CHECK_THREADS) STAGE_DEF=$(STAGE_DEF) STAGE_SPEF="$(STAGE_SPEF)" STAGE_CLOCKS=$(STAGE_CLOCKS) \
+	  STAGE_SDC=$(CHECK_SDC) \
 	  STAGE_RC=$(CHECK_PLATFORM)/setRC.tcl STAGE_LEFS="$(CHECK_LEFS)" STAGE_LIBS="$(CHECK_LIBS)" \
 	  STAGE_PATTERNS='$(STAGE_PATTERNS)' STAGE_TABLE=$(CHECK_DIR)/stages/stages.txt \
 	  STAGE_REPORT=$(CHECK_DIR)/stages/worst_paths.rpt \

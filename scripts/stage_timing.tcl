@@ -22,14 +22,17 @@ read_sdc $::env(STAGE_SDC)
 # Parasitics and clocks
 # ------------------------------------------------------------------
 
-# Without a clock tree the propagated arrival at each flop is one huge net, so
-# a placed layout is timed with ideal clocks.
 if {$::env(STAGE_SPEF) ne ""} {
   read_spef $::env(STAGE_SPEF)
-  set_propagated_clock [all_clocks]
 } else {
   source $::env(STAGE_RC)
   estimate_parasitics -placement
+}
+
+# Before the clock tree each clock is one huge net, so a placed layout is
+# timed with ideal clocks.
+if {$::env(STAGE_CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
 }
 
 source [file join [file dirname [info script]] stage_delays.tcl]
