@@ -3,7 +3,7 @@
 # Sign-off configuration of the solver block
 # ------------------------------------------------------------------
 
-include = "signoff/pallene_rvs.limits.toml"
+include = ["signoff/pallene_rvs.limits.toml", "signoff/pallene_rvs_power.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------
