@@ -103,7 +103,10 @@ $(FLOW_REPORTS)/placed_summary.rpt: $(call stamps,$(RESULTS)/6_place_detail.odb 
 	$(call run_layout,report_placed,0,report_placed)
 	@cat $@
 
-.PHONY: floorplan scan_replace pdn place_global scan_stitch place_detail place report
+$(RESULTS)/7_cts.odb: $(call stamps,$(RESULTS)/6_place_detail.odb flow/cts.tcl $(FLOW_COMMON))
+	$(call run_layout,7_cts,$(FREE_TEST_PINS),cts)
+
+.PHONY: floorplan scan_replace pdn place_global scan_stitch place_detail place report cts
 
 floorplan:    $(RESULTS)/1_floorplan.odb
 scan_replace: $(RESULTS)/2_scan_replace.odb
@@ -113,6 +116,7 @@ scan_stitch:  $(RESULTS)/5_scan_stitch.odb
 place_detail: $(RESULTS)/6_place_detail.odb
 report:       $(FLOW_REPORTS)/placed_summary.rpt
 place:        report
+cts:          $(RESULTS)/7_cts.odb
 
 # ------------------------------------------------------------------
 # Checks of the placed layout

@@ -36,6 +36,20 @@ lappend slow_libs \
   $platform/lib/NLDM/fakeram7_64x256.lib \
   $platform/lib/NLDM/fakeram7_128x64.lib
 
+# fast corner for hold, with the same typical macro views
+set fast_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend fast_libs \
+    $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+lappend fast_libs \
+  $platform/lib/NLDM/fakeram7_64x256.lib \
+  $platform/lib/NLDM/fakeram7_128x64.lib
+
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC*}
 
 # ------------------------------------------------------------------
@@ -113,3 +127,17 @@ set clock_layers     M4-M7
 set density_margin   0.10        ;# over the free area's starting fill
 set place_seed       1
 set setup_margin     0           ;# ps kept in hand by setup repair
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+set clock_wire_layer   M5
+set sram_clock_lead    60        ;# ps, SRAM clock pins ahead of their channel registers
+set sram_buffer        BUFx12f_ASAP7_75t_R
+set sram_tap_buffer    BUFx12f_ASAP7_75t_R
+set sram_tap_delay_min 50        ;# ps, tap to SRAM pin, range of the nets tried
+set sram_tap_delay_max 150
+set sram_tap_tries     12
+set cts_setup_margin   10        ;# ps kept in hand for routing
+set hold_margin        5         ;# ps, at SS and FF
