@@ -1081,7 +1081,9 @@ module pallene_rvs_tb;
   // Directed cases
   // ================================================================
 
-  logic [31:0]  directed_memory [0:8191];
+  localparam int DIRECTED_WORDS = 16384;
+
+  logic [31:0]  directed_memory [DIRECTED_WORDS];
   config_t      directed_configs [$];
   int           directed_tags    [$];
   int           directed_counts  [$];
@@ -1107,7 +1109,7 @@ module pallene_rvs_tb;
     string path;
     path = "tests/cases/directed.hex";
     void'($value$plusargs("cases=%s", path));
-    for (int i = 0; i < 8192; i++) begin
+    for (int i = 0; i < DIRECTED_WORDS; i++) begin
       directed_memory[i] = '1;
     end
     $readmemh(path, directed_memory);
@@ -1118,7 +1120,7 @@ module pallene_rvs_tb;
       config_t     cfg;
       int          count;
       int          tag;
-      if (directed_memory[at] === '1 || at > 8000) begin
+      if (directed_memory[at] === '1 || at > DIRECTED_WORDS - 64) begin
         fail($sformatf("%s is missing or has no end mark", path));
         finish_run();
       end

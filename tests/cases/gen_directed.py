@@ -199,7 +199,61 @@ def frames(rng):
                      RANGE_MIN=rng.randrange(2048), RANGE_MAX=rng.randrange(49152, 65536),
                      VEL_MIN=(-rng.randrange(16384, 32768)) & MASK16, VEL_MAX=rng.randrange(16384, 32768))
         result.append((tag, cfg, [random_pixel(rng) for _ in range(16)]))
+
+    # window bits in every lane
+    for tag, window in WINDOW_FRAMES:
+        result.append((tag, window_config(window), window_pixels(rng, window)))
     return result
+
+
+# ------------------------------------------------------------------
+# Window edges per lane
+# ------------------------------------------------------------------
+
+# Pairing n = b with one A peak sits in lane b mod L, so B slots 0 to 7
+# reach every lane. Between them the windows set and clear every bit, and
+# the best distance sits exactly on the window, one past it and a little
+# inside, so one window bit lost or forced in one lane moves the result.
+WINDOW_FRAMES = [(7, 0x0107), (8, 0x00F8), (9, 0x7E55), (10, 0x8107)]
+WINDOW_STEPS = [0, 1, -1, -2, -4, -7]
+
+# Above 0x8000 every distance is inside, so the distances sit on either
+# side of the window without its top bit.
+WIDE_DISTANCES = [0x8000, 0x7FFF, 0x4000, 0x0108, 0x0107]
+
+
+def window_distances(window):
+    if window >= 0x8000:
+        return WIDE_DISTANCES
+    return [window + step for step in WINDOW_STEPS]
+
+
+def window_config(window):
+    return config(K_A=q216(1.0), K_B=q216(1.0), K_0=0x1234, DIST_WINDOW=window, WEIGHT=0x30,
+                  K_RA=q216(1.0), K_RB=q216(1.0), K_VA=q216(1.0), K_VB=q216(-1.0))
+
+
+def window_pixels(rng, window):
+    """One pairing at a set distance per pixel, in B slot b."""
+    pixels = []
+    for row, distance in enumerate(window_distances(window)):
+        for slot in range(8):
+            f_a = rng.randrange(65536)
+            f_b = rng.randrange(65536)
+            predicted = (f_a + f_b + 0x1234) & MASK16
+            sign = 1 if (slot + row) % 2 == 0 else -1
+            f_c = (predicted + sign * distance) & MASK16
+
+            # the other B slots predict half a turn away from C
+            b_peaks = []
+            for other in range(slot + 1):
+                if other == slot:
+                    b_peaks.append((f_b, 700))
+                else:
+                    far = (f_c + 0x8000 + 61 * (other - 3) - f_a - 0x1234) & MASK16
+                    b_peaks.append((far, 700))
+            pixels.append([[(f_a, 700)], b_peaks, [(f_c, 700)]])
+    return pixels
 
 
 # ------------------------------------------------------------------
@@ -225,6 +279,20 @@ def hand_checks(cases):
     # all scores 0, so pairing order decides: n = 0 then n = 1
     assert rank0 == (6400, 0, 0, 0, True), rank0
     assert rank1 == (9600, 0, 0, 0, True), rank1
+
+    # window frames: accepted exactly up to the window
+    for tag, cfg, pixels in cases[-len(WINDOW_FRAMES):]:
+        window = cfg["DIST_WINDOW"]
+        for pixel, slopes in enumerate(pixels):
+            distance = window_distances(window)[pixel // 8]
+            rank0, rank1 = solve(cfg, *slopes)
+            if window >= 0x8000:
+                assert rank0 is not None, (tag, pixel)
+                assert (rank1 is not None) == (pixel % 8 > 0), (tag, pixel, rank1)
+            elif distance <= window:
+                assert rank0 is not None and rank0[2] == distance and rank1 is None, (tag, pixel, rank0)
+            else:
+                assert rank0 is None and rank1 is None, (tag, pixel, rank0)
 
 
 # ------------------------------------------------------------------
