@@ -213,6 +213,9 @@ module pallene_rvs_tb;
     beat_count[s]++;
   endfunction
 
+  // peaks given past the eighth
+  localparam int SPILL = 8;
+
   // Frames and pixels are queued as requests and encoded into beats by the
   // driver below, so the encoder has one call site and stays small in the
   // simulator's build.
@@ -229,6 +232,8 @@ module pallene_rvs_tb;
     int          overflow_at;
     bit          single;
     pixel_word_t word;
+    int          spill_count;
+    logic [27:0] spill [SPILL];
   } request_t;
 
   request_t requests [$];
@@ -249,6 +254,9 @@ module pallene_rvs_tb;
           if (request.word[224 + k]) begin
             peaks.push_back(request.word[28*k +: 28]);
           end
+        end
+        for (int i = 0; i < request.spill_count && i < SPILL; i++) begin
+          peaks.push_back(request.spill[i]);
         end
       end else begin
         count = random_range(request.fewest, request.most);
@@ -328,6 +336,7 @@ module pallene_rvs_tb;
     request.overflow_at  = overflow_at;
     request.single       = 0;
     request.word         = '0;
+    request.spill_count  = 0;
     requests.push_back(request);
   endfunction
 
@@ -337,9 +346,8 @@ module pallene_rvs_tb;
     end
   endfunction
 
-  // one pixel of given peaks
-  function automatic void push_word_pixel(input int s, input pixel_word_t word, input bit frame_start,
-                                          input logic [3:0] tag, input int style);
+  function automatic request_t word_request(input int s, input pixel_word_t word, input bit frame_start,
+                                            input logic [3:0] tag, input int style);
     request_t request;
     request.slope        = s;
     request.tag          = int'(tag);
@@ -353,6 +361,27 @@ module pallene_rvs_tb;
     request.overflow_at  = -1;
     request.single       = 1;
     request.word         = word;
+    request.spill_count  = 0;
+    return request;
+  endfunction
+
+  // one pixel of given peaks
+  function automatic void push_word_pixel(input int s, input pixel_word_t word, input bit frame_start,
+                                          input logic [3:0] tag, input int style);
+    requests.push_back(word_request(s, word, frame_start, tag, style));
+  endfunction
+
+  // eight given peaks and more that overflow, two a beat
+  function automatic void push_overflow_pixel(input int          s,
+                                              input pixel_word_t word,
+                                              input logic [27:0] spill [SPILL],
+                                              input int          spill_count,
+                                              input bit          frame_start,
+                                              input logic [3:0]  tag);
+    request_t request;
+    request             = word_request(s, word, frame_start, tag, 0);
+    request.spill_count = spill_count;
+    request.spill       = spill;
     requests.push_back(request);
   endfunction
 
@@ -1196,6 +1225,61 @@ module pallene_rvs_tb;
     return cfg;
   endfunction
 
+  // exact prediction f_A + f_B + K_0, score = distance
+  function automatic config_t slot_config();
+    config_t cfg;
+    cfg             = '0;
+    cfg.enable      = 1'b1;
+    cfg.k_a         = 18'h10000;
+    cfg.k_b         = 18'h10000;
+    cfg.k_0         = 16'(random_word());
+    cfg.dist_window = 16'd2;
+    cfg.k_ra        = 18'h08000;
+    cfg.k_rb        = 18'h04000;
+    cfg.k_va        = 18'h08000;
+    cfg.k_vb        = 18'h3C000;
+    cfg.range_max   = 16'hFFFF;
+    cfg.vel_min     = 16'h8000;
+    cfg.vel_max     = 16'h7FFF;
+    return cfg;
+  endfunction
+
+  // Every slope overflows in every pixel, with 11 to 14 peaks two a beat,
+  // so each slot is loaded at least two beats before the pixel ends. One
+  // pairing matches exactly, and in pixel p it uses slot (p / 3) mod 8 of
+  // slope p mod 3, so a slot that picks up a later half loses the match.
+  function automatic void push_slot_frame(input config_t cfg, input logic [3:0] tag);
+    for (int p = 0; p < PIXELS; p++) begin
+      logic [27:0] peaks [SLOPES][PEAKS + SPILL];
+      int          count [SLOPES];
+      int          slot  [SLOPES];
+
+      for (int s = 0; s < SLOPES; s++) begin
+        count[s] = random_range(PEAKS + 3, PEAKS + 6);
+        slot[s]  = random_range(0, PEAKS - 1);
+        for (int i = 0; i < PEAKS + SPILL; i++) begin
+          peaks[s][i] = random_peak();
+        end
+      end
+      slot[p % SLOPES] = (p / SLOPES) % PEAKS;
+      peaks[2][slot[2]][15:0] = peaks[0][slot[0]][15:0] + peaks[1][slot[1]][15:0] + cfg.k_0;
+
+      for (int s = 0; s < SLOPES; s++) begin
+        pixel_word_t word;
+        logic [27:0] spill [SPILL];
+        word = '0;
+        for (int k = 0; k < PEAKS; k++) begin
+          word[28*k +: 28] = peaks[s][k];
+          word[224 + k]    = 1'b1;
+        end
+        for (int i = 0; i < SPILL; i++) begin
+          spill[i] = peaks[s][PEAKS + i];
+        end
+        push_overflow_pixel(s, word, spill, count[s] - PEAKS, p == 0, tag);
+      end
+    end
+  endfunction
+
   task automatic run_back_to_back();
     start_up();
     commit_config(wide_config());
@@ -1310,6 +1394,7 @@ module pallene_rvs_tb;
     check_flags();
     push_frames(4'd9, 1, 0, 8);
     wait_quiet();
+
   endtask
 
   // APB reset at every cycle of the handshake, then around a delayed load
@@ -1540,6 +1625,16 @@ module pallene_rvs_tb;
     end
     if (!tag_mismatch) begin
       fail("TAG_MISMATCH is not due after the realignment");
+    end
+
+    // packing slots held over the later beats of overflowing pixels
+    begin
+      config_t cfg;
+      cfg = slot_config();
+      commit_config(cfg);
+      push_slot_frame(cfg, 4'd15);
+      wait_quiet();
+      check_flags();
     end
   endtask
 
