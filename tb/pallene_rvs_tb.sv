@@ -1395,6 +1395,40 @@ module pallene_rvs_tb;
     push_frames(4'd9, 1, 0, 8);
     wait_quiet();
 
+    // Registers written while a held commit is open, then a refused commit
+    // and an unmapped write: the core must load the committed set, and the
+    // new values only with the next commit.
+    begin
+      config_t     committed;
+      config_t     refused;
+      logic [31:0] data;
+      committed = random_config();
+      write_config(committed);
+      for (int f = 10; f < 13; f++) begin
+        push_frames(4'(f), 1, 1, 8);
+      end
+      wait_pixel(frames_checked, 10);
+      commit();
+      refused             = committed;
+      refused.k_a         = 18'(random_word());
+      refused.k_0         = 16'(random_word());
+      refused.dist_window = 16'(random_range(2048, 24000));
+      refused.weight      = 8'(random_word());
+      write_config(refused);
+      commit(0, 1);
+      apb_write(12'h05C, 32'hFFFF_FFFF, 4'hF, 1);
+      apb_write(12'h018, 32'hFFFF_FFFF, 4'hF, 1);
+      wait_commit_done();
+      for (int i = 0; i < VISIBLE; i++) begin
+        apb_read(visible_address(i), data);
+      end
+      wait_quiet();
+      commit();
+      wait_commit_done();
+      push_frames(4'd13, 1, 1, 8);
+      wait_quiet();
+    end
+    check_flags();
   endtask
 
   // APB reset at every cycle of the handshake, then around a delayed load
