@@ -154,6 +154,35 @@ check-scan:
 check-scan-case:
 	$(call scan_shift,$(CHECK_DIR)/scan_case,$(CURDIR)/tests/cases/checks/scan_stuck_enable.v,)
 
+# ------------------------------------------------------------------
+# Testbench on a wrong expected word
+# ------------------------------------------------------------------
+
+# The directed file with one expected word off by one LSB must make the
+# top-level testbench print BENCH FAIL, on that word.
+BENCH_BAD_DIR     := $(CHECK_DIR)/bench_bad
+BENCH_BAD_SOURCES := rtl/pallene_pkg.sv $(filter-out rtl/pallene_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+                     tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_64x256.sv tb/models/fakeram7_128x64.sv \
+                     model/pallene_model_pkg.sv tb/pallene_tb_pkg.sv tb/pallene_rvs_tb.sv
+BENCH_BAD_CASES   := tests/cases/directed_bad.hex
+
+.PHONY: check-bench-bad
+
+check-bench-bad:
+	@mkdir -p $(BENCH_BAD_DIR)
+	@rm -f $(BENCH_BAD_DIR)/run.log
+	@$(CHECK_VERILATOR) --timescale 1ns/1ps --top-module pallene_rvs_tb $(addprefix $(CURDIR)/,$(BENCH_BAD_SOURCES)) \
+	  --Mdir $(BENCH_BAD_DIR)/obj > $(BENCH_BAD_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(BENCH_BAD_DIR)/build.log; echo "check-bench-bad: the testbench does not build"; exit 1; }
+	@$(BENCH_BAD_DIR)/obj/Vpallene_rvs_tb +test=directed +cases=$(BENCH_BAD_CASES) +period_ns=0.889 \
+	  > $(BENCH_BAD_DIR)/run.log 2>&1; \
+	  grep -q '^BENCH FAIL' $(BENCH_BAD_DIR)/run.log \
+	    && grep -q 'directed case tag 3 pixel 0 rank 0' $(BENCH_BAD_DIR)/run.log \
+	    && ! grep -q '^BENCH PASS' $(BENCH_BAD_DIR)/run.log \
+	  || { tail -n 20 $(BENCH_BAD_DIR)/run.log; \
+	       echo "check-bench-bad: the testbench did not fail on the wrong word of $(BENCH_BAD_CASES)"; exit 1; }
+	@echo "check-bench-bad: the testbench fails as it should: $$(grep -m 1 'directed case tag 3 pixel 0 rank 0' $(BENCH_BAD_DIR)/run.log)"
+
 checks: check-utilization check-floorplan check-floorplan-routed check-slvt check-fanout \
         check-stage-balance check-latency check-scan
 
@@ -215,6 +244,7 @@ check-selftest:
 	  '^chain  5 .* [1-9][0-9]* wrong' '^FAIL scan shift: 1 of 17 chains')
 	$(call expect_fail,missing_input,python3 scripts/check_slvt.py --def $(CASES)/no_such.def \
 	  $(CHECK_LEF_ARGS),'^FAIL SLVT share cannot be measured: missing file')
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-bench-bad
 	@echo "check-selftest: every check fails on its bad input"
 
 CI_TARGETS += check-utilization check-floorplan check-selftest
