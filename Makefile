@@ -26,11 +26,14 @@ FLOW_SDC       := $(CURDIR)/$(SDC_FILE)
 FLOW_SDC_SHIFT := $(CURDIR)/constraints/pallene_rvs_shift.sdc
 SYNC_INSTANCES  = $(shell python3 flow/sync_instances.py rtl/*.sv)
 PLACED_DEF     := $(CURDIR)/$(FLOW_DIR)/placed.def
+FINAL_DEF      := $(CURDIR)/$(FLOW_DIR)/final.def
+FINAL_NETLIST  := $(CURDIR)/$(FLOW_DIR)/final.v
 PICTURE        := runs/pallene_rvs_placed.png
 PICTURE_WIDTH  := 1000
 SIGNOFF_CONFIG := signoff/pallene_rvs.toml
 
-export PLATFORM_DIR THREADS FLOW_RESULTS FLOW_REPORTS NETLIST FLOW_SDC SYNC_INSTANCES PLACED_DEF
+export PLATFORM_DIR THREADS FLOW_RESULTS FLOW_REPORTS NETLIST FLOW_SDC SYNC_INSTANCES PLACED_DEF FINAL_DEF \
+       FINAL_NETLIST
 
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILE)
 
@@ -106,7 +109,10 @@ $(FLOW_REPORTS)/placed_summary.rpt: $(call stamps,$(RESULTS)/6_place_detail.odb 
 $(RESULTS)/7_cts.odb: $(call stamps,$(RESULTS)/6_place_detail.odb flow/cts.tcl $(FLOW_COMMON))
 	$(call run_layout,7_cts,$(FREE_TEST_PINS),cts)
 
-.PHONY: floorplan scan_replace pdn place_global scan_stitch place_detail place report cts
+$(RESULTS)/8_route.odb: $(call stamps,$(RESULTS)/7_cts.odb flow/route.tcl $(FLOW_COMMON))
+	$(call run_layout,8_route,$(FREE_TEST_PINS),route)
+
+.PHONY: floorplan scan_replace pdn place_global scan_stitch place_detail place report cts route
 
 floorplan:    $(RESULTS)/1_floorplan.odb
 scan_replace: $(RESULTS)/2_scan_replace.odb
@@ -117,6 +123,7 @@ place_detail: $(RESULTS)/6_place_detail.odb
 report:       $(FLOW_REPORTS)/placed_summary.rpt
 place:        report
 cts:          $(RESULTS)/7_cts.odb
+route:        $(RESULTS)/8_route.odb
 
 # ------------------------------------------------------------------
 # Checks of the placed layout
@@ -193,4 +200,5 @@ CI_TARGETS += ci-flow test-flow-check
 ci: $(CI_TARGETS)
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(STAMP_DIR) $(PLACED_DEF)
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(STAMP_DIR) $(PLACED_DEF) \
+	  $(FINAL_DEF) $(FINAL_NETLIST)

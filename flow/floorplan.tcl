@@ -139,7 +139,7 @@ set top_y    [snap_down [expr {$core_ury - $bank_height}] $macro_y_grid]
 foreach slope {a b c} {
   foreach bank {0 1} {
     set inst [dict get $banks [list $slope $bank]]
-    set y    [expr {$top_y - $bank * $bank_height}]
+    set y    [expr {$top_y - $bank * ($bank_height + $bank_gap)}]
     place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation MY -exact
   }
   set column_x [snap_up [expr {$column_x + $bank_width + $bank_channel}] $site_width]

@@ -64,6 +64,7 @@ set bank_master      fakeram7_64x256
 set queue_master     fakeram7_128x64
 set ingress_strip    16.2        ;# west edge to bank column A
 set bank_channel     12.0        ;# pin channel east of each column
+set bank_gap         0.48        ;# between the banks of a column, for pins at the facing edges
 set macro_halo_x     2.16
 set macro_halo_y     1.08
 set macro_y_grid     0.048       ;# M4 track pitch, keeps macro pins on track
@@ -141,3 +142,14 @@ set sram_tap_delay_max 150
 set sram_tap_tries     12
 set cts_setup_margin   10        ;# ps kept in hand for routing
 set hold_margin        5         ;# ps, at SS and FF
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+set route_adjustment   0.25      ;# global routing capacity held back on M2 to M7
+set route_setup_margin 5         ;# ps
+set route_wns_floor    -9        ;# ps; detailed routing starts only above it
+set route_end_iter     64
+set fill_masters       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set rc_rules           $platform/rcx_patterns.rules
