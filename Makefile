@@ -29,6 +29,7 @@ PLACED_DEF     := $(CURDIR)/$(FLOW_DIR)/placed.def
 FINAL_DEF      := $(CURDIR)/$(FLOW_DIR)/final.def
 FINAL_NETLIST  := $(CURDIR)/$(FLOW_DIR)/final.v
 PICTURE        := runs/pallene_rvs_placed.png
+ROUTED_PICTURE := runs/pallene_rvs_routed.png
 PICTURE_WIDTH  := 1000
 SIGNOFF_CONFIG := signoff/pallene_rvs.toml
 
@@ -177,18 +178,49 @@ test-flow-check: $(RESULTS)/5_scan_stitch.odb flow/check_placed.tcl $(sort $(for
 
 # Below about 1,000 pixels across the viewer leaves out the standard cells.
 # Sixteen colours keep the committed file near 150 kB.
-.PHONY: picture
-picture: $(RESULTS)/6_place_detail.odb flow/picture.tcl
+# $(call draw,DEF,PNG in build,committed PNG,wires shown: 0 or 1)
+define draw
 	@mkdir -p runs $(FLOW_LOGS)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/6_place_detail.def \
-	  PICTURE_PNG=$(CURDIR)/$(FLOW_DIR)/placed.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$(1) PICTURE_PNG=$(CURDIR)/$(2) \
+	  PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_WIRES=$(4) \
 	  openroad -no_init -threads $(THREADS) -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
 	@if command -v convert > /dev/null; then \
-	  convert $(FLOW_DIR)/placed.png -colors 16 PNG8:$(PICTURE); \
+	  convert $(2) -colors 16 PNG8:$(3); \
 	else \
-	  cp $(FLOW_DIR)/placed.png $(PICTURE); \
+	  cp $(2) $(3); \
 	fi
-	@echo "layout: picture in $(PICTURE), $$(du -k $(PICTURE) | cut -f1) kB"
+	@echo "layout: picture in $(3), $$(du -k $(3) | cut -f1) kB"
+endef
+
+.PHONY: picture picture-routed
+picture: $(RESULTS)/6_place_detail.odb flow/picture.tcl
+	$(call draw,$(RESULTS)/6_place_detail.def,$(FLOW_DIR)/placed.png,$(PICTURE),0)
+
+picture-routed: $(RESULTS)/8_route.odb flow/picture.tcl
+	$(call draw,$(RESULTS)/8_route.def,$(FLOW_DIR)/routed.png,$(ROUTED_PICTURE),1)
+
+# ------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------
+
+# Cell layouts of the three flavours; the platform has none for the SRAMs,
+# which stay empty and are judged by their LEF pins.
+GDS_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+             $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+GDS_CELLS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+FINAL_GDS := $(FLOW_DIR)/final.gds
+
+$(FINAL_GDS): $(call stamps,$(RESULTS)/8_route.odb flow/gds.py)
+	@echo "layout: final.gds"
+	@$(call TIMER,gds) $(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --top pallene_rvs --tech $(GDS_TECH) \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --empty 'fakeram7_.*' --out $@ \
+	  > $(FLOW_LOGS)/gds.log 2>&1 || { cat $(FLOW_LOGS)/gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(FLOW_LOGS)/gds.log
+
+.PHONY: gds
+gds: $(FINAL_GDS)
 
 # ------------------------------------------------------------------
 # Continuous integration
@@ -201,4 +233,4 @@ ci: $(CI_TARGETS)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(STAMP_DIR) $(PLACED_DEF) \
-	  $(FINAL_DEF) $(FINAL_NETLIST)
+	  $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
