@@ -223,6 +223,28 @@ $(FINAL_GDS): $(call stamps,$(RESULTS)/8_route.odb flow/gds.py)
 gds: $(FINAL_GDS)
 
 # ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# The whole sign-off run on the routed layout, then the project's own checks.
+# Between layouts, signoff-slack times the layout alone in a few minutes.
+.PHONY: signoff signoff-slack
+signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	if [ -f scripts/checks.mk ]; then $(MAKE) --no-print-directory checks || status=1; fi; \
+	exit $$status
+
+signoff-slack: $(FINAL_GDS) $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/slack
+
+# ------------------------------------------------------------------
+# Project checks
+# ------------------------------------------------------------------
+
+-include scripts/checks.mk
+
+# ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
