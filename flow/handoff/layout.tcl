@@ -1,0 +1,37 @@
+# ------------------------------------------------------------------
+# layout.tcl
+# LEF abstract, netlist and parasitics of the block
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+load_layout
+
+# M1 to M9 belong to the block over its whole area, so each layer in use
+# is closed as one obstruction.
+write_abstract_lef -bloat_occupied_layers $views/$top.lef
+
+# netlist without taps and fill
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signal_pins [lmap mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set mterm
+    }]
+    if {![llength $signal_pins] && ![$master isBlock]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $views/$top.v
+
+# The platform's RC file gives no resistance for M8 and M9, and the LEF
+# gives none for the vias; both are set as the layout flow sets them.
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# one RC set in the kit, so one SPEF
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/$top.spef
