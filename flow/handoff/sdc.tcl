@@ -16,3 +16,8 @@ set_propagated_clock [all_clocks]
 
 write_sdc -digits 3 $views/$top.sdc
 
+# worst slacks for the read-back check
+set channel [open $::env(HANDOFF_FIGURES) w]
+puts $channel [format "setup_ps %.3f" [worst_slack -max]]
+puts $channel [format "hold_ps  %.3f" [worst_slack -min]]
+close $channel

@@ -1,0 +1,59 @@
+# ------------------------------------------------------------------
+# check_netlist.tcl
+# Read-back check of the netlist against the cell LEFs
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+set failures {}
+
+read_physical_libraries
+read_verilog $::env(CHECK_NETLIST)
+link_design $top
+
+set block     [ord::get_db_block]
+set instances [$block getInsts]
+set masters   [lsort -unique [lmap inst $instances { [$inst getMaster] getName }]]
+set macros    [llength [lmap inst $instances { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]]
+puts "check_netlist: [llength $instances] instances of [llength $masters] masters, $macros of them macros"
+
+# ports against the LEF abstract, read after the link
+read_lef $::env(CHECK_LEF)
+set master [[ord::get_db] findMaster $top]
+if {$master eq "NULL"} {
+  error "check_netlist: $::env(CHECK_LEF) has no macro $top"
+}
+set lef_pins {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    lappend lef_pins [$mterm getName]
+  }
+}
+set ports [lmap bterm [$block getBTerms] { $bterm getName }]
+puts "check_netlist: [llength $ports] ports, [llength $lef_pins] signal pins in the LEF"
+if {[lsort $ports] ne [lsort $lef_pins]} {
+  lappend failures "ports differ from the LEF's signal pins"
+}
+
+# every signal pin of every instance is on a net
+set open_pins 0
+foreach inst $instances {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm getNet] eq "NULL" && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+      incr open_pins
+    }
+  }
+}
+puts "check_netlist: $open_pins open inputs"
+if {$open_pins} {
+  lappend failures "$open_pins instance inputs are on no net"
+}
+
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "check_netlist: FAIL $failure"
+  }
+  exit 1
+}
+puts "check_netlist: PASS $::env(CHECK_NETLIST)"
