@@ -113,3 +113,44 @@ HANDOFF_OK := $(addprefix $(HANDOFF_CHECKS)/,lef.ok netlist.ok liberty_ss.ok lib
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_OK)
 	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS)) | awk '{ printf "handoff: %-20s %12d bytes\n", $$NF, $$5 }'
+
+# ------------------------------------------------------------------
+# Bad views
+# ------------------------------------------------------------------
+
+HANDOFF_BAD := $(HANDOFF_DIR)/bad
+
+# $(call handoff_must_fail,log,command,script,environment,message,fault)
+define handoff_must_fail
+	@PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) \
+	  HANDOFF_DEF=$(CURDIR)/$(HANDOFF_LAYOUT_DEF) $(4) \
+	  $(2) flow/handoff/$(3).tcl > $(HANDOFF_CHECKS)/$(1).log 2>&1 \
+	  && { echo "test-handoff: $(6) passed its check"; exit 1; } || true
+	@grep -q "$(5)" $(HANDOFF_CHECKS)/$(1).log \
+	  || { echo "test-handoff: $(6) failed without '$(5)'"; exit 1; }
+	@echo "test-handoff: $(6) fails with '$(5)'"
+endef
+
+# each fault fails its check, with its own message
+.PHONY: test-handoff
+test-handoff: $(HANDOFF_OK) tests/cases/handoff_dropped_pin.sed tests/cases/handoff_unknown_cell.sed \
+              tests/cases/handoff_slow_as_fast.sed tests/cases/handoff_slower_clock.sed
+	@mkdir -p $(HANDOFF_BAD)
+	sed -f tests/cases/handoff_dropped_pin.sed $(HANDOFF_LEF) > $(HANDOFF_BAD)/dropped_pin.lef
+	sed -f tests/cases/handoff_unknown_cell.sed $(HANDOFF_NETLIST) > $(HANDOFF_BAD)/unknown_cell.v
+	sed -f tests/cases/handoff_slow_as_fast.sed $(HANDOFF_DIR)/pallene_rvs_ss.lib > $(HANDOFF_BAD)/slow_as_fast.lib
+	sed -f tests/cases/handoff_slower_clock.sed $(HANDOFF_SDC) > $(HANDOFF_BAD)/slower_clock.sdc
+	$(call handoff_must_fail,lef_dropped_pin,$(CHECK_RUN),check_lef,$\
+	  CHECK_LEF=$(CURDIR)/$(HANDOFF_BAD)/dropped_pin.lef,$\
+	  FAIL pin m_axis_tvalid is missing,the LEF without m_axis_tvalid)
+	$(call handoff_must_fail,netlist_unknown_cell,$(CHECK_RUN),check_netlist,$\
+	  CHECK_NETLIST=$(CURDIR)/$(HANDOFF_BAD)/unknown_cell.v CHECK_LEF=$(CURDIR)/$(HANDOFF_LEF),$\
+	  ORD-2013,the netlist with an unknown cell)
+	$(call handoff_must_fail,liberty_slow_as_fast,$(STA_RUN),check_liberty,$\
+	  CHECK_LIB=$(HANDOFF_BAD)/slow_as_fast.lib CHECK_LEF=$(HANDOFF_LEF) CHECK_FIGURES=$(HANDOFF_BAD)/liberty.txt $\
+	  CHECK_LAYOUT=$(HANDOFF_CHECKS)/layout_ff.txt CHECK_SLOWER=$(HANDOFF_CHECKS)/liberty_ss.txt,$\
+	  not below the slower corner,the slow model labelled fast)
+	$(call handoff_must_fail,sdc_slower_clock,$(PNR_RUN),check_sdc,$\
+	  CHECK_SDC=$(CURDIR)/$(HANDOFF_BAD)/slower_clock.sdc CHECK_SPEF=$(CURDIR)/$(HANDOFF_SPEF) $\
+	  CHECK_SOURCE=$(CURDIR)/$(HANDOFF_CHECKS)/sdc_source.txt,$\
+	  worst setup slack differs,the SDC with a slower clk_core)
