@@ -9,8 +9,9 @@ The SoC's bumps are modelled as VDD and VSS squares of 16 um on a 50 um
 pitch per rail, the VSS array offset by 25 um in x and y from the VDD
 array. The VDD array starts on the VDD strap nearest x = 25 um, at
 y = 25 um, so that every bump lands on straps of its net. Each bump feeds
-the M9 straps of its net beneath it, at points 4 um apart along each strap
-inside the square.
+the M9 straps of its net beneath it, at four points 4 um apart along each
+strap, centred in the square, so no point sits on the square's edge or a
+strap's end.
 """
 
 import re
@@ -70,11 +71,10 @@ def feed_points(width, height, straps, net):
                 if strap_net != net or abs(x - bump_x) > half:
                     continue
                 under += 1
-                y = bump_y - half
-                while y <= bump_y + half + 1e-9:
+                for step in (-1.5, -0.5, 0.5, 1.5):
+                    y = bump_y + step * POINT_STEP
                     if low <= y <= high:
                         points.append((x, round(y, 3)))
-                    y += POINT_STEP
             if under == 0:
                 sys.exit("bump_sources: no %s strap under the bump at (%.1f, %.1f)" % (net, bump_x, bump_y))
             bump_x += BUMP_PITCH
