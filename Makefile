@@ -36,7 +36,7 @@ SIGNOFF_CONFIG := signoff/pallene_rvs.toml
 export PLATFORM_DIR THREADS FLOW_RESULTS FLOW_REPORTS NETLIST FLOW_SDC SYNC_INSTANCES PLACED_DEF FINAL_DEF \
        FINAL_NETLIST
 
-FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILE)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILE) tools/layout.mk
 
 # wall time and peak memory of each step, where the timer is installed
 TIMER = $(if $(wildcard /usr/bin/time),/usr/bin/time -f "%e s %M kB" -o $(FLOW_LOGS)/$(1).time,)
@@ -72,7 +72,7 @@ refresh_stamp = mkdir -p $(dir $(2)) && sum=$$(sha256sum < $(1) | cut -d ' ' -f 
 
 # Stamps of sources are brought up to date as the Makefile is read, so that
 # make -n also ignores a touched source.
-STAMPED_SOURCES := $(wildcard flow/*.tcl flow/*.py constraints/*.sdc)
+STAMPED_SOURCES := $(wildcard flow/*.tcl flow/*.py constraints/*.sdc) tools/layout.mk
 
 $(foreach file,$(STAMPED_SOURCES),$(shell $(call refresh_stamp,$(file),$(call stamps,$(file)))))
 

@@ -46,7 +46,7 @@ if {[worst_slack -max -scene ss] < $route_setup_margin} {
   repair_timing -setup -setup_margin $route_setup_margin
 }
 set after_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 set hold_buffers [expr {[llength [$block getInsts]] - $after_setup}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt

@@ -143,6 +143,9 @@ set sram_tap_tries     12
 set cts_setup_margin   10        ;# ps kept in hand for routing
 set hold_margin        5         ;# ps, at SS and FF
 
+# options of the hold repair that the tools' make include gives, if any
+set hold_options [expr {[info exists ::env(LAYOUT_HOLD_OPTIONS)] ? $::env(LAYOUT_HOLD_OPTIONS) : ""}]
+
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
