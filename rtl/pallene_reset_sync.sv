@@ -13,12 +13,15 @@ module pallene_reset_sync (
   logic first_q;
   logic second_q;
 
+  // The synchronizer is held clear in test mode and ORed with the pin,
+  // in place of a mux. A mux lets synthesis add its consensus term, which
+  // passes the raw pin on even with test_mode at 0.
   always_ff @(posedge clk) begin
-    first_q  <= ~rst_n;
+    first_q  <= ~rst_n & ~test_mode;
     second_q <= first_q;
   end
 
   // test bypass
-  assign rst = test_mode ? ~rst_n : second_q;
+  assign rst = (test_mode & ~rst_n) | second_q;
 
 endmodule

@@ -9,9 +9,8 @@ The SoC's bumps are modelled as VDD and VSS squares of 16 um on a 50 um
 pitch per rail, the VSS array offset by 25 um in x and y from the VDD
 array. The VDD array starts on the VDD strap nearest x = 25 um, at
 y = 25 um, so that every bump lands on straps of its net. Each bump feeds
-the M9 straps of its net beneath it, at four points 4 um apart along each
-strap, centred in the square, so no point sits on the square's edge or a
-strap's end.
+the M9 straps of its net beneath it, at points 4 um apart along each strap
+across the square, kept 0.5 um inside the strap's ends.
 """
 
 import re
@@ -21,6 +20,7 @@ BUMP_PITCH  = 50.0
 BUMP_OFFSET = 25.0
 BUMP_SIZE   = 16.0
 POINT_STEP  = 4.0
+END_MARGIN  = 0.5
 FIRST_BUMP  = 25.0
 
 
@@ -71,9 +71,10 @@ def feed_points(width, height, straps, net):
                 if strap_net != net or abs(x - bump_x) > half:
                     continue
                 under += 1
-                for step in (-1.5, -0.5, 0.5, 1.5):
+                for step in (-2, -1, 0, 1, 2):
                     y = bump_y + step * POINT_STEP
-                    if low <= y <= high:
+                    y = min(max(y, low + END_MARGIN), high - END_MARGIN)
+                    if (x, round(y, 3)) not in points:
                         points.append((x, round(y, 3)))
             if under == 0:
                 sys.exit("bump_sources: no %s strap under the bump at (%.1f, %.1f)" % (net, bump_x, bump_y))
