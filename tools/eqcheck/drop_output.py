@@ -6,7 +6,8 @@
 """Usage: drop_output.py TOP PORT NETLIST COPY
 
 The port leaves the module header and its declaration becomes a wire, so
-whatever drives it stays in place and nothing else changes.
+whatever drives it stays in place. Tap and fill cells, which have no pins
+and which the checker cannot read, are left out of the copy.
 """
 
 import re
@@ -27,7 +28,11 @@ def drop(text, top, port):
     text, count = declaration.subn(lambda match: f"{match.group(1)}wire{match.group(2)}{port};", text, count=1)
     if count != 1:
         raise SystemExit(f"no single output declaration of {port}")
+    text, removed = PINLESS.subn("", text)
     return text
+
+
+PINLESS = re.compile(r"^\s*(?:TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\);\n", re.M)
 
 
 def main():
