@@ -244,11 +244,30 @@ signoff-slack: $(FINAL_GDS) $(SYNTH_NETLIST)
 
 -include scripts/checks.mk
 
+# hand-off views from the routed layout
+include flow/handoff.mk
+
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
-CI_TARGETS += ci-flow test-flow-check
+CI_SIGNOFF_OUT := build/signoff/ci
+CI_NETLIST     := $(RESULTS)/5_scan_stitch.v
+
+# Sign-off of the sources alone, with its own folder so that a layout run's
+# report is kept.
+.PHONY: ci-signoff ci-equiv ci-early
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_SIGNOFF_OUT)
+
+# The last netlist of the CI flow against the RTL, with scan_en held at 0.
+ci-equiv: ci-flow
+	$(MAKE) --no-print-directory equiv-synth EQUIV_NETLIST=$(CI_NETLIST)
+
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early
+
+CI_TARGETS += ci-signoff ci-flow test-flow-check ci-equiv test-equiv ci-early
 
 .PHONY: ci clean-flow
 ci: $(CI_TARGETS)
