@@ -95,7 +95,7 @@ its severity, the fix taken and the test or run that covers it. Testbench runs a
      - The lane is cut by delay into a band of about 740 to 860 ps and re-cut
        after placing it alone. Its stages are listed by register name.
      - stage balance and read-to-score latency checks on the placed lane and
-       the routed run
+       the routed run. The stages spread over 77.8 ps at the clock tree stage.
    * - DR-10
      - With back-to-back frames, one frame's last pixel uses the configuration
        until about cycle 37 after its read and the next frame's first pixel from
@@ -120,7 +120,8 @@ its severity, the fix taken and the test or run that covers it. Testbench runs a
      - Every lane or broadcast flop with more than 15 sinks in the synthesized
        netlist, counted through repeaters with scan-in, is replicated in the
        RTL.
-     - flop fanout check on the synthesized, placed and routed netlists
+     - flop fanout check on the synthesized, placed and routed netlists.
+       Placed worst fanout is 15 sinks.
    * - DR-13
      - Scan hold, SRAM hold and clock tree buffers add 6,600 to 10,600 cells
        after synthesis, about one lane, which can change the choice of L.
@@ -129,7 +130,7 @@ its severity, the fix taken and the test or run that covers it. Testbench runs a
        are clocked about 60 ps early to avoid hold buffers, and the first
        placement confirms the choice.
      - syntheses of L = 4, 5 and 6, first placed run, starting utilization
-       check
+       check. L = 4 is chosen at 66,615 placed cells.
    * - DR-14
      - Slope A misses the frame start of frame 5 and fills its next bank with
        frame 6 while B and C fill frame 5, so frames are solved as A6 with B5

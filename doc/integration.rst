@@ -6,8 +6,8 @@ Pallene-RVS Integration Notes
 ========
 
 Pallene-RVS is delivered as one flat ASAP7 hard macro, ``pallene_rvs``. It
-holds about 50,000 placed cells and seven SRAM macros on a core of about 212 x
-141 um, 3:2 wide, and runs at 1.125 GHz at SS (0.63 V, 100 C). The function,
+holds about 67,000 placed cells and seven SRAM macros on a die of 237.276 x
+159.030 um, 3:2 wide, and runs at 1.125 GHz at SS (0.63 V, 100 C). The function,
 the floorplan and the targets are given in the Pallene-RVS Specification, and
 the ports and registers in the Pallene-RVS Interface. The notes below give what
 the chip needs around the block.
@@ -77,6 +77,10 @@ out.
    apb_*               clk_apb   2,500 ps        2,500 ps
    ==================  ========  ==============  ==================
 
+In shift mode every port, the scan ports included, is budgeted at 4.0 ns input
+and output delay against the 10 ns shift clock (40%). In functional mode
+scan_in and scan_out are parked and carry a 400 ps budget.
+
 Every input is assumed to be driven by a BUFx2_ASAP7_75t_R, and every output to
 drive 10 fF. The ingress delays leave the chip's peak pickers, which sit across
 the DSP cluster, most of the period. m_axis_tready enables the egress output
@@ -86,11 +90,13 @@ registers in the same cycle through a buffer tree, so it must arrive within its
 5. Scan and test
 ================
 
-The block has full scan with 17 chains, balanced within one flop. Chains 0 to
-15 hold the clk_core flops and chain 16 the clk_apb flops, on scan_in and
-scan_out bits of the same index. The chains are stitched after the first global
-placement. The synchronizer flops are not scanned, and the SRAM macros are not
-part of any chain.
+The block has full scan with 17 chains and 13,415 scan flops. Chains 0 to 15
+hold the clk_core flops (809 or 810 each) and chain 16 the clk_apb flops (462),
+on scan_in and scan_out bits of the same index. The chains are balanced within
+one flop inside each clock domain, but the APB chain is shorter than the others
+(Pallene-RVS Specification, section 9.3). The chains are stitched after the
+first global placement. The 36 synchronizer flops are not scanned, and the SRAM
+macros are not part of any chain.
 
 Shift is entered with scan_en = 1 and test_mode = 1 and runs at 100 MHz on both
 clocks. Every clock gate takes scan_en as its test enable, so every flop is
@@ -106,31 +112,36 @@ lie on a 50 um pitch, the two rails offset by 25 um, and each bump is a 16 um
 square on the M9 straps beneath it. The block's share of the static drop is 3%
 per rail, 21 mV at 0.7 V, measured from these bumps.
 
-The power estimate at TT is about 48 mW, of which 23 mW are the SRAM macros (3.5
-mW per 64x256 bank and 2 mW for the 128x64 queue). The SRAM figures rest on a
-typical-only model, so all of these are estimates.
+The power at TT on the sustained workload is 81.6 mW, of which 45.1 mW is in
+the SRAM macros (Pallene-RVS Specification, section 12). The SRAM figures rest
+on models for the typical corner only, so these are estimates.
 
 7. Hand-off views
 =================
 
-The Makefile builds the views below from the final database.
+The Makefile builds the views below from the final database. They are
+described in the Pallene-RVS Hand-off Views.
 
 .. table:: Table 3. Hand-off views
 
    ========  ==============================================================
    View      Content
    ========  ==============================================================
-   GDS       layout, merged with the kit's cells and the SRAM macros
+   GDS       layout with the SRAM macros as empty cells
    LEF       abstract with pins, obstructions and the M8 and M9 supply pins
    Liberty   timing model of the block at SS (0.63 V, 100 C) and FF (0.77
-             V, 0 C)
+             V, 0 C), functional mode
    netlist   Verilog of the final block, scan chains included
    SPEF      parasitics extracted from the final layout
-   SDC       constraints of the functional and shift modes
+   SDC       constraints of the functional mode
    ========  ==============================================================
 
-The SRAM macros have a typical timing view only. Timing through them carries a
-10% derate at both corners.
+The timing views cover the functional mode only. The kit ships no layout for
+the SRAM macros, so the chip's GDS merge must supply them. The Liberty models
+carry no derate, and the chip applies its own, including 10% on the paths
+through the SRAM macros, whose timing view is typical only. The SDC names
+register clock pins as the references of the port budgets, so it belongs to
+one netlist and is written again with each.
 
 8. Sign-off
 ===========

@@ -10,7 +10,7 @@ receives the FFT peaks of three chirp slopes (A, B and C), tests each pairing of
 a slope-A peak with a slope-B peak against the slope-C peaks, keeps the two best
 pairings and reports their range and velocity. It serves the 64 receive channels
 of the chip. The block is one flat ASAP7 hard macro, ``pallene_rvs``, of about
-50,000 placed cells and seven SRAM macros, closed at 1.125 GHz (889 ps) at SS.
+67,000 placed cells and seven SRAM macros, closed at 1.125 GHz (889 ps) at SS.
 
 Data flows from west to east. Each of the three ingress ports packs a pixel's
 peaks into one 256-bit word of its slope's current bank. When all three slopes
@@ -154,8 +154,8 @@ with valid = 0. The 16-bit range takes the scale that the coefficients give it.
 3. Lane count and throughput
 ============================
 
-The lane count L is the sizing parameter (``LANES``, 4 to 6, 4 until the choice
-below is made). A pixel takes P = ceil(64 / L) cycles (``PIXEL_CYCLES``). In
+The lane count L is the sizing parameter (``LANES``, 4 to 6, chosen
+as 4 below). A pixel takes P = ceil(64 / L) cycles (``PIXEL_CYCLES``). In
 cycle t of the pixel, lane l handles pairing n = t * L + l, which joins A slot
 a = n / 8 with B slot b = n mod 8. Lane cycles with n >= 64 are idle. The
 chip's 64 channels need 64 Mpixels/s, which is P of 17 or less. The table below
@@ -195,18 +195,26 @@ placed run confirms the choice. The allowance is set out below.
 
 Without the early SRAM clock, the 1,657 SRAM inputs would need hold buffers, and
 the cells added after synthesis would come to 6,600 to 10,600. That is about one
-lane's worth and could change the choice between two values of L. The counts of
-the three syntheses and of the first placed run are entered in the table below.
+lane's worth and could change the choice between two values of L. The counts
+below come from run R02, the three syntheses of commit 3755f3b at SS, and from
+run R03, the first placed run.
 
 .. table:: Table 5. Cell counts for the choice of L
 
    ===  ==================  =====================  =================
    L    Synthesized cells   Estimate (+2,350)      First placed run
    ===  ==================  =====================  =================
-   4
-   5
-   6
+   4    63,911              66,261                 66,615 (R03)
+   5    76,322              78,672                 not placed
+   6    88,712              91,062                 not placed
    ===  ==================  =====================  =================
+
+L = 4 is chosen. Its estimate lies nearest 50,000, and it is the smallest lane
+count that serves 64 Mpixels/s. The count lies 33% over the 50,000 cells of the
+first plan because each lane takes about 11,000 cells. A lane holds 24 wrapped
+distances, a 24-to-1 minimum, eight weight products and five stages of
+registers, and its flops are copied to keep every fanout within 16 sinks. The
+specification's ceiling is 100,000 placed cells.
 
 4. Clocks, modes and resets
 ===========================
@@ -417,8 +425,8 @@ both, written from their Liberty pins.
 8. Pipeline
 ===========
 
-The pipeline is cut by estimated delay rather than by function. The table below
-gives the starting cut, counted from the bank read of a pixel's first pairing.
+The pipeline is cut by delay rather than by function. The table below gives
+the cut, counted from the bank read of a pixel's first pairing.
 
 .. table:: Table 12. Pipeline from bank read to score
 
@@ -431,18 +439,19 @@ gives the starting cut, counted from the bank read of a pixel's first pairing.
    2      broadcast  A select  A peak of each lane's next pairing, K_A partial products
    3      broadcast  A term    a_term wrapped to 16 bits, B peaks and \|m_A - m_B\| into
                                per-lane copies
-   4      lane       multiply  K_B * f_B partial products with the rounding row,
-                               compressed to carry-save, low 32 bits
-   5      lane       predict   three predictions and 24 differences in carry-save, final
-                               adds, wrapped-distance negation, eight mismatches
-   6      lane       reduce    minimum of 24 to 4 with index, eight weight products
-   7      lane       select    minimum of 4 to 1 with index and weighted mismatch, add,
-                               saturate, window test
-   8      selector   score     score register at the selector input
+   4      lane       multiply  radix-4 digits of f_B, two half products of K_B * f_B
+                               with the rounding term and the A term
+   5      lane       predict   product sum, three predictions, 24 wrapped distances,
+                               eight mismatches
+   6      lane       reduce    minimum of 24 to 6 with index, eight weighted mismatches
+   7      lane       select    minimum of 6 to 2, each with its weighted mismatch
+   8      lane       score     minimum of 2 to 1, add, saturation, window test, into
+                               the score register at the selector input
    =====  =========  ========  ===========================================================
 
-The read-to-score latency is 8 cycles against the specification's limit of 14,
-which leaves room for a further lane stage if the balance needs one. The read
+The lane inputs are valid in cycle 4, and the score register is captured at the
+end of cycle 8. The read-to-score latency is therefore 9 cycles against the
+specification's limit of 14. The read
 for a pixel is issued a fixed number of cycles before its first pairing, so the
 latency holds whatever the stalls. The shared A term needs one multiplier at L =
 4, where every lane of a cycle has the same A peak, and two at L = 5 or 6.
@@ -460,7 +469,7 @@ into the egress output stage.
 The loader reads pixel p of the granted frame from the three banks under the
 read pointers in one cycle (address p) and captures the three words in the
 pixel load registers in the next. The lane's latency from its input registers
-to the score register is the package constant ``LANE_LATENCY``, and the
+to the score register is the package constant ``LANE_LATENCY`` (5), and the
 selector recovers the pairing index of a result from its cycle within the pixel.
 
 A lane stage is a register-to-register stage whose capture registers lie in a
@@ -468,71 +477,116 @@ lane, up to the score register. After routing, each lane stage's worst delay
 must lie within 133 ps (15% of the period) of the slowest lane stage's, so the
 stages are filled to a band of about 740 to 860 ps at SS. The lane is
 synthesized and placed alone before the other units, and its cut is moved until
-every stage lies in the band. The lane stages and their capture registers are
-given in the table below.
+every stage lies in the band. In lane trial R01 the five stages were placed at
+742 to 787 ps at SS. The lane stages and their capture registers are given in
+the table below.
 
 .. table:: Table 13. Lane stages and capture registers
 
-   =====  ========  ========================  =========================
-   Cycle  Stage     Captured at               Capture registers
-   =====  ========  ========================  =========================
-   4      multiply  end of cycle 4
-   5      predict   end of cycle 5
-   6      reduce    end of cycle 6
-   7      select    score register (cycle 8)
-   =====  ========  ========================  =========================
+   =====  ========  ==============  =================
+   Cycle  Stage     Captured at     Capture registers
+   =====  ========  ==============  =================
+   4      multiply  end of cycle 4  mul_*_q
+   5      predict   end of cycle 5  pred_*_q
+   6      reduce    end of cycle 6  red_*_q
+   7      select    end of cycle 7  sel_*_q
+   8      score     end of cycle 8  score_*_q
+   =====  ========  ==============  =================
 
 No flop in the lanes or the broadcast may drive more than 16 sinks after
 routing, counted through repeaters and including a scan-in pin. A lane or
 broadcast flop with more than 15 sinks in the synthesized netlist is replicated
 in the RTL. This covers the C peaks, the A terms, the coefficient copies, the lane valids, the
 pairing counters and the candidate indices. The copy counts are set from placed
-fanout and kept through synthesis.
+fanout and kept through synthesis. The lane copies of the C peaks (copy_c_*_q)
+load once per pixel through a clock gate, and the configuration copies
+(config_*_q) load in every cycle.
 
 9. Floorplan
 ============
 
+9.1 Outline
+-----------
+
 The outline is a rectangle 3:2 wide, sized for a starting utilization of 54%.
 Utilization is the standard-cell area after scan replacement plus the macro
-area, over the core area. With 9,698 um2 of macros and an estimated 6,500 um2 of
-cells, the core area is (9,698 + 6,500) / 0.54 = 30,000 um2, which at 3:2 gives
-a core of about 212 x 141 um. The first scan-replaced floorplan sets the real
-cell area, and the outline is frozen with the RTL.
+area, over the core area. The first plan assumed 6,500 um2 of cells, which with
+9,698 um2 of macros gave a core of about 212 x 141 um. The scan-replaced
+floorplan of the chosen lane count holds 10,195.8 um2 of cells, and the outline
+was sized again from it. The outline below is built and is frozen with the RTL
+(section 15).
+
+.. table:: Table 14. Outline
+
+   ======================  =================================================
+   Item                    Value
+   ======================  =================================================
+   die                     237.276 x 159.030 um, 3:2 within 0.6%
+   core box                (1.08, 1.08) to (236.196, 157.95) um
+   core area               36,882.6 um2
+   cells after scan        10,195.8 um2
+   macros                  9,697.8 um2
+   starting utilization    53.9%
+   ======================  =================================================
+
+9.2 Regions and macros
+----------------------
 
 The floorplan follows the data flow. The regions from west to east are given
 below, with approximate widths.
 
-.. table:: Table 14. Floorplan regions from west to east
+.. table:: Table 15. Floorplan regions from west to east
 
    ==================================  ==========  ===============================================
    Region                              Width (um)  Content
    ==================================  ==========  ===============================================
-   ingress strip                       10          port registers within 10 um of their pins, A
+   ingress strip                       16          port registers within 10 um of their pins, A
                                                    to the north, then B, then C
-   bank column A and channel           47          banks A0 and A1 stacked, mirrored (MY) so the
+   bank column A and channel           45.25       banks A0 and A1 stacked, mirrored (MY) so the
                                                    pins face east into a 12 um channel with the
                                                    packer, write port and read mux
-   bank column B and channel           47          as column A
-   bank column C and channel           47          as column A
-   lane field                          about 45    pixel load and broadcast registers at the
+   bank column B and channel           45.25       as column A
+   bank column C and channel           45.25       as column A
+   lane field                          about 64    pixel load and broadcast registers at the
                                                    west, then L lanes as horizontal strips
                                                    flowing west to east, selector at their east
                                                    ends
-   east strip                          about 16    target solver and egress, queue macro in the
+   east strip                          about 19    target solver and egress, queue macro in the
                                                    north-east corner with its pins facing west
    ==================================  ==========  ===============================================
 
-The bank columns stand at the north edge. The APB register file, the
-configuration shadow and the reset synchronizers lie in the strip along the
-south edge under the banks. Every macro has a 2 um halo, which keeps rows off
-its edges. The channels leave room for hold buffers on the SRAM inputs, should
-any be needed. Macros and pins are placed by script from the data flow, on the
+The bank columns stand at x = 17.28, 62.53 and 107.78 um, each with its two
+banks stacked against the north edge. The APB register file, the configuration
+shadow and the reset synchronizers lie in the strip along the south edge under
+the banks. Every macro has a halo of 2.16 um east and west and 1.08 um north
+and south, which keeps rows off its edges. The channels leave room for hold
+buffers on the SRAM inputs, should any be needed. Macros and pins are placed by script from the data flow, on the
 manufacturing grid, and the scripts find every object by query.
 
 The pins are placed by edge. The 228 ingress pins are on the west edge, A to the
 north, and the 67 egress pins on the east edge, both on M4. The 125 APB, clock,
 reset and test pins are on the south edge on M5, with the clock pins near the
 register centroid.
+
+9.3 Scan chains
+---------------
+
+The scan chains are stitched after the first global placement. The block has
+13,415 scan flops in the chains below. The 36 synchronizer flops are left out.
+
+.. table:: Table 16. Scan chains
+
+   ======  ========  ================
+   Chains  Clock     Flops per chain
+   ======  ========  ================
+   0-15    clk_core  809 or 810
+   16      clk_apb   462
+   ======  ========  ================
+
+The chains are balanced within one flop inside each clock domain. The APB chain
+is shorter than the core chains and cannot be balanced with them without mixing
+clock domains in a chain, which would need lockup latches. The specification's
+balance across all 17 chains is therefore not met and is an open item.
 
 10. Clocking
 ============
@@ -550,9 +604,10 @@ clk_apb drives the small APB register file along the south edge.
 11. Power grid
 ==============
 
-The grid uses M1 and M2 rails along the cell rows, M5 and M6 straps, M7 straps at
-a wider pitch, and M8 and M9 straps, which form the block's supply pins. Each bank
-gets M5 straps across its M4 supply pins. Signals route on M1 to M7 only. The
+The grid uses M1 and M2 rails along the cell rows, M5 and M6 straps at a 5.4 um
+pitch, M7 straps at 10.8 um, and M8 and M9 straps 1.6 um wide, which form the
+block's supply pins. Each bank gets a grid of M5 straps across its M4 supply
+pins. Signals route on M1 to M7 only. The
 static drop is analysed with feed points that model the SoC's bumps. VDD and VSS
 bumps each lie on a 50 um pitch, the two rails offset by 25 um, and each bump is
 a 16 um square on the M9 straps beneath it.
@@ -569,7 +624,7 @@ with 27 ps setup uncertainty, 24 ps setup and 73 ps clock-to-Q of the scan flop
 (SDFHx1), 8 ps for clock variation and a 5% derate. The port and memory paths
 have the budgets below.
 
-.. table:: Table 15. Path budgets
+.. table:: Table 17. Path budgets
 
    ============================  ====================================  ==========  ===========
    Path                          Period less delays                    Left (ps)   Derated (ps)
@@ -590,20 +645,25 @@ of the port figures. With about 30 ps of skew, the ingress input path keeps
 about 215 ps for wire and gates from the pin to the first flop. The SRAM read
 path has its margin for up to 100 um of wire and the bank select.
 
-The power estimate below is at the typical corner. The SRAM figures rest on the
-typical-only model, so every figure here is an estimate, to be replaced by the
-figure from the sustained workload's activity.
+Power is given below at the typical corner. The estimate was made before
+design. The measured figure comes from the first whole sign-off run (R05) with
+the activity of the sustained workload run. The SRAM power there is the
+specification's estimate of 3.5 mW per bank and 2 mW for the queue, plus the
+power of their Liberty models. These models exist for the typical corner only,
+so the measured figures are also estimates.
 
-.. table:: Table 16. Power estimate at TT
+.. table:: Table 18. Power at TT
 
-   ======================  ===========  ==========================
-   Part                    Power (mW)   Basis
-   ======================  ===========  ==========================
-   logic                   about 25     estimate
-   banks                   21           6 x 3.5 mW per 64x256
-   queue                   2            128x64 macro
-   total                   about 48     about 1.6 W/mm2 of core
-   ======================  ===========  ==========================
+   ===========  ==============  ===============  =============================
+   Part         Estimate (mW)   Measured (mW)    Basis of the estimate
+   ===========  ==============  ===============  =============================
+   logic        about 25        36.5             estimate
+   SRAM macros  23              45.1             6 x 3.5 mW per bank, 2 mW queue
+   total        about 48        81.6
+   ===========  ==============  ===============  =============================
+
+The estimate was low because the logic is larger than planned (section 3). The
+measured total is about 2.2 W/mm2 of core.
 
 The static drop is held within 3% per rail, which is 21 mV at 0.7 V, measured
 from the modelled bumps. This is the block's whole share of the drop.
@@ -614,7 +674,7 @@ from the modelled bumps. This is the block's whole share of the drop.
 The specification's limits are listed below. No limit is relaxed, and every
 timing exception carries a written reason.
 
-.. table:: Table 17. Targets
+.. table:: Table 19. Targets
 
    ==============================  ========================================================
    Target                          Limit
@@ -627,6 +687,8 @@ timing exception carries a written reason.
    ingress port delay              578 ps input and output (65% of the period)
    egress port delay               400 ps input and output (45% of the period)
    APB port delay                  2,500 ps input and output
+   shift-mode port delay           4.0 ns input and output on every port (40% of 10 ns)
+   scan port delay in func mode    400 ps input and output on scan_in and scan_out
    port driver and load            BUFx2 driver, 10 fF load
    scan                            shift at 100 MHz, 17 chains balanced within one flop
    threshold voltage               SLVT at most 35% of cells, LVT unrestricted
@@ -638,6 +700,7 @@ timing exception carries a written reason.
    static IR drop                  3% per rail
    layers                          signals on M1 to M7, M8 and M9 for power
    outline                         3:2, 54% starting utilization, frozen with the RTL
+   placed cells                    at most 100,000
    ==============================  ========================================================
 
 The sign-off command judges timing in both modes, the drop, the layout and the
@@ -657,7 +720,7 @@ against the model. AXI4-Stream protocol assertions watch the three ingress ports
 and the egress port in every run. There are at most 12 runs, which together take
 under 40 s. They are listed below.
 
-.. table:: Table 18. Testbench runs
+.. table:: Table 20. Testbench runs
 
    ======================  ==================================================================
    Plusargs                Covers
@@ -688,3 +751,9 @@ under 40 s. They are listed below.
 
 The sign-off command runs the testbench on the RTL and on the netlists and
 appends +period_ns=0.889.
+
+15. RTL freeze
+==============
+
+The RTL is frozen together with the outline of section 9.1. A later change of
+the RTL needs a reason from a report, a review or a failing test.
