@@ -229,9 +229,14 @@ gds: $(FINAL_GDS)
 # The whole sign-off run on the routed layout, then the project's own checks.
 # Between layouts, signoff-slack times the layout alone in a few minutes.
 .PHONY: signoff signoff-slack
+SIGNOFF_ARGS ?=
+
+# The bump feed points follow the routed grid's M9 straps, so they are
+# written again from the routed DEF before each whole run.
 signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
+	python3 scripts/bump_sources.py $(FINAL_DEF) signoff/pallene_rvs_power.toml
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	if [ -f scripts/checks.mk ]; then $(MAKE) --no-print-directory checks || status=1; fi; \
 	exit $$status
 

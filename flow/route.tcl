@@ -41,12 +41,12 @@ report_stage_summary route_global_before_repair
 # Setup repair also resizes paths that meet, which costs hold, so it runs
 # only on a miss.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin
 if {[worst_slack -max -scene ss] < $route_setup_margin} {
   repair_timing -setup -setup_margin $route_setup_margin
 }
 set after_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_options
 set hold_buffers [expr {[llength [$block getInsts]] - $after_setup}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt

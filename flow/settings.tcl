@@ -95,11 +95,11 @@ set m7_pitch         10.8
 set m7_offset        2.0
 set m8_width         1.6
 set m8_spacing       1.6
-set m8_pitch         25.0
+set m8_pitch         12.5
 set m8_offset        5.0
 set m9_width         1.6
 set m9_spacing       1.6
-set m9_pitch         25.0
+set m9_pitch         12.5
 set m9_offset        5.0
 set macro_m5_pitch   2.16
 set grid_halo        0.54        ;# inside the row halo, so edge rails reach a strap
@@ -152,6 +152,8 @@ set hold_options [expr {[info exists ::env(LAYOUT_HOLD_OPTIONS)] ? $::env(LAYOUT
 
 set route_adjustment   0.25      ;# global routing capacity held back on M2 to M7
 set route_setup_margin 5         ;# ps
+set route_hold_margin  10        ;# ps; detailed routing takes up to 5 ps of it at FF
+set route_slew_margin  10        ;# percent of the slew limits, for what detailed routing adds
 set route_wns_floor    -9        ;# ps; detailed routing starts only above it
 set route_end_iter     64
 set fill_masters       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
