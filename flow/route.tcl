@@ -40,8 +40,14 @@ report_stage_summary route_global_before_repair
 
 # Setup repair also resizes paths that meet, which costs hold, so it runs
 # only on a miss.
+# Repair leaves the nets of pins held by case analysis alone, but the scan
+# enable's tree must meet its slew limits in shift mode, so the test pins
+# are freed for this step.
 global_route -start_incremental
+set test_pins [get_ports {scan_en test_mode}]
+unset_case_analysis $test_pins
 repair_design -slew_margin $route_slew_margin
+set_case_analysis 0 $test_pins
 if {[worst_slack -max -scene ss] < $route_setup_margin} {
   repair_timing -setup -setup_margin $route_setup_margin
 }
