@@ -237,7 +237,7 @@ signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
 	python3 scripts/bump_sources.py $(FINAL_DEF) signoff/pallene_rvs_power.toml
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	if [ -f scripts/checks.mk ]; then $(MAKE) --no-print-directory checks || status=1; fi; \
+	if [ -f scripts/checks.mk ]; then $(MAKE) --no-print-directory -k checks || status=1; fi; \
 	exit $$status
 
 signoff-slack: $(FINAL_GDS) $(SYNTH_NETLIST)

@@ -15,7 +15,7 @@ the target passes (section 5). The timing views cover the functional mode only.
    File                     Content                                          Size
    =======================  ===============================================  ========
    pallene_rvs.gds          routed layout, SRAM macros as empty cells        118 MB
-   pallene_rvs.lef          abstract, 237.276 x 159.030 um, 422 pins         69 kB
+   pallene_rvs.lef          abstract, 238.140 x 159.570 um, 422 pins         69 kB
    pallene_rvs_ss.lib       timing model at SS (0.63 V, 100 C)               1.1 MB
    pallene_rvs_ff.lib       timing model at FF (0.77 V, 0 C)                 1.1 MB
    pallene_rvs.v            netlist of the logic and the seven SRAM macros   9.2 MB

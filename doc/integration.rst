@@ -6,8 +6,8 @@ Pallene-RVS Integration Notes
 ========
 
 Pallene-RVS is delivered as one flat ASAP7 hard macro, ``pallene_rvs``. It
-holds about 67,000 placed cells and seven SRAM macros on a die of 237.276 x
-159.030 um, 3:2 wide, and runs at 1.125 GHz at SS (0.63 V, 100 C). The function,
+holds about 67,000 placed cells and seven SRAM macros on a die of 238.140 x
+159.570 um, 3:2 wide, and runs at 1.125 GHz at SS (0.63 V, 100 C). The function,
 the floorplan and the targets are given in the Pallene-RVS Specification, and
 the ports and registers in the Pallene-RVS Interface. The notes below give what
 the chip needs around the block.

@@ -512,21 +512,21 @@ The outline is a rectangle 3:2 wide, sized for a starting utilization of 54%.
 Utilization is the standard-cell area after scan replacement plus the macro
 area, over the core area. The first plan assumed 6,500 um2 of cells, which with
 9,698 um2 of macros gave a core of about 212 x 141 um. The scan-replaced
-floorplan of the chosen lane count holds 10,195.8 um2 of cells, and the outline
-was sized again from it. The outline below is built and is frozen with the RTL
-(section 15).
+floorplan of the chosen lane count holds 10,343.3 um2 of cells, and the outline
+was sized again from it. The outline below is built by run R08 (commit 20ef7a5) and is
+frozen with the RTL (section 15).
 
 .. table:: Table 14. Outline
 
    ======================  =================================================
    Item                    Value
    ======================  =================================================
-   die                     237.276 x 159.030 um, 3:2 within 0.6%
-   core box                (1.08, 1.08) to (236.196, 157.95) um
-   core area               36,882.6 um2
-   cells after scan        10,195.8 um2
+   die                     238.140 x 159.570 um, 3:2 within 0.6%
+   core box                (1.08, 1.08) to (237.06, 158.49) um
+   core area               37,145.6 um2
+   cells after scan        10,343.3 um2
    macros                  9,697.8 um2
-   starting utilization    53.9%
+   starting utilization    53.95% (run R08)
    ======================  =================================================
 
 9.2 Regions and macros

@@ -1,0 +1,26 @@
+===================
+Pallene-RVS Runs
+===================
+
+Each run that decided something is listed below, with its record. Slacks are
+at SS in func mode unless a corner is named, and hold is the worst of SS and
+FF. A dash marks a figure that the run did not produce.
+
+.. table:: Table 1. Runs
+
+   ====  =======  ======================  ==========  ======  ===========  ========  =====  =======  ======  ===================
+   Run   Commit   Stage reached           WNS (ps)    TNS     Hold (ps)    Overflow  DRC    Cells    Util.   Record
+   ====  =======  ======================  ==========  ======  ===========  ========  =====  =======  ======  ===================
+   R01   a7ac84d  lane alone, placed      +74.9       0       --           --        --     12,446   55%     Lane Trial Run
+   R02   3755f3b  synthesis, L = 4, 5, 6  +0.4        --      --           --        --     63,911   --      Lane Count
+   R03   e9f7c88  detailed placement      +23.0       0       --           0         --     66,615   55.2%   First Placement
+   R04   6a3edb4  detailed route          +17.7       0       +5.3         0         0      71,916   --      First Placement
+   R05   9c29915  whole sign-off          +32.0       0       +4.9         0         0      70,929   56.3%   Whole Sign-off
+   R06   8634484  whole sign-off          +29.8       0       +2.7         0         0      69,269   55.9%   Whole Sign-off
+   R07   8634484  grid trial, routed      +34.2       0       +3.4         0         0      --       --      Whole Sign-off
+   R08   20ef7a5  whole sign-off, clean    +30.9       0       +3.5         0         0      71,197   56.1%   Whole Sign-off
+   ====  =======  ======================  ==========  ======  ===========  ========  =====  =======  ======  ===================
+
+R02's slack is the synthesis estimate and its cells exclude macros. R01 is the
+lane alone in its own floorplan. R07 ran with the M8 and M9 straps at 12.5 um
+from a working copy that was committed as 20ef7a5.
