@@ -90,8 +90,9 @@ The run wrote runs/signoff.csv with ``--record``, so record was not judged.
 Setup slack was +30.9 ps at SS and hold +3.5 ps at FF; the static drop was
 1.82% on VDD and 2.78% on VSS, both at the queue macro; power at TT was
 82.0 mW. Of the project's own checks, utilization, floorplan and scan
-targets, SLVT share (11.48%), stage balance (61.0 ps spread) and the
-read-to-score latency (9 cycles) passed, and the flop fanout check failed::
+targets, SLVT share (11.48%), stage balance (61.0 ps spread), the
+read-to-score latency (9 cycles) and the scan shift through all 17 chains
+passed, and the flop fanout check failed::
 
    sinks  repeaters  flop
       20          2  g_lane[0].u_lane.score_accept_q$_DFF_P_

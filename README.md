@@ -9,12 +9,17 @@ Configuration is written over APB. It is one flat ASAP7 hard macro,
 `pallene_rvs`, with six 64x256 peak banks and one 128x64 result queue, closed
 at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
-![Routed layout](runs/pallene_rvs_routed.png)
+![Routed layout of run R08](runs/pallene_rvs_routed.png)
+
+Routed layout of run R08 (commit 20ef7a5): the three bank columns on the
+west half, the queue in the north-east corner, the lanes to the east.
 
 ## Status
 
 The figures below come from run R08: a clean checkout of commit 20ef7a5
-rebuilt to GDS with `make signoff`. The sign-off command gave **SIGNOFF PASS**
+rebuilt to GDS with `make signoff`. Commit f7d9748, which came after R08,
+adds the scan enable tree to the slew repair on global routes; its layout has
+not had a whole sign-off run yet. The sign-off command gave **SIGNOFF PASS**
 on that run, with 28 checks passed and frozen, antenna, rebuilt, levels,
 faults and record not applicable (ASAP7 has no antenna rules, and the run
 wrote runs/signoff.csv for the record check of later runs).
@@ -67,7 +72,7 @@ by the run named in its last column.
 | Bank read to lane score | at most 14 cycles, fixed | 9 cycles for every pixel | R08 |
 | Lane and broadcast flop fanout after routing | at most 16 sinks | 20 sinks at 2 flops (open) | R08 |
 | Lane stage balance after routing | within 133 ps of the slowest | 61.0 ps spread (reduce slowest, score fastest) | R08 |
-| Scan | 16 core chains and one APB chain | 16 x 809/810 and 1 x 462, shift through all 17: SCAN_FIGURE | R08 |
+| Scan | 16 core chains and one APB chain | 16 x 809/810 and 1 x 462, a pattern shifted through all 17 at its exact length | R08 |
 | DRC, LVS, routing | clean | 0 markers, LVS pass, 0 router violations | R08 |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% / 99.1%; 96.7% and 100% | R08 |
 | Power at TT on the workload | estimate 48 mW | 82.0 mW, 45.1 mW in SRAMs (estimate) | R08 |
