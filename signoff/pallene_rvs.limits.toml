@@ -76,3 +76,9 @@ min    = 64.0
 [[goal]]
 figure = "macro_area_um2"
 min    = 9697.0
+
+# outline frozen at RTL freeze: 238.140 x 159.570 um, 3:2 at 54%
+[[goal]]
+figure = "die_area_um2"
+min    = 37999.0
+max    = 38001.0
