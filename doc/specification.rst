@@ -502,6 +502,14 @@ fanout and kept through synthesis. The lane copies of the C peaks (copy_c_*_q)
 load once per pixel through a clock gate, and the configuration copies
 (config_*_q) load in every cycle.
 
+A lane that leads a pair at the selector's first merge (lanes 0 and 2 at L = 4)
+holds its accept bit in ``ACCEPT_COPIES`` (6) copies of ``score_accept_q``.
+Copy 0 feeds the compare and the valid bits of the merged pair, and each other
+copy gates one group of up to 10 of the candidate's 50 score, u and bin bits,
+where the lane's candidate ranks second. The other lanes hold one copy. The
+aim is at most 14 sinks a flop after routing, so that routing repair cannot
+push one over the limit.
+
 9. Floorplan
 ============
 
@@ -756,4 +764,15 @@ appends +period_ns=0.889.
 ==============
 
 The RTL is frozen together with the outline of section 9.1. A later change of
-the RTL needs a reason from a report, a review or a failing test.
+the RTL needs a reason from a report, a review or a failing test. The changes
+made after the freeze are listed in the table below.
+
+.. table:: Table 21. RTL changes after the freeze
+
+   =================================  ==============================================
+   Change                             Reason
+   =================================  ==============================================
+   Copies of the lane accept bit      The project's fanout check failed on run R08:
+   (``score_accept_q``, section 8)    ``score_accept_q`` of lanes 0 and 2 drove 20
+                                      sinks after routing, against 16
+   =================================  ==============================================

@@ -13,7 +13,7 @@ module pallene_best_two #(
   input  logic [LANES-1:0]       lane_active,
   input  logic [LANES-1:0]       lane_first,
   input  logic [LANES-1:0]       lane_last,
-  input  logic [LANES-1:0]       lane_accept,
+  input  logic [LANES-1:0][pallene_pkg::ACCEPT_COPIES-1:0] lane_accept,
   input  logic [LANES-1:0][15:0] lane_score,
   input  logic [LANES-1:0][1:0]  lane_u,
   input  logic [LANES-1:0][15:0] lane_a_bin,
@@ -62,6 +62,31 @@ module pallene_best_two #(
     return result;
   endfunction
 
+  // Merge of two lanes' single candidates, the same as merge() with empty
+  // second places. The early candidate ranks second only where it is valid.
+  // Each group of its bits is gated by a copy of its accept register (keep),
+  // which equals early.valid, so that no copy drives more than a group.
+  localparam int DATA_BITS = $bits(candidate_t) - 1;
+  localparam int GROUPS    = pallene_pkg::ACCEPT_COPIES - 1;
+
+  function automatic pair_t merge_lanes(input candidate_t early, input logic [GROUPS-1:0] keep,
+                                        input candidate_t late);
+    pair_t                result;
+    logic [DATA_BITS-1:0] data;
+    data = early[DATA_BITS-1:0];
+    for (int bit_index = 0; bit_index < DATA_BITS; bit_index++) begin
+      data[bit_index] = data[bit_index] & keep[bit_index / pallene_pkg::ACCEPT_GROUP_BITS];
+    end
+    if (beats(early, late)) begin
+      result[0] = early;
+      result[1] = late;
+    end else begin
+      result[0] = late;
+      result[1] = {early.valid, data};
+    end
+    return result;
+  endfunction
+
   // ------------------------------------------------------------------
   // Merge tree over the lanes
   // ------------------------------------------------------------------
@@ -91,7 +116,7 @@ module pallene_best_two #(
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      leaf[l][0].valid = lane_accept[l];
+      leaf[l][0].valid = lane_accept[l][0];
       leaf[l][0].score = lane_score[l];
       leaf[l][0].u     = lane_u[l];
       leaf[l][0].a_bin = lane_a_bin[l];
@@ -108,7 +133,7 @@ module pallene_best_two #(
   always_ff @(posedge clk) begin
     for (int j = 0; j < LANES; j++) begin
       if (2 * j + 1 < LANES) begin
-        level_q[1][j] <= merge(leaf[2*j], leaf[2*j+1]);
+        level_q[1][j] <= merge_lanes(leaf[2*j][0], lane_accept[2*j][GROUPS:1], leaf[2*j+1][0]);
       end else if (2 * j < LANES) begin
         level_q[1][j] <= leaf[2*j];
       end else begin

@@ -3,7 +3,9 @@
 // Hypothesis lane: prediction, distances, score
 // ------------------------------------------------------------------
 
-module pallene_lane (
+module pallene_lane #(
+  parameter int ACCEPT_COPIES = 1
+) (
   input  logic              clk,
   input  logic              rst,
   input  logic              scan_en,
@@ -25,7 +27,7 @@ module pallene_lane (
   output logic              out_active,
   output logic              out_first,
   output logic              out_last,
-  output logic              out_accept,
+  output logic [ACCEPT_COPIES-1:0] out_accept,
   output logic [15:0]       out_score,
   output logic [1:0]        out_u,
   output logic [15:0]       out_a_bin,
@@ -488,7 +490,7 @@ module pallene_lane (
   logic        score_active_q;
   logic        score_first_q;
   logic        score_last_q;
-  logic        score_accept_q;
+  logic [ACCEPT_COPIES-1:0] score_accept_q;
   logic [15:0] score_value_q;
   logic [1:0]  score_u_q;
   logic [15:0] score_a_bin_q;
@@ -505,7 +507,7 @@ module pallene_lane (
   always_ff @(posedge clk) begin
     score_first_q  <= sel_first_q;
     score_last_q   <= sel_last_q;
-    score_accept_q <= sel_active_q & sel_pair_q & in_window;
+    score_accept_q <= {ACCEPT_COPIES{sel_active_q & sel_pair_q & in_window}};
     score_value_q  <= score_sum[16] ? 16'hFFFF : score_sum[15:0];
     score_u_q      <= u_code;
     score_a_bin_q  <= sel_a_bin_q;

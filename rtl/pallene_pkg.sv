@@ -21,6 +21,13 @@ package pallene_pkg;
   // lane pipeline, input registers to score register
   localparam int LANE_LATENCY  = 5;
 
+  // Copies of the accept register of a lane that leads its pair at the
+  // selector: copy 0 for the compare, and one for each group of the
+  // candidate's score, u and bin bits that the accept gates there.
+  localparam int CANDIDATE_BITS    = 16 + 2 + 2 * BIN_BITS;
+  localparam int ACCEPT_GROUP_BITS = 10;
+  localparam int ACCEPT_COPIES     = 1 + (CANDIDATE_BITS + ACCEPT_GROUP_BITS - 1) / ACCEPT_GROUP_BITS;
+
   function automatic int pixel_cycles(input int lanes);
     return (PAIRINGS + lanes - 1) / lanes;
   endfunction

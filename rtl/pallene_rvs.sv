@@ -338,7 +338,7 @@ module pallene_rvs #(
   logic [LANES-1:0]            lane_out_active;
   logic [LANES-1:0]            lane_out_first;
   logic [LANES-1:0]            lane_out_last;
-  logic [LANES-1:0]            lane_out_accept;
+  logic [LANES-1:0][pallene_pkg::ACCEPT_COPIES-1:0] lane_out_accept;
   logic [LANES-1:0][15:0]      lane_out_score;
   logic [LANES-1:0][1:0]       lane_out_u;
   logic [LANES-1:0][15:0]      lane_out_a_bin;
@@ -373,7 +373,13 @@ module pallene_rvs #(
   );
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    pallene_lane u_lane (
+    // Only the lane that leads a pair at the selector gates result bits
+    // with its accept, so only that lane carries the extra copies.
+    localparam int COPIES = (l % 2 == 0 && l + 1 < LANES) ? pallene_pkg::ACCEPT_COPIES : 1;
+
+    logic [COPIES-1:0] accept;
+
+    pallene_lane #(.ACCEPT_COPIES(COPIES)) u_lane (
       .clk             (clk_core),
       .rst             (rst_core),
       .scan_en         (scan_en),
@@ -395,12 +401,14 @@ module pallene_rvs #(
       .out_active      (lane_out_active[l]),
       .out_first       (lane_out_first[l]),
       .out_last        (lane_out_last[l]),
-      .out_accept      (lane_out_accept[l]),
+      .out_accept      (accept),
       .out_score       (lane_out_score[l]),
       .out_u           (lane_out_u[l]),
       .out_a_bin       (lane_out_a_bin[l]),
       .out_b_bin       (lane_out_b_bin[l])
     );
+
+    assign lane_out_accept[l] = pallene_pkg::ACCEPT_COPIES'(accept);
   end
 
   // ------------------------------------------------------------------
