@@ -33,8 +33,8 @@ ROUTED_PICTURE := runs/pallene_rvs_routed.png
 PICTURE_WIDTH  := 1000
 SIGNOFF_CONFIG := signoff/pallene_rvs.toml
 
-export PLATFORM_DIR THREADS FLOW_RESULTS FLOW_REPORTS NETLIST FLOW_SDC SYNC_INSTANCES PLACED_DEF FINAL_DEF \
-       FINAL_NETLIST
+export PLATFORM_DIR THREADS FLOW_RESULTS FLOW_REPORTS NETLIST FLOW_SDC FLOW_SDC_SHIFT SYNC_INSTANCES PLACED_DEF \
+       FINAL_DEF FINAL_NETLIST
 
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILE) tools/layout.mk
 
@@ -50,7 +50,7 @@ FREE_TEST_PINS ?= 0
 define run_layout
 	@mkdir -p $(RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
 	@echo "layout: $(1)"
-	@SDC_FREE_TEST_PINS=$(2) $(call TIMER,$(1)) $(LAYOUT_RUN) flow/$(3).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
+	@SDC_FREE_TEST_PINS=$(2) $(4) $(call TIMER,$(1)) $(LAYOUT_RUN) flow/$(3).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
 	  || { tail -n 25 $(FLOW_LOGS)/$(1).log; echo "layout: $(1) failed, see $(FLOW_LOGS)/$(1).log"; exit 1; }
 	@if [ -f $(FLOW_LOGS)/$(1).time ]; then echo "layout: $(1) took $$(cat $(FLOW_LOGS)/$(1).time)"; fi
 endef
@@ -113,7 +113,16 @@ $(RESULTS)/7_cts.odb: $(call stamps,$(RESULTS)/6_place_detail.odb flow/cts.tcl $
 $(RESULTS)/8_route.odb: $(call stamps,$(RESULTS)/7_cts.odb flow/route.tcl $(FLOW_COMMON))
 	$(call run_layout,8_route,$(FREE_TEST_PINS),route)
 
-.PHONY: floorplan scan_replace pdn place_global scan_stitch place_detail place report cts route
+# The ECO repairs the routed layout on extracted parasitics, first in func
+# mode and then in shift mode, and writes the final views.
+$(RESULTS)/9_eco_func.odb: $(call stamps,$(RESULTS)/8_route.odb flow/eco.tcl constraints/pallene_rvs_shift.sdc $(FLOW_COMMON))
+	$(call run_layout,9_eco_func,0,eco,ECO_MODE=func ECO_INPUT=8_route ECO_OUTPUT=9_eco_func)
+
+$(RESULTS)/9_eco.odb: $(call stamps,$(RESULTS)/9_eco_func.odb)
+	$(call run_layout,9_eco,0,eco,ECO_MODE=shift ECO_INPUT=9_eco_func ECO_OUTPUT=9_eco)
+	@cat $(FLOW_REPORTS)/eco_func_actions.rpt $(FLOW_REPORTS)/eco_shift_actions.rpt
+
+.PHONY: floorplan scan_replace pdn place_global scan_stitch place_detail place report cts route eco
 
 floorplan:    $(RESULTS)/1_floorplan.odb
 scan_replace: $(RESULTS)/2_scan_replace.odb
@@ -125,6 +134,7 @@ report:       $(FLOW_REPORTS)/placed_summary.rpt
 place:        report
 cts:          $(RESULTS)/7_cts.odb
 route:        $(RESULTS)/8_route.odb
+eco:          $(RESULTS)/9_eco.odb
 
 # ------------------------------------------------------------------
 # Placed layout for the early sign-off run
@@ -167,8 +177,8 @@ endef
 picture: $(RESULTS)/6_place_detail.odb flow/picture.tcl
 	$(call draw,$(RESULTS)/6_place_detail.def,$(FLOW_DIR)/placed.png,$(PICTURE),0)
 
-picture-routed: $(RESULTS)/8_route.odb flow/picture.tcl
-	$(call draw,$(RESULTS)/8_route.def,$(FLOW_DIR)/routed.png,$(ROUTED_PICTURE),1)
+picture-routed: $(RESULTS)/9_eco.odb flow/picture.tcl
+	$(call draw,$(RESULTS)/9_eco.def,$(FLOW_DIR)/routed.png,$(ROUTED_PICTURE),1)
 
 # ------------------------------------------------------------------
 # GDS
@@ -183,7 +193,7 @@ GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 FINAL_GDS := $(FLOW_DIR)/final.gds
 
-$(FINAL_GDS): $(call stamps,$(RESULTS)/8_route.odb flow/gds.py)
+$(FINAL_GDS): $(call stamps,$(RESULTS)/9_eco.odb flow/gds.py)
 	@echo "layout: final.gds"
 	@$(call TIMER,gds) $(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --top pallene_rvs --tech $(GDS_TECH) \
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --empty 'fakeram7_.*' --out $@ \

@@ -130,6 +130,32 @@ proc register_latencies {corner} {
   return $found
 }
 
+# Router and congestion markers in a report
+proc count_markers {file} {
+  set count 0
+  if {[file exists $file]} {
+    set stream [open $file]
+    foreach line [split [read $stream] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+    }
+    close $stream
+  }
+  return $count
+}
+
+# The platform's technology gives the cuts no resistance, so they are set
+# before extraction.
+proc extract_with_cuts {} {
+  global cut_resistances rc_rules
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $cut_resistances {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $rc_rules
+}
+
 proc connect_supplies {} {
   add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

@@ -9,20 +9,6 @@ load_clocked_stage 7_cts
 
 set block [ord::get_db_block]
 
-proc count_markers {file} {
-  set count 0
-  if {[file exists $file]} {
-    set stream [open $file]
-    foreach line [split [read $stream] "\n"] {
-      if {[string match "violation type:*" $line]} {
-        incr count
-      }
-    }
-    close $stream
-  }
-  return $count
-}
-
 # ------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------
@@ -98,18 +84,19 @@ check_placement -verbose -report_file_name $reports/route_placement_faults.rpt
 # Routed views
 # ------------------------------------------------------------------
 
-# The DEF is written ahead of extraction, which drops the router's patches.
+# The database is saved ahead of extraction, which drops the router's
+# patches.
 save_stage 8_route
-write_def     $::env(FINAL_DEF)
-write_verilog $::env(FINAL_NETLIST)
 
 # ------------------------------------------------------------------
 # Extracted timing
 # ------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rc_rules
+extract_with_cuts
 write_spef $results/8_route.spef
-read_spef  $results/8_route.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $results/8_route.spef
+}
 
 report_stage_summary route [list hold_buffers $hold_buffers router_violations $violations \
   antenna_violations $antennas]

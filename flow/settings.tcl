@@ -158,3 +158,15 @@ set route_wns_floor    -9        ;# ps; detailed routing starts only above it
 set route_end_iter     64
 set fill_masters       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set rc_rules           $platform/rcx_patterns.rules
+
+# ohms a cut: the platform's via resistances (setRC.tcl), and V9 as V8
+set cut_resistances    {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
+# ------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------
+
+# Chip-level flat timing has read hold inside a block 4 to 6 ps worse than
+# the block alone, so the block keeps 6 ps at sign-off and the ECO aims 2 ps
+# above that.
+set eco_hold_margin    8         ;# ps, at SS and FF on extracted parasitics

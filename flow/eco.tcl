@@ -1,0 +1,210 @@
+# ------------------------------------------------------------------
+# eco.tcl
+# Repair of the routed block on extracted parasitics
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+set mode   $::env(ECO_MODE)
+set input  $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+
+# The stage reads its mode's SDC in place of the flow's.
+set ::env(FLOW_SDC) [expr {$mode eq "shift" ? $::env(FLOW_SDC_SHIFT) : $::env(FLOW_SDC)}]
+
+load_clocked_stage $input
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+foreach corner {ss ff} {
+  read_spef -corner $corner $results/$input.spef
+}
+
+# ------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------
+
+# slack figures in ps and limit violators, by corner
+proc eco_figures {} {
+  global eco_hold_margin
+  set figures {}
+  foreach corner {ss ff} {
+    set hold_ends 0
+    foreach end [find_timing_paths -path_delay min -scene $corner -group_path_count 100000 \
+                   -slack_max [expr {$eco_hold_margin - 0.001}]] {
+      incr hold_ends
+    }
+    lappend figures \
+      setup_wns_${corner}_ps [format %.2f [worst_slack -max -scene $corner]] \
+      setup_tns_${corner}_ps [format %.2f [total_negative_slack -max -scene $corner]] \
+      hold_wns_${corner}_ps  [format %.2f [worst_slack -min -scene $corner]] \
+      hold_ends_${corner}    $hold_ends
+  }
+  lappend figures \
+    slew_violators        [sta::max_slew_violation_count] \
+    capacitance_violators [sta::max_capacitance_violation_count] \
+    fanout_violators      [sta::max_fanout_violation_count]
+  return $figures
+}
+
+proc write_figures {name figures} {
+  global reports mode
+  set stream [open $reports/eco_${mode}_${name}.rpt w]
+  foreach {key value} $figures {
+    puts $stream [format "%-24s %s" $key $value]
+    puts [format "eco %s %s: %-24s %s" $mode $name $key $value]
+  }
+  close $stream
+}
+
+set before [eco_figures]
+write_figures before $before
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/eco_${mode}_hold_before.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $reports/eco_${mode}_setup_before.rpt
+
+# ------------------------------------------------------------------
+# Work to do
+# ------------------------------------------------------------------
+
+set needs_hold  [expr {[dict get $before hold_ends_ss] + [dict get $before hold_ends_ff] > 0}]
+set needs_setup [expr {[dict get $before setup_wns_ss_ps] < 0}]
+set needs_limit [expr {[dict get $before slew_violators] + [dict get $before capacitance_violators] \
+                       + [dict get $before fanout_violators] > 0}]
+
+set actions [open $reports/eco_${mode}_actions.rpt w]
+
+proc finish {} {
+  global results output mode actions
+  save_stage $output
+  if {$mode eq "shift"} {
+    write_def     $::env(FINAL_DEF)
+    write_verilog $::env(FINAL_NETLIST)
+  }
+  close $actions
+}
+
+if {!$needs_hold && !$needs_setup && !$needs_limit} {
+  puts $actions "nothing to do: setup met, hold above $eco_hold_margin ps at SS and FF, no slew, capacitance or fanout violator"
+  puts "eco $mode: nothing to do"
+  file copy -force $results/$input.spef $results/$output.spef
+  finish
+  exit
+}
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+# Masters and places before repair, to find what it changed
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Repair leaves the nets of pins held by case analysis alone, so the test
+# pins are freed while the limits are repaired, as on global routes.
+set cells_before [llength [$block getInsts]]
+if {$needs_limit} {
+  set test_pins [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_pins
+  repair_design
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] $test_pins
+}
+if {$needs_setup} {
+  repair_timing -setup -setup_margin 0
+}
+set cells_setup [llength [$block getInsts]]
+if {$needs_hold} {
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
+}
+set cells_after [llength [$block getInsts]]
+
+# ------------------------------------------------------------------
+# Legalize the changed cells only
+# ------------------------------------------------------------------
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [lrange [dict get $placed $name] 1 2] ne [$inst getLocation]} {
+    lappend changed $inst
+  }
+}
+check_placement -verbose -report_file_name $reports/eco_${mode}_placement_faults.rpt
+
+# ------------------------------------------------------------------
+# Route the touched nets
+# ------------------------------------------------------------------
+
+# Every net on a new, resized or moved cell loses its wires and is routed
+# again; the router keeps the rest.
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/eco_${mode}_congestion.rpt
+
+detailed_route \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer    [lindex [split $signal_layers -] 1] \
+  -droute_end_iter      $route_end_iter \
+  -output_drc           $reports/eco_${mode}_drc.rpt \
+  -verbose              1
+
+filler_placement $fill_masters
+connect_supplies
+check_placement -verbose -report_file_name $reports/eco_${mode}_fill_faults.rpt
+
+puts $actions [format "%-24s %d" cells_for_limits_setup [expr {$cells_setup - $cells_before}]]
+puts $actions [format "%-24s %d" cells_for_hold         [expr {$cells_after - $cells_setup}]]
+puts $actions [format "%-24s %d" cells_changed_or_moved [llength $changed]]
+puts $actions [format "%-24s %d" nets_routed_again      [dict size $touched]]
+puts $actions [format "%-24s %d" router_violations      [count_markers $reports/eco_${mode}_drc.rpt]]
+
+# ------------------------------------------------------------------
+# Views and extracted timing after the repair
+# ------------------------------------------------------------------
+
+# The views are written ahead of extraction, which drops the router's patches.
+finish
+
+extract_with_cuts
+write_spef $results/$output.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $results/$output.spef
+}
+write_figures after [eco_figures]
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/eco_${mode}_hold_after.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $reports/eco_${mode}_setup_after.rpt
