@@ -14,9 +14,9 @@ CHECK_RESULTS     ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS),$(CURDIR)/build/flow/r
 
 CHECK_SCAN_DEF    ?= $(CHECK_RESULTS)/2_scan_replace.def
 CHECK_PLACED_DEF  ?= $(if $(PLACED_DEF),$(PLACED_DEF),$(CHECK_RESULTS)/6_place_detail.def)
-CHECK_NETLIST     ?= $(CHECK_RESULTS)/6_place_detail.v
-CHECK_ROUTED_DEF  ?= $(CHECK_RESULTS)/8_route.def
-CHECK_ROUTED_SPEF ?= $(CHECK_RESULTS)/8_route.spef
+CHECK_NETLIST     ?= $(CHECK_RESULTS)/9_eco.v
+CHECK_ROUTED_DEF  ?= $(CHECK_RESULTS)/9_eco.def
+CHECK_ROUTED_SPEF ?= $(CHECK_RESULTS)/9_eco.spef
 CHECK_CHAIN_REPORT ?= $(if $(FLOW_REPORTS),$(FLOW_REPORTS),$(CURDIR)/build/flow/reports)/scan_chains.rpt
 CHECK_SETTINGS    ?= flow/settings.tcl
 CHECK_SDC         ?= constraints/pallene_rvs_func.sdc
