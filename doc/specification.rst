@@ -10,7 +10,7 @@ receives the FFT peaks of three chirp slopes (A, B and C), tests each pairing of
 a slope-A peak with a slope-B peak against the slope-C peaks, keeps the two best
 pairings and reports their range and velocity. It serves the 64 receive channels
 of the chip. The block is one flat ASAP7 hard macro, ``pallene_rvs``, of about
-67,000 placed cells and seven SRAM macros, closed at 1.125 GHz (889 ps) at SS.
+71,000 placed cells and seven SRAM macros, closed at 1.125 GHz (889 ps) at SS.
 
 Data flows from west to east. Each of the three ingress ports packs a pixel's
 peaks into one 256-bit word of its slope's current bank. When all three slopes
@@ -216,6 +216,31 @@ distances, a 24-to-1 minimum, eight weight products and five stages of
 registers, and its flops are copied to keep every fanout within 16 sinks. The
 specification's ceiling is 100,000 placed cells.
 
+3.1 Planned size
+----------------
+
+The first plan's figure of about 50,000 placed cells was an estimate made
+before any synthesis. The planned size is now taken from the L = 4 synthesis
+and from the cells that the layout was seen to add, and is about 71,000 placed
+cells. The allowance of Table 4 proved too small, because timing repair and the
+scan enable tree were left out of it and hold repair took more buffers than
+assumed. The basis is given in the table below, from the synthesis of the
+frozen RTL and the routed layout of commit 8054b55.
+
+.. table:: Table 6. Planned size at L = 4
+
+   ===============================  ==========  ==========================================
+   Cells                            Count       Basis
+   ===============================  ==========  ==========================================
+   synthesized netlist              63,479      L = 4 with the accept copies (63,911 in R02)
+   hold buffers                     about 2,700  mostly on the scan paths, at SS and FF
+   timing repair buffers            about 3,000  setup and slew repair in the layout
+   scan enable tree                 about 460   buffers of scan_en in shift mode
+   port buffers                     about 390   one at each signal port
+   clock trees                      about 360   both clocks and the SRAM clock taps
+   planned size                     about 71,000
+   ===============================  ==========  ==========================================
+
 4. Clocks, modes and resets
 ===========================
 
@@ -224,7 +249,7 @@ specification's ceiling is 100,000 placed cells.
 
 The block has two clocks, which are asynchronous to each other.
 
-.. table:: Table 6. Clocks
+.. table:: Table 7. Clocks
 
    ========  ==================  ==========================================
    Clock     Frequency           Use
@@ -235,7 +260,7 @@ The block has two clocks, which are asynchronous to each other.
 
 The block is timed in two modes.
 
-.. table:: Table 7. Modes
+.. table:: Table 8. Modes
 
    ======  ==================  =======  =========
    Mode    Clocks              scan_en  test_mode
@@ -273,7 +298,7 @@ therefore finds the handshake idle.
 From the third rising edge after the pin falls until the pin rises, the ports
 of the domain in reset accept nothing. Their values are given below.
 
-.. table:: Table 8. Ports while a domain is in reset
+.. table:: Table 9. Ports while a domain is in reset
 
    ======  =================================================================
    Domain  Ports
@@ -285,7 +310,7 @@ of the domain in reset accept nothing. Their values are given below.
 Traffic may start as soon as TREADY or PREADY returns to 1. A reset of one
 domain alone has the outcomes below.
 
-.. table:: Table 9. Outcome of each reset
+.. table:: Table 10. Outcome of each reset
 
    ===========  ================================================================
    Reset        Outcome
@@ -388,7 +413,7 @@ The seven macros are the kit's fakeram7 views. Each has one read-write port, a
 218 ps access time, a typical timing view only and all pins on one vertical edge
 on M4.
 
-.. table:: Table 10. SRAM macros
+.. table:: Table 11. SRAM macros
 
    ===============  =====  ===============  =========================================
    Macro            Count  Size (um)        Use
@@ -401,7 +426,7 @@ on M4.
 The macro area is 9,698 um2. A bank word holds one pixel of one slope, laid out
 as below.
 
-.. table:: Table 11. Bank word
+.. table:: Table 12. Bank word
 
    ===============  ==========================================================
    Bits             Content
@@ -428,7 +453,7 @@ both, written from their Liberty pins.
 The pipeline is cut by delay rather than by function. The table below gives
 the cut, counted from the bank read of a pixel's first pairing.
 
-.. table:: Table 12. Pipeline from bank read to score
+.. table:: Table 13. Pipeline from bank read to score
 
    =====  =========  ========  ===========================================================
    Cycle  Unit       Stage     Work
@@ -481,7 +506,7 @@ every stage lies in the band. In lane trial R01 the five stages were placed at
 742 to 787 ps at SS. The lane stages and their capture registers are given in
 the table below.
 
-.. table:: Table 13. Lane stages and capture registers
+.. table:: Table 14. Lane stages and capture registers
 
    =====  ========  ==============  =================
    Cycle  Stage     Captured at     Capture registers
@@ -524,7 +549,7 @@ floorplan of the chosen lane count holds 10,343.3 um2 of cells, and the outline
 was sized again from it. The outline below is built by run R08 (commit 20ef7a5) and is
 frozen with the RTL (section 15).
 
-.. table:: Table 14. Outline
+.. table:: Table 15. Outline
 
    ======================  =================================================
    Item                    Value
@@ -543,7 +568,7 @@ frozen with the RTL (section 15).
 The floorplan follows the data flow. The regions from west to east are given
 below, with approximate widths.
 
-.. table:: Table 15. Floorplan regions from west to east
+.. table:: Table 16. Floorplan regions from west to east
 
    ==================================  ==========  ===============================================
    Region                              Width (um)  Content
@@ -582,7 +607,7 @@ register centroid.
 The scan chains are stitched after the first global placement. The block has
 13,415 scan flops in the chains below. The 36 synchronizer flops are left out.
 
-.. table:: Table 16. Scan chains
+.. table:: Table 17. Scan chains
 
    ======  ========  ================
    Chains  Clock     Flops per chain
@@ -632,7 +657,7 @@ with 27 ps setup uncertainty, 24 ps setup and 73 ps clock-to-Q of the scan flop
 (SDFHx1), 8 ps for clock variation and a 5% derate. The port and memory paths
 have the budgets below.
 
-.. table:: Table 17. Path budgets
+.. table:: Table 18. Path budgets
 
    ============================  ====================================  ==========  ===========
    Path                          Period less delays                    Left (ps)   Derated (ps)
@@ -660,7 +685,7 @@ specification's estimate of 3.5 mW per bank and 2 mW for the queue, plus the
 power of their Liberty models. These models exist for the typical corner only,
 so the measured figures are also estimates.
 
-.. table:: Table 18. Power at TT
+.. table:: Table 19. Power at TT
 
    ===========  ==============  ===============  =============================
    Part         Estimate (mW)   Measured (mW)    Basis of the estimate
@@ -682,7 +707,7 @@ from the modelled bumps. This is the block's whole share of the drop.
 The specification's limits are listed below. No limit is relaxed, and every
 timing exception carries a written reason.
 
-.. table:: Table 19. Targets
+.. table:: Table 20. Targets
 
    ==============================  ========================================================
    Target                          Limit
@@ -728,7 +753,7 @@ against the model. AXI4-Stream protocol assertions watch the three ingress ports
 and the egress port in every run. There are at most 12 runs, which together take
 under 40 s. They are listed below.
 
-.. table:: Table 20. Testbench runs
+.. table:: Table 21. Testbench runs
 
    ======================  ==================================================================
    Plusargs                Covers
@@ -767,7 +792,7 @@ The RTL is frozen together with the outline of section 9.1. A later change of
 the RTL needs a reason from a report, a review or a failing test. The changes
 made after the freeze are listed in the table below.
 
-.. table:: Table 21. RTL changes after the freeze
+.. table:: Table 22. RTL changes after the freeze
 
    =================================  ==============================================
    Change                             Reason
