@@ -11,22 +11,32 @@ endif
 # Inputs and views
 # ------------------------------------------------------------------
 
-HANDOFF_DIR        := build/handoff
-HANDOFF_LOGS       := $(HANDOFF_DIR)/logs
-HANDOFF_CHECKS     := $(HANDOFF_DIR)/checks
-HANDOFF_LAYOUT_GDS ?= build/flow/final.gds
-HANDOFF_LAYOUT_DEF ?= build/flow/final.def
-HANDOFF_FUNC_SDC   := constraints/pallene_rvs_func.sdc
-HANDOFF_VIEWS_SDC  := constraints/pallene_rvs_views.sdc
-HANDOFF_COMMON     := flow/handoff/load.tcl flow/handoff.mk
+HANDOFF_DIR            := build/handoff
+HANDOFF_LOGS           := $(HANDOFF_DIR)/logs
+HANDOFF_CHECKS         := $(HANDOFF_DIR)/checks
+HANDOFF_LAYOUT_GDS     ?= build/flow/final.gds
+HANDOFF_LAYOUT_DEF     ?= build/flow/final.def
+HANDOFF_LAYOUT_NETLIST ?= build/flow/final.v
+HANDOFF_COMMON         := flow/handoff/load.tcl flow/handoff.mk
+
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := ss ff
+
+# source constraints, and the same without the input driving cell
+HANDOFF_SOURCE_SDC_func  := constraints/pallene_rvs_func.sdc
+HANDOFF_SOURCE_SDC_shift := constraints/pallene_rvs_shift.sdc
+HANDOFF_VIEWS_SDC_func   := constraints/pallene_rvs_views.sdc
+HANDOFF_VIEWS_SDC_shift  := constraints/pallene_rvs_shift_views.sdc
+
+each_corner = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)$(mode)_$(corner)$(2)))
 
 HANDOFF_GDS     := $(HANDOFF_DIR)/pallene_rvs.gds
 HANDOFF_LEF     := $(HANDOFF_DIR)/pallene_rvs.lef
 HANDOFF_NETLIST := $(HANDOFF_DIR)/pallene_rvs.v
 HANDOFF_SPEF    := $(HANDOFF_DIR)/pallene_rvs.spef
-HANDOFF_SDC     := $(HANDOFF_DIR)/pallene_rvs.sdc
-HANDOFF_LIBS    := $(HANDOFF_DIR)/pallene_rvs_ss.lib $(HANDOFF_DIR)/pallene_rvs_ff.lib
-HANDOFF_VIEWS   := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SDC)
+HANDOFF_LIBS    := $(call each_corner,$(HANDOFF_DIR)/pallene_rvs_,.lib)
+HANDOFF_SDCS    := $(call each_corner,$(HANDOFF_DIR)/pallene_rvs_,.sdc)
+HANDOFF_VIEWS   := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SDCS)
 
 CHECK_RUN = openroad -no_init -no_splash -threads 4 -exit
 STA_RUN   = sta -no_init -no_splash -threads 4 -exit
@@ -64,93 +74,183 @@ $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) &: $(HANDOFF_LAYOUT_GDS) $(HAN
                                                     flow/handoff/layout.tcl $(HANDOFF_COMMON)
 	$(call handoff_run,layout,layout)
 
-# one session a corner
-$(HANDOFF_DIR)/pallene_rvs_%.lib: $(HANDOFF_SPEF) $(HANDOFF_VIEWS_SDC) $(HANDOFF_FUNC_SDC) \
-                                  flow/handoff/timing.tcl $(HANDOFF_COMMON)
-	@mkdir -p $(HANDOFF_CHECKS)
-	$(call handoff_run,timing_$*,timing,HANDOFF_CORNER=$* HANDOFF_SPEF=$(CURDIR)/$(HANDOFF_SPEF) \
-	  HANDOFF_SDC=$(CURDIR)/$(HANDOFF_VIEWS_SDC) HANDOFF_FIGURES=$(CURDIR)/$(HANDOFF_CHECKS)/layout_$*.txt)
-
-$(HANDOFF_SDC): $(HANDOFF_SPEF) $(HANDOFF_FUNC_SDC) flow/handoff/sdc.tcl $(HANDOFF_COMMON)
-	@mkdir -p $(HANDOFF_CHECKS)
-	$(call handoff_run,sdc,sdc,HANDOFF_SPEF=$(CURDIR)/$(HANDOFF_SPEF) HANDOFF_SDC=$(CURDIR)/$(HANDOFF_FUNC_SDC) \
-	  HANDOFF_FIGURES=$(CURDIR)/$(HANDOFF_CHECKS)/sdc_source.txt)
-
 # ------------------------------------------------------------------
 # Read-back checks
 # ------------------------------------------------------------------
+
+# The SRAM macros have no layout in the kit and stay empty cells.
+$(HANDOFF_CHECKS)/gds.ok: $(HANDOFF_GDS) $(HANDOFF_LAYOUT_DEF) flow/handoff/check_gds.py
+	@mkdir -p $(HANDOFF_CHECKS)
+	@python3 flow/handoff/check_gds.py --gds $(HANDOFF_GDS) --def $(HANDOFF_LAYOUT_DEF) --top pallene_rvs \
+	  --empty 'fakeram7_.*' --report $(HANDOFF_CHECKS)/gds_cells.txt > $(HANDOFF_CHECKS)/gds.log 2>&1 \
+	  || { grep -h "FAIL\|Error" $(HANDOFF_CHECKS)/gds.log | head -n 20; echo "handoff: gds failed, see $(HANDOFF_CHECKS)/gds.log"; exit 1; }
+	@grep -h "^check_" $(HANDOFF_CHECKS)/gds.log
+	@touch $@
 
 $(HANDOFF_CHECKS)/lef.ok: $(HANDOFF_LEF) flow/handoff/check_lef.tcl $(HANDOFF_COMMON)
 	$(call handoff_check,lef,$(CHECK_RUN),check_lef,CHECK_LEF=$(CURDIR)/$(HANDOFF_LEF))
 	@touch $@
 
-$(HANDOFF_CHECKS)/netlist.ok: $(HANDOFF_NETLIST) $(HANDOFF_LEF) flow/handoff/check_netlist.tcl $(HANDOFF_COMMON)
+# against the netlist that the layout flow wrote with the DEF
+$(HANDOFF_CHECKS)/netlist.ok: $(HANDOFF_NETLIST) $(HANDOFF_LEF) $(HANDOFF_LAYOUT_NETLIST) flow/handoff/check_netlist.tcl \
+                              $(HANDOFF_COMMON)
 	$(call handoff_check,netlist,$(CHECK_RUN),check_netlist,CHECK_NETLIST=$(CURDIR)/$(HANDOFF_NETLIST) \
-	  CHECK_LEF=$(CURDIR)/$(HANDOFF_LEF))
+	  CHECK_LEF=$(CURDIR)/$(HANDOFF_LEF) CHECK_LAYOUT_NETLIST=$(CURDIR)/$(HANDOFF_LAYOUT_NETLIST))
 	@touch $@
 
-$(HANDOFF_CHECKS)/liberty_ss.ok: $(HANDOFF_DIR)/pallene_rvs_ss.lib $(HANDOFF_LEF) flow/handoff/check_liberty.tcl
-	$(call handoff_check,liberty_ss,$(STA_RUN),check_liberty,CHECK_LIB=$< CHECK_LEF=$(HANDOFF_LEF) \
-	  CHECK_FIGURES=$(HANDOFF_CHECKS)/liberty_ss.txt CHECK_LAYOUT=$(HANDOFF_CHECKS)/layout_ss.txt)
-	@touch $@
+# ------------------------------------------------------------------
+# Timing views and constraints, one session a mode and corner
+# ------------------------------------------------------------------
 
-# fast model against the slow one
-$(HANDOFF_CHECKS)/liberty_ff.ok: $(HANDOFF_DIR)/pallene_rvs_ff.lib $(HANDOFF_LEF) flow/handoff/check_liberty.tcl \
-                                 $(HANDOFF_CHECKS)/liberty_ss.ok
-	$(call handoff_check,liberty_ff,$(STA_RUN),check_liberty,CHECK_LIB=$< CHECK_LEF=$(HANDOFF_LEF) \
-	  CHECK_FIGURES=$(HANDOFF_CHECKS)/liberty_ff.txt CHECK_LAYOUT=$(HANDOFF_CHECKS)/layout_ff.txt \
-	  CHECK_SLOWER=$(HANDOFF_CHECKS)/liberty_ss.txt)
-	@touch $@
+# $(call handoff_corner,mode,corner)
+define handoff_corner
+$(HANDOFF_DIR)/pallene_rvs_$(1)_$(2).lib: $(HANDOFF_SPEF) $(HANDOFF_VIEWS_SDC_$(1)) $(HANDOFF_SOURCE_SDC_$(1)) \
+                                          flow/handoff/timing.tcl $(HANDOFF_COMMON)
+	@mkdir -p $(HANDOFF_CHECKS)
+	$$(call handoff_run,timing_$(1)_$(2),timing,HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	  HANDOFF_SPEF=$(CURDIR)/$(HANDOFF_SPEF) HANDOFF_SDC=$(CURDIR)/$(HANDOFF_VIEWS_SDC_$(1)) \
+	  HANDOFF_FIGURES=$(CURDIR)/$(HANDOFF_CHECKS)/layout_$(1)_$(2).txt \
+	  HANDOFF_SESSION=$(CURDIR)/$(HANDOFF_CHECKS)/session_$(1)_$(2).txt \
+	  HANDOFF_LATENCY=$(CURDIR)/$(HANDOFF_CHECKS)/latency_$(1)_$(2).txt)
+
+$(HANDOFF_DIR)/pallene_rvs_$(1)_$(2).sdc: $(HANDOFF_SPEF) $(HANDOFF_SOURCE_SDC_$(1)) flow/handoff/sdc.tcl $(HANDOFF_COMMON)
+	@mkdir -p $(HANDOFF_CHECKS)
+	$$(call handoff_run,sdc_$(1)_$(2),sdc,HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	  HANDOFF_SPEF=$(CURDIR)/$(HANDOFF_SPEF) HANDOFF_SDC=$(CURDIR)/$(HANDOFF_SOURCE_SDC_$(1)) \
+	  HANDOFF_FIGURES=$(CURDIR)/$(HANDOFF_CHECKS)/sdc_source_$(1)_$(2).txt)
+
+# the fast model against the slow one
+$(HANDOFF_CHECKS)/liberty_$(1)_$(2).ok: $(HANDOFF_DIR)/pallene_rvs_$(1)_$(2).lib $(HANDOFF_LEF) flow/handoff/check_liberty.tcl \
+                                        $(HANDOFF_DIR)/pallene_rvs_$(1)_$(2).sdc \
+                                        $(if $(filter ff,$(2)),$(HANDOFF_CHECKS)/liberty_$(1)_ss.ok)
+	$$(call handoff_check,liberty_$(1)_$(2),$(STA_RUN),check_liberty,CHECK_LIB=$$< CHECK_LEF=$(HANDOFF_LEF) \
+	  CHECK_SOURCE_SDC=$(HANDOFF_DIR)/pallene_rvs_$(1)_$(2).sdc \
+	  CHECK_CORNER=$(call uppercase,$(2)) CHECK_FIGURES=$(HANDOFF_CHECKS)/liberty_$(1)_$(2).txt \
+	  CHECK_LAYOUT=$(HANDOFF_CHECKS)/layout_$(1)_$(2).txt CHECK_SESSION=$(HANDOFF_CHECKS)/session_$(1)_$(2).txt \
+	  $(if $(filter ff,$(2)),CHECK_SLOWER=$(HANDOFF_CHECKS)/liberty_$(1)_ss.txt))
+	@touch $$@
 
 # written constraints against the source
-$(HANDOFF_CHECKS)/sdc.ok: $(HANDOFF_SDC) $(HANDOFF_SPEF) flow/handoff/check_sdc.tcl $(HANDOFF_COMMON)
-	$(call handoff_check,sdc,$(PNR_RUN),check_sdc,CHECK_SDC=$(CURDIR)/$(HANDOFF_SDC) \
-	  CHECK_SPEF=$(CURDIR)/$(HANDOFF_SPEF) CHECK_SOURCE=$(CURDIR)/$(HANDOFF_CHECKS)/sdc_source.txt)
-	@touch $@
+$(HANDOFF_CHECKS)/sdc_$(1)_$(2).ok: $(HANDOFF_DIR)/pallene_rvs_$(1)_$(2).sdc $(HANDOFF_SPEF) flow/handoff/check_sdc.tcl \
+                                    $(HANDOFF_COMMON)
+	$$(call handoff_check,sdc_$(1)_$(2),$(PNR_RUN),check_sdc,CHECK_SDC=$(CURDIR)/$$< CHECK_CORNER=$(2) \
+	  CHECK_SPEF=$(CURDIR)/$(HANDOFF_SPEF) CHECK_SOURCE=$(CURDIR)/$(HANDOFF_CHECKS)/sdc_source_$(1)_$(2).txt)
+	@touch $$@
+endef
 
-HANDOFF_OK := $(addprefix $(HANDOFF_CHECKS)/,lef.ok netlist.ok liberty_ss.ok liberty_ff.ok sdc.ok)
+uppercase = $(subst s,S,$(subst f,F,$(1)))
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(mode),$(corner)))))
+
+HANDOFF_OK := $(addprefix $(HANDOFF_CHECKS)/,gds.ok lef.ok netlist.ok) \
+              $(call each_corner,$(HANDOFF_CHECKS)/liberty_,.ok) $(call each_corner,$(HANDOFF_CHECKS)/sdc_,.ok)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_OK)
-	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS)) | awk '{ printf "handoff: %-20s %12d bytes\n", $$NF, $$5 }'
+	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS)) | awk '{ printf "handoff: %-24s %10d bytes\n", $$NF, $$5 }'
 
 # ------------------------------------------------------------------
 # Bad views
 # ------------------------------------------------------------------
 
 HANDOFF_BAD := $(HANDOFF_DIR)/bad
+comma       := ,
+HANDOFF_ENV  = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) HANDOFF_DEF=$(CURDIR)/$(HANDOFF_LAYOUT_DEF)
 
-# $(call handoff_must_fail,log,command,script,environment,message,fault)
+# $(call handoff_must_fail,log,command,message,fault)
 define handoff_must_fail
-	@PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) \
-	  HANDOFF_DEF=$(CURDIR)/$(HANDOFF_LAYOUT_DEF) $(4) \
-	  $(2) flow/handoff/$(3).tcl > $(HANDOFF_CHECKS)/$(1).log 2>&1 \
-	  && { echo "test-handoff: $(6) passed its check"; exit 1; } || true
-	@grep -q "$(5)" $(HANDOFF_CHECKS)/$(1).log \
-	  || { echo "test-handoff: $(6) failed without '$(5)'"; exit 1; }
-	@echo "test-handoff: $(6) fails with '$(5)'"
+	@$(2) > $(HANDOFF_CHECKS)/$(1).log 2>&1 \
+	  && { echo "test-handoff: $(4) passed its check"; exit 1; } || true
+	@grep -q "$(3)" $(HANDOFF_CHECKS)/$(1).log \
+	  || { echo "test-handoff: $(4) failed without '$(3)'"; exit 1; }
+	@echo "test-handoff: $(4) fails with '$(3)'"
 endef
+
+# $(call liberty_case,model,layout figures,session record,source constraints,slower figures)
+liberty_case = $(HANDOFF_ENV) CHECK_LIB=$(1) CHECK_LEF=$(HANDOFF_LEF) CHECK_FIGURES=$(HANDOFF_BAD)/liberty.txt \
+               CHECK_CORNER=$(if $(findstring _ff,$(2)),FF,SS) CHECK_LAYOUT=$(2) CHECK_SESSION=$(3) \
+               CHECK_SOURCE_SDC=$(4) CHECK_SLOWER=$(5) $(STA_RUN) flow/handoff/check_liberty.tcl
+
+# $(call sdc_case,constraints)
+sdc_case = $(HANDOFF_ENV) CHECK_SDC=$(CURDIR)/$(1) CHECK_CORNER=ss CHECK_SPEF=$(CURDIR)/$(HANDOFF_SPEF) \
+           CHECK_SOURCE=$(CURDIR)/$(HANDOFF_CHECKS)/sdc_source_func_ss.txt $(PNR_RUN) flow/handoff/check_sdc.tcl
+
+HANDOFF_FUNC_SS := $(HANDOFF_DIR)/pallene_rvs_func_ss
+HANDOFF_SESSION := $(HANDOFF_CHECKS)/session_func_ss
+HANDOFF_CASES   := $(addprefix tests/cases/handoff_,dropped_pin.sed m9_only_supply.sed unknown_cell.sed other_cell.sed \
+                     empty_cell.py slow_as_fast.sed hold_falling.sed deep_tree.sed second_corner.sed no_derate.sed \
+                     slower_clock.sed reference_pin.sed loose_input.sed)
 
 # each fault fails its check, with its own message
 .PHONY: test-handoff
-test-handoff: $(HANDOFF_OK) tests/cases/handoff_dropped_pin.sed tests/cases/handoff_unknown_cell.sed \
-              tests/cases/handoff_slow_as_fast.sed tests/cases/handoff_slower_clock.sed
+test-handoff: $(HANDOFF_OK) $(HANDOFF_CASES)
 	@mkdir -p $(HANDOFF_BAD)
 	sed -f tests/cases/handoff_dropped_pin.sed $(HANDOFF_LEF) > $(HANDOFF_BAD)/dropped_pin.lef
+	sed -f tests/cases/handoff_m9_only_supply.sed $(HANDOFF_LEF) > $(HANDOFF_BAD)/m9_only_supply.lef
 	sed -f tests/cases/handoff_unknown_cell.sed $(HANDOFF_NETLIST) > $(HANDOFF_BAD)/unknown_cell.v
-	sed -f tests/cases/handoff_slow_as_fast.sed $(HANDOFF_DIR)/pallene_rvs_ss.lib > $(HANDOFF_BAD)/slow_as_fast.lib
-	sed -f tests/cases/handoff_slower_clock.sed $(HANDOFF_SDC) > $(HANDOFF_BAD)/slower_clock.sdc
-	$(call handoff_must_fail,lef_dropped_pin,$(CHECK_RUN),check_lef,$\
-	  CHECK_LEF=$(CURDIR)/$(HANDOFF_BAD)/dropped_pin.lef,$\
+	sed -f tests/cases/handoff_other_cell.sed $(HANDOFF_NETLIST) > $(HANDOFF_BAD)/other_cell.v
+	python3 tests/cases/handoff_empty_cell.py $(HANDOFF_GDS) $(HANDOFF_BAD)/empty_cell.gds
+	sed -f tests/cases/handoff_slow_as_fast.sed $(HANDOFF_FUNC_SS).lib > $(HANDOFF_BAD)/slow_as_fast.lib
+	sed -f tests/cases/handoff_hold_falling.sed $(HANDOFF_FUNC_SS).lib > $(HANDOFF_BAD)/hold_falling.lib
+	sed -f tests/cases/handoff_deep_tree.sed $(HANDOFF_FUNC_SS).lib > $(HANDOFF_BAD)/deep_tree.lib
+	sed -f tests/cases/handoff_second_corner.sed $(HANDOFF_SESSION).txt > $(HANDOFF_BAD)/second_corner.txt
+	cp $(HANDOFF_SESSION).sdc $(HANDOFF_BAD)/second_corner.sdc
+	cp $(HANDOFF_SESSION).txt $(HANDOFF_BAD)/no_derate.txt
+	sed -f tests/cases/handoff_no_derate.sed $(HANDOFF_SESSION).sdc > $(HANDOFF_BAD)/no_derate.sdc
+	sed -f tests/cases/handoff_slower_clock.sed $(HANDOFF_FUNC_SS).sdc > $(HANDOFF_BAD)/slower_clock.sdc
+	sed -f tests/cases/handoff_reference_pin.sed $(HANDOFF_FUNC_SS).sdc > $(HANDOFF_BAD)/reference_pin.sdc
+	sed -f tests/cases/handoff_loose_input.sed $(HANDOFF_FUNC_SS).sdc > $(HANDOFF_BAD)/loose_input.sdc
+	@echo "test-handoff: model from the source constraints, with their driving cell"
+	@$(HANDOFF_ENV) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_BAD) SDC_FREE_TEST_PINS=0 HANDOFF_MODE=func HANDOFF_CORNER=ss \
+	  HANDOFF_SPEF=$(CURDIR)/$(HANDOFF_SPEF) HANDOFF_SDC=$(CURDIR)/$(HANDOFF_SOURCE_SDC_func) \
+	  HANDOFF_FIGURES=$(CURDIR)/$(HANDOFF_BAD)/driven_layout.txt HANDOFF_SESSION=$(CURDIR)/$(HANDOFF_BAD)/driven.txt \
+	  HANDOFF_LATENCY=$(CURDIR)/$(HANDOFF_BAD)/driven_latency.txt \
+	  $(PNR_RUN) flow/handoff/timing.tcl > $(HANDOFF_BAD)/driven.log 2>&1 || { tail -n 20 $(HANDOFF_BAD)/driven.log; exit 1; }
+	$(call handoff_must_fail,gds_empty_cell,$\
+	  python3 flow/handoff/check_gds.py --gds $(HANDOFF_BAD)/empty_cell.gds --def $(HANDOFF_LAYOUT_DEF) $\
+	  --top pallene_rvs --empty 'fakeram7_.*' --report $(HANDOFF_BAD)/gds_cells.txt,$\
+	  and only the SRAM macros may be,the GDS with an empty inverter)
+	$(call handoff_must_fail,lef_dropped_pin,$\
+	  $(HANDOFF_ENV) CHECK_LEF=$(CURDIR)/$(HANDOFF_BAD)/dropped_pin.lef $(CHECK_RUN) flow/handoff/check_lef.tcl,$\
 	  FAIL pin m_axis_tvalid is missing,the LEF without m_axis_tvalid)
-	$(call handoff_must_fail,netlist_unknown_cell,$(CHECK_RUN),check_netlist,$\
-	  CHECK_NETLIST=$(CURDIR)/$(HANDOFF_BAD)/unknown_cell.v CHECK_LEF=$(CURDIR)/$(HANDOFF_LEF),$\
+	$(call handoff_must_fail,lef_m9_only_supply,$\
+	  $(HANDOFF_ENV) CHECK_LEF=$(CURDIR)/$(HANDOFF_BAD)/m9_only_supply.lef $(CHECK_RUN) flow/handoff/check_lef.tcl,$\
+	  VDD is on M9$(comma) not on M8 and M9,the LEF with VDD on M9 alone)
+	$(call handoff_must_fail,netlist_unknown_cell,$\
+	  $(HANDOFF_ENV) CHECK_NETLIST=$(CURDIR)/$(HANDOFF_BAD)/unknown_cell.v CHECK_LEF=$(CURDIR)/$(HANDOFF_LEF) $\
+	  CHECK_LAYOUT_NETLIST=$(CURDIR)/$(HANDOFF_LAYOUT_NETLIST) $(CHECK_RUN) flow/handoff/check_netlist.tcl,$\
 	  ORD-2013,the netlist with an unknown cell)
-	$(call handoff_must_fail,liberty_slow_as_fast,$(STA_RUN),check_liberty,$\
-	  CHECK_LIB=$(HANDOFF_BAD)/slow_as_fast.lib CHECK_LEF=$(HANDOFF_LEF) CHECK_FIGURES=$(HANDOFF_BAD)/liberty.txt $\
-	  CHECK_LAYOUT=$(HANDOFF_CHECKS)/layout_ff.txt CHECK_SLOWER=$(HANDOFF_CHECKS)/liberty_ss.txt,$\
+	$(call handoff_must_fail,netlist_other_cell,$\
+	  $(HANDOFF_ENV) CHECK_NETLIST=$(CURDIR)/$(HANDOFF_BAD)/other_cell.v CHECK_LEF=$(CURDIR)/$(HANDOFF_LEF) $\
+	  CHECK_LAYOUT_NETLIST=$(CURDIR)/$(HANDOFF_LAYOUT_NETLIST) $(CHECK_RUN) flow/handoff/check_netlist.tcl,$\
+	  instances differ from the layout netlist,the netlist with one inverter resized)
+	$(call handoff_must_fail,liberty_slow_as_fast,$\
+	  $(call liberty_case,$(HANDOFF_BAD)/slow_as_fast.lib,$(HANDOFF_CHECKS)/layout_func_ff.txt,$\
+	  $(HANDOFF_CHECKS)/session_func_ff.txt,$(HANDOFF_DIR)/pallene_rvs_func_ff.sdc,$(HANDOFF_CHECKS)/liberty_func_ss.txt),$\
 	  not below the slower corner,the slow model labelled fast)
-	$(call handoff_must_fail,sdc_slower_clock,$(PNR_RUN),check_sdc,$\
-	  CHECK_SDC=$(CURDIR)/$(HANDOFF_BAD)/slower_clock.sdc CHECK_SPEF=$(CURDIR)/$(HANDOFF_SPEF) $\
-	  CHECK_SOURCE=$(CURDIR)/$(HANDOFF_CHECKS)/sdc_source.txt,$\
+	$(call handoff_must_fail,liberty_hold_falling,$\
+	  $(call liberty_case,$(HANDOFF_BAD)/hold_falling.lib,$(HANDOFF_CHECKS)/layout_func_ss.txt,$\
+	  $(HANDOFF_SESSION).txt,$(HANDOFF_FUNC_SS).sdc),$\
+	  setup or hold differs from the layout,the model with hold against the falling edge)
+	$(call handoff_must_fail,liberty_deep_tree,$\
+	  $(call liberty_case,$(HANDOFF_BAD)/deep_tree.lib,$(HANDOFF_CHECKS)/layout_func_ss.txt,$\
+	  $(HANDOFF_SESSION).txt,$(HANDOFF_FUNC_SS).sdc),$\
+	  clock tree latency of clk_core differs,the model with 1 ns more clock tree)
+	$(call handoff_must_fail,liberty_second_corner,$\
+	  $(call liberty_case,$(HANDOFF_FUNC_SS).lib,$(HANDOFF_CHECKS)/layout_func_ss.txt,$\
+	  $(HANDOFF_BAD)/second_corner.txt,$(HANDOFF_FUNC_SS).sdc),$\
+	  session loaded libraries of FF and SS,the session with an FF library loaded)
+	$(call handoff_must_fail,liberty_no_derate,$\
+	  $(call liberty_case,$(HANDOFF_FUNC_SS).lib,$(HANDOFF_CHECKS)/layout_func_ss.txt,$\
+	  $(HANDOFF_BAD)/no_derate.txt,$(HANDOFF_FUNC_SS).sdc),$\
+	  derates differ from the source constraints,the session without derates)
+	$(call handoff_must_fail,liberty_driving_cell,$\
+	  $(call liberty_case,$(HANDOFF_BAD)/pallene_rvs_func_ss.lib,$(HANDOFF_BAD)/driven_layout.txt,$\
+	  $(HANDOFF_BAD)/driven.txt,$(HANDOFF_FUNC_SS).sdc),$\
+	  constraints set a driving cell,the model written with the input driving cell)
+	$(call handoff_must_fail,sdc_slower_clock,$(call sdc_case,$(HANDOFF_BAD)/slower_clock.sdc),$\
 	  worst setup slack differs,the SDC with a slower clk_core)
+	$(call handoff_must_fail,sdc_reference_pin,$(call sdc_case,$(HANDOFF_BAD)/reference_pin.sdc),$\
+	  still name a reference pin,the SDC with a budget left on its reference register)
+	$(call handoff_must_fail,sdc_loose_input,$(call sdc_case,$(HANDOFF_BAD)/loose_input.sdc),$\
+	  port slack is above the source constraints,the SDC with one input delay at 0)

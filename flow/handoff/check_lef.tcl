@@ -83,7 +83,10 @@ foreach name $macro_pins {
 
 foreach supply {VDD VSS} {
   set mterm [$master findMTerm $supply]
-  if {$mterm eq "NULL"} continue
+  if {$mterm eq "NULL"} {
+    lappend failures "supply pin $supply is missing"
+    continue
+  }
   set layers [lsort -unique [lmap shape [box_list [concat {*}[lmap mpin [$mterm getMPins] { $mpin getGeometry }]]] {
     lindex $shape 0
   }]]

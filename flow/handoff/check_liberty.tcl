@@ -97,9 +97,20 @@ close $channel
 read_verilog $bench_file
 link_design pallene_rvs_bench
 
+# figures of the layout, timed in the session that wrote the model
+set channel [open $::env(CHECK_LAYOUT)]
+set layout_rows [lrange [split [string trim [read $channel]] \n] 1 end]
+close $channel
+
+proc layout_rows {kind} {
+  global layout_rows
+  lmap row $layout_rows { expr {[lindex $row 0] eq $kind ? [lrange $row 1 end] : [continue]} }
+}
+
 # Clocks are propagated, so that the arcs carry the block's own tree.
-create_clock -name clk_core -period 889  [get_ports clk_core]
-create_clock -name clk_apb  -period 5000 [get_ports clk_apb]
+foreach row [layout_rows period] {
+  create_clock -name [lindex $row 0] -period [lindex $row 2] [get_ports [lindex $row 0]]
+}
 set_propagated_clock [all_clocks]
 set_input_transition 0  [all_inputs]
 set_load             10 [all_outputs]
@@ -108,12 +119,7 @@ set_load             10 [all_outputs]
 # Clock-to-output against the layout
 # ------------------------------------------------------------------
 
-# outputs that the layout times, with its figures
-set channel [open $::env(CHECK_LAYOUT)]
-set layout_rows [lrange [split [string trim [read $channel]] \n] 1 end]
-close $channel
-
-foreach row $layout_rows {
+foreach row [layout_rows clock_to_output] {
   set_output_delay 0 -clock [lindex $row 1] [get_ports [lindex $row 0]]
 }
 
@@ -125,11 +131,15 @@ proc end_arrival {port side} {
   return [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
 }
 
-set worst_gap 0.0
+proc apart {model layout} {
+  expr {abs($model - $layout) > max(1.0, 0.01 * abs($layout))}
+}
+
+set worst_gap  0.0
 set worst_port ""
-set apart     0
-set outputs   {}
-foreach row $layout_rows {
+set apart      0
+set outputs    {}
+foreach row [layout_rows clock_to_output] {
   lassign $row port clock layout_late layout_early
   set late  [end_arrival $port max]
   set early [end_arrival $port min]
@@ -138,12 +148,12 @@ foreach row $layout_rows {
     continue
   }
   lappend outputs [list $port clock_to_output $late $early]
-  set gaps [list [expr {abs($late - $layout_late)}] [expr {abs($early - $layout_early)}]]
-  if {[tcl::mathfunc::max {*}$gaps] > $worst_gap} {
-    set worst_gap  [tcl::mathfunc::max {*}$gaps]
+  set gap [expr {max(abs($late - $layout_late), abs($early - $layout_early))}]
+  if {$gap > $worst_gap} {
+    set worst_gap  $gap
     set worst_port $port
   }
-  if {[lindex $gaps 0] > max(1.0, 0.01 * $layout_late) || [lindex $gaps 1] > max(1.0, 0.01 * $layout_early)} {
+  if {[apart $late $layout_late] || [apart $early $layout_early]} {
     incr apart
   }
 }
@@ -154,18 +164,13 @@ if {$apart} {
 }
 
 # ------------------------------------------------------------------
-# Setup and hold of a few inputs
+# Setup and hold at every input against the layout
 # ------------------------------------------------------------------
 
-set inputs {
-  clk_core m_axis_tready
-  clk_core s_axis_a_tvalid
-  clk_core s_axis_b_tdata[0]
-  clk_apb  apb_psel
-  clk_apb  apb_pwdata[4]
-}
-foreach {clock port} $inputs {
-  set_input_delay 0 -clock $clock [get_ports $port]
+# Both carry the block's derates and no clock uncertainty.
+set timed_inputs [concat [layout_rows setup_hold] [layout_rows no_check]]
+foreach row $timed_inputs {
+  set_input_delay 0 -clock [lindex $row 1] [get_ports [lindex $row 0]]
 }
 
 # With the input at the clock edge, setup is the period less the slack and
@@ -180,26 +185,127 @@ proc port_check {port side} {
   return [expr {$side eq "max" ? $period - $slack : -$slack}]
 }
 
-set checks {}
-foreach {clock port} $inputs {
+set checks     {}
+set mismatched {}
+set worst_gap  0.0
+set worst_port ""
+foreach row $timed_inputs {
+  lassign $row port clock layout_setup layout_hold
   set setup [port_check $port max]
   set hold  [port_check $port min]
+  if {$layout_setup eq "-"} {
+    if {$setup ne "" || $hold ne ""} {
+      lappend mismatched $port
+    }
+    continue
+  }
   if {$setup eq "" || $hold eq ""} {
-    lappend failures "no setup or hold arc at $port"
+    lappend mismatched $port
     continue
   }
   lappend checks [list $port setup_hold $setup $hold]
+  set gap [expr {max(abs($setup - $layout_setup), abs($hold - $layout_hold))}]
+  if {$gap > $worst_gap} {
+    set worst_gap  $gap
+    set worst_port $port
+  }
+  if {[apart $setup $layout_setup] || [apart $hold $layout_hold]} {
+    lappend mismatched $port
+  }
+}
+puts [format "check_liberty: %d inputs with checks against the layout, %.2f ps apart at most (%s)" \
+  [llength $checks] $worst_gap $worst_port]
+if {[llength $mismatched]} {
+  lappend failures "setup or hold differs from the layout at [llength $mismatched] inputs ([join [lrange $mismatched 0 4] {, }])"
 }
 
-set shown {m_axis_tvalid m_axis_tdata[0] s_axis_a_tready apb_prdata[0] apb_pready}
-set figures [concat $outputs $checks]
+# ------------------------------------------------------------------
+# Clock tree arcs against the layout's latency
+# ------------------------------------------------------------------
+
+# first entry of each table, at an ideal clock edge
+proc tree_latency {clock type} {
+  global lib_text
+  set start [string first "pin(\"$clock\")" $lib_text]
+  set at    [string first "timing_type : $type;" $lib_text $start]
+  if {$start < 0 || $at < 0} {
+    return ""
+  }
+  if {![regexp -start $at {values\("([-0-9.]+)} $lib_text -> value]} {
+    return ""
+  }
+  return $value
+}
+
+set channel  [open $lib_file]
+set lib_text [read $channel]
+close $channel
+
+set trees {}
+foreach row [layout_rows clock_tree] {
+  lassign $row clock - layout_last layout_first
+  set last  [tree_latency $clock max_clock_tree_path]
+  set first [tree_latency $clock min_clock_tree_path]
+  puts "check_liberty: $clock tree $first to $last ps, layout $layout_first to $layout_last ps"
+  if {$last eq "" || $first eq "" || [apart $last $layout_last] || [apart $first $layout_first]} {
+    lappend failures "clock tree latency of $clock differs from the layout's"
+    continue
+  }
+  lappend trees [list $clock clock_tree $last $first]
+}
+
+# ------------------------------------------------------------------
+# Session that wrote the model
+# ------------------------------------------------------------------
+
+# One corner's libraries only, and no driving cell at the inputs, which
+# the writer would count into every arc.
+set channel [open $::env(CHECK_SESSION)]
+set session [read $channel]
+close $channel
+set corners {}
+foreach line [split $session \n] {
+  if {[regexp {^library \S+_(SS|TT|FF)_} $line -> tag]} {
+    lappend corners $tag
+  }
+}
+set corners [lsort -unique $corners]
+puts "check_liberty: session loaded corners $corners"
+if {$corners ne [list $::env(CHECK_CORNER)]} {
+  lappend failures "session loaded libraries of [join $corners { and }], not $::env(CHECK_CORNER) alone"
+}
+
+set channel [open [file rootname $::env(CHECK_SESSION)].sdc]
+set applied [read $channel]
+close $channel
+set driven [regexp -all -line {^\s*set_driving_cell} $applied]
+puts "check_liberty: $driven driving cells in the session's constraints"
+if {$driven} {
+  lappend failures "session's constraints set a driving cell at $driven inputs"
+}
+
+# The check arcs carry the derates of the session, which must be the mode's own.
+proc derates {text} {
+  lsort [regexp -all -inline -line {^\s*set_timing_derate.*$} $text]
+}
+set channel [open $::env(CHECK_SOURCE_SDC)]
+set source_derates [derates [read $channel]]
+close $channel
+puts "check_liberty: [llength [derates $applied]] derates in the session, [llength $source_derates] in the source constraints"
+if {[derates $applied] ne $source_derates} {
+  lappend failures "session's derates differ from the source constraints'"
+}
+
+set shown {m_axis_tvalid m_axis_tdata[0] s_axis_a_tready apb_prdata[0] apb_pready scan_out[0] scan_out[16]
+           m_axis_tready s_axis_a_tvalid s_axis_b_tdata[0] apb_psel apb_pwdata[4] scan_in[0] scan_in[16]}
+set figures [concat $outputs $checks $trees]
 set channel [open $figures_file w]
 puts $channel [format "%-20s %-16s %9s %9s" port arc late_ps early_ps]
 foreach row $figures {
   lassign $row port arc late early
   set line [format "%-20s %-16s %9.1f %9.1f" $port $arc $late $early]
   puts $channel $line
-  if {$arc eq "setup_hold" || $port in $shown} {
+  if {$port in $shown} {
     puts "check_liberty: $line"
   }
 }

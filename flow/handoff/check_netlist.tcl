@@ -50,6 +50,54 @@ if {$open_pins} {
   lappend failures "$open_pins instance inputs are on no net"
 }
 
+# ------------------------------------------------------------------
+# Instances against the layout's own netlist
+# ------------------------------------------------------------------
+
+# Taps and fill are left out of both, as the view leaves them out.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signal_pins [lmap mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set mterm
+    }]
+    if {![llength $signal_pins] && ![$master isBlock]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+
+set view_cells {}
+foreach inst $instances {
+  dict set view_cells [string map {\\ ""} [$inst getName]] [[$inst getMaster] getName]
+}
+
+set channel [open $::env(CHECK_LAYOUT_NETLIST)]
+set layout_cells {}
+while {[gets $channel line] >= 0} {
+  if {![regexp {^ ([A-Za-z][A-Za-z0-9_]*) \\?([^ (]+) *\(} $line -> cell name]} continue
+  if {$cell in {input output inout wire module} || $cell in $physical_only} continue
+  dict set layout_cells [string map {\\ ""} $name] $cell
+}
+close $channel
+
+set differing {}
+dict for {name cell} $layout_cells {
+  if {![dict exists $view_cells $name] || [dict get $view_cells $name] ne $cell} {
+    lappend differing $name
+  }
+}
+dict for {name cell} $view_cells {
+  if {![dict exists $layout_cells $name]} {
+    lappend differing $name
+  }
+}
+puts "check_netlist: [dict size $layout_cells] instances in [file tail $::env(CHECK_LAYOUT_NETLIST)], [llength $differing] differ"
+if {[llength $differing]} {
+  lappend failures "[llength $differing] instances differ from the layout netlist ([join [lrange $differing 0 4] {, }])"
+}
+
 if {[llength $failures]} {
   foreach failure $failures {
     puts "check_netlist: FAIL $failure"
