@@ -673,6 +673,16 @@ have the budgets below.
                                  - 240 access with 10% derate
    ============================  ====================================  ==========  ===========
 
+Hold is repaired to more than the specification's zero. In chip-level flat
+timing, hold inside a block has been seen 4 to 6 ps worse than in the block
+alone, so the block must leave at least 6 ps of hold at SS and FF, in both
+modes, after sign-off extraction. The layout repairs hold to 5 ps after the
+clock tree and to 10 ps on global routes. Detailed routing then takes up to
+6 ps of it at FF, mostly on scan paths from one flop's output to the next
+flop's scan input. An ECO stage on the routed database therefore times the
+extracted layout at SS and FF in both modes and repairs hold to 9 ps, since
+sign-off has read up to 1.4 ps less than the layout's own extraction.
+
 The skew of the port registers against the clock's mean arrival also comes out
 of the port figures. With about 30 ps of skew, the ingress input path keeps
 about 215 ps for wire and gates from the pin to the first flop. The SRAM read
