@@ -185,6 +185,8 @@ module pallene_rvs_tb;
   bit     source_pending [SLOPES];
   beat_t  source_held    [SLOPES];
   longint accept_cycles  [SLOPES][2 * PIXELS];
+  int     source_await   [SLOPES];
+  longint last_accept    = 0;
 
   initial begin
     for (int s = 0; s < SLOPES; s++) begin
@@ -201,6 +203,7 @@ module pallene_rvs_tb;
       beat_count[s]     = 0;
       source_pending[s] = 0;
       source_held[s]    = '0;
+      source_await[s]   = 0;
     end
   end
 
@@ -291,7 +294,16 @@ module pallene_rvs_tb;
         source_valid[s] = 1'b0;
       end
       source_taken[s] = 0;
-      if (!source_valid[s] && !source_hold[s] && beat_count[s] > 0 && chance(source_rate[s])) begin
+
+      // An awaiting slope waits for TREADY to fall and offers its next beat
+      // in the first cycle that TREADY is 1 again.
+      if (source_await[s] == 2 && source_ready[s] === 1'b0) begin
+        source_await[s] = 1;
+      end else if (source_await[s] == 1 && source_ready[s] === 1'b1) begin
+        source_await[s] = 0;
+      end
+      if (!source_valid[s] && !source_hold[s] && source_await[s] == 0 && beat_count[s] > 0
+          && chance(source_rate[s])) begin
         {source_user[s], source_last[s], source_keep[s], source_data[s]} = beat_store[s][beat_head[s]];
         beat_head[s]  = (beat_head[s] + 1) % BEAT_DEPTH;
         beat_count[s]--;
@@ -299,6 +311,14 @@ module pallene_rvs_tb;
       end
     end
   end
+
+  // a source reset with the core drops its queued beats and its offer
+  function automatic void flush_source(input int s);
+    beat_head[s]    = 0;
+    beat_count[s]   = 0;
+    source_valid[s] = 1'b0;
+    source_taken[s] = 0;
+  endfunction
 
   function automatic bit sources_idle();
     if (requests.size() > 0) begin
@@ -565,6 +585,34 @@ module pallene_rvs_tb;
   logic [64:0] egress_held = '0;
   bit    watch_tready      = 0;
 
+  // first cycles after a core reset: TREADY of each slope and the first
+  // egress word, each with whether the other side was ready in it
+  bit    ready_watch   [SLOPES] = '{default: 0};
+  bit    ready_offered [SLOPES] = '{default: 0};
+  bit    egress_watch    = 0;
+  bit    egress_first_ok = 0;
+
+  // cycles in which an offered beat waits out of reset
+  longint ingress_waits = 0;
+
+  // Drops the configurations that no frame can use any more, between
+  // frames and with no commit open.
+  function automatic void compact_configs();
+    int first;
+    first = (current_config > loaded_config) ? current_config : loaded_config;
+    if (first > configs.size() - 1) begin
+      first = configs.size() - 1;
+    end
+    if (solved_tags.size() > 0 || commit_open || first <= 0) begin
+      return;
+    end
+    for (int i = 0; i < first; i++) begin
+      void'(configs.pop_front());
+    end
+    current_config -= first;
+    loaded_config  -= first;
+  endfunction
+
   function automatic void flush_core();
     reset_framing();
     frame_min_config.delete();
@@ -600,11 +648,28 @@ module pallene_rvs_tb;
       core_reset_seen = 1;
     end
 
-    // no unknown control output once reset has acted
+    // no unknown control output once reset has acted, and no unknown word
     if (core_reset_seen) begin
       if ($isunknown({source_ready[0], source_ready[1], source_ready[2], m_axis_tvalid, m_axis_tlast})) begin
         fail($sformatf("unknown value on a core control output: tready %b%b%b, tvalid %b, tlast %b",
                        source_ready[0], source_ready[1], source_ready[2], m_axis_tvalid, m_axis_tlast));
+      end
+      if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata)) begin
+        fail($sformatf("unknown bits in an offered egress word: %h", m_axis_tdata));
+      end
+    end
+
+    // first cycle of TREADY = 1 and first offered word after a core reset
+    if (rst_core_n && !in_reset) begin
+      for (int s = 0; s < SLOPES; s++) begin
+        if (ready_watch[s] && source_ready[s] === 1'b1) begin
+          ready_watch[s]   = 0;
+          ready_offered[s] = source_valid[s];
+        end
+      end
+      if (egress_watch && m_axis_tvalid === 1'b1) begin
+        egress_watch    = 0;
+        egress_first_ok = m_axis_tready === 1'b1;
       end
     end
 
@@ -612,16 +677,20 @@ module pallene_rvs_tb;
     for (int s = 0; s < SLOPES; s++) begin
       beat_t beat;
       beat = make_beat(source_user[s], source_last[s], source_keep[s], source_data[s]);
-      if (source_pending[s] && (!source_valid[s] || beat !== source_held[s])) begin
+      if (rst_core_n && source_pending[s] && (!source_valid[s] || beat !== source_held[s])) begin
         fail($sformatf("slope %0d source changed a beat before its transfer", s));
       end
       source_pending[s] = source_valid[s] && !source_ready[s];
+      if (rst_core_n && !in_reset && source_pending[s]) begin
+        ingress_waits++;
+      end
       source_held[s]    = beat;
       if (core_reset_seen && source_valid[s] && source_ready[s] === 1'b1) begin
         source_taken[s] = 1;
         if (rst_core_n) begin
           ingress_beat(s, source_data[s], source_keep[s], source_user[s], source_last[s]);
           accepted_beats[s]++;
+          last_accept = core_cycle;
           if (watch_tready && accepted_beats[s] <= 2 * PIXELS) begin
             accept_cycles[s][accepted_beats[s] - 1] = core_cycle;
           end
@@ -697,8 +766,9 @@ module pallene_rvs_tb;
     if (apb_reset_seen && rst_apb_n && apb_high_edges >= 5 && apb_pready !== 1'b1) begin
       fail("apb_pready is not 1 out of reset");
     end
-    if (apb_reset_seen && $isunknown({apb_pready, apb_pslverr})) begin
-      fail($sformatf("unknown value on an APB control output: pready %b, pslverr %b", apb_pready, apb_pslverr));
+    if (apb_reset_seen && $isunknown({apb_pready, apb_pslverr, apb_prdata})) begin
+      fail($sformatf("unknown value on an APB output: pready %b, pslverr %b, prdata %h",
+                     apb_pready, apb_pslverr, apb_prdata));
     end
   end
 
@@ -712,6 +782,11 @@ module pallene_rvs_tb;
     return -1;
   endfunction
 
+  // first access after an APB reset: its setup phase takes the first cycle
+  // in which PREADY is 1 again
+  bit   apb_at_ready = 0;
+  event commit_edge;
+
   task automatic apb_access(input  bit          write,
                             input  logic [11:0] address,
                             input  logic [31:0] data,
@@ -719,6 +794,18 @@ module pallene_rvs_tb;
                             output logic [31:0] read_data,
                             output logic        error);
     @(negedge clk_apb);
+    if (apb_at_ready) begin
+      int waited;
+      apb_at_ready = 0;
+      if (apb_pready === 1'b1) begin
+        fail("first access after the APB reset: PREADY was already 1");
+      end
+      waited = 0;
+      while (apb_pready !== 1'b1 && waited < 20) begin
+        @(negedge clk_apb);
+        waited++;
+      end
+    end
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite  = write;
@@ -728,6 +815,9 @@ module pallene_rvs_tb;
     @(negedge clk_apb);
     apb_penable = 1'b1;
     @(posedge clk_apb);
+    if (write && {address[11:2], 2'b00} == ADDR_COMMIT) begin
+      -> commit_edge;
+    end
     if (apb_pready !== 1'b1) begin
       fail($sformatf("apb_pready low in the access phase at %h", address));
     end
@@ -817,8 +907,9 @@ module pallene_rvs_tb;
     end
   endtask
 
+  // The scoreboard takes the commit ahead of the write, so that a reset
+  // started at the access edge already finds it open.
   task automatic commit_step(input bit clear = 0, input bit expect_busy = 0);
-    write_step(ADDR_COMMIT, {30'd0, clear, 1'b1}, 4'hF, expect_busy);
     if (!expect_busy) begin
       if (configs.size() >= 64) begin
         fail("too many configurations for the scoreboard");
@@ -829,10 +920,30 @@ module pallene_rvs_tb;
         clear_flags();
       end
     end
+    write_step(ADDR_COMMIT, {30'd0, clear, 1'b1}, 4'hF, expect_busy);
   endtask
 
-  // BUSY falls once the core has loaded and dropped its acknowledge
-  task automatic commit_done_step(input int limit = 6000);
+  logic [31:0] done_status = '0;
+
+  // A COMMIT write whose answer is free: refused while BUSY = 1, else it
+  // starts a commit. BUSY can fall between a STATUS read and the write.
+  task automatic commit_probe_step();
+    logic [31:0] read_data;
+    logic        error;
+    config_t     cfg;
+    cfg = config_from_fields(visible);
+    apb_access(1, ADDR_COMMIT, 32'h1, 4'hF, read_data, error);
+    done_status = {31'd0, error};
+    if (error === 1'b0) begin
+      configs.push_back(cfg);
+      commit_open = 1;
+    end
+  endtask
+
+  // BUSY falls once the core has loaded and dropped its acknowledge. After
+  // a reset the outcome is free: CORE_ENABLE then tells which set the core
+  // holds, and the caller judges it.
+  task automatic commit_done_step(input int limit = 6000, input bit free = 0);
     logic [31:0] status;
     int          polls;
     polls = 0;
@@ -844,7 +955,13 @@ module pallene_rvs_tb;
         finish_run();
       end
     end while (status[0]);
-    if (commit_open) begin
+    done_status = status;
+    if (commit_open && free) begin
+      commit_open = 0;
+      if (status[1]) begin
+        loaded_config = configs.size() - 1;
+      end
+    end else if (commit_open) begin
       commit_open   = 0;
       loaded_config = configs.size() - 1;
       if (status[1] !== configs[loaded_config].enable) begin
@@ -879,15 +996,49 @@ module pallene_rvs_tb;
     rst_core_n = 1'b1;
   endtask
 
-  task automatic apb_reset_step(input int cycles = 8);
-    @(negedge clk_apb);
-    rst_apb_n   = 1'b0;
+  // an APB reset clears the visible registers and closes an open commit
+  function automatic void apb_reset_model();
     commit_open = 0;
     for (int i = 0; i < VISIBLE; i++) begin
       visible[i] = '0;
     end
+  endfunction
+
+  task automatic apb_reset_step(input int cycles = 8);
+    @(negedge clk_apb);
+    rst_apb_n = 1'b0;
+    apb_reset_model();
     repeat (cycles) @(negedge clk_apb);
     rst_apb_n = 1'b1;
+  endtask
+
+  // Both pins, each for its own count of its clock's cycles, from the
+  // caller's time. order 0: both fall at once; 1: the core pin falls 3 core
+  // cycles after the APB pin; 2: the APB pin falls 3 core cycles after the
+  // core pin; 3: the core pin falls 7 APB cycles after the APB pin, so the
+  // APB pin rises first at the minimum lengths.
+  task automatic reset_pair_step(input int order, input int core_cycles = 8, input int apb_cycles = 8);
+    fork
+      begin
+        if (order == 1) begin
+          repeat (3) @(negedge clk_core);
+        end else if (order == 3) begin
+          repeat (7) @(negedge clk_apb);
+        end
+        rst_core_n = 1'b0;
+        repeat (core_cycles) @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+      begin
+        if (order == 2) begin
+          repeat (3) @(negedge clk_core);
+        end
+        rst_apb_n = 1'b0;
+        apb_reset_model();
+        repeat (apb_cycles) @(negedge clk_apb);
+        rst_apb_n = 1'b1;
+      end
+    join
   endtask
 
   task automatic start_up_step();
@@ -977,6 +1128,8 @@ module pallene_rvs_tb;
   localparam int OP_PIXEL         = 13;
   localparam int OP_QUIET         = 14;
   localparam int OP_FLAGS         = 15;
+  localparam int OP_RESET_PAIR    = 16;
+  localparam int OP_COMMIT_PROBE  = 17;
 
   bit          op_pending = 0;
   int          op_code    = 0;
@@ -1006,7 +1159,7 @@ module pallene_rvs_tb;
         OP_PREADY:        pready_step();
         OP_WRITE_CONFIG:  write_config_step(op_config);
         OP_COMMIT:        commit_step(op_flag, op_flag2);
-        OP_COMMIT_DONE:   commit_done_step(op_limit);
+        OP_COMMIT_DONE:   commit_done_step(op_limit, op_flag);
         OP_COMMIT_CONFIG: commit_config_step(op_config, op_flag);
         OP_CORE_ENABLE:   core_enable_step(op_flag);
         OP_CORE_RESET:    core_reset_step(op_first);
@@ -1016,6 +1169,8 @@ module pallene_rvs_tb;
         OP_PIXEL:         pixel_step(op_first, op_second, op_limit);
         OP_QUIET:         quiet_step(op_limit);
         OP_FLAGS:         flags_step();
+        OP_RESET_PAIR:    reset_pair_step(op_first, op_second, op_limit);
+        OP_COMMIT_PROBE:  commit_probe_step();
         default:          fail($sformatf("unknown operation %0d", op_code));
       endcase
       op_pending = 0;
@@ -1056,7 +1211,22 @@ module pallene_rvs_tb;
 
   task automatic wait_commit_done(input int limit = 6000);
     op_limit = limit;
+    op_flag  = 0;
     operate(OP_COMMIT_DONE);
+  endtask
+
+  // returns 1 when the write was refused
+  task automatic commit_probe(output bit refused);
+    operate(OP_COMMIT_PROBE);
+    refused = done_status[0];
+  endtask
+
+  // after a reset: returns STATUS
+  task automatic wait_commit_free(output logic [31:0] status);
+    op_limit = 6000;
+    op_flag  = 1;
+    operate(OP_COMMIT_DONE);
+    status = done_status;
   endtask
 
   task automatic commit_config(input config_t cfg, input bit clear = 0);
@@ -1078,6 +1248,13 @@ module pallene_rvs_tb;
   task automatic apb_reset_pulse(input int cycles = 8);
     op_first = cycles;
     operate(OP_APB_RESET);
+  endtask
+
+  task automatic reset_pair(input int order, input int core_cycles = 8, input int apb_cycles = 8);
+    op_first  = order;
+    op_second = core_cycles;
+    op_limit  = apb_cycles;
+    operate(OP_RESET_PAIR);
   endtask
 
   task automatic start_up();
@@ -1280,6 +1457,7 @@ module pallene_rvs_tb;
     end
   endfunction
 
+  // The third frame start finds its bank still being read, so it waits.
   task automatic run_back_to_back();
     start_up();
     commit_config(wide_config());
@@ -1288,6 +1466,9 @@ module pallene_rvs_tb;
     end
     wait_quiet();
     check_flags();
+    if (ingress_waits < 500) begin
+      fail($sformatf("back-to-back frames: beats waited only %0d cycles for a bank", ingress_waits));
+    end
   endtask
 
   task automatic run_workload();
@@ -1325,9 +1506,13 @@ module pallene_rvs_tb;
     for (int f = 2; f < 5; f++) begin
       push_frames(4'(f), 0, 0, 8);
     end
+    ingress_waits = 0;
     wait_core(10000);
     if (m_axis_tvalid !== 1'b1) begin
       fail("no result offered while the egress is stopped");
+    end
+    if (ingress_waits < 3 * 5000) begin
+      fail($sformatf("the ingress took beats while the queue was full: %0d waiting cycles", ingress_waits));
     end
     sink_mode = SINK_READY;
     wait_quiet();
@@ -1426,6 +1611,38 @@ module pallene_rvs_tb;
       commit();
       wait_commit_done();
       push_frames(4'd13, 1, 1, 8);
+      wait_quiet();
+    end
+    check_flags();
+
+    // A COMMIT write, a register write and its read and a STATUS read in
+    // turn, from a commit held by the frame's last pixels until BUSY falls,
+    // so that accesses meet the load and the acknowledge. Each pass starts
+    // one APB cycle later against the frame.
+    for (int pass = 0; pass < 4; pass++) begin
+      logic [31:0] data;
+      logic [31:0] status;
+      bit          refused;
+      write_config(random_config());
+      push_frames(4'(pass), 2, 1, 2);
+      wait_pixel(frames_checked, 61);
+      repeat (pass) @(negedge clk_apb);
+      commit();
+      do begin
+        commit_probe(refused);
+        if (!refused) begin
+          break;
+        end
+        apb_write(ADDR_K_0, random_word());
+        apb_read(ADDR_K_0, data);
+        apb_read(ADDR_STATUS, status);
+      end while (status[0]);
+      wait_commit_done();
+      if (refused) begin
+        commit();
+        wait_commit_done();
+      end
+      push_frames(4'(pass + 4), 2, 1, 2);
       wait_quiet();
     end
     check_flags();
@@ -1573,6 +1790,298 @@ module pallene_rvs_tb;
     test_mode = 1'b0;
     commit_config(random_config());
     push_frames(4'd4, 1, 0, 8);
+    wait_quiet();
+    check_flags();
+
+    $display("resets: minimum lengths at core cycle %0d", core_cycle);
+    minimum_resets();
+    for (int kind = 0; kind < 3; kind++) begin
+      $display("resets: commit handshake, kind %0d, at core cycle %0d", kind, core_cycle);
+      handshake_sweep(kind, 48);
+    end
+    for (int kind = 0; kind < 3; kind++) begin
+      $display("resets: flag crossings, kind %0d, at core cycle %0d", kind, core_cycle);
+      flag_sweep(kind, 18);
+    end
+  endtask
+
+  // ================================================================
+  // Reset cases
+  // ================================================================
+
+  // At the core pin's fall, slopes B and C are reset with the core and
+  // offer the start of a new frame in the first cycle of TREADY = 1. Slope
+  // A keeps the beat that it offers across the reset, or waits like B and C
+  // when it offers none, and its new frame follows what it had queued. The
+  // first egress word after the reset is watched too.
+  task automatic watch_core_reset(input logic [3:0] tag);
+    wait (rst_core_n === 1'b0);
+    for (int s = 0; s < SLOPES; s++) begin
+      ready_watch[s] = 1;
+      if (s > 0) begin
+        flush_source(s);
+      end
+      if (!source_valid[s]) begin
+        source_await[s] = 2;
+      end
+      push_frame(s, tag, PIXELS, 1, 0, 8, 1, -1, -1, -1);
+    end
+    egress_watch = 1;
+  endtask
+
+  // first beats taken at once, then the first word after the reset
+  task automatic check_first_access(input string what);
+    for (int s = 0; s < SLOPES; s++) begin
+      if (ready_watch[s] || !ready_offered[s]) begin
+        fail($sformatf("%s: slope %0d offered no beat in the first cycle of TREADY = 1", what, s));
+      end
+    end
+    if (egress_watch || !egress_first_ok) begin
+      fail($sformatf("%s: the first egress word was not taken in its first valid cycle", what));
+    end
+  endtask
+
+  // first access after an APB reset, a read checked against the model
+  task automatic first_read(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    apb_at_ready = 1;
+    apb_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("first read of %h after the APB reset gives %h, expected %h", address, data, expected));
+    end
+  endtask
+
+  // a frame on every slope, its start in the first beat after a core reset
+  task automatic frames_after_reset(input logic [3:0] tag, input int count);
+    for (int f = 0; f < count; f++) begin
+      push_frames(4'(tag + f), 1, 0, 8);
+    end
+  endtask
+
+  // Each reset at its minimum length in mid-traffic, alone and both together
+  // in every order, each followed by an access in the first cycle after it
+  task automatic minimum_resets();
+    logic [31:0] status;
+    logic [3:0]  tag;
+    tag = 4'd5;
+
+    // core alone: beats in the first TREADY cycle, then the first word
+    commit_config(random_config());
+    frames_after_reset(tag, 2);
+    wait_pixel(frames_checked, random_range(4, 50));
+    fork
+      watch_core_reset(4'(tag + 2));
+      core_reset(8);
+    join
+    check_core_enable(0);
+    commit_config(random_config());
+    wait_quiet();
+    check_first_access("core reset");
+    check_flags();
+    tag = 4'(tag + 3);
+
+    // APB alone: a read, then a commit write, each as the first access
+    frames_after_reset(tag, 2);
+    wait_pixel(frames_checked, random_range(4, 30));
+    apb_reset_pulse(8);
+    first_read(ADDR_FLAGS, flag_word());
+    apb_read(ADDR_K_A, status);
+    apb_read(ADDR_ID, status);
+    write_config(random_config());
+    commit();
+    apb_reset_pulse(8);
+    apb_at_ready = 1;
+    commit();
+    wait_commit_free(status);
+    if (status[1] !== 1'b0) begin
+      fail("the first access after the APB reset committed the reset values, but CORE_ENABLE is 1");
+    end
+    commit_config(random_config());
+    wait_quiet();
+    check_flags();
+    tag = 4'(tag + 2);
+
+    // both together, in each order of fall and release
+    for (int order = 0; order < 4; order++) begin
+      frames_after_reset(tag, 2);
+      wait_pixel(frames_checked, random_range(4, 50));
+      @(negedge clk_apb);
+      fork
+        watch_core_reset(4'(tag + 2));
+        reset_pair(order);
+      join
+      if (order == 3) begin
+        wait_core(8);
+      end else begin
+        first_read(ADDR_STATUS, 32'd0);
+      end
+      check_core_enable(0);
+      commit_config(random_config());
+      wait_quiet();
+      check_first_access($sformatf("both resets in order %0d", order));
+      check_flags();
+      tag = 4'(tag + 3);
+    end
+  endtask
+
+  // A reset at each core cycle of an idle commit handshake, from the COMMIT
+  // write's access edge until well after BUSY has fallen. kind 0: core
+  // alone; 1: both, the core pin rising first; 2: both, the APB pin rising
+  // first. Core alone leaves reset values or the whole committed set, and
+  // a frame checks the set; both leave reset values.
+  task automatic handshake_sweep(input int kind, input int offsets);
+    string loaded;
+    loaded = "";
+    for (int offset = 0; offset < offsets; offset++) begin
+      config_t     cfg;
+      logic [31:0] status;
+      cfg        = config_from_fields(visible);
+      cfg.enable = 1'b1;
+      cfg.k_0    = 16'(random_word());
+      cfg.weight = 8'(random_word());
+      write_config(cfg);
+      fork
+        commit();
+        begin
+          @(commit_edge);
+          repeat (offset) @(negedge clk_core);
+          if (kind == 0) begin
+            core_reset_step(8);
+          end else begin
+            @(negedge clk_core);
+            reset_pair_step(0, (kind == 1) ? 8 : 56, 8);
+          end
+        end
+      join
+
+      // CORE_ENABLE crosses in up to 3 APB cycles after the core's reset
+      wait_pready();
+      repeat (4) @(posedge clk_apb);
+      wait_commit_free(status);
+      if (kind > 0 && status[1] !== 1'b0) begin
+        loaded = $sformatf("%s %0d", loaded, offset);
+        commit_config(random_config());
+      end else if (status[1] === 1'b1) begin
+        push_frames(4'(offset), 2, 1, 2);
+        wait_quiet();
+      end
+      compact_configs();
+    end
+    if (loaded != "") begin
+      fail($sformatf("both resets, %s pin rising first: the core loaded the transfer set (CORE_ENABLE 1) at cycles%s",
+                     (kind == 1) ? "core" : "APB", loaded));
+    end
+    commit_config(random_config());
+  endtask
+
+  // A reset at each core cycle of a sticky flag's crossing, counted from the
+  // beat that raises it. group 0: DROPPED and MISPLACED_TUSER on every
+  // slope; 1: PEAK_OVERFLOW and SHORT_FRAME; 2: TAG_MISMATCH. kind 0: core
+  // alone; 1: APB alone, with FLAGS as the first access after it; 2: both.
+  task automatic flag_sweep(input int kind, input int offsets);
+    for (int offset = 0; offset < offsets; offset++) begin
+      for (int group = 0; group < 3; group++) begin
+        core_reset(8);
+        wait_core(8);
+        for (int s = 0; s < SLOPES; s++) begin
+          case (group)
+            0: push_frame(s, 4'd0, 1, 0, 3, 3, 0, -1, 0, -1);
+            1: begin
+              push_frame(s, 4'd1, 1, 0, 1, 1, 1, -1, -1, 0);
+              push_frame(s, 4'd2, 1, 0, 1, 1, 1, -1, -1, -1);
+            end
+            default: push_frame(s, (s == 0) ? 4'd3 : 4'd4, PIXELS, 2, 0, 1, 1, -1, -1, -1);
+          endcase
+        end
+        while (!sources_idle()) begin
+          @(posedge clk_core);
+        end
+        while (core_cycle < last_accept + offset) begin
+          @(posedge clk_core);
+        end
+        if (flag_word() !== ((group == 0) ? 32'h0999 : (group == 1) ? 32'h0666 : 32'h1000)) begin
+          fail($sformatf("flag sweep group %0d raised FLAGS %h in the model", group, flag_word()));
+        end
+        case (kind)
+          0:       core_reset(8);
+          1:       apb_reset_pulse(8);
+          default: reset_pair(0);
+        endcase
+        if (kind == 1) begin
+          first_read(ADDR_FLAGS, flag_word());
+        end else begin
+          wait_pready();
+        end
+        check_flags();
+      end
+    end
+  endtask
+
+  // A random start is the simulator's: every flop of the block and every
+  // memory word start from their own draws. The first resets come at their
+  // minimum lengths, with the pins low from time 0 as the seed's order puts
+  // them. 0: core alone, then APB; 1: APB alone, then core; 2: both, the
+  // core pin rising first; 3: both, the APB pin rising first. Only in order
+  // 0 may the core load the drawn transfer set, since the request that it
+  // finds after its reset is still the drawn one.
+  int start_order = 2;
+
+  task automatic run_random_start();
+    logic [31:0] data;
+    logic [31:0] status;
+    $display("random start: first resets in order %0d", start_order);
+    configs.delete();
+    configs.push_back('0);
+    reset_framing();
+    fork
+      if (start_order != 1) begin
+        wait (core_low_edges == ((start_order == 3) ? 56 : 8));
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+      if (start_order != 0) begin
+        wait (apb_low_edges == 8);
+        @(negedge clk_apb);
+        rst_apb_n = 1'b1;
+      end
+    join
+    case (start_order)
+      0: begin
+        wait_core(20);
+        apb_reset_pulse(8);
+      end
+      1: begin
+        wait_core(20);
+        core_reset(8);
+      end
+      default: begin
+      end
+    endcase
+
+    // registers and status as reset, the first read in the first cycle
+    if (start_order == 0 || start_order == 2) begin
+      first_read(ADDR_ID, ID_VALUE);
+    end
+    wait_pready();
+    for (int a = 0; a < 12'h058; a += 4) begin
+      apb_read(12'(a), data);
+    end
+    repeat (4) @(posedge clk_apb);
+    wait_commit_free(status);
+    if (start_order != 0 && status[1] !== 1'b0) begin
+      fail($sformatf("CORE_ENABLE is 1 after the first resets of a random start in order %0d", start_order));
+    end
+    check_flags();
+
+    // a frame cut by a core reset, then an APB reset
+    commit_config(random_config());
+    push_frames(4'd1, 1, 0, 8);
+    wait_pixel(0, 30);
+    core_reset();
+    apb_reset_pulse();
+    wait_pready();
+    commit_config(random_config());
+    push_frames(4'd2, 1, 0, 8);
     wait_quiet();
     check_flags();
   endtask
@@ -1793,19 +2302,6 @@ module pallene_rvs_tb;
     check_core_enable(0);
   endtask
 
-  task automatic run_xcheck();
-    start_up();
-    commit_config(random_config());
-    push_frames(4'd1, 1, 0, 8);
-    wait_pixel(0, 30);
-    core_reset();
-    apb_reset_pulse();
-    wait_pready();
-    commit_config(random_config());
-    push_frames(4'd2, 1, 0, 8);
-    wait_quiet();
-    check_flags();
-  endtask
 
   // ================================================================
   // Run selection and watchdog
@@ -1815,13 +2311,20 @@ module pallene_rvs_tb;
     int unsigned seed;
 
     $timeformat(-9, 3, " ns", 0);
-    rst_core_n = 1'b0;
-    rst_apb_n  = 1'b0;
-    seed       = 1;
+    seed = 1;
     void'($value$plusargs("seed=%d", seed));
     seed_random(seed);
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "directed";
+    end
+
+    // the random start picks which pins are low from time 0
+    rst_core_n = 1'b0;
+    rst_apb_n  = 1'b0;
+    if (test_name == "random_start" || test_name == "xcheck") begin
+      start_order = random_range(0, 3);
+      rst_core_n  = start_order == 1;
+      rst_apb_n   = start_order == 0;
     end
     $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
     #1;
@@ -1838,7 +2341,8 @@ module pallene_rvs_tb;
       "one_beat":         run_one_beat();
       "random":           run_random();
       "registers":        run_registers();
-      "xcheck":           run_xcheck();
+      "random_start":     run_random_start();
+      "xcheck":           run_random_start();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
