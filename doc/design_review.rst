@@ -8,7 +8,7 @@ Pallene-RVS Design Review
 The architecture was reviewed before design work, against the requirements
 alone, by working concrete cases through it and recomputing its budgets.
 Findings DR-1 to DR-13 come from that review, and DR-14 to DR-16 from a second
-review of the revised architecture. The table below gives each failing case,
+review of the revised architecture. DR-17 comes from a failing testbench run. The table below gives each failing case,
 its severity, the fix taken and the test or run that covers it. Testbench runs are named by their plusargs.
 
 .. list-table:: Table 1. Review findings
@@ -157,6 +157,17 @@ its severity, the fix taken and the test or run that covers it. Testbench runs a
      - high
      - Ties go to u = 0, then u = -1, then u = +1, then the lower k.
      - +test=directed
+   * - DR-17
+     - Both resets at their minimum lengths, pins falling together in the
+       first 8 clk_core cycles after an accepted COMMIT write. The core left
+       reset 7 cycles before the APB side cleared req, found req = 1 with ack
+       = 0 and loaded the transfer set, so CORE_ENABLE read 1 where the
+       shadows must hold reset values.
+     - high
+     - The core loads no commit in the 31 clk_core cycles after its reset,
+       which outlast the 3 clk_apb edges that clear req and the request
+       synchronizer (at most 17 ns).
+     - +test=resets (both resets over the commit handshake)
 
 2. Figures that hold
 ====================

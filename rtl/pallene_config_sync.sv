@@ -62,8 +62,22 @@ module pallene_config_sync (
     .q   (request_sync)
   );
 
+  // After its reset the core waits 31 cycles before it loads, so that an
+  // APB reset that overlaps the core reset has dropped the request by then.
+  // The APB side clears req 3 clk_apb edges after its pin falls, and the
+  // request synchronizer takes 2 more clk_core edges, at most 17 ns in all.
+  logic [4:0] settle_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle_q <= 5'd31;
+    end else if (settle_q != 5'd0) begin
+      settle_q <= settle_q - 5'd1;
+    end
+  end
+
   assign pending = request_sync & ~ack_q;
-  assign load    = pending & idle;
+  assign load    = pending & idle & (settle_q == 5'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
