@@ -244,6 +244,14 @@ register or memory, or states that their order is free.
                                                 next commit.
    COMMIT write while BUSY = 1                  Ignored with PSLVERR = 1. The open commit
                                                 goes on unchanged.
+   COMMIT write in the cycle of the core's      Ignored with PSLVERR = 1. BUSY is 1 from the
+   load                                         accepted COMMIT write until the core's
+                                                acknowledge has fallen and crossed back, so
+                                                it covers the load.
+   APB write or read of a visible register in   The write reaches the visible register alone,
+   the cycle of the core's load                 and a read returns the value last written.
+                                                The core loads the transfer set that the
+                                                COMMIT write took.
    COMMIT write while idle with COMMIT = 0 or   No commit and no error.
    pstrb[0] = 0
    Commit request and frame grant in the same   The commit hold wins. The frame waits for the
@@ -263,6 +271,12 @@ register or memory, or states that their order is free.
    Queue write and queue read in one cycle      The target solver's write takes the port, and
                                                 the read into the output skid buffer waits for
                                                 a cycle without a write. Word order is kept.
+   Egress TREADY low while the queue fills      TVALID and the offered word are held. The
+                                                loader admits a pixel only while the queue has
+                                                room for its two words and those of every
+                                                pixel in flight, so admission stops, the banks
+                                                fill and the ingress ports stop taking beats.
+                                                No word is lost or reordered.
    Flag event in the cycle of a CLEAR_FLAGS     The order is free. The flag may read 0 or 1
    load                                         afterwards.
    APB read of FLAGS or STATUS while bits       Each bit returns its old or its new value. The
@@ -270,18 +284,31 @@ register or memory, or states that their order is free.
                                                 old and new bits.
    Core reset alone during an open commit       The core ends with reset values or the whole
                                                 committed set (Pallene-RVS Specification,
-                                                section 5).
+                                                section 5). A request still 1 after the reset
+                                                is loaded 31 clk_core cycles after the
+                                                internal reset ends.
    APB reset alone during an open commit        The core ends with its old set or the whole
                                                 committed set, never a mix (Pallene-RVS
                                                 Specification, section 5).
    Both resets together                         Each domain resets as if alone. The handshake
                                                 ends idle, the shadows hold reset values and
                                                 the transfer set is not loaded. The order of
-                                                release is free.
-   APB access in the first cycle after an APB   Completed as usual once PREADY = 1. A COMMIT
-   reset                                        write finds the handshake idle.
+                                                release is free, also at the minimum lengths
+                                                with the core pin rising first, because the
+                                                APB side has cleared the request before the
+                                                core's 31 cycles have passed.
+   APB access in the first cycle after an APB   Completed as usual. Its setup phase may take
+   reset                                        the first cycle with PREADY = 1, and FLAGS
+                                                and STATUS then already show the core's
+                                                values. A COMMIT write finds the handshake
+                                                idle.
    Ingress beat in the first cycle after a      Taken once TREADY = 1, and dropped unless it
-   core reset                                   is a pixel's first beat with TUSER.
+   core reset                                   is a pixel's first beat with TUSER. A beat
+                                                offered across the reset is taken in the same
+                                                way.
+   Egress after a core reset                    TVALID stays 0 until the first word of a frame
+                                                solved after the reset, which is transferred
+                                                in its first valid cycle if TREADY is 1.
    Core reset while an egress word is offered   TVALID falls without a transfer and the word
                                                 is lost.
    TUSER on the first beat of the 64th pixel    Pixels 0 to 62 are written, so word 63 is
