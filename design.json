@@ -62,13 +62,13 @@
       "+test=workload",
       "+test=backpressure",
       "+test=commit",
-      "+test=apb_reset_commit",
-      "+test=resets",
+      "+test=apb_reset_commit +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
       "+test=framing",
       "+test=one_beat",
       "+test=random +seed=1",
-      "+test=registers",
-      "+test=xcheck"
+      "+test=registers +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=random_start +seed=4 +verilator+rand+reset+2 +verilator+seed+4"
     ],
     "timescale": "1ns/1ps"
   },
