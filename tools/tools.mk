@@ -85,13 +85,19 @@ EQUIV_SOURCE  ?= $(if $(in_synth),$(EQUIV_NETLIST),$(SYNTH_NETLIST))
 EQUIV_NAME    ?= $(if $(variant),synth_L$(EQUIV_LANES),$(if $(in_synth),synth,$(basename $(notdir $(EQUIV_NETLIST)))))
 EQUIV_DIR     ?= build/equiv/$(EQUIV_NAME)
 EQUIV_JOB      = tools/eqcheck/$(if $(filter 1,$(EQUIV_SCAN)),scan,synth).yaml
+EQUIV_BUDGET  ?= 3600
 
 # The checker refuses paths through links and inputs beside its job, so it
 # runs in the resolved folder with its inputs in in/.
 equiv_real = $(abspath $(shell mkdir -p $(EQUIV_DIR) && cd $(EQUIV_DIR) && pwd -P))
 
+# Only exit 0 with the EQUIVALENT verdict passes, and the checker must list no
+# register without a partner. Registers are free in the proof, so each one
+# that synthesis kept is also looked up by name, to catch a copy that layout
+# merged into its twin.
 .PHONY: equiv-synth
 equiv-synth: $(EQUIV_NETLIST) $(EQUIV_SOURCE)
+	python3 tools/eqcheck/kept_registers.py $(dir $(EQUIV_SOURCE))registers.tsv $(EQUIV_NETLIST)
 	rm -rf $(equiv_real)/in
 	mkdir -p $(equiv_real)/in
 	gatesyn ref --top pallene_rvs -G LANES=$(EQUIV_LANES) $(addprefix --lib ,$(SLOW_LIBS)) \
@@ -102,28 +108,66 @@ equiv-synth: $(EQUIV_NETLIST) $(EQUIV_SOURCE)
 	  python3 tools/eqcheck/drop_output.py pallene_rvs scan_out $(EQUIV_NETLIST) $(equiv_real)/in/net.v, \
 	  cp $(EQUIV_NETLIST) $(equiv_real)/in/net.v)
 	cp -r $(dir $(EQUIV_SOURCE))stages $(equiv_real)/in/stages
-	sed -e 's|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),"$(lib)",)|; s|,]|]|' $(EQUIV_JOB) > $(equiv_real)/job.yaml
+	sed -e 's|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),"$(lib)",)|; s|,]|]|; s|@BUDGET@|$(EQUIV_BUDGET)|' \
+	  $(EQUIV_JOB) > $(equiv_real)/job.yaml
 	cd $(equiv_real) && eqcheck --config job.yaml > eqcheck.out 2>&1 \
 	  || { tail -n 20 eqcheck.out; exit 1; }
 	@grep -h "Verdict" $(equiv_real)/eqcheck.out
+	@grep -q "Verdict: EQUIVALENT (exit 0)" $(equiv_real)/eqcheck.out \
+	  || { echo "equiv-synth: no EQUIVALENT verdict in $(equiv_real)/eqcheck.out"; exit 1; }
+	@if grep -Ei "without partner|unmatched|unproven" $(equiv_real)/eqcheck.out; then \
+	  echo "equiv-synth: registers without partner"; exit 1; \
+	fi
 
-# A netlist with one gate swapped must be refused. eqcheck answers
-# NOT-EQUIVALENT, or INCONCLUSIVE (exit 2) where it finds no register
-# relation to disprove from; equiv-synth fails on both, as on any exit but 0.
-EQUIV_FAULT = tests/cases/equiv_swapped_gate.sed
+# Netlist of the layout after routing and the ECO stage, with clock tree, hold
+# buffers, fill and tap cells and stitched scan
+EQUIV_FINAL ?= build/flow/final.v
+
+.PHONY: equiv-final
+equiv-final:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth EQUIV_NETLIST=$(EQUIV_FINAL)
+
+# ------------------------------------------------------------------
+# Planted faults of the equivalence check
+# ------------------------------------------------------------------
+
+# The decode gate must end as NOT-EQUIVALENT with the changed gate among the
+# suspects. INCONCLUSIVE (exit 2) fails the test like any other answer, and
+# the budget is cut to 10 minutes, since the fault is decided in about 90 s.
+FAULT_DIR     = build/equiv/fault
+FAULT_BUDGET ?= 600
+DECODE_FAULT  = tests/cases/equiv_decode_gate.sed
+DECODE_DIR    = build/equiv/decode_gate
+COPY_FAULT    = tests/cases/equiv_dropped_copy.sed
 
 .PHONY: test-equiv
-test-equiv: $(SYNTH_NETLIST) $(EQUIV_FAULT)
-	@mkdir -p build/equiv/fault
-	sed -f $(EQUIV_FAULT) $(SYNTH_NETLIST) > build/equiv/fault/swapped_gate.v
-	@cmp -s $(SYNTH_NETLIST) build/equiv/fault/swapped_gate.v && { echo "test-equiv: the fault changed nothing"; exit 1; } || true
-	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth EQUIV_NETLIST=build/equiv/fault/swapped_gate.v EQUIV_SCAN=0 \
-	     > build/equiv/fault/make.log 2>&1; then \
-	  echo "test-equiv: the swapped gate passed"; exit 1; \
+test-equiv: $(SYNTH_NETLIST) $(DECODE_FAULT) $(COPY_FAULT)
+	@mkdir -p $(FAULT_DIR)
+	sed -f $(DECODE_FAULT) $(SYNTH_NETLIST) > $(FAULT_DIR)/decode_gate.v
+	@diff $(SYNTH_NETLIST) $(FAULT_DIR)/decode_gate.v > $(FAULT_DIR)/decode_gate.diff; \
+	if [ "$$(grep -c '^>' $(FAULT_DIR)/decode_gate.diff)" != 1 ]; then \
+	  echo "test-equiv: the decode fault must change exactly one cell"; exit 1; \
 	fi
-	@grep -h "Verdict" build/equiv/swapped_gate/eqcheck.out
-	@grep -Eq "Verdict: (NOT-EQUIVALENT|INCONCLUSIVE)" build/equiv/swapped_gate/eqcheck.out
-	@echo "test-equiv: the swapped gate is refused as it must be"
+	@rm -f $(DECODE_DIR)/eqcheck.out
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth \
+	     EQUIV_NETLIST=$(FAULT_DIR)/decode_gate.v EQUIV_SCAN=0 EQUIV_DIR=$(DECODE_DIR) EQUIV_BUDGET=$(FAULT_BUDGET) \
+	     > $(FAULT_DIR)/decode_gate.log 2>&1; then \
+	  echo "test-equiv: the decode fault passed"; exit 1; \
+	fi
+	@grep -h "Verdict" $(DECODE_DIR)/eqcheck.out \
+	  || { tail -n 20 $(FAULT_DIR)/decode_gate.log; echo "test-equiv: no verdict on the decode fault"; exit 1; }
+	@grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(DECODE_DIR)/eqcheck.out \
+	  || { echo "test-equiv: the decode fault was not shown unequal"; exit 1; }
+	@gate=$$(sed -n 's/^>  *[A-Za-z0-9_]*  *\([^ ]*\) ($$/\1/p' $(FAULT_DIR)/decode_gate.diff); \
+	grep -q "suspect: $$gate " $(DECODE_DIR)/eqcheck.out \
+	  || { echo "test-equiv: $$gate is not among the suspects"; exit 1; }
+	@echo "test-equiv: the decode fault is NOT-EQUIVALENT, as it must be"
+	sed -f $(COPY_FAULT) $(SYNTH_NETLIST) > $(FAULT_DIR)/dropped_copy.v
+	@cmp -s $(SYNTH_NETLIST) $(FAULT_DIR)/dropped_copy.v && { echo "test-equiv: the copy fault changed nothing"; exit 1; } || true
+	@if python3 tools/eqcheck/kept_registers.py $(SYNTH_DIR)/registers.tsv $(FAULT_DIR)/dropped_copy.v; then \
+	  echo "test-equiv: the dropped copy passed"; exit 1; \
+	fi
+	@echo "test-equiv: the dropped copy is found, as it must be"
 
 # ------------------------------------------------------------------
 # Simulation
