@@ -14,9 +14,12 @@ endif
 HANDOFF_DIR            := build/handoff
 HANDOFF_LOGS           := $(HANDOFF_DIR)/logs
 HANDOFF_CHECKS         := $(HANDOFF_DIR)/checks
-HANDOFF_LAYOUT_GDS     ?= build/flow/final.gds
-HANDOFF_LAYOUT_DEF     ?= build/flow/final.def
-HANDOFF_LAYOUT_NETLIST ?= build/flow/final.v
+# The views are made from the signed-off layout as it stands. Its files are
+# named by absolute path, so that no layout rule of the Makefile matches them
+# and rebuilds the layout on the way.
+HANDOFF_LAYOUT_GDS     ?= $(CURDIR)/build/flow/final.gds
+HANDOFF_LAYOUT_DEF     ?= $(CURDIR)/build/flow/final.def
+HANDOFF_LAYOUT_NETLIST ?= $(CURDIR)/build/flow/final.v
 HANDOFF_COMMON         := flow/handoff/load.tcl flow/handoff.mk
 
 HANDOFF_MODES   := func shift
@@ -46,7 +49,7 @@ define handoff_run
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	@echo "handoff: $(1)"
 	@PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) \
-	  HANDOFF_DEF=$(CURDIR)/$(HANDOFF_LAYOUT_DEF) SDC_FREE_TEST_PINS=0 $(3) \
+	  HANDOFF_DEF=$(abspath $(HANDOFF_LAYOUT_DEF)) SDC_FREE_TEST_PINS=0 $(3) \
 	  $(PNR_RUN) flow/handoff/$(2).tcl > $(HANDOFF_LOGS)/$(1).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_LOGS)/$(1).log; echo "handoff: $(1) failed, see $(HANDOFF_LOGS)/$(1).log"; exit 1; }
 endef
@@ -55,7 +58,7 @@ endef
 define handoff_check
 	@mkdir -p $(HANDOFF_CHECKS)
 	@PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) \
-	  HANDOFF_DEF=$(CURDIR)/$(HANDOFF_LAYOUT_DEF) $(4) \
+	  HANDOFF_DEF=$(abspath $(HANDOFF_LAYOUT_DEF)) $(4) \
 	  $(2) flow/handoff/$(3).tcl > $(HANDOFF_CHECKS)/$(1).log 2>&1 \
 	  || { grep -h "FAIL\|Error" $(HANDOFF_CHECKS)/$(1).log | head -n 20; echo "handoff: $(1) failed, see $(HANDOFF_CHECKS)/$(1).log"; exit 1; }
 	@grep -h "^check_" $(HANDOFF_CHECKS)/$(1).log
@@ -69,7 +72,6 @@ $(HANDOFF_GDS): $(HANDOFF_LAYOUT_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The routed DEF has no rule of its own: the GDS's brings it up to date.
 $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) &: $(HANDOFF_LAYOUT_GDS) $(HANDOFF_LAYOUT_DEF) \
                                                     flow/handoff/layout.tcl $(HANDOFF_COMMON)
 	$(call handoff_run,layout,layout)
@@ -95,7 +97,7 @@ $(HANDOFF_CHECKS)/lef.ok: $(HANDOFF_LEF) flow/handoff/check_lef.tcl $(HANDOFF_CO
 $(HANDOFF_CHECKS)/netlist.ok: $(HANDOFF_NETLIST) $(HANDOFF_LEF) $(HANDOFF_LAYOUT_NETLIST) flow/handoff/check_netlist.tcl \
                               $(HANDOFF_COMMON)
 	$(call handoff_check,netlist,$(CHECK_RUN),check_netlist,CHECK_NETLIST=$(CURDIR)/$(HANDOFF_NETLIST) \
-	  CHECK_LEF=$(CURDIR)/$(HANDOFF_LEF) CHECK_LAYOUT_NETLIST=$(CURDIR)/$(HANDOFF_LAYOUT_NETLIST))
+	  CHECK_LEF=$(CURDIR)/$(HANDOFF_LEF) CHECK_LAYOUT_NETLIST=$(abspath $(HANDOFF_LAYOUT_NETLIST)))
 	@touch $@
 
 # ------------------------------------------------------------------
@@ -155,7 +157,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_OK)
 
 HANDOFF_BAD := $(HANDOFF_DIR)/bad
 comma       := ,
-HANDOFF_ENV  = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) HANDOFF_DEF=$(CURDIR)/$(HANDOFF_LAYOUT_DEF)
+HANDOFF_ENV  = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) HANDOFF_DEF=$(abspath $(HANDOFF_LAYOUT_DEF))
 
 # $(call handoff_must_fail,log,command,message,fault)
 define handoff_must_fail
@@ -218,11 +220,11 @@ test-handoff: $(HANDOFF_OK) $(HANDOFF_CASES)
 	  VDD is on M9$(comma) not on M8 and M9,the LEF with VDD on M9 alone)
 	$(call handoff_must_fail,netlist_unknown_cell,$\
 	  $(HANDOFF_ENV) CHECK_NETLIST=$(CURDIR)/$(HANDOFF_BAD)/unknown_cell.v CHECK_LEF=$(CURDIR)/$(HANDOFF_LEF) $\
-	  CHECK_LAYOUT_NETLIST=$(CURDIR)/$(HANDOFF_LAYOUT_NETLIST) $(CHECK_RUN) flow/handoff/check_netlist.tcl,$\
+	  CHECK_LAYOUT_NETLIST=$(abspath $(HANDOFF_LAYOUT_NETLIST)) $(CHECK_RUN) flow/handoff/check_netlist.tcl,$\
 	  ORD-2013,the netlist with an unknown cell)
 	$(call handoff_must_fail,netlist_other_cell,$\
 	  $(HANDOFF_ENV) CHECK_NETLIST=$(CURDIR)/$(HANDOFF_BAD)/other_cell.v CHECK_LEF=$(CURDIR)/$(HANDOFF_LEF) $\
-	  CHECK_LAYOUT_NETLIST=$(CURDIR)/$(HANDOFF_LAYOUT_NETLIST) $(CHECK_RUN) flow/handoff/check_netlist.tcl,$\
+	  CHECK_LAYOUT_NETLIST=$(abspath $(HANDOFF_LAYOUT_NETLIST)) $(CHECK_RUN) flow/handoff/check_netlist.tcl,$\
 	  instances differ from the layout netlist,the netlist with one inverter resized)
 	$(call handoff_must_fail,liberty_slow_as_fast,$\
 	  $(call liberty_case,$(HANDOFF_BAD)/slow_as_fast.lib,$(HANDOFF_CHECKS)/layout_func_ff.txt,$\
