@@ -207,7 +207,8 @@ gds: $(FINAL_GDS)
 # Sign-off
 # ------------------------------------------------------------------
 
-# The whole sign-off run on the routed layout, then the project's own checks.
+# The whole sign-off run on the layout after the ECO stage, then the proof of
+# its netlist against the RTL and the project's own checks.
 # Between layouts, signoff-slack times the layout alone in a few minutes.
 .PHONY: signoff signoff-slack
 SIGNOFF_ARGS ?=
@@ -218,6 +219,7 @@ signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
 	python3 scripts/bump_sources.py $(FINAL_DEF) signoff/pallene_rvs_power.toml
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory equiv-final EQUIV_FINAL=$(FINAL_NETLIST) || status=1; \
 	if [ -f scripts/checks.mk ]; then $(MAKE) --no-print-directory -k checks || status=1; fi; \
 	exit $$status
 
