@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # timing.tcl
-# Liberty timing model of the block at one corner
+# Liberty timing model of the block in one mode and corner
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
