@@ -5,25 +5,69 @@ Pallene-RVS Hand-off Views
 1. Views
 ========
 
-The block is handed to chip integration as the seven views below. They are
-written by ``make handoff`` from the routed DEF, and each is read back before
-the target passes (section 5). The timing views cover the functional mode only.
+The block is handed to chip integration as the views below. ``make handoff``
+writes them into build/handoff from the signed-off layout (final.def,
+final.gds and final.v of the layout flow), and reads each back before the
+target passes (section 6). The layout files are taken as they stand, and the
+target never rebuilds them. The timing models and the constraints are written
+for the func and shift modes, each at SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
+The sizes are those of the run in section 7.
 
 .. table:: Table 1. Hand-off views
 
-   =======================  ===============================================  ========
-   File                     Content                                          Size
-   =======================  ===============================================  ========
-   pallene_rvs.gds          routed layout, SRAM macros as empty cells        118 MB
-   pallene_rvs.lef          abstract, 238.140 x 159.570 um, 422 pins         69 kB
-   pallene_rvs_ss.lib       timing model at SS (0.63 V, 100 C)               1.1 MB
-   pallene_rvs_ff.lib       timing model at FF (0.77 V, 0 C)                 1.1 MB
-   pallene_rvs.v            netlist of the logic and the seven SRAM macros   9.2 MB
-   pallene_rvs.spef         parasitics extracted from the routed DEF         66 MB
-   pallene_rvs.sdc          functional constraints, resolved                 0.2 MB
-   =======================  ===============================================  ========
+   ==========================  ====================================================  ========
+   File                        Content                                               Size
+   ==========================  ====================================================  ========
+   pallene_rvs.gds             routed layout, SRAM macros as empty cells             118 MB
+   pallene_rvs.lef             abstract, 238.140 x 159.570 um, 420 signal pins,      70 kB
+                               VDD and VSS on M8 and M9
+   pallene_rvs.v               netlist of the logic and the seven SRAM macros        9.2 MB
+   pallene_rvs.spef            parasitics extracted from the routed DEF              66 MB
+   pallene_rvs_func_ss.lib     timing model, func mode, SS                           1.1 MB
+   pallene_rvs_func_ff.lib     timing model, func mode, FF                           1.1 MB
+   pallene_rvs_shift_ss.lib    timing model, shift mode, SS                          1.1 MB
+   pallene_rvs_shift_ff.lib    timing model, shift mode, FF                          1.1 MB
+   pallene_rvs_func_ss.sdc     func constraints, budgets resolved at SS              138 kB
+   pallene_rvs_func_ff.sdc     func constraints, budgets resolved at FF              138 kB
+   pallene_rvs_shift_ss.sdc    shift constraints, budgets resolved at SS             137 kB
+   pallene_rvs_shift_ff.sdc    shift constraints, budgets resolved at FF             137 kB
+   ==========================  ====================================================  ========
 
-2. Abstract
+Each view is made as given below. Every session runs with 4 threads.
+
+.. table:: Table 2. How each view is made
+
+   ============  ===========================================================================
+   View          Made by
+   ============  ===========================================================================
+   GDS           copy of the layout flow's final.gds, which streams the routed DEF with the
+                 cell layouts of the three flavours
+   LEF           write_abstract_lef -bloat_occupied_layers on the routed DEF
+   netlist       write_verilog of the routed DEF, taps and fill left out
+   SPEF          extract_parasitics with the kit's extraction rules on the routed DEF
+   Liberty       write_timing_model in one session a mode and corner, with only that
+                 corner's libraries loaded, on the SPEF and the view constraints of the mode
+   SDC           write_sdc of the source constraints timed on the SPEF at the corner, with
+                 each port budget turned into a plain delay
+   ============  ===========================================================================
+
+2. GDS
+======
+
+The kit ships no layout for the SRAM macros, so the GDS holds them as empty
+cells. The chip's GDS merge must supply the two cells below, under exactly these
+names. Every other cell that the block places has its layout in the GDS.
+
+.. table:: Table 3. Cells that the chip must merge
+
+   ================  =========  ==========================
+   Cell              Instances  Use
+   ================  =========  ==========================
+   fakeram7_64x256   6          peak banks, two per slope
+   fakeram7_128x64   1          result queue
+   ================  =========  ==========================
+
+3. Abstract
 ===========
 
 The abstract holds the 420 signal pins at their routed shapes (M4 on the west
@@ -32,101 +76,182 @@ block's M8 and M9 straps. M1 to M9 and the threshold-voltage layers are each
 closed by one obstruction over the whole block, so the chip routes no wire
 across it and joins its grid to the straps at the supply pins only.
 
-3. Timing models
+4. Timing models
 ================
 
-Each model is written in a session that has only its own corner's libraries
-loaded, on the extracted parasitics and with propagated clocks. The models
-follow the functional mode, with scan_en and test_mode at 0, and use the
-functional constraints without the input driving cell. Their delays carry no
-on-chip-variation derate (section 6).
+4.1 Sessions and constraints
+----------------------------
 
-The clock pins are clk_core and clk_apb. Every arc includes the block's own
-clock tree, so figures are referred to the clock at the block's pin. The
-figures below are taken from the models with an ideal input edge and 10 fF on
-each output. A negative setup means that the input may arrive after the clock
-edge at the pin.
+Each model is written in a session of its own, which loads only its corner's
+libraries (the SRAM macros' typical view serves both corners). A session with
+both corners loaded would give the fast model the slow clock-to-output and hide
+hold misses at the chip. The session reads the SPEF, propagates the clocks and
+applies the view constraints of its mode, which are the source constraints
+without the set_driving_cell lines. The model writer would otherwise count the
+input driver into every arc, the clock pins included.
 
-.. table:: Table 2. Clock-to-output, late and early, in ps
+The func models hold scan_en and test_mode at 0. The shift models hold both at 1
+and the reset pins at 1, with both clocks at 100 MHz. At the pins the shift
+models give the same figures as the functional ones to within 0.1 ps, because the
+scan flops keep their data checks with scan_en at 1.
 
-   ===============  ========  =============  =============
-   Output           Clock     SS             FF
-   ===============  ========  =============  =============
-   m_axis_tvalid    clk_core  495.8 / 451.9  257.7 / 243.0
-   m_axis_tdata[0]  clk_core  456.4 / 423.4  235.8 / 223.2
-   s_axis_a_tready  clk_core  435.5 / 402.2  223.7 / 211.8
-   apb_prdata[0]    clk_apb   394.5 / 371.4  200.0 / 190.7
-   apb_pready       clk_apb   363.9 / 341.5  186.9 / 178.0
-   ===============  ========  =============  =============
+4.2 Derates
+-----------
 
-.. table:: Table 3. Setup and hold at the pin, in ps
+The setup, hold, minimum period and pulse width checks of the models carry the
+block's derates: 0.95 early and 1.05 late on every cell and net, and 0.90 and
+1.10 on the SRAM macros. The clock-to-output arcs and the clock tree arcs carry
+none. No arc holds the clock uncertainty. The chip therefore derates the model's
+delay arcs with its own cell delay derate (0.95 and 1.05), must leave the
+model's check arcs without a cell check derate, and adds its own uncertainty.
+The block's paths are then derated exactly once. Every output is driven from a
+flop, so the SRAM derate only enters the check arcs.
 
-   =================  ========  =============  =============
-   Input              Clock     SS             FF
-   =================  ========  =============  =============
-   m_axis_tready      clk_core  52.1 / 139.8   6.2 / 91.5
-   s_axis_a_tvalid    clk_core  -82.1 / 167.8  -60.8 / 106.0
-   s_axis_b_tdata[0]  clk_core  -95.6 / 181.5  -62.4 / 111.3
-   apb_psel           clk_apb   166.3 / 58.8   67.9 / 43.9
-   apb_pwdata[4]      clk_apb   40.3 / 99.9    8.2 / 69.4
-   =================  ========  =============  =============
+4.3 Figures
+-----------
 
-The minimum period of clk_core is 859.8 ps at SS and 505.5 ps at FF. Hold at
-the inputs is large because the block's tree delays its registers' clock by
-about 280 ps at SS, so the chip must balance its own tree to the latency that
-the models give.
+Every arc includes the block's own clock tree, so the figures are referred to the
+clock at the block's pin. They are taken from the models with an ideal input
+edge and 10 fF on each output. The clock-to-output ranges are given below, early
+to late.
 
-Note that 31 inputs have no arc. Of these, 29 are bits that the design does
-not read (apb_pwdata 14, apb_paddr[1:0], apb_pstrb[3] and the top 4 tdata
-bits of each slope), and scan_en and test_mode are held at 0 in functional
-mode. Shift-mode timing is not part of the models.
+.. table:: Table 4. Clock-to-output, in ps
 
-4. Parasitics and constraints
+   ===================  ========  =============  =============
+   Outputs              Clock     SS             FF
+   ===================  ========  =============  =============
+   s_axis_x_tready      clk_core  388.9 - 420.7  197.7 - 217.3
+   m_axis_tvalid        clk_core  458.2 - 502.4  241.1 - 259.5
+   m_axis_tdata         clk_core  398.0 - 518.5  221.7 - 266.3
+   m_axis_tlast         clk_core  382.6 - 409.6  212.6 - 225.0
+   apb_prdata           clk_apb   350.2 - 397.9  192.6 - 212.8
+   apb_pready           clk_apb   361.9 - 385.3  193.0 - 202.7
+   apb_pslverr          clk_apb   371.3 - 395.9  201.6 - 212.4
+   scan_out             both      374.1 - 534.5  201.7 - 303.9
+   all 120              both      350.2 - 534.5  192.6 - 303.9
+   ===================  ========  =============  =============
+
+Setup and hold at the pins are given below as ranges over each group. A negative
+setup means that the input may arrive after the clock edge at the pin.
+
+.. table:: Table 5. Setup and hold at the pins, in ps
+
+   ===============  ========  ===============  =============  ==============  =============
+   Inputs           Clock     Setup SS         Hold SS        Setup FF        Hold FF
+   ===============  ========  ===============  =============  ==============  =============
+   s_axis_x_*       clk_core  -100.3 to -61.4  149.3 - 185.4  -65.5 to -48.3  97.6 - 112.5
+   m_axis_tready    clk_core  -25.0            159.1          -30.8           103.4
+   apb_*            clk_apb   7.7 - 443.1      49.1 - 147.6   -12.7 to 191.1  52.6 - 97.0
+   scan_in          both      -90.9 to 11.5    85.8 - 181.8   -62.6 to -5.9   62.1 - 109.9
+   ===============  ========  ===============  =============  ==============  =============
+
+Of the 298 data inputs, 265 have checks. The 33 without are bits that the design
+does not read (apb_pwdata 14, apb_paddr[1:0], apb_pstrb[3] and the top 4 tdata
+bits of each slope). The reset pins, scan_en and test_mode are left out of the
+comparison in section 6, since the reset pins are timed by a maximum delay only
+and the test pins are held by case analysis.
+
+The clock tree arcs of the models give the earliest and latest clock arrival at
+any sink, the SRAM macros included. The mean over the registers alone is the
+latency that the chip balances to. All are taken without derate.
+
+.. table:: Table 6. Clock latency at the pins, in ps
+
+   ========  ======  ===============  =============  ============
+   Clock     Corner  All sinks        Register mean  Register
+                                                     spread
+   ========  ======  ===============  =============  ============
+   clk_core  SS      200.5 - 287.8    262.6          28.7
+   clk_core  FF      110.8 - 164.7    145.5          22.7
+   clk_apb   SS      183.4 - 215.7    205.4          21.4
+   clk_apb   FF      109.1 - 129.2    122.7          13.8
+   ========  ======  ===============  =============  ============
+
+The minimum period of clk_core is 862.0 ps at SS and 496.3 ps at FF, with the
+derates and without the uncertainty.
+
+5. Parasitics and constraints
 =============================
 
-The kit has one set of extraction rules, so one SPEF serves both corners. It
-is extracted from the routed DEF with the platform's layer and via
-resistances, and with M8 and M9 at 8.4e-3 and 8.9e-3 ohm a square. Nets that
-the SPEF leaves out are single-pin outputs of adder cells.
+The kit has one set of extraction rules, so one SPEF serves both corners. It is
+extracted from the routed DEF with the platform's layer and via resistances, and
+with M8 and M9 at 8.4e-3 and 8.9e-3 ohm a square. Nets that the SPEF leaves out
+are single-pin outputs of adder cells.
 
-The SDC is the functional-mode constraints as timed on the layout at SS, with
-every port budget written out. The budgets are referred to the clock pin of a
-register near each clock tree's mean arrival, which the SDC names. The SDC
-therefore belongs to this netlist and must be written again with the views.
+The source constraints give each port budget against a register near the mean
+clock arrival of its tree. For the hand-off, each budget is written as a plain
+delay at the port: the reference register's clock arrival at the corner is added
+to an input delay and taken off an output delay. The late arrival serves an
+input's maximum and an output's minimum, the early one the other two. The
+arrival includes the source constraints' BUFx2_ASAP7_75t_R driver at the clock
+pin and the derates, and the SDC keeps that driver. The reference registers and
+their arrivals are given below.
 
-5. Checks
+.. table:: Table 7. Reference registers of the port budgets
+
+   ========  ======  ============================================  =================
+   Clock     Corner  Register                                      Early - late (ps)
+   ========  ======  ============================================  =================
+   clk_core  SS      g_lane[3].u_lane.mul_mis_ab_q[4]              255.65 - 300.47
+   clk_apb   SS      u_apb_regs.transfer_q[28]                     208.08 - 243.22
+   clk_core  FF      g_slope[1].u_ingress.skid_data_q[56]          141.32 - 164.37
+   clk_apb   FF      u_apb_regs.g_visible[10].value_q[7]           121.21 - 141.19
+   ========  ======  ============================================  =================
+
+For example, the ingress inputs carry 878.467 ps (578 + 300.467) as their
+maximum input delay at SS. Plain delays lose the reconvergence credit between
+the reference and the capturing register, so a port path's slack can only fall,
+by 22.6 ps at most at SS and 11.6 ps at FF. The worst slacks of the block are
+unchanged.
+
+6. Checks
 =========
 
 Each view is read back as listed below, and ``make test-handoff`` shows each
-check failing on a bad view.
+check failing on a bad view, with its own message.
 
-.. table:: Table 4. Read-back checks
+.. table:: Table 8. Read-back checks
 
-   =======  ==========================================================  ============================
-   View     Check                                                       Bad view that must fail
-   =======  ==========================================================  ============================
-   LEF      outline equals the die, each pin's shapes equal the DEF's,  LEF without m_axis_tvalid
-            supplies on M8 and M9
-   netlist  links against the cell and macro LEFs, ports equal the      netlist with an unknown cell
-            LEF's signal pins, no open input
-   Liberty  ports equal the LEF's, clocks are clk_core and clk_apb,     SS model labelled FF
-            clock-to-output at all 120 timed outputs within 1% of the
-            layout's, FF at most 90% of SS
-   SDC      worst setup and hold slack equal the source constraints'    SDC with clk_core at 900 ps
-   =======  ==========================================================  ============================
+   =======  ============================================================  ============================================
+   View     Check                                                         Bad views that must fail
+   =======  ============================================================  ============================================
+   GDS      one top cell, inside the die, every placed cell placed as     GDS with INVx1_ASAP7_75t_R emptied
+            often as in the DEF, only the SRAM macros empty
+   LEF      outline equals the die, each pin's shapes equal the DEF's,    LEF without m_axis_tvalid, LEF with VDD on
+            VDD and VSS present, each on M8 and M9                        M9 alone
+   netlist  links against the cell and macro LEFs, ports equal the        netlist with an unknown cell, netlist with
+            LEF's signal pins, no open input, every instance and its      one inverter resized
+            cell equal final.v's, taps and fill left out
+   Liberty  ports equal the LEF's, clocks are clk_core and clk_apb,       SS model labelled FF, model with hold on the
+            clock-to-output at all 120 outputs within 1% of the layout's  falling edge, model with 1 ns more clock
+            without derate, setup and hold at every input within 1% of    tree, session with an FF library, session
+            the layout's with derate, clock tree arcs within 1% of the    without derates, model written with the
+            layout's latency, the session's libraries of one corner, its  input driving cell
+            constraints without a driving cell and with the source's
+            derates, FF clock-to-output at most 90% of SS's
+   SDC      no reference pin and no measured expression left, worst       SDC with clk_core at 900 ps, SDC with a
+            setup and hold slack equal the source constraints', every     budget left on its reference register, SDC
+            port's slack no higher than the source's and no lower than    with one input delay at 0
+            it by more than the reference's early-to-late spread
+   =======  ============================================================  ============================================
 
-The GDS is the layout flow's own and is not read back here.
+The figures that a check compares against are taken in the session that wrote
+the view. Within 1% means within 1% or 1 ps, whichever is larger. In the run of
+section 7 the models met the layout within 0.83 ps (clock-to-output) and 0.10 ps
+(setup and hold).
 
-6. Integration
-==============
+7. Runs
+=======
 
-The chip must do the following with the views.
+The views have been built and read back once, on the layout that the flow of
+commit f7d9748 wrote. That layout has not been signed off, and the views for the
+chip must be written again from the signed-off one. The run is given below.
 
-1. Supply the layout of the seven SRAM macros in its GDS merge. The macros are
-   empty cells in the block's GDS, because the kit ships no layout for them.
-2. Time the block in the functional mode only. Shift-mode timing is not in the
-   views.
-3. Apply its own on-chip-variation derate to the Liberty models, which carry
-   none, including 10% on the paths through the SRAM macros.
-4. Take the SDC together with its netlist. The SDC names register clock pins as
-   the references of the port budgets and is written again with each netlist.
+.. table:: Table 9. Hand-off runs
+
+   ====  ======================  ==================================  ===========================================
+   Run   Layout                  Result                              Note
+   ====  ======================  ==================================  ===========================================
+   R--   flow of commit f7d9748  every view built, every check       copies of final.def, final.gds and final.v
+         (not signed off)        passed, all 15 bad views failed     named on make's command line
+   ====  ======================  ==================================  ===========================================
