@@ -6,150 +6,335 @@ Pallene-RVS Integration Notes
 ========
 
 Pallene-RVS is delivered as one flat ASAP7 hard macro, ``pallene_rvs``. It
-holds about 67,000 placed cells and seven SRAM macros on a die of 238.140 x
-159.570 um, 3:2 wide, and runs at 1.125 GHz at SS (0.63 V, 100 C). The function,
-the floorplan and the targets are given in the Pallene-RVS Specification, and
-the ports and registers in the Pallene-RVS Interface. The notes below give what
-the chip needs around the block.
+holds about 71,000 cells and seven SRAM macros on a die of 238.140 x 159.570 um,
+3:2 wide, and runs clk_core at 1.125 GHz (889 ps) at SS (0.63 V, 100 C). The
+function, the floorplan and the targets are given in the Pallene-RVS
+Specification, the ports and registers in the Pallene-RVS Interface, and the
+views in the Pallene-RVS Hand-off Views. The notes below give what the chip
+needs around the block.
 
-2. Pins
-=======
+2. Outline and pins
+===================
 
-The pins are placed by edge, following the data flow from west to east. The
-edges and their pins are given below.
+2.1 Outline
+-----------
+
+The block is a rectangle of 238.140 x 159.570 um with its origin at the lower
+left corner, and its core box runs from (1.08, 1.08) to (237.06, 158.49) um. Its
+abstract closes M1 to M9 over the whole area, so the chip routes no wire across
+the block. Signals inside the block use M1 to M7 only, and M8 and M9 carry its
+supply straps.
+
+2.2 Pins
+--------
+
+The pins are placed by edge, following the data flow from west to east, and no
+pin lies on the north edge. Each signal pin is a rectangle 0.024 um wide that
+reaches 0.084 um into the block. The groups are listed below with their
+positions along the edge (y on the west and east edges, x on the south edge),
+taken from the routed layout.
 
 .. table:: Table 1. Pins by edge
 
-   =====  ================================================  =====  =====
-   Edge   Signals, in order                                 Pins   Layer
-   =====  ================================================  =====  =====
-   west   s_axis_a_* at the north, then s_axis_b_*, then    228    M4
-          s_axis_c_* at the south (76 per slope)
-   east   m_axis_*                                          67     M4
-   south  clk_core, clk_apb, rst_core_n, rst_apb_n (4),     125    M5
-          apb_* (85), scan_en, test_mode, scan_in,
-          scan_out (36)
-   =====  ================================================  =====  =====
+   =====  =====  ======================================  ====  ==================
+   Edge   Layer  Pins                                    Bits  Position (um)
+   =====  =====  ======================================  ====  ==================
+   west   M4     s_axis_c_* (tdata, tkeep, tlast,        76    2.028 - 52.140
+                 tready, tuser, tvalid)
+   west   M4     s_axis_b_*                              76    54.252 - 105.324
+   west   M4     s_axis_a_*                              76    107.436 - 120.108
+   east   M4     m_axis_tready, m_axis_tlast,            67    130.860 - 146.508
+                 m_axis_tvalid, m_axis_tdata
+   south  M5     apb_paddr, apb_pwdata, apb_pstrb        48    2.028 - 64.716
+   south  M5     apb_prdata, apb_pready, apb_penable,    37    56.076 - 64.524
+                 apb_psel, apb_pwrite, apb_pslverr
+   south  M5     rst_apb_n, test_mode, rst_core_n        3     63.564 - 63.948
+   south  M5     scan_out[16:0]                          17    84.492 - 91.980
+   south  M5     clk_apb                                 1     111.084
+   south  M5     clk_core                                1     120.204
+   south  M5     scan_en                                 1     227.820
+   south  M5     scan_in[16:0], spread along the edge    17    3.660 - 236.076
+   =====  =====  ======================================  ====  ==================
 
-The clock pins lie near the x position of the register centroid. Every port
-register sits within 10 um of its pin. Every output is driven from a flop, and
-no path runs from an input to an output without a register.
+There are 228 pins on the west edge, 67 on the east edge and 125 on the south
+edge. The clock pins lie near the x position of the register centroid. Every port
+register sits within 10 um of its pin, every output is driven from a flop, and no
+path runs from an input to an output without a register.
 
-3. Clocks and resets
-====================
+3. Supplies
+===========
 
-clk_core (1.125 GHz) and clk_apb (200 MHz) are asynchronous. The block assumes
-no phase or frequency relation between them, and every crossing is synchronized
-inside it. In shift mode both clocks run at 100 MHz.
+3.1 Supply pins
+---------------
 
-Both resets are asynchronous and active low, and each is synchronized inside
-the block by its own clock. The chip must meet the requirements below.
+The supply pins are the block's M8 and M9 straps, 1.6 um wide, which the chip's
+grid joins from above. They are given below.
 
-1. rst_core_n is held low for at least 8 clk_core cycles with clk_core running.
-2. rst_apb_n is held low for at least 8 clk_apb cycles with clk_apb and clk_core
-   running.
-3. The two resets may be asserted and released in any order.
-4. The egress sink accepts TVALID falling without a transfer when rst_core_n is
-   asserted.
-5. In functional mode test_mode = 0 and scan_en = 0.
+.. table:: Table 2. Supply pins
 
-The ports of a domain in reset accept nothing, and traffic may start once
-TREADY or PREADY is 1 again. After a core reset the solver is disabled until
-software commits a configuration, and software reads STATUS.CORE_ENABLE to
-decide whether to commit again (Pallene-RVS Specification, section 5). With
-test_mode = 1 the reset synchronizers are bypassed and each reset pin drives its
-internal reset directly, so the tester controls the resets during scan.
+   ====  =====  ==========  ====================================  ======
+   Pin   Layer  Direction   Strap centres (um)                    Straps
+   ====  =====  ==========  ====================================  ======
+   VDD   M9     vertical    x = 9.28 + 12.5 k, to 234.28          19
+   VDD   M8     horizontal  y = 9.28 + 12.5 k, to 146.78          12
+   VSS   M9     vertical    x = 6.08 + 12.5 k, to 231.08          19
+   VSS   M8     horizontal  y = 6.08 + 12.5 k, to 156.08          13
+   ====  =====  ==========  ====================================  ======
 
-4. Port timing
-==============
+The block has one supply, 0.7 V nominal. Its power at TT on the sustained
+workload is 82.0 mW, of which 45.1 mW is in the SRAM macros (run R08). The SRAM
+figures rest on models for the typical corner only, so both are estimates.
 
-The block is built to the external delays below. They are referred to the
-clock at the block's clock pin and apply to every port of the group, in and
-out.
+3.2 Modelled bump feed
+----------------------
 
-.. table:: Table 2. Port delays
+The block's static drop is analysed with feed points that model the chip's
+bumps, as given below. The points are written from the routed M9 straps before
+each whole sign-off run.
 
-   ==================  ========  ==============  ==================
-   Ports               Clock     Input delay     Output delay
-   ==================  ========  ==============  ==================
-   s_axis_a/b/c_*      clk_core  578 ps (65%)    578 ps (65%)
-   m_axis_*            clk_core  400 ps (45%)    400 ps (45%)
-   apb_*               clk_apb   2,500 ps        2,500 ps
-   ==================  ========  ==============  ==================
+.. table:: Table 3. Modelled bumps
 
-In shift mode every port, the scan ports included, is budgeted at 4.0 ns input
-and output delay against the 10 ns shift clock (40%). In functional mode
-scan_in and scan_out are parked and carry a 400 ps budget.
+   ====================  =====================================================
+   Item                  Value
+   ====================  =====================================================
+   bump                  16 um square, 50 um pitch per rail
+   VDD array             15 bumps, the first centred on the VDD strap nearest
+                         x = 25 um, at y = 25 um
+   VSS array             12 bumps, offset 25 um in x and y from the VDD array
+   feed points           5 a bump, 4 um apart along each M9 strap of the bump's
+                         net beneath it, 0.5 um inside the strap's ends
+   ====================  =====================================================
+
+The block holds its static drop within 3% per rail (21 mV at 0.7 V), measured
+from these bumps. This is the block's share of the chip's drop, and the chip's
+package, bumps and grid above the block must be budgeted on top of it. A chip
+whose bumps differ from the model must run the analysis again with its own.
+
+4. Clocks
+=========
+
+4.1 Clocks and modes
+--------------------
+
+The block has two clocks, which are asynchronous to each other. Every crossing
+between them is synchronized inside the block. The block is timed in two modes,
+as given below.
+
+.. table:: Table 4. Clocks and modes
+
+   ========  ===================  ===============  ======================
+   Clock     func                 shift            Registers
+   ========  ===================  ===============  ======================
+   clk_core  1.125 GHz (889 ps)   100 MHz (10 ns)  everything but the APB
+                                                   register file
+   clk_apb   200 MHz (5 ns)       100 MHz (10 ns)  APB register file
+   ========  ===================  ===============  ======================
+
+In func mode scan_en and test_mode are 0. In shift mode both are 1 and both
+resets are held inactive.
+
+4.2 Latency
+-----------
+
+Each clock drives one tree from its pin. The latency below is the clock's
+arrival at the block's registers for an ideal edge at the pin, without derate,
+as the hand-off timing models give it. The chip must balance its own tree to the
+register mean, so that the block's registers are clocked with the chip's.
+
+.. table:: Table 5. Clock latency from the pin, in ps
+
+   ========  ======  =============  ===============  =========================
+   Clock     Corner  Register mean  Register spread  All sinks, SRAMs included
+   ========  ======  =============  ===============  =========================
+   clk_core  SS      262.6          28.7             200.5 - 287.8
+   clk_core  FF      145.5          22.7             110.8 - 164.7
+   clk_apb   SS      205.4          21.4             183.4 - 215.7
+   clk_apb   FF      122.7          13.8             109.1 - 129.2
+   ========  ======  =============  ===============  =========================
+
+The SRAM macros' clock pins are clocked about 60 ps ahead of their channel
+registers, which is why the earliest sink of clk_core lies below the register
+spread. The timing models carry these latencies in their clock tree arcs.
+
+4.3 Port budgets
+----------------
+
+The block is built to the external delays below. They count from the clock at
+the block's registers near the mean arrival, and apply to every port of the
+group, in and out.
+
+.. table:: Table 6. Port budgets, input and output delay
+
+   ==============================  ========  ============  ============
+   Ports                           Clock     func          shift
+   ==============================  ========  ============  ============
+   s_axis_a/b/c_*                  clk_core  578 ps (65%)  4.0 ns (40%)
+   m_axis_*                        clk_core  400 ps (45%)  4.0 ns
+   apb_*                           clk_apb   2.5 ns (50%)  4.0 ns
+   scan_in[15:0], scan_out[15:0]   clk_core  400 ps        4.0 ns
+   scan_in[16], scan_out[16]       clk_apb   2.5 ns        4.0 ns
+   ==============================  ========  ============  ============
 
 Every input is assumed to be driven by a BUFx2_ASAP7_75t_R, and every output to
-drive 10 fF. The ingress delays leave the chip's peak pickers, which sit across
-the DSP cluster, most of the period. m_axis_tready enables the egress output
-registers in the same cycle through a buffer tree, so it must arrive within its
-400 ps input delay. The ingress TREADY outputs come straight from flops.
+drive 10 fF. The reset pins are asynchronous and bounded only by a maximum delay
+of 889 ps to their first flops, with no hold check. m_axis_tready enables the
+egress output registers in the same cycle through a buffer tree, so it must
+arrive within its 400 ps input delay. The ingress TREADY outputs come straight
+from flops.
 
-5. Scan and test
+The hand-off SDC gives these budgets as plain delays at the pins, one file for
+each mode and corner. At SS the ingress inputs, for example, carry a maximum
+input delay of 878.5 ps, which is the 578 ps budget on the reference register's
+late clock arrival. The figures for each corner are given in the Pallene-RVS
+Hand-off Views, section 5.
+
+5. Resets
+=========
+
+Each reset pin is asynchronous and active low, and is synchronized inside the
+block by two flops on its own domain's clock. The chip must apply the resets as
+given below.
+
+.. table:: Table 7. Reset requirements
+
+   ==========  ========  ================================  ===========================
+   Pin         Domain    Held low for at least             Clocks running while low
+   ==========  ========  ================================  ===========================
+   rst_core_n  clk_core  8 clk_core cycles (7.1 ns)        clk_core
+   rst_apb_n   clk_apb   8 clk_apb cycles (40 ns)          clk_apb and clk_core
+   ==========  ========  ================================  ===========================
+
+The sequence runs as follows.
+
+1. The chip asserts either reset at any time. From the third rising edge of the
+   domain's clock after the pin falls, the domain's ports accept nothing:
+   s_axis_x_tready and m_axis_tvalid are 0 in the core domain, apb_pready,
+   apb_pslverr and apb_prdata are 0 in the APB domain.
+2. The pin is held low for at least the time in Table 7, with the clocks named
+   there running.
+3. The chip releases the pin. The internal reset follows within 3 rising edges of
+   the domain's clock.
+4. Traffic may start once TREADY or PREADY is 1 again. After a core reset the
+   solver is disabled until software commits a configuration. Software reads
+   STATUS.CORE_ENABLE to decide whether to commit again.
+
+The two resets may be asserted and released in any order. The egress sink must
+accept TVALID falling without a transfer when rst_core_n is asserted. The
+outcome of each reset alone is given in the Pallene-RVS Specification, section
+4.2. With test_mode at 1 the synchronizers are bypassed and each pin drives its
+internal reset directly, so the tester controls the resets during scan.
+
+6. Scan and test
 ================
 
-The block has full scan with 17 chains and 13,415 scan flops. Chains 0 to 15
-hold the clk_core flops (809 or 810 each) and chain 16 the clk_apb flops (462),
-on scan_in and scan_out bits of the same index. The chains are balanced within
-one flop inside each clock domain, but the APB chain is shorter than the others
-(Pallene-RVS Specification, section 9.3). The chains are stitched after the
-first global placement. The 36 synchronizer flops are not scanned, and the SRAM
-macros are not part of any chain.
+The block has full scan with 17 chains and 13,415 scan flops, on scan_in and
+scan_out bits of the same index. The chains are given below.
+
+.. table:: Table 8. Scan chains
+
+   ======  ========  =====  ==========
+   Chains  Clock     Flops  scan_out
+   ======  ========  =====  ==========
+   0 - 8   clk_core  810    scan_in
+   9 - 15  clk_core  809    scan_in inverted
+   16      clk_apb   462    scan_in
+   ======  ========  =====  ==========
+
+The scan flop has an inverted output only, so each flop inverts the chain. A
+chain of even length passes scan_in to scan_out unchanged, and one of odd length
+inverts it. Each chain holds the flops of one clock only, so no chain needs a
+lockup latch.
+
+The chains are stitched by location after the first global placement. The
+clk_core flops are cut by height into 16 bands of equal count, chain 0 the
+southernmost, and the clk_apb flops form one band. Each band is walked in
+columns 4 um wide from west to east, up one column and down the next. The core
+chains are balanced within one flop. The APB chain is shorter, because balancing
+it with the core chains would mix clock domains in a chain. The 36 synchronizer
+flops are not scanned, and the SRAM macros are not part of any chain.
 
 Shift is entered with scan_en = 1 and test_mode = 1 and runs at 100 MHz on both
 clocks. Every clock gate takes scan_en as its test enable, so every flop is
-clocked during shift. The block is timed in the functional and shift modes.
+clocked during shift. scan_en reaches the flops through a buffer tree inside the
+block.
 
-6. Power
-========
+7. SRAM merge
+=============
 
-The supply pins VDD and VSS are the block's M8 and M9 straps, and M8 and M9 over
-the block belong to its grid. Signals use M1 to M7 only. The static drop is
-analysed with feed points that model the SoC's bumps. VDD and VSS bumps each
-lie on a 50 um pitch, the two rails offset by 25 um, and each bump is a 16 um
-square on the M9 straps beneath it. The block's share of the static drop is 3%
-per rail, 21 mV at 0.7 V, measured from these bumps.
+The kit ships no layout for the SRAM macros, so the block's GDS holds them as
+empty cells. The chip's GDS merge must supply the cells below under exactly
+these names.
 
-The power at TT on the sustained workload is 81.6 mW, of which 45.1 mW is in
-the SRAM macros (Pallene-RVS Specification, section 12). The SRAM figures rest
-on models for the typical corner only, so these are estimates.
+.. table:: Table 9. SRAM cells to merge
 
-7. Hand-off views
+   ================  =========  ==========================
+   Cell              Instances  Use
+   ================  =========  ==========================
+   fakeram7_64x256   6          peak banks, two per slope
+   fakeram7_128x64   1          result queue
+   ================  =========  ==========================
+
+8. Hand-off views
 =================
 
-The Makefile builds the views below from the final database. They are
-described in the Pallene-RVS Hand-off Views.
+The views are built from the signed-off layout and described in the Pallene-RVS
+Hand-off Views. They are listed below.
 
-.. table:: Table 3. Hand-off views
+.. table:: Table 10. Hand-off views
 
-   ========  ==============================================================
+   ========  ================================================================
    View      Content
-   ========  ==============================================================
+   ========  ================================================================
    GDS       layout with the SRAM macros as empty cells
    LEF       abstract with pins, obstructions and the M8 and M9 supply pins
-   Liberty   timing model of the block at SS (0.63 V, 100 C) and FF (0.77
-             V, 0 C), functional mode
+   Liberty   timing models for func and shift, each at SS and FF
    netlist   Verilog of the final block, scan chains included
    SPEF      parasitics extracted from the final layout
-   SDC       constraints of the functional mode
-   ========  ==============================================================
+   SDC       constraints for func and shift, each at SS and FF, with the port
+             budgets as plain delays
+   ========  ================================================================
 
-The timing views cover the functional mode only. The kit ships no layout for
-the SRAM macros, so the chip's GDS merge must supply them. The Liberty models
-carry no derate, and the chip applies its own, including 10% on the paths
-through the SRAM macros, whose timing view is typical only. The SDC names
-register clock pins as the references of the port budgets, so it belongs to
-one netlist and is written again with each.
+The check arcs of the models (setup, hold, minimum period and pulse width) carry
+the block's derates, and its delay arcs (clock-to-output and clock tree) carry
+none. The chip must derate the delay arcs with a cell delay derate of 0.95 early
+and 1.05 late, leave the check arcs without a cell check derate, and add its own
+clock uncertainty. The block's paths are then derated exactly once.
 
-8. Sign-off
-===========
+9. Margins at sign-off
+======================
 
-Sign-off needs the installed command ``signoff``, which is a required tool of
-the project. Its configuration lies in signoff/, and the limits that it holds
-are the specification's. A run of ``make signoff`` rebuilds the block from a
-clean checkout to GDS, runs the command in the func and shift modes, and runs
-the project's own checks of stage balance, flop fanout, read-to-score latency,
-starting utilization, SLVT share and scan shift through every chain. The block
-is signed off when the command ends with SIGNOFF PASS and those checks pass.
+The block leaves the margins below at sign-off. The figures are those of run
+R08 and will be replaced by those of the closing run.
+
+.. table:: Table 11. Margins at sign-off
+
+   ==========================  ===========================  =========================
+   Item                        Margin (run R08)             Target
+   ==========================  ===========================  =========================
+   setup at SS, func           +30.9 ps                     not negative
+   hold at SS                  +6.6 ps                      at least +6 ps
+   hold at FF                  +3.5 ps                      at least +6 ps
+   static drop, VDD            1.82% (limit 3%)             at most 3%
+   static drop, VSS            2.78% (limit 3%)             at most 3%
+   ==========================  ===========================  =========================
+
+Hold inside a block has been seen 4 to 6 ps worse in flat chip-level timing than
+in the block alone, so the block leaves at least +6 ps of hold at each corner.
+The static drop stays within the block's 3% share by 1.18 points on VDD and
+0.22 points on VSS.
+
+10. Open items
+==============
+
+The following items are open.
+
+1. Hold at FF was +3.5 ps in run R08, short of the +6 ps that the block leaves
+   for chip-level timing.
+2. After routing, two lane flops (score_accept_q of lanes 0 and 2) drive 20 sinks
+   against the specification's limit of 16.
+3. The APB scan chain (462 flops) is not balanced with the core chains.
+4. The SRAM macros have a typical view only, so their timing and power are
+   estimates, covered by a 10% derate.
+5. The hand-off views have been built and read back on the layout of commit
+   f7d9748, which is not signed off. They must be written again from the
+   signed-off layout.
