@@ -215,10 +215,11 @@ check failing on a bad view, with its own message.
    =======  ============================================================  ============================================
    View     Check                                                         Bad views that must fail
    =======  ============================================================  ============================================
-   GDS      one top cell, inside the die, every placed cell placed as     GDS with INVx1_ASAP7_75t_R emptied
-            often as in the DEF, only the SRAM macros empty
-   LEF      outline equals the die, each pin's shapes equal the DEF's,    LEF without m_axis_tvalid, LEF with VDD on
-            VDD and VSS present, each on M8 and M9                        M9 alone
+   GDS      one top cell, inside the die, every placed cell placed as     GDS with INVx1_ASAP7_75t_R emptied, GDS
+            often as in the DEF, only the SRAM macros empty               with a peak bank left out, GDS with a
+                                                                          shape beyond the die
+   LEF      outline equals the die, each pin's shapes equal the DEF's,    LEF without m_axis_tvalid, LEF without
+            VDD and VSS present, each on M8 and M9                        VSS, LEF with VDD on M9 alone
    netlist  links against the cell and macro LEFs, ports equal the        netlist with an unknown cell, netlist with
             LEF's signal pins, no open input, every instance and its      one inverter resized
             cell equal final.v's, taps and fill left out
@@ -231,8 +232,9 @@ check failing on a bad view, with its own message.
             derates, FF clock-to-output at most 90% of SS's
    SDC      no reference pin and no measured expression left, worst       SDC with clk_core at 900 ps, SDC with a
             setup and hold slack equal the source constraints', every     budget left on its reference register, SDC
-            port's slack no higher than the source's and no lower than    with one input delay at 0
-            it by more than the reference's early-to-late spread
+            port's slack no higher than the source's and no lower than    that measures the tree again, SDC with one
+            it by more than the reference's early-to-late spread          input delay at 0, SDC with one input delay
+                                                                          at 2 ns
    =======  ============================================================  ============================================
 
 The figures that a check compares against are taken in the session that wrote
@@ -253,5 +255,5 @@ chip must be written again from the signed-off one. The run is given below.
    Run   Layout                  Result                              Note
    ====  ======================  ==================================  ===========================================
    R--   flow of commit f7d9748  every view built, every check       copies of final.def, final.gds and final.v
-         (not signed off)        passed, all 15 bad views failed     named on make's command line
+         (not signed off)        passed, all 20 bad views failed     named on make's command line
    ====  ======================  ==================================  ===========================================

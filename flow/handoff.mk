@@ -173,25 +173,33 @@ liberty_case = $(HANDOFF_ENV) CHECK_LIB=$(1) CHECK_LEF=$(HANDOFF_LEF) CHECK_FIGU
                CHECK_CORNER=$(if $(findstring _ff,$(2)),FF,SS) CHECK_LAYOUT=$(2) CHECK_SESSION=$(3) \
                CHECK_SOURCE_SDC=$(4) CHECK_SLOWER=$(5) $(STA_RUN) flow/handoff/check_liberty.tcl
 
+# $(call gds_case,bad GDS name)
+gds_case = python3 flow/handoff/check_gds.py --gds $(HANDOFF_BAD)/$(1).gds --def $(HANDOFF_LAYOUT_DEF) --top pallene_rvs \
+           --empty 'fakeram7_.*' --report $(HANDOFF_BAD)/gds_cells.txt
+
 # $(call sdc_case,constraints)
 sdc_case = $(HANDOFF_ENV) CHECK_SDC=$(CURDIR)/$(1) CHECK_CORNER=ss CHECK_SPEF=$(CURDIR)/$(HANDOFF_SPEF) \
            CHECK_SOURCE=$(CURDIR)/$(HANDOFF_CHECKS)/sdc_source_func_ss.txt $(PNR_RUN) flow/handoff/check_sdc.tcl
 
 HANDOFF_FUNC_SS := $(HANDOFF_DIR)/pallene_rvs_func_ss
 HANDOFF_SESSION := $(HANDOFF_CHECKS)/session_func_ss
-HANDOFF_CASES   := $(addprefix tests/cases/handoff_,dropped_pin.sed m9_only_supply.sed unknown_cell.sed other_cell.sed \
-                     empty_cell.py slow_as_fast.sed hold_falling.sed deep_tree.sed second_corner.sed no_derate.sed \
-                     slower_clock.sed reference_pin.sed loose_input.sed)
+HANDOFF_CASES   := $(addprefix tests/cases/handoff_,empty_cell.py missing_sram.py shape_outside.py dropped_pin.sed \
+                     dropped_supply.sed m9_only_supply.sed unknown_cell.sed other_cell.sed slow_as_fast.sed \
+                     hold_falling.sed deep_tree.sed second_corner.sed no_derate.sed slower_clock.sed \
+                     reference_pin.sed tree_expression.sed loose_input.sed tight_input.sed)
 
 # each fault fails its check, with its own message
 .PHONY: test-handoff
 test-handoff: $(HANDOFF_OK) $(HANDOFF_CASES)
 	@mkdir -p $(HANDOFF_BAD)
 	sed -f tests/cases/handoff_dropped_pin.sed $(HANDOFF_LEF) > $(HANDOFF_BAD)/dropped_pin.lef
+	sed -f tests/cases/handoff_dropped_supply.sed $(HANDOFF_LEF) > $(HANDOFF_BAD)/dropped_supply.lef
 	sed -f tests/cases/handoff_m9_only_supply.sed $(HANDOFF_LEF) > $(HANDOFF_BAD)/m9_only_supply.lef
 	sed -f tests/cases/handoff_unknown_cell.sed $(HANDOFF_NETLIST) > $(HANDOFF_BAD)/unknown_cell.v
 	sed -f tests/cases/handoff_other_cell.sed $(HANDOFF_NETLIST) > $(HANDOFF_BAD)/other_cell.v
 	python3 tests/cases/handoff_empty_cell.py $(HANDOFF_GDS) $(HANDOFF_BAD)/empty_cell.gds
+	python3 tests/cases/handoff_missing_sram.py $(HANDOFF_GDS) $(HANDOFF_BAD)/missing_sram.gds
+	python3 tests/cases/handoff_shape_outside.py $(HANDOFF_GDS) $(HANDOFF_BAD)/shape_outside.gds
 	sed -f tests/cases/handoff_slow_as_fast.sed $(HANDOFF_FUNC_SS).lib > $(HANDOFF_BAD)/slow_as_fast.lib
 	sed -f tests/cases/handoff_hold_falling.sed $(HANDOFF_FUNC_SS).lib > $(HANDOFF_BAD)/hold_falling.lib
 	sed -f tests/cases/handoff_deep_tree.sed $(HANDOFF_FUNC_SS).lib > $(HANDOFF_BAD)/deep_tree.lib
@@ -201,20 +209,27 @@ test-handoff: $(HANDOFF_OK) $(HANDOFF_CASES)
 	sed -f tests/cases/handoff_no_derate.sed $(HANDOFF_SESSION).sdc > $(HANDOFF_BAD)/no_derate.sdc
 	sed -f tests/cases/handoff_slower_clock.sed $(HANDOFF_FUNC_SS).sdc > $(HANDOFF_BAD)/slower_clock.sdc
 	sed -f tests/cases/handoff_reference_pin.sed $(HANDOFF_FUNC_SS).sdc > $(HANDOFF_BAD)/reference_pin.sdc
+	sed -f tests/cases/handoff_tree_expression.sed $(HANDOFF_FUNC_SS).sdc > $(HANDOFF_BAD)/tree_expression.sdc
 	sed -f tests/cases/handoff_loose_input.sed $(HANDOFF_FUNC_SS).sdc > $(HANDOFF_BAD)/loose_input.sdc
+	sed -f tests/cases/handoff_tight_input.sed $(HANDOFF_FUNC_SS).sdc > $(HANDOFF_BAD)/tight_input.sdc
 	@echo "test-handoff: model from the source constraints, with their driving cell"
 	@$(HANDOFF_ENV) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_BAD) SDC_FREE_TEST_PINS=0 HANDOFF_MODE=func HANDOFF_CORNER=ss \
 	  HANDOFF_SPEF=$(CURDIR)/$(HANDOFF_SPEF) HANDOFF_SDC=$(CURDIR)/$(HANDOFF_SOURCE_SDC_func) \
 	  HANDOFF_FIGURES=$(CURDIR)/$(HANDOFF_BAD)/driven_layout.txt HANDOFF_SESSION=$(CURDIR)/$(HANDOFF_BAD)/driven.txt \
 	  HANDOFF_LATENCY=$(CURDIR)/$(HANDOFF_BAD)/driven_latency.txt \
 	  $(PNR_RUN) flow/handoff/timing.tcl > $(HANDOFF_BAD)/driven.log 2>&1 || { tail -n 20 $(HANDOFF_BAD)/driven.log; exit 1; }
-	$(call handoff_must_fail,gds_empty_cell,$\
-	  python3 flow/handoff/check_gds.py --gds $(HANDOFF_BAD)/empty_cell.gds --def $(HANDOFF_LAYOUT_DEF) $\
-	  --top pallene_rvs --empty 'fakeram7_.*' --report $(HANDOFF_BAD)/gds_cells.txt,$\
+	$(call handoff_must_fail,gds_empty_cell,$(call gds_case,empty_cell),$\
 	  and only the SRAM macros may be,the GDS with an empty inverter)
+	$(call handoff_must_fail,gds_missing_sram,$(call gds_case,missing_sram),$\
+	  fakeram7_64x256 is placed 5 times,the GDS with a peak bank left out)
+	$(call handoff_must_fail,gds_shape_outside,$(call gds_case,shape_outside),$\
+	  layout reaches outside the die,the GDS with a shape beyond the die)
 	$(call handoff_must_fail,lef_dropped_pin,$\
 	  $(HANDOFF_ENV) CHECK_LEF=$(CURDIR)/$(HANDOFF_BAD)/dropped_pin.lef $(CHECK_RUN) flow/handoff/check_lef.tcl,$\
 	  FAIL pin m_axis_tvalid is missing,the LEF without m_axis_tvalid)
+	$(call handoff_must_fail,lef_dropped_supply,$\
+	  $(HANDOFF_ENV) CHECK_LEF=$(CURDIR)/$(HANDOFF_BAD)/dropped_supply.lef $(CHECK_RUN) flow/handoff/check_lef.tcl,$\
+	  supply pin VSS is missing,the LEF without VSS)
 	$(call handoff_must_fail,lef_m9_only_supply,$\
 	  $(HANDOFF_ENV) CHECK_LEF=$(CURDIR)/$(HANDOFF_BAD)/m9_only_supply.lef $(CHECK_RUN) flow/handoff/check_lef.tcl,$\
 	  VDD is on M9$(comma) not on M8 and M9,the LEF with VDD on M9 alone)
@@ -254,5 +269,9 @@ test-handoff: $(HANDOFF_OK) $(HANDOFF_CASES)
 	  worst setup slack differs,the SDC with a slower clk_core)
 	$(call handoff_must_fail,sdc_reference_pin,$(call sdc_case,$(HANDOFF_BAD)/reference_pin.sdc),$\
 	  still name a reference pin,the SDC with a budget left on its reference register)
+	$(call handoff_must_fail,sdc_tree_expression,$(call sdc_case,$(HANDOFF_BAD)/tree_expression.sdc),$\
+	  source a script or measure the tree,the SDC that measures the tree again)
 	$(call handoff_must_fail,sdc_loose_input,$(call sdc_case,$(HANDOFF_BAD)/loose_input.sdc),$\
 	  port slack is above the source constraints,the SDC with one input delay at 0)
+	$(call handoff_must_fail,sdc_tight_input,$(call sdc_case,$(HANDOFF_BAD)/tight_input.sdc),$\
+	  by more than the reference spread,the SDC with one input delay at 2 ns)
