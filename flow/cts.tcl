@@ -229,7 +229,7 @@ report_stage_summary cts_before_repair
 set before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $cts_setup_margin
 set after_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin {*}$hold_options
 set hold_buffers [expr {[llength [$block getInsts]] - $after_setup}]
 puts "cts: $hold_buffers cells added by hold repair"
 

@@ -119,7 +119,7 @@ if {$needs_setup} {
 }
 set cells_setup [llength [$block getInsts]]
 if {$needs_hold} {
-  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin {*}$hold_options
 }
 set cells_after [llength [$block getInsts]]
 

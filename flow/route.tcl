@@ -38,8 +38,13 @@ if {[worst_slack -max -scene ss] < $route_setup_margin} {
   repair_timing -setup -setup_margin $route_setup_margin
 }
 set after_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $route_hold_margin {*}$hold_options
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $hold_setup_margin {*}$hold_options
 set hold_buffers [expr {[llength [$block getInsts]] - $after_setup}]
+
+# Hold repair can take back part of what setup repair left.
+if {[worst_slack -max -scene ss] < $route_setup_margin} {
+  repair_timing -setup -setup_margin $route_setup_margin
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
 

@@ -143,6 +143,11 @@ set sram_tap_tries     12
 set cts_setup_margin   10        ;# ps kept in hand for routing
 set hold_margin        5         ;# ps, at SS and FF
 
+# A hold buffer at a flop's output also delays its other loads, and one such
+# buffer took 46 ps from a multiply path. Hold repair leaves this much setup
+# slack on every path it touches.
+set hold_setup_margin  20        ;# ps, at SS
+
 # options of the hold repair that the tools' make include gives, if any
 set hold_options [expr {[info exists ::env(LAYOUT_HOLD_OPTIONS)] ? $::env(LAYOUT_HOLD_OPTIONS) : ""}]
 
