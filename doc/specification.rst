@@ -364,7 +364,11 @@ committed set (its ack was given, or is given in the two or three cycles before
 it sees req fall) or keeps its old set. It never holds a mix of the two.
 
 A core reset alone resets the shadows and ack. A commit whose req is still 1
-when the core leaves reset is loaded after the reset. A commit that the APB side
+when the core leaves reset is loaded after the reset, but not in the first 31
+clk_core cycles. The wait outlasts the three clk_apb edges in which an APB
+reset that overlaps the core reset clears req, and the two clk_core edges of
+the request synchronizer (at most 17 ns), so that a commit cancelled by that
+APB reset is never loaded. A commit that the APB side
 had already seen acknowledged is not repeated, and the core keeps reset values.
 Either way the core holds the reset values or one whole committed set, and
 software reads STATUS.CORE_ENABLE after a core reset and commits again when it
@@ -810,4 +814,7 @@ made after the freeze are listed in the table below.
    Copies of the lane accept bit      The project's fanout check failed on run R08:
    (``score_accept_q``, section 8)    ``score_accept_q`` of lanes 0 and 2 drove 20
                                       sinks after routing, against 16
+   Wait of 31 clk_core cycles before  +test=resets failed with both resets at their
+   a commit load after a core reset   minimum lengths over the commit handshake
+   (``settle_q``, section 5)          (design review DR-17)
    =================================  ==============================================
