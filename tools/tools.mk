@@ -191,3 +191,40 @@ xcheck: $(SIM_FILES)
 	  tail -n 20 $(SIM_DIR)/xcheck.log; echo "xcheck: failed (exit $$status)"; exit 1; \
 	fi
 	@echo "xcheck: BENCH PASS"
+
+# A frame-control RTL whose TAG_MISMATCH flag has lost its reset must make
+# the four-state run fail, since FLAGS then reads unknown after reset.
+XCHECK_CASE_DIR = $(SIM_DIR)/xcheck_case
+
+.PHONY: xcheck-case
+xcheck-case: $(SIM_FILES) tests/cases/random_start_unreset_flag.sed
+	@mkdir -p $(XCHECK_CASE_DIR)
+	@sed -f tests/cases/random_start_unreset_flag.sed rtl/pallene_frame_ctrl.sv > $(XCHECK_CASE_DIR)/pallene_frame_ctrl.sv
+	@cmp -s rtl/pallene_frame_ctrl.sv $(XCHECK_CASE_DIR)/pallene_frame_ctrl.sv \
+	  && { echo "xcheck-case: the planted fault changed nothing"; exit 1; } || true
+	@poppy sim --threads 4 --top pallene_rvs_tb \
+	  $(patsubst rtl/pallene_frame_ctrl.sv,$(XCHECK_CASE_DIR)/pallene_frame_ctrl.sv,$(SIM_FILES)) \
+	  +test=xcheck +period_ns=0.889 > $(XCHECK_CASE_DIR)/xcheck.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && ! grep -q "BENCH FAIL" $(XCHECK_CASE_DIR)/xcheck.log; then \
+	  tail -n 5 $(XCHECK_CASE_DIR)/xcheck.log; echo "xcheck-case: the unreset flag passed the four-state run"; exit 1; \
+	fi
+	@echo "xcheck-case: the four-state run fails as it should: $$(grep -m 1 -E 'ERROR|FAIL' $(XCHECK_CASE_DIR)/xcheck.log)"
+
+# Runs of +test=random_start from random starts of the block: each seed
+# draws every flop, latch and memory word of every pallene_rvs instance
+# (children included), and also picks the order of the first resets.
+RANDOM_START_SIM_SEEDS ?= 1 2 3 4 5 6 7 8
+
+.PHONY: random-start-sim
+random-start-sim: $(SIM_FILES)
+	@mkdir -p $(SIM_DIR)
+	@for seed in $(RANDOM_START_SIM_SEEDS); do \
+	  poppy sim --threads 4 --top pallene_rvs_tb $(SIM_FILES) +test=random_start +seed=$$seed +period_ns=0.889 \
+	    --two-state=random:$$seed --two-state-module pallene_rvs > $(SIM_DIR)/random_start_$$seed.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $(SIM_DIR)/random_start_$$seed.log \
+	     || [ "$$(grep -v '^[[:space:]]*$$' $(SIM_DIR)/random_start_$$seed.log | tail -n 1)" != "BENCH PASS" ]; then \
+	    tail -n 5 $(SIM_DIR)/random_start_$$seed.log; echo "random-start-sim: seed $$seed failed (exit $$status)"; exit 1; \
+	  fi; \
+	  echo "random-start-sim: seed $$seed BENCH PASS"; \
+	done
