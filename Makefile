@@ -235,6 +235,13 @@ signoff-slack: $(FINAL_GDS) $(SYNTH_NETLIST)
 # hand-off views from the routed layout
 include flow/handoff.mk
 
+# testbench runs from random start states
+include tests/random_start.mk
+
+# The simulations from unknown and random starts run with the project's
+# checks after a whole sign-off run.
+checks: xcheck random-start random-start-sim
+
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
@@ -255,7 +262,8 @@ ci-equiv: ci-flow
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early
 
-CI_TARGETS += ci-signoff ci-flow ci-equiv test-equiv ci-early
+CI_TARGETS += ci-signoff ci-flow ci-equiv test-equiv ci-early xcheck xcheck-case random-start random-start-case \
+              random-start-sim
 
 .PHONY: ci clean-flow
 ci: $(CI_TARGETS)
