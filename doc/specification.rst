@@ -781,12 +781,16 @@ under 40 s. They are listed below.
                            FIGURE cycles_per_pixel, and the activity for power
    +test=backpressure      egress TREADY toggling every cycle, then low for 10,000 cycles and
                            released
-   +test=commit            commits in mid-traffic and during a backlog of back-to-back frames
+   +test=commit            commits in mid-traffic and during a backlog of back-to-back frames,
+                           with COMMIT, register and STATUS accesses across the load
    +test=apb_reset_commit  an APB reset in each cycle of the commit handshake, and around the
                            load with visible registers unlike the committed set
-   +test=resets            each reset alone in mid-traffic and both together, at minimum
-                           length, from a random start state, with an access in the first
-                           cycle after each reset
+   +test=resets            each reset alone in mid-traffic, and both together in every order
+                           of assertion and release, at exactly the minimum length; the core
+                           reset and both resets at every core cycle of the commit handshake
+                           and of each sticky flag's crossing; an ingress beat, the first
+                           egress word, an APB read and a COMMIT write in the first cycle
+                           after each reset
    +test=framing           early, missing and extra frame starts and nine or more peaks on
                            each slope, realignment by tags within one frame, and a core reset
                            with the slopes in different frames
@@ -794,7 +798,17 @@ under 40 s. They are listed below.
    +test=random +seed=N    random configurations and pixels
    +test=registers         the APB map: reset values, strobes, read-only and unmapped
                            addresses, and a commit while busy
+   +test=random_start      the first resets in an order that the seed picks, from a random
+                           start state, then outputs, the register map and FLAGS checked,
+                           and a frame cut by a core reset; +test=xcheck is the same run for
+                           the four-state simulator, from an unknown start
    ======================  ==================================================================
+
+The runs of +test=resets, +test=registers, +test=apb_reset_commit and
++test=random_start start from random values in every flop and memory word
+(Verilator's +verilator+rand+reset+2 with a seed of their own). The project
+also runs +test=random_start from eight further random starts, in Verilator
+and in the four-state simulator, and +test=xcheck from an unknown start.
 
 The sign-off command runs the testbench on the RTL and on the netlists and
 appends +period_ns=0.889.
