@@ -12,14 +12,22 @@ set output $::env(ECO_OUTPUT)
 # The stage reads its mode's SDC in place of the flow's.
 set ::env(FLOW_SDC) [expr {$mode eq "shift" ? $::env(FLOW_SDC_SHIFT) : $::env(FLOW_SDC)}]
 
-load_clocked_stage $input
-
-set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
-
+# The SDC measures the port budgets from the clock's arrival when it is
+# read, so the parasitics of the routed layout come first, as in sign-off.
+read_corner_libraries
+read_db $results/$input.odb
+set_wire_values
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach corner {ss ff} {
   read_spef -corner $corner $results/$input.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
 
 # ------------------------------------------------------------------
 # Figures

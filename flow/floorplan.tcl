@@ -51,9 +51,16 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [snap_up [expr {sqrt($core_area * $aspect_wide)}] $site_width]
-set core_height [snap_up [expr {$core_width / $aspect_wide}] $row_height]
+# The outline is frozen with the RTL. It was sized once for the starting
+# utilization and aspect from the scan-swapped netlist of run R08, and the
+# rows and sites must fit it exactly.
+set core_width  [expr {$frozen_die_width - 2 * $core_margin}]
+set core_height [expr {$frozen_die_height - 2 * $core_margin}]
+foreach {size pitch} [list $core_width $site_width $core_height $row_height] {
+  if {abs($size / $pitch - round($size / $pitch)) > 1e-6} {
+    error "floorplan: the frozen core size $size um is no multiple of $pitch um"
+  }
+}
 set core_llx    $core_margin
 set core_lly    $core_margin
 set core_urx    [expr {$core_llx + $core_width}]

@@ -60,6 +60,8 @@ set site_name        asap7sc7p5t
 set utilization      0.54        ;# cells after scan swap plus macros, over core
 set aspect_wide      1.5         ;# core width over height
 set core_margin      1.08        ;# die edge to core, four rows
+set frozen_die_width  238.140    ;# um, outline frozen with the RTL at 54% and 3:2
+set frozen_die_height 159.570
 set bank_master      fakeram7_64x256
 set queue_master     fakeram7_128x64
 set ingress_strip    16.2        ;# west edge to bank column A
