@@ -550,8 +550,11 @@ Utilization is the standard-cell area after scan replacement plus the macro
 area, over the core area. The first plan assumed 6,500 um2 of cells, which with
 9,698 um2 of macros gave a core of about 212 x 141 um. The scan-replaced
 floorplan of the chosen lane count holds 10,343.3 um2 of cells, and the outline
-was sized again from it. The outline below is built by run R08 (commit 20ef7a5) and is
-frozen with the RTL (section 15).
+was sized again from it. The outline below was first built by run R08 (commit
+20ef7a5) and is frozen with the RTL (section 15). Since then the floorplan
+builds these dimensions as given and no longer sizes the core from the
+netlist. The RTL changes after the freeze brought the scan-replaced cells to
+10,201.9 um2 (commit 04732d0), which starts the frozen core at 53.6%.
 
 .. table:: Table 15. Outline
 
@@ -561,9 +564,9 @@ frozen with the RTL (section 15).
    die                     238.140 x 159.570 um, 3:2 within 0.6%
    core box                (1.08, 1.08) to (237.06, 158.49) um
    core area               37,145.6 um2
-   cells after scan        10,343.3 um2
+   cells after scan        10,343.3 um2 (run R08), 10,201.9 um2 (commit 04732d0)
    macros                  9,697.8 um2
-   starting utilization    53.95% (run R08)
+   starting utilization    53.95% (run R08), 53.6% (commit 04732d0)
    ======================  =================================================
 
 9.2 Regions and macros
