@@ -19,8 +19,11 @@ FF. A dash marks a figure that the run did not produce.
    R06   8634484  whole sign-off          +29.8       0       +2.7         0         0      69,269   55.9%   Whole Sign-off
    R07   8634484  grid trial, routed      +34.2       0       +3.4         0         0      --       --      Whole Sign-off
    R08   20ef7a5  whole sign-off, clean    +30.9       0       +3.5         0         0      71,197   56.1%   Whole Sign-off
+   R09   7f4d066  whole sign-off, clean    +34.0       0       +5.0         0         0      71,056   56.3%   Closure
+   R10   04732d0  whole sign-off, clean    +28.6       0       +7.5         0         0      70,726   55.9%   Closure
    ====  =======  ======================  ==========  ======  ===========  ========  =====  =======  ======  ===================
 
 R02's slack is the synthesis estimate and its cells exclude macros. R01 is the
-lane alone in its own floorplan. R07 ran with the M8 and M9 straps at 12.5 um
+lane alone in its own floorplan. From R09 on the layout includes the ECO
+stage. R07 ran with the M8 and M9 straps at 12.5 um
 from a working copy that was committed as 20ef7a5.
