@@ -11,18 +11,18 @@ final.gds and final.v of the layout flow), and reads each back before the
 target passes (section 6). The layout files are taken as they stand, and the
 target never rebuilds them. The timing models and the constraints are written
 for the func and shift modes, each at SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
-The sizes are those of the run in section 7.
+The sizes are those of run R10 (section 7).
 
 .. table:: Table 1. Hand-off views
 
    ==========================  ====================================================  ========
    File                        Content                                               Size
    ==========================  ====================================================  ========
-   pallene_rvs.gds             routed layout, SRAM macros as empty cells             118 MB
+   pallene_rvs.gds             routed layout, SRAM macros as empty cells             119 MB
    pallene_rvs.lef             abstract, 238.140 x 159.570 um, 420 signal pins,      70 kB
                                VDD and VSS on M8 and M9
    pallene_rvs.v               netlist of the logic and the seven SRAM macros        9.2 MB
-   pallene_rvs.spef            parasitics extracted from the routed DEF              66 MB
+   pallene_rvs.spef            parasitics extracted from the routed DEF              67 MB
    pallene_rvs_func_ss.lib     timing model, func mode, SS                           1.1 MB
    pallene_rvs_func_ff.lib     timing model, func mode, FF                           1.1 MB
    pallene_rvs_shift_ss.lib    timing model, shift mode, SS                          1.1 MB
@@ -111,38 +111,39 @@ flop, so the SRAM derate only enters the check arcs.
 -----------
 
 Every arc includes the block's own clock tree, so the figures are referred to the
-clock at the block's pin. They are taken from the models with an ideal input
-edge and 10 fF on each output. The clock-to-output ranges are given below, early
-to late.
+clock at the block's pin. They are taken from the models of run R10 with an
+ideal input edge and 10 fF on each output. The clock-to-output ranges are given
+below, early to late.
 
 .. table:: Table 4. Clock-to-output, in ps
 
    ===================  ========  =============  =============
    Outputs              Clock     SS             FF
    ===================  ========  =============  =============
-   s_axis_x_tready      clk_core  388.9 - 420.7  197.7 - 217.3
-   m_axis_tvalid        clk_core  458.2 - 502.4  241.1 - 259.5
-   m_axis_tdata         clk_core  398.0 - 518.5  221.7 - 266.3
-   m_axis_tlast         clk_core  382.6 - 409.6  212.6 - 225.0
-   apb_prdata           clk_apb   350.2 - 397.9  192.6 - 212.8
-   apb_pready           clk_apb   361.9 - 385.3  193.0 - 202.7
-   apb_pslverr          clk_apb   371.3 - 395.9  201.6 - 212.4
-   scan_out             both      374.1 - 534.5  201.7 - 303.9
-   all 120              both      350.2 - 534.5  192.6 - 303.9
+   s_axis_x_tready      clk_core  357.6 - 425.2  200.7 - 225.7
+   m_axis_tvalid        clk_core  448.6 - 489.4  232.3 - 247.3
+   m_axis_tdata         clk_core  398.6 - 514.5  213.5 - 256.3
+   m_axis_tlast         clk_core  423.6 - 456.2  219.0 - 231.2
+   apb_prdata           clk_apb   302.6 - 426.1  156.4 - 207.6
+   apb_pready           clk_apb   317.0 - 336.6  159.1 - 165.7
+   apb_pslverr          clk_apb   336.1 - 359.9  169.8 - 178.8
+   scan_out             both      391.3 - 521.1  198.3 - 294.2
+   all 120              both      302.6 - 521.1  156.4 - 294.2
    ===================  ========  =============  =============
 
-Setup and hold at the pins are given below as ranges over each group. A negative
-setup means that the input may arrive after the clock edge at the pin.
+Setup and hold at the pins in run R10 are given below as ranges over each group.
+A negative setup means that the input may arrive after the clock edge at the
+pin, and a negative hold that it may change before that edge.
 
 .. table:: Table 5. Setup and hold at the pins, in ps
 
    ===============  ========  ===============  =============  ==============  =============
    Inputs           Clock     Setup SS         Hold SS        Setup FF        Hold FF
    ===============  ========  ===============  =============  ==============  =============
-   s_axis_x_*       clk_core  -100.3 to -61.4  149.3 - 185.4  -65.5 to -48.3  97.6 - 112.5
-   m_axis_tready    clk_core  -25.0            159.1          -30.8           103.4
-   apb_*            clk_apb   7.7 - 443.1      49.1 - 147.6   -12.7 to 191.1  52.6 - 97.0
-   scan_in          both      -90.9 to 11.5    85.8 - 181.8   -62.6 to -5.9   62.1 - 109.9
+   s_axis_x_*       clk_core  -124.3 to -57.4  149.5 - 213.1  -73.9 to -49.8  103.9 - 121.2
+   m_axis_tready    clk_core  -18.2            197.3          -21.7           115.2
+   apb_*            clk_apb   102.2 - 672.4    -98.9 to 98.2  46.7 - 314.2    -28.0 to 58.0
+   scan_in          both      -115.2 to 43.0   52.2 - 190.8   -72.6 to 9.6    30.5 - 114.8
    ===============  ========  ===============  =============  ==============  =============
 
 Of the 298 data inputs, 265 have checks. The 33 without are bits that the design
@@ -153,7 +154,8 @@ and the test pins are held by case analysis.
 
 The clock tree arcs of the models give the earliest and latest clock arrival at
 any sink, the SRAM macros included. The mean over the registers alone is the
-latency that the chip balances to. All are taken without derate.
+latency that the chip balances to. All are taken without derate, and are given
+below for run R10.
 
 .. table:: Table 6. Clock latency at the pins, in ps
 
@@ -161,14 +163,14 @@ latency that the chip balances to. All are taken without derate.
    Clock     Corner  All sinks        Register mean  Register
                                                      spread
    ========  ======  ===============  =============  ============
-   clk_core  SS      200.5 - 287.8    262.6          28.7
-   clk_core  FF      110.8 - 164.7    145.5          22.7
-   clk_apb   SS      183.4 - 215.7    205.4          21.4
-   clk_apb   FF      109.1 - 129.2    122.7          13.8
+   clk_core  SS      203.9 - 302.0    270.1          38.2
+   clk_core  FF      113.1 - 166.7    147.3          26.5
+   clk_apb   SS      155.2 - 177.2    166.3          14.2
+   clk_apb   FF      82.7 - 94.9      90.5           7.9
    ========  ======  ===============  =============  ============
 
-The minimum period of clk_core is 862.0 ps at SS and 496.3 ps at FF, with the
-derates and without the uncertainty.
+In run R10 the minimum period of clk_core is 863.2 ps at SS and 497.3 ps at FF,
+with the derates and without the uncertainty.
 
 5. Parasitics and constraints
 =============================
@@ -185,24 +187,24 @@ to an input delay and taken off an output delay. The late arrival serves an
 input's maximum and an output's minimum, the early one the other two. The
 arrival includes the source constraints' BUFx2_ASAP7_75t_R driver at the clock
 pin and the derates, and the SDC keeps that driver. The reference registers and
-their arrivals are given below.
+their arrivals in run R10 are given below.
 
 .. table:: Table 7. Reference registers of the port budgets
 
    ========  ======  ============================================  =================
    Clock     Corner  Register                                      Early - late (ps)
    ========  ======  ============================================  =================
-   clk_core  SS      g_lane[3].u_lane.mul_mis_ab_q[4]              255.65 - 300.47
-   clk_apb   SS      u_apb_regs.transfer_q[28]                     208.08 - 243.22
-   clk_core  FF      g_slope[1].u_ingress.skid_data_q[56]          141.32 - 164.37
-   clk_apb   FF      u_apb_regs.g_visible[10].value_q[7]           121.21 - 141.19
+   clk_core  SS      u_target_solver.exists_q[1]                   262.34 - 308.79
+   clk_apb   SS      u_apb_regs.g_visible[7].value_q[3]            177.56 - 209.92
+   clk_core  FF      g_lane[2].u_lane.pred_mismatch_q[19]          143.03 - 166.09
+   clk_apb   FF      u_apb_regs.g_visible[13].value_q[4]           94.36 - 109.48
    ========  ======  ============================================  =================
 
-For example, the ingress inputs carry 878.467 ps (578 + 300.467) as their
+For example, the ingress inputs carry 886.787 ps (578 + 308.787) as their
 maximum input delay at SS. Plain delays lose the reconvergence credit between
 the reference and the capturing register, so a port path's slack can only fall,
-by 22.6 ps at most at SS and 11.6 ps at FF. The worst slacks of the block are
-unchanged.
+in run R10 by 24.8 ps at most at SS and 15.5 ps at FF. The worst slacks of the
+block are unchanged.
 
 6. Checks
 =========
@@ -238,22 +240,28 @@ check failing on a bad view, with its own message.
    =======  ============================================================  ============================================
 
 The figures that a check compares against are taken in the session that wrote
-the view. Within 1% means within 1% or 1 ps, whichever is larger. In the run of
-section 7 the models met the layout within 0.83 ps (clock-to-output) and 0.10 ps
-(setup and hold).
+the view. Within 1% means within 1% or 1 ps, whichever is larger. In run R10
+the models met the layout within 0.78 ps (clock-to-output) and 0.13 ps (setup
+and hold).
 
 7. Runs
 =======
 
-The views have been built and read back once, on the layout that the flow of
-commit f7d9748 wrote. That layout has not been signed off, and the views for the
-chip must be written again from the signed-off one. The run is given below.
+The views were built by ``make handoff`` in the clean checkout of run R10, from
+the layout of commit 04732d0, which is signed off, and read back by its checks.
+``make test-handoff`` then ran in the same checkout. The run is given below.
 
 .. table:: Table 9. Hand-off runs
 
-   ====  ======================  ==================================  ===========================================
-   Run   Layout                  Result                              Note
-   ====  ======================  ==================================  ===========================================
-   R--   flow of commit f7d9748  every view built, every check       copies of final.def, final.gds and final.v
-         (not signed off)        passed, all 20 bad views failed     named on make's command line
-   ====  ======================  ==================================  ===========================================
+   ====  ==========================  ======================================================
+   Run   Layout                      Result
+   ====  ==========================  ======================================================
+   R10   commit 04732d0, signed off  all 12 views built, the GDS, LEF, netlist, 4 Liberty
+         (final.def, final.gds and   and 4 SDC checks passed, all 19 bad views failed,
+         final.v of the checkout)    each with its own message
+   ====  ==========================  ======================================================
+
+In run R10, timed on the hand-off SPEF in func mode, the source constraints and
+the written SDC both give a worst setup slack of +25.8 ps at SS and a worst hold
+slack of +8.5 ps at FF. Sign-off read +28.6 ps and +7.5 ps on its own extraction
+of the same layout.

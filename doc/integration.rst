@@ -32,7 +32,7 @@ The pins are placed by edge, following the data flow from west to east, and no
 pin lies on the north edge. Each signal pin is a rectangle 0.024 um wide that
 reaches 0.084 um into the block. The groups are listed below with their
 positions along the edge (y on the west and east edges, x on the south edge),
-taken from the routed layout.
+taken from the routed layout of run R10.
 
 .. table:: Table 1. Pins by edge
 
@@ -42,18 +42,18 @@ taken from the routed layout.
    west   M4     s_axis_c_* (tdata, tkeep, tlast,        76    2.028 - 52.140
                  tready, tuser, tvalid)
    west   M4     s_axis_b_*                              76    54.252 - 105.324
-   west   M4     s_axis_a_*                              76    107.436 - 120.108
-   east   M4     m_axis_tready, m_axis_tlast,            67    130.860 - 146.508
+   west   M4     s_axis_a_*                              76    107.436 - 122.892
+   east   M4     m_axis_tready, m_axis_tlast,            67    131.436 - 147.084
                  m_axis_tvalid, m_axis_tdata
-   south  M5     apb_paddr, apb_pwdata, apb_pstrb        48    2.028 - 64.716
-   south  M5     apb_prdata, apb_pready, apb_penable,    37    56.076 - 64.524
+   south  M5     apb_paddr, apb_pwdata, apb_pstrb        48    2.028 - 51.660
+   south  M5     apb_prdata, apb_pready, apb_penable,    37    43.980 - 51.564
                  apb_psel, apb_pwrite, apb_pslverr
-   south  M5     rst_apb_n, test_mode, rst_core_n        3     63.564 - 63.948
-   south  M5     scan_out[16:0]                          17    84.492 - 91.980
+   south  M5     rst_apb_n, test_mode, rst_core_n        3     53.100 - 54.060
+   south  M5     scan_out[16:0]                          17    67.404 - 89.484
    south  M5     clk_apb                                 1     111.084
    south  M5     clk_core                                1     120.204
-   south  M5     scan_en                                 1     227.820
-   south  M5     scan_in[16:0], spread along the edge    17    3.660 - 236.076
+   south  M5     scan_en                                 1     230.892
+   south  M5     scan_in[16:0], spread along the edge    17    3.660 - 232.140
    =====  =====  ======================================  ====  ==================
 
 There are 228 pins on the west edge, 67 on the east edge and 125 on the south
@@ -82,7 +82,7 @@ grid joins from above. They are given below.
    ====  =====  ==========  ====================================  ======
 
 The block has one supply, 0.7 V nominal. Its power at TT on the sustained
-workload is 82.0 mW, of which 45.1 mW is in the SRAM macros (run R08). The SRAM
+workload is 81.9 mW, of which 45.1 mW is in the SRAM macros (run R10). The SRAM
 figures rest on models for the typical corner only, so both are estimates.
 
 3.2 Modelled bump feed
@@ -138,7 +138,7 @@ resets are held inactive.
 
 Each clock drives one tree from its pin. The latency below is the clock's
 arrival at the block's registers for an ideal edge at the pin, without derate,
-as the hand-off timing models give it. The chip must balance its own tree to the
+as the hand-off timing models of run R10 give it. The chip must balance its own tree to the
 register mean, so that the block's registers are clocked with the chip's.
 
 .. table:: Table 5. Clock latency from the pin, in ps
@@ -146,10 +146,10 @@ register mean, so that the block's registers are clocked with the chip's.
    ========  ======  =============  ===============  =========================
    Clock     Corner  Register mean  Register spread  All sinks, SRAMs included
    ========  ======  =============  ===============  =========================
-   clk_core  SS      262.6          28.7             200.5 - 287.8
-   clk_core  FF      145.5          22.7             110.8 - 164.7
-   clk_apb   SS      205.4          21.4             183.4 - 215.7
-   clk_apb   FF      122.7          13.8             109.1 - 129.2
+   clk_core  SS      270.1          38.2             203.9 - 302.0
+   clk_core  FF      147.3          26.5             113.1 - 166.7
+   clk_apb   SS      166.3          14.2             155.2 - 177.2
+   clk_apb   FF      90.5           7.9              82.7 - 94.9
    ========  ======  =============  ===============  =========================
 
 The SRAM macros' clock pins are clocked about 60 ps ahead of their channel
@@ -184,8 +184,8 @@ from flops.
 
 The hand-off SDC gives these budgets as plain delays at the pins, one file for
 each mode and corner. At SS the ingress inputs, for example, carry a maximum
-input delay of 878.5 ps, which is the 578 ps budget on the reference register's
-late clock arrival. The figures for each corner are given in the Pallene-RVS
+input delay of 886.8 ps in run R10, which is the 578 ps budget on the reference
+register's late clock arrival. The figures for each corner are given in the Pallene-RVS
 Hand-off Views, section 5.
 
 5. Resets
@@ -227,16 +227,16 @@ internal reset directly, so the tester controls the resets during scan.
 6. Scan and test
 ================
 
-The block has full scan with 17 chains and 13,415 scan flops, on scan_in and
-scan_out bits of the same index. The chains are given below.
+The block has full scan with 17 chains and 13,430 scan flops, on scan_in and
+scan_out bits of the same index. The chains of run R10 are given below.
 
 .. table:: Table 8. Scan chains
 
    ======  ========  =====  ==========
    Chains  Clock     Flops  scan_out
    ======  ========  =====  ==========
-   0 - 8   clk_core  810    scan_in
-   9 - 15  clk_core  809    scan_in inverted
+   0 - 7   clk_core  811    scan_in inverted
+   8 - 15  clk_core  810    scan_in
    16      clk_apb   462    scan_in
    ======  ========  =====  ==========
 
@@ -277,8 +277,8 @@ these names.
 8. Hand-off views
 =================
 
-The views are built from the signed-off layout and described in the Pallene-RVS
-Hand-off Views. They are listed below.
+The views are built from the signed-off layout of run R10 and described in the
+Pallene-RVS Hand-off Views. They are listed below.
 
 .. table:: Table 10. Hand-off views
 
@@ -303,38 +303,39 @@ clock uncertainty. The block's paths are then derated exactly once.
 9. Margins at sign-off
 ======================
 
-The block leaves the margins below at sign-off. The figures are those of run
-R08 and will be replaced by those of the closing run.
+The block leaves the margins below at sign-off in run R10 (commit 04732d0).
 
 .. table:: Table 11. Margins at sign-off
 
    ==========================  ===========================  =========================
-   Item                        Margin (run R08)             Target
+   Item                        Margin (run R10)             Target
    ==========================  ===========================  =========================
-   setup at SS, func           +30.9 ps                     not negative
-   hold at SS                  +6.6 ps                      at least +6 ps
-   hold at FF                  +3.5 ps                      at least +6 ps
-   static drop, VDD            1.82% (limit 3%)             at most 3%
-   static drop, VSS            2.78% (limit 3%)             at most 3%
+   setup at SS, func           +28.6 ps                     not negative
+   hold at SS                  +10.8 ps                     at least +6 ps
+   hold at FF                  +7.5 ps                      at least +6 ps
+   static drop, VDD            1.80% (limit 3%)             at most 3%
+   static drop, VSS            2.72% (limit 3%)             at most 3%
    ==========================  ===========================  =========================
 
 Hold inside a block has been seen 4 to 6 ps worse in flat chip-level timing than
 in the block alone, so the block leaves at least +6 ps of hold at each corner.
-The static drop stays within the block's 3% share by 1.18 points on VDD and
-0.22 points on VSS.
+The hold figures are the same in func and shift mode. The static drop stays
+within the block's 3% share by 1.20 points on VDD and 0.28 points on VSS. The
+drop, like the timing through the SRAM macros, rests on their typical-only
+models and is an estimate.
 
 10. Open items
 ==============
 
-The following items are open.
+The following items are open after run R10.
 
-1. Hold at FF was +3.5 ps in run R08, short of the +6 ps that the block leaves
-   for chip-level timing.
-2. After routing, two lane flops (score_accept_q of lanes 0 and 2) drive 20 sinks
-   against the specification's limit of 16.
-3. The APB scan chain (462 flops) is not balanced with the core chains.
-4. The SRAM macros have a typical view only, so their timing and power are
+1. The APB scan chain (462 flops) is not balanced with the core chains, because
+   balancing them would mix clock domains in a chain.
+2. The SRAM macros have a typical view only, so their timing and power are
    estimates, covered by a 10% derate.
-5. The hand-off views have been built and read back on the layout of commit
-   f7d9748, which is not signed off. They must be written again from the
-   signed-off layout.
+3. The GDS holds the SRAM macros as empty cells, which the chip's GDS merge must
+   supply (section 7).
+4. Six lane and broadcast flops drive 15 sinks after routing, one under the
+   specification's limit of 16.
+5. Hold at FF is +7.5 ps, which leaves 1.5 ps above the 6 ps that the block
+   keeps for chip-level timing.
