@@ -21,6 +21,7 @@ FF. A dash marks a figure that the run did not produce.
    R08   20ef7a5  whole sign-off, clean    +30.9       0       +3.5         0         0      71,197   56.1%   Whole Sign-off
    R09   7f4d066  whole sign-off, clean    +34.0       0       +5.0         0         0      71,056   56.3%   Closure
    R10   04732d0  whole sign-off, clean    +28.6       0       +7.5         0         0      70,726   55.9%   Closure
+   R11   04732d0  release bars on R10     +28.6       0       +7.5         0         0      70,726   55.9%   Release
    ====  =======  ======================  ==========  ======  ===========  ========  =====  =======  ======  ===================
 
 R02's slack is the synthesis estimate and its cells exclude macros. R01 is the

@@ -23,8 +23,12 @@ not applicable), and every project check passed after it: the equivalence
 proof of the final netlist, utilization, floorplan and scan targets, SLVT
 share, flop fanout, stage balance, read-to-score latency, the scan shift
 through all 17 chains, the four-state run and the runs from random start
-states. The figures below come from R10, and its record is
-[runs/closure.rst](runs/closure.rst). signoff/pending is empty.
+states. Run R11 then ran `signoff run signoff/pallene_rvs.toml --release` on
+the same checkout and build, and it passed too (28 checks passed, record
+among them), with nothing open: signoff/pending is empty. The figures below
+come from R10 and R11, and their records are
+[runs/closure.rst](runs/closure.rst) and [runs/release.rst](runs/release.rst).
+The hand-off views were built and read back from the R10 layout.
 
 Closed since run R08: the flop fanout after routing (copies of the lane accept
 bit), hold at FF (+3.5 ps to +7.5 ps, by an ECO stage on the routed
@@ -63,11 +67,11 @@ Open items and weaknesses:
 ## Targets and results
 
 The table gives each target of the specification against the figure measured
-by run R10 (commit 04732d0).
+by the release run R11 on the build of run R10 (commit 04732d0).
 
-| Target | Specification | Measured (R10) |
+| Target | Specification | Measured (R10, R11) |
 |---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (27 passed) |
+| Sign-off command | SIGNOFF PASS, release bars | SIGNOFF PASS (R10, 27 passed; R11 with --release, 28 passed) |
 | Core clock, setup at SS 0.63 V 100 C | 889 ps | +28.6 ps worst slack, both modes |
 | Hold at SS and FF, both modes | not negative (block keeps 6 ps) | +10.8 ps (SS), +7.5 ps (FF) |
 | APB clock and shift mode | 5 ns; 10 ns | met at SS, TT and FF (shift setup +700 ps) |
