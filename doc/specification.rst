@@ -688,7 +688,7 @@ clock tree and to 10 ps on global routes. Detailed routing then takes up to
 6 ps of it at FF, mostly on scan paths from one flop's output to the next
 flop's scan input. An ECO stage on the routed database therefore times the
 extracted layout at SS and FF in both modes and repairs hold to 9 ps, since
-sign-off has read up to 1.4 ps less than the layout's own extraction.
+sign-off has read up to 1.6 ps less than the layout's own extraction.
 
 The skew of the port registers against the clock's mean arrival also comes out
 of the port figures. With about 30 ps of skew, the ingress input path keeps

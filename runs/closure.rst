@@ -83,7 +83,7 @@ shortest paths of the block, and the flow had repaired them to 10 ps on
 global routes, of which detailed routing took up to 6 ps at FF.
 
 The fix is an ECO stage on the routed database (section 4), which repairs hold
-to 9 ps on the extracted layout. Sign-off read 1.1 to 1.4 ps less at FF than
+to 9 ps on the extracted layout. Sign-off read 1.1 to 1.6 ps less at FF than
 the stage's own extraction, and the chip-level timing needs 6 ps. Two faults
 of the first attempts were found on the way:
 
@@ -203,7 +203,21 @@ the port register ``g_slope[1].u_ingress.input_data_q[10]`` at FF, which the
 ECO stage had timed at +9 ps from the SDC read before the parasitics
 (section 3).
 
-7. Not checked
+7. Extraction against sign-off
+==============================
+
+The layout flow's extraction and sign-off's differ by a few ps on the same
+layout, and the cause was not found. On R10 the ECO stage's extraction, with
+the platform's via resistances set on the cuts, read setup +22.2 ps at SS and
+hold +9.1 ps at FF, where sign-off read +28.6 ps and +7.5 ps. The hand-off
+SPEF, extracted without cut resistances, reads +25.8 ps and +8.5 ps. A trial
+that gave the hand-off extraction the cut resistances too moved it further
+from sign-off (+22.2 ps and +9.1 ps), so it was not kept. The flow's hold is
+therefore up to 1.6 ps optimistic at FF, which the ECO margin of 9 ps covers,
+and the hand-off models are 1.0 ps optimistic for hold at FF against
+sign-off.
+
+8. Not checked
 ==============
 
 The SRAM timing and power rest on the kit's typical-only macro models and on

@@ -59,6 +59,10 @@ Open items and weaknesses:
 - The sign-off command's own equivalence check rests 674 of 42,165 compare
   points (multiply registers) on 20,000 random cycles. The project's proof
   of the final netlist with the equivalence checker is complete.
+- The layout flow's extraction and the hand-off SPEF differ from sign-off's
+  by a few ps on the same layout (hand-off: setup 2.8 ps lower, hold at FF
+  1.0 ps higher), and the cause was not found (run record Closure Runs,
+  section 7).
 - The block is one flat level, so flat timing across a hierarchy has nothing
   to judge, and chip-level hold is covered only by the 6 ps margin.
 - One mutant survives: bank C1's read enable stuck at 1 is not seen at any
