@@ -339,3 +339,8 @@ The following items are open after run R10.
    specification's limit of 16.
 5. Hold at FF is +7.5 ps, which leaves 1.5 ps above the 6 ps that the block
    keeps for chip-level timing.
+6. The hand-off SPEF, and so the timing models, read hold at FF 1.0 ps higher
+   and setup at SS 2.8 ps lower than sign-off's own extraction of the same
+   layout (+8.5 ps and +25.8 ps against +7.5 ps and +28.6 ps, run R10). The
+   cause was not found. Chip-level hold taken from the models is therefore
+   1.0 ps optimistic, inside the 6 ps that the block keeps.
