@@ -2,6 +2,9 @@
 Pallene-RVS Specification
 =========================
 
+Release 1.0. The block of this release is the layout of run R10 (commit
+04732d0), signed off by the sign-off command with its release bars (run R11).
+
 1. Design
 =========
 
