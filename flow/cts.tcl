@@ -16,17 +16,33 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # ------------------------------------------------------------------
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # ------------------------------------------------------------------
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
-# far ahead of the registers. Their clock pins wait off the tree instead.
+# far ahead of the registers. The clock gate of each SRAM waits off the tree
+# instead, and is hung on the register tree once that is built.
 set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend srams $inst
-    [$inst findITerm clk] disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set gate_output [driver_of [[$inst findITerm clk] getNet]]
+  if {$gate_output eq "" || ![string match ICG* [[[$gate_output getInst] getMaster] getName]]} {
+    error "cts: no clock gate drives the clock pin of [$inst getName]"
+  }
+  set gate [$gate_output getInst]
+  lappend srams [list $inst $gate]
+  [$gate findITerm CLK] disconnect
 }
 
 # ------------------------------------------------------------------
@@ -49,15 +65,6 @@ proc mean_arrival {pin corner} {
     error "cts: no clk_core arrival at [get_full_name $pin]"
   }
   return [expr {($early + $late) / 2.0}]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 proc iterm_point {iterm} {
@@ -107,12 +114,12 @@ proc channel_clock_pins {inst} {
 }
 
 # just outside the halo, on the side that the pin faces
-proc beside_pin {inst pin} {
+proc beside_pin {inst pin {extra 0.0}} {
   global macro_halo_x
   lassign [iterm_point $pin] x y
   set box    [$inst getBBox]
   set east   [expr {[[$pin getBBox] xMin] > ([$box xMin] + [$box xMax]) / 2}]
-  set offset [expr {$macro_halo_x + 0.5}]
+  set offset [expr {$macro_halo_x + 0.5 + $extra}]
   return [list [expr {$east ? $x + $offset : $x - $offset}] $y]
 }
 
@@ -132,8 +139,9 @@ proc move_tap {tap net_name x y} {
   $tap setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
 }
 
-# Each SRAM clock pin gets a tap buffer on a tree net, which drives the long
-# wire, and a buffer at the pin. The tap stands beside the tree net's driver,
+# Each SRAM clock gate gets a tap buffer on a tree net, which drives the long
+# wire. The gate stands beside the SRAM clock pin, with a buffer between
+# them that drives the pin. The tap stands beside the tree net's driver,
 # so the tree keeps its balance. The nearest tree nets that arrive early
 # enough are tried in turn, and the tap stays on the one whose lead over the
 # channel registers is nearest the aim. Taps load the tree a little, so a
@@ -142,7 +150,8 @@ set tree_nets [ungated_clock_nets [[$block findBTerm clk_core] getNet] ss]
 
 set hung {}
 set sram_clock_buffers {}
-foreach inst $srams {
+foreach entry $srams {
+  lassign $entry inst gate
   set name  [$inst getName]
   set pin   [$inst findITerm clk]
   set sinks [channel_clock_pins $inst]
@@ -167,13 +176,16 @@ foreach inst $srams {
   set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {$sram_tap_tries - 1}]]
 
   lassign [lindex $candidates 0] distance net_name tap_x tap_y
-  $pin connect [$block findNet $net_name]
+  set gate_clock [$gate findITerm CLK]
+  $gate_clock connect [$block findNet $net_name]
+  lassign [beside_pin $inst $pin $sram_gate_offset] gate_x gate_y
+  $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
+  $gate setPlacementStatus PLACED
   set near [insert_buffer -buffer_cell $sram_buffer -load_pins [list [get_pins $name/clk]] \
     -location [beside_pin $inst $pin] -buffer_name sram_clock -net_name sram_clock]
-  set near_input [sta::db_to_sta_pin [[sta::sta_to_db_inst $near] findITerm A]]
-  set tap [insert_buffer -buffer_cell $sram_tap_buffer -load_pins [list $near_input] \
+  set tap [insert_buffer -buffer_cell $sram_tap_buffer -load_pins [list [sta::db_to_sta_pin $gate_clock]] \
     -location [list $tap_x $tap_y] -buffer_name sram_tap -net_name sram_tap]
-  lappend sram_clock_buffers $tap $near
+  lappend sram_clock_buffers $tap $near [get_cells [$gate getName]]
   dict set hung $name [list $sinks $candidates [sta::sta_to_db_inst $tap]]
 }
 

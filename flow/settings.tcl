@@ -139,6 +139,7 @@ set clock_wire_layer   M5
 set sram_clock_lead    60        ;# ps, SRAM clock pins ahead of their channel registers
 set sram_buffer        BUFx12f_ASAP7_75t_R
 set sram_tap_buffer    BUFx12f_ASAP7_75t_R
+set sram_gate_offset   1.5       ;# um, SRAM clock gate beyond its pin buffer
 set sram_tap_delay_min 50        ;# ps, tap to SRAM pin, range of the nets tried
 set sram_tap_delay_max 150
 set sram_tap_tries     12

@@ -56,6 +56,7 @@ module pallene_egress (
 
   pallene_queue_ram u_queue (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (queue_write),
     .write_address (write_pointer_q),
     .write_data    (queue_data),

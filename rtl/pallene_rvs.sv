@@ -255,6 +255,7 @@ module pallene_rvs #(
     for (genvar b = 0; b < 2; b++) begin : g_bank
       pallene_sram_bank u_bank (
         .clk           (clk_core),
+        .scan_en       (scan_en),
         .write_enable  (bank_write[s][b]),
         .write_address (bank_address[s]),
         .write_data    (bank_write_data[s]),

@@ -5,6 +5,7 @@
 
 module pallene_sram_bank (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         write_enable,
   input  logic [5:0]   write_address,
   input  logic [255:0] write_data,
@@ -13,10 +14,26 @@ module pallene_sram_bank (
   output logic [255:0] read_data
 );
 
+  // macro clock gate
+  logic access;
+  logic macro_clk;
+
+  assign access = write_enable | read_enable;
+
+  // The macro holds nothing that a reset must clear, so only an access
+  // opens its gate. Scan shift opens it too.
+  pallene_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (access),
+    .reset     (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   // Frame control never reads and writes one bank in the same cycle.
   fakeram7_64x256 u_macro (
-    .clk     (clk),
-    .ce_in   (write_enable | read_enable),
+    .clk     (macro_clk),
+    .ce_in   (access),
     .we_in   (write_enable),
     .addr_in (write_enable ? write_address : read_address),
     .wd_in   (write_data),
