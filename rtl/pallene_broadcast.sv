@@ -20,6 +20,7 @@ module pallene_broadcast
   input  logic [17:0]                  cfg_k_b,
   input  logic [15:0]                  cfg_dist_window,
   input  logic [7:0]                   cfg_weight,
+  input  logic                         copy_load,
 
   output logic [LANES-1:0]             lane_active,
   output logic [LANES-1:0]             lane_first,
@@ -135,10 +136,19 @@ module pallene_broadcast
     end
 
     // coefficient copies, each feeding eight rows
+    logic             coefficient_clk;
     logic [1:0][17:0] k_a_q;
     logic [15:0]      k_0_q;
 
-    always_ff @(posedge clk) begin
+    pallene_clock_gate u_coefficient_gate (
+      .clk       (clk),
+      .enable    (copy_load),
+      .reset     (rst),
+      .scan_en   (scan_en),
+      .gated_clk (coefficient_clk)
+    );
+
+    always_ff @(posedge coefficient_clk) begin
       k_a_q <= {2{cfg_k_a}};
       k_0_q <= cfg_k_0;
     end
@@ -398,11 +408,20 @@ module pallene_broadcast
     end
 
     // configuration copies
+    logic        config_clk;
     logic [17:0] k_b_q;
     logic [15:0] dist_window_q;
     logic [7:0]  weight_q;
 
-    always_ff @(posedge clk) begin
+    pallene_clock_gate u_config_gate (
+      .clk       (clk),
+      .enable    (copy_load),
+      .reset     (rst),
+      .scan_en   (scan_en),
+      .gated_clk (config_clk)
+    );
+
+    always_ff @(posedge config_clk) begin
       k_b_q         <= cfg_k_b;
       dist_window_q <= cfg_dist_window;
       weight_q      <= cfg_weight;

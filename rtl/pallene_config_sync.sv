@@ -13,6 +13,7 @@ module pallene_config_sync (
   input  logic        idle,
   output logic        hold,
   output logic        flags_clear,
+  output logic        copy_load,
 
   input  logic        transfer_enable,
   input  logic [17:0] transfer_k_a,
@@ -54,7 +55,7 @@ module pallene_config_sync (
   logic ack_q;
   logic pending;
   logic load;
-  logic load_q;
+  logic [2:0] load_q;
 
   pallene_sync #(.WIDTH(1)) u_request_sync (
     .clk (clk),
@@ -82,19 +83,23 @@ module pallene_config_sync (
   always_ff @(posedge clk) begin
     if (rst) begin
       ack_q  <= 1'b0;
-      load_q <= 1'b0;
+      load_q <= '0;
     end else begin
       if (load) begin
         ack_q <= 1'b1;
       end else if (~request_sync) begin
         ack_q <= 1'b0;
       end
-      load_q <= load;
+      load_q <= {load_q[1:0], load};
     end
   end
 
   assign commit_ack = ack_q;
   assign hold       = pending;
+
+  // The copies of the shadow in the broadcast and the lanes are two
+  // registers deep, so their gates stay open for three cycles after a load.
+  assign copy_load = |load_q;
 
   // ------------------------------------------------------------------
   // Shadow registers
@@ -154,6 +159,6 @@ module pallene_config_sync (
           cfg_enable} = shadow_q;
 
   // sticky flags clear in the cycle after the load
-  assign flags_clear = load_q & clear_flags;
+  assign flags_clear = load_q[0] & clear_flags;
 
 endmodule

@@ -24,6 +24,7 @@ module pallene_lane #(
   input  logic [17:0]       cfg_k_b,
   input  logic [15:0]       cfg_dist_window,
   input  logic [7:0]        cfg_weight,
+  input  logic              copy_load,
   output logic              out_active,
   output logic              out_first,
   output logic              out_last,
@@ -48,10 +49,10 @@ module pallene_lane #(
   // Configuration copies
   // ------------------------------------------------------------------
 
-  // Loaded in every cycle. The configuration changes only while no pixel
-  // is in flight, several cycles before the next pixel reaches the lane,
-  // so the delay of the copies is never seen. The copies keep every input
-  // and register bit within 15 sinks.
+  // Loaded only in the cycles after a commit load, while no pixel is in
+  // flight and several cycles before the next pixel reaches the lane, so
+  // the delay of the copies is never seen. The copies keep every input and
+  // register bit within 15 sinks.
   //
   // K_B copy 0 serves the low rows, copy 1 the first three high rows,
   // copy 2 the other two and copy 3 the unfolding. Each weight product has
@@ -61,8 +62,17 @@ module pallene_lane #(
   logic [1:0][7:0]  config_weight_q;
   logic [7:0][7:0]  config_weight_low_q;
   logic [7:0][7:0]  config_weight_high_q;
+  logic             config_clk;
 
-  always_ff @(posedge clk) begin
+  pallene_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (copy_load),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     for (int copy = 0; copy < 4; copy++) begin
       config_k_b_q[copy] <= cfg_k_b;
     end

@@ -86,6 +86,7 @@ module pallene_rvs #(
   logic        hold;
   logic        idle;
   logic        flags_clear;
+  logic        copy_load;
   logic [12:0] flags;
 
   logic        transfer_enable;
@@ -162,6 +163,7 @@ module pallene_rvs #(
     .idle                 (idle),
     .hold                 (hold),
     .flags_clear          (flags_clear),
+    .copy_load            (copy_load),
     .transfer_enable      (transfer_enable),
     .transfer_k_a         (transfer_k_a),
     .transfer_k_b         (transfer_k_b),
@@ -356,6 +358,7 @@ module pallene_rvs #(
     .cfg_k_b          (cfg_k_b),
     .cfg_dist_window  (cfg_dist_window),
     .cfg_weight       (cfg_weight),
+    .copy_load        (copy_load),
     .lane_active      (lane_in_active),
     .lane_first       (lane_in_first),
     .lane_last        (lane_in_last),
@@ -399,6 +402,7 @@ module pallene_rvs #(
       .cfg_k_b         (lane_k_b[l]),
       .cfg_dist_window (lane_dist_window[l]),
       .cfg_weight      (lane_weight[l]),
+      .copy_load       (copy_load),
       .out_active      (lane_out_active[l]),
       .out_first       (lane_out_first[l]),
       .out_last        (lane_out_last[l]),
