@@ -379,7 +379,21 @@ module pallene_broadcast
     end
 
     always_ff @(posedge clk) begin
-      pair_2_q   <= pair_1_q;
+      pair_2_q <= pair_1_q;
+    end
+
+    // operands of a pairing that exists
+    logic operand_clk;
+
+    pallene_clock_gate u_operand_gate (
+      .clk       (clk),
+      .enable    (active_1_q & pair_1_q),
+      .reset     (rst),
+      .scan_en   (scan_en),
+      .gated_clk (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
       a_term_2_q <= a_term;
       a_bin_2_q  <= a_bin;
       b_bin_2_q  <= b_bin_1_q;

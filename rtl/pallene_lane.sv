@@ -175,9 +175,24 @@ module pallene_lane #(
   end
 
   always_ff @(posedge clk) begin
-    mul_first_q    <= in_first;
-    mul_last_q     <= in_last;
-    mul_pair_q     <= in_pair;
+    mul_first_q <= in_first;
+    mul_last_q  <= in_last;
+    mul_pair_q  <= in_pair;
+  end
+
+  // A stage's operands load only for a pairing that exists. The others are
+  // never accepted, so their operands may be stale.
+  logic multiply_clk;
+
+  pallene_clock_gate u_multiply_gate (
+    .clk       (clk),
+    .enable    (in_active & in_pair),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (multiply_clk)
+  );
+
+  always_ff @(posedge multiply_clk) begin
     mul_low_q      <= low_product;
     mul_low_sign_q <= {2{low_product[26]}};
     mul_high_q     <= high_product;
@@ -296,6 +311,19 @@ module pallene_lane #(
     pred_first_q <= mul_first_q;
     pred_last_q  <= mul_last_q;
     pred_pair_q  <= mul_pair_q;
+  end
+
+  logic predict_clk;
+
+  pallene_clock_gate u_predict_gate (
+    .clk       (clk),
+    .enable    (mul_active_q & mul_pair_q),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (predict_clk)
+  );
+
+  always_ff @(posedge predict_clk) begin
     pred_key_q   <= key;
     for (int k = 0; k < 8; k++) begin
       pred_mismatch_q[k] <= mismatch[k][12:1];
@@ -395,9 +423,22 @@ module pallene_lane #(
   end
 
   always_ff @(posedge clk) begin
-    red_first_q    <= pred_first_q;
-    red_last_q     <= pred_last_q;
-    red_pair_q     <= pred_pair_q;
+    red_first_q <= pred_first_q;
+    red_last_q  <= pred_last_q;
+    red_pair_q  <= pred_pair_q;
+  end
+
+  logic reduce_clk;
+
+  pallene_clock_gate u_reduce_gate (
+    .clk       (clk),
+    .enable    (pred_active_q & pred_pair_q),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (reduce_clk)
+  );
+
+  always_ff @(posedge reduce_clk) begin
     red_key_q      <= group_key;
     red_index_q    <= group_index;
     red_weighted_q <= weighted;
@@ -450,6 +491,19 @@ module pallene_lane #(
     sel_first_q <= red_first_q;
     sel_last_q  <= red_last_q;
     sel_pair_q  <= red_pair_q;
+  end
+
+  logic select_clk;
+
+  pallene_clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (red_active_q & red_pair_q),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     for (int half = 0; half < 2; half++) begin
       sel_key_q[half]      <= half_key[half];
       sel_rank_q[half]     <= half_index[half][4:3];
@@ -496,7 +550,8 @@ module pallene_lane #(
   end
 
   // Only the valid bits are reset. The other outputs are read with
-  // out_active, and the minimum reset length flushes them.
+  // out_active, and the minimum reset length flushes them. The score,
+  // pairing index and bins are read only with out_accept.
   logic        score_active_q;
   logic        score_first_q;
   logic        score_last_q;
@@ -518,6 +573,19 @@ module pallene_lane #(
     score_first_q  <= sel_first_q;
     score_last_q   <= sel_last_q;
     score_accept_q <= {ACCEPT_COPIES{sel_active_q & sel_pair_q & in_window}};
+  end
+
+  logic score_clk;
+
+  pallene_clock_gate u_score_gate (
+    .clk       (clk),
+    .enable    (sel_active_q & sel_pair_q),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (score_clk)
+  );
+
+  always_ff @(posedge score_clk) begin
     score_value_q  <= score_sum[16] ? 16'hFFFF : score_sum[15:0];
     score_u_q      <= u_code;
     score_a_bin_q  <= sel_a_bin_q;
