@@ -140,9 +140,9 @@ set sram_clock_lead    60        ;# ps, SRAM clock pins ahead of their channel r
 set sram_buffer        BUFx12f_ASAP7_75t_R
 set sram_tap_buffer    BUFx12f_ASAP7_75t_R
 set sram_gate_offset   1.5       ;# um, SRAM clock gate beyond its pin buffer
-set sram_tap_delay_min 50        ;# ps, tap to SRAM pin, range of the nets tried
-set sram_tap_delay_max 150
-set sram_tap_tries     12
+set sram_tap_delay_min 80        ;# ps, tap to SRAM pin through its clock gate, range of the nets tried
+set sram_tap_delay_max 200
+set sram_tap_tries     16
 set cts_setup_margin   10        ;# ps kept in hand for routing
 set hold_margin        5         ;# ps, at SS and FF
 
