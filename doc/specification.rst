@@ -278,6 +278,17 @@ synchronized reset into the enable, because a synchronous reset cannot reach a
 flop whose clock is stopped. Clock-domain crossings are limited to the commit
 handshake and the status flags (section 5).
 
+Each SRAM macro has a clock gate of its own inside its wrapper, enabled by the
+macro's access enable (a read or a write). Its reset term is tied low, because
+a macro holds nothing that a reset must clear. The configuration copies in the
+broadcast and the lanes are clocked in the three cycles after a commit load
+and during a core reset, and hold otherwise. The operand registers of the
+broadcast and the lane stages load only for a pairing that exists (section 8). In shift mode every gate is
+open, the macro gates included, so the macros are clocked in every shift
+cycle and may be written with the values that the chains shift past their
+inputs. With test_mode = 1 and scan_en = 0 (capture) the gates follow their
+functional enables.
+
 4.2 Resets
 ----------
 
@@ -451,6 +462,21 @@ per pixel, at most once every P cycles. Frame control keeps the ingress and the
 loader on different banks of a pair, so one port is enough. The queue is
 written twice per pixel by the target solver, which has the port whenever it
 writes, and is read into a two-word output skid buffer in the other cycles.
+
+A macro's clock passes its gate only in the cycles in which the macro is read
+or written. The access counts are given below for a frame of 64 pixels. A
+frame that closes early is padded to 64 words, and each padding word is a
+write.
+
+.. table:: Table 13. Access counts per frame
+
+   ===============  ======  =====  ==============================================
+   Macro            Writes  Reads  Clock edges
+   ===============  ======  =====  ==============================================
+   bank             64      64     128 for each frame that the bank holds
+   queue            128     128    256, two writes and two reads per pixel
+   ===============  ======  =====  ==============================================
+
 The macros sit behind wrappers, and the project keeps simulation models of
 both, written from their Liberty pins.
 
@@ -460,7 +486,7 @@ both, written from their Liberty pins.
 The pipeline is cut by delay rather than by function. The table below gives
 the cut, counted from the bank read of a pixel's first pairing.
 
-.. table:: Table 13. Pipeline from bank read to score
+.. table:: Table 14. Pipeline from bank read to score
 
    =====  =========  ========  ===========================================================
    Cycle  Unit       Stage     Work
@@ -513,7 +539,7 @@ every stage lies in the band. In lane trial R01 the five stages were placed at
 742 to 787 ps at SS. The lane stages and their capture registers are given in
 the table below.
 
-.. table:: Table 14. Lane stages and capture registers
+.. table:: Table 15. Lane stages and capture registers
 
    =====  ========  ==============  =================
    Cycle  Stage     Captured at     Capture registers
@@ -532,7 +558,39 @@ in the RTL. This covers the C peaks, the A terms, the coefficient copies, the la
 pairing counters and the candidate indices. The copy counts are set from placed
 fanout and kept through synthesis. The lane copies of the C peaks (copy_c_*_q)
 load once per pixel through a clock gate, and the configuration copies
-(config_*_q) load in every cycle.
+(config_*_q) load only in the three cycles after a commit load and during a
+core reset.
+
+The operand registers of a pairing load only when the pairing exists, that is
+when its A slot and its B slot both hold a peak. The broadcast's per-lane
+operand registers and the data registers of each lane stage sit behind a
+clock gate whose enable is the active and pairing bits of the stage before.
+The active, first, last and pairing bits and the accept copies are clocked in
+every cycle. A pairing that does not exist is never accepted, so the stale
+operands behind a closed gate are never read. At the workload of the
+sustained testbench run, a lane holds an existing pairing in about 37% of the
+cycles.
+
+.. table:: Table 16. Clock gates of the operand registers
+
+   ==============================  ==========================  ============================
+   Registers                       Gate                        Enable
+   ==============================  ==========================  ============================
+   broadcast per-lane operands     ``u_operand_gate``          active_1_q & pair_1_q
+   (a_term_2_q, a_bin_2_q,
+   b_bin_2_q, mag_a_2_q,
+   mis_ab_2_q)
+   mul_*_q data                    ``u_multiply_gate``         in_active & in_pair
+   pred_*_q data                   ``u_predict_gate``          mul_active_q & mul_pair_q
+   red_*_q data                    ``u_reduce_gate``           pred_active_q & pred_pair_q
+   sel_*_q data                    ``u_select_gate``           red_active_q & red_pair_q
+   score value, u and bins         ``u_score_gate``            sel_active_q & sel_pair_q
+   ==============================  ==========================  ============================
+
+Each gate therefore passes one clock edge for every existing pairing that the
+lane holds in the stage before, and one in every cycle of a core reset. Over
+a pixel whose slopes A and B hold n_A and n_B peaks, the four lanes together
+pass n_A x n_B edges at each of these gates.
 
 A lane that leads a pair at the selector's first merge (lanes 0 and 2 at L = 4)
 holds its accept bit in ``ACCEPT_COPIES`` (6) copies of ``score_accept_q``.
@@ -559,7 +617,7 @@ builds these dimensions as given and no longer sizes the core from the
 netlist. The RTL changes after the freeze brought the scan-replaced cells to
 10,201.9 um2 (commit 04732d0), which starts the frozen core at 53.6%.
 
-.. table:: Table 15. Outline
+.. table:: Table 17. Outline
 
    ======================  =================================================
    Item                    Value
@@ -578,7 +636,7 @@ netlist. The RTL changes after the freeze brought the scan-replaced cells to
 The floorplan follows the data flow. The regions from west to east are given
 below, with approximate widths.
 
-.. table:: Table 16. Floorplan regions from west to east
+.. table:: Table 18. Floorplan regions from west to east
 
    ==================================  ==========  ===============================================
    Region                              Width (um)  Content
@@ -617,7 +675,7 @@ register centroid.
 The scan chains are stitched after the first global placement. The block has
 13,415 scan flops in the chains below. The 36 synchronizer flops are left out.
 
-.. table:: Table 17. Scan chains
+.. table:: Table 19. Scan chains
 
    ======  ========  ================
    Chains  Clock     Flops per chain
@@ -635,7 +693,9 @@ balance across all 17 chains is therefore not met and is an open item.
 ============
 
 clk_core enters on the south edge and is built as one tree to the registers, the
-clock gates and the macros. The macros' clock pins are clocked about 60 ps ahead
+clock gates and the macros. Each macro's clock gate stands beside the macro's
+clock pin, with a buffer between them, and is fed from the register tree by a
+tap buffer. The macros' clock pins are clocked about 60 ps ahead
 of the channel registers that drive them. The macro inputs have a 50 ps hold
 requirement, 55 ps with the derate, on 1,657 inputs (264 on each bank and 73 on
 the queue). The early clock covers it without hold buffers. It costs 60 ps on
@@ -667,7 +727,7 @@ with 27 ps setup uncertainty, 24 ps setup and 73 ps clock-to-Q of the scan flop
 (SDFHx1), 8 ps for clock variation and a 5% derate. The port and memory paths
 have the budgets below.
 
-.. table:: Table 18. Path budgets
+.. table:: Table 20. Path budgets
 
    ============================  ====================================  ==========  ===========
    Path                          Period less delays                    Left (ps)   Derated (ps)
@@ -705,7 +765,7 @@ specification's estimate of 3.5 mW per bank and 2 mW for the queue, plus the
 power of their Liberty models. These models exist for the typical corner only,
 so the measured figures are also estimates.
 
-.. table:: Table 19. Power at TT
+.. table:: Table 21. Power at TT
 
    ===========  ==============  ===============  =============================
    Part         Estimate (mW)   Measured (mW)    Basis of the estimate
@@ -727,7 +787,7 @@ from the modelled bumps. This is the block's whole share of the drop.
 The specification's limits are listed below. No limit is relaxed, and every
 timing exception carries a written reason.
 
-.. table:: Table 20. Targets
+.. table:: Table 22. Targets
 
    ==============================  ========================================================
    Target                          Limit
@@ -773,7 +833,7 @@ against the model. AXI4-Stream protocol assertions watch the three ingress ports
 and the egress port in every run. There are at most 12 runs, which together take
 under 40 s. They are listed below.
 
-.. table:: Table 21. Testbench runs
+.. table:: Table 23. Testbench runs
 
    ======================  ==================================================================
    Plusargs                Covers
@@ -826,7 +886,7 @@ The RTL is frozen together with the outline of section 9.1. A later change of
 the RTL needs a reason from a report, a review or a failing test. The changes
 made after the freeze are listed in the table below.
 
-.. table:: Table 22. RTL changes after the freeze
+.. table:: Table 24. RTL changes after the freeze
 
    =================================  ==============================================
    Change                             Reason
@@ -837,4 +897,18 @@ made after the freeze are listed in the table below.
    Wait of 31 clk_core cycles before  +test=resets failed with both resets at their
    a commit load after a core reset   minimum lengths over the commit handshake
    (``settle_q``, section 5)          (design review DR-17)
+   Clock gate of each SRAM macro      Power Record, section 2: every macro's clock
+   (section 7)                        pin was charged 3.03 mW on every edge, while
+                                      the banks were accessed in 5.6% of the cycles
+                                      and the queue in 22.2%, 19.5 mW in all on
+                                      cycles without an access (run R10)
+   Configuration copies loaded only   Power Record, section 2: config_k_b_q,
+   after a commit load (section 8)    config_weight_low_q and config_weight_high_q
+                                      loaded on every edge and never changed,
+                                      1.10 mW in their flops (run R10)
+   Lane and broadcast operand         Power Record, section 2: the lane stage
+   registers loaded only for an       registers loaded on every edge, but held a
+   existing pairing (section 8)       pairing that exists in 36.5% of the cycles,
+                                      and pred_key_q alone spent 1.9 mW on edges
+                                      without new data (run R10)
    =================================  ==============================================

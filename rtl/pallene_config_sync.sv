@@ -97,8 +97,9 @@ module pallene_config_sync (
   assign commit_ack = ack_q;
   assign hold       = pending;
 
-  // The copies of the shadow in the broadcast and the lanes are two
-  // registers deep, so their gates stay open for three cycles after a load.
+  // Behind the shadow the copies are up to three registers deep (broadcast,
+  // lane, lane weight rows), so their gates stay open for the three cycles
+  // after a load.
   assign copy_load = |load_q;
 
   // ------------------------------------------------------------------
