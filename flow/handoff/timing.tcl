@@ -150,5 +150,15 @@ foreach clock {clk_core clk_apb} {
   puts $latency_file [format "%-10s %7d %9.2f %9.2f %9d %9.2f %9.2f" $clock [llength $earliest] $first $last \
     [llength $midpoints] $mean $spread]
 }
+
+# each SRAM's clock pin, behind its clock gate
+puts $latency_file ""
+puts $latency_file [format "%-40s %9s %9s" sram early_ps late_ps]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [get_pins [$inst getName]/clk]
+  puts $latency_file [format "%-40s %9.2f %9.2f" [string map {\\ ""} [$inst getName]] \
+    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
 close $latency_file
 close $channel
