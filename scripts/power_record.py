@@ -831,7 +831,7 @@ def build(run, netlist_path):
     return record
 
 
-def write(record, out):
+def write(record, out, first=1):
     figures = record["figures"]
     sums = record["sums"]
     source = f"run {record['label']}, " if record.get("label") else ""
@@ -877,7 +877,7 @@ def write(record, out):
                  mw(sum(e[3] for e in sums.values())), f"{record['cell_mw'] + estimate:.3f}"])
     lines += ["The power of each part of the block, in mW, is given below, with the macros' own Liberty "
               "charge apart from the specification's estimates that sign-off adds to it.", ""]
-    lines += table("Table 1. Power by part", ["Part", "Cells", "Internal", "Switching", "Leakage", "Total"], rows)
+    lines += table(f"Table {first + 0}. Power by part", ["Part", "Cells", "Internal", "Switching", "Leakage", "Total"], rows)
     check = {figure: (label, value) for figure, label, value in record["checks"]}
     lines += [
         f"The specification's estimates (Pallene-RVS Specification, section 12) are {basis}, "
@@ -933,7 +933,7 @@ def write(record, out):
     methods = record["methods"]
     lines += ["Every cell is assigned to one RTL unit below, in mW, where the lanes are listed one by one and "
               "together and the totals count each lane once.", ""]
-    lines += table("Table 2. Power by unit",
+    lines += table(f"Table {first + 1}. Power by unit",
                    ["Unit", "Cells", "Flops", "By connection", "Internal", "Switching", "Leakage", "Total"], rows)
     lines += [
         f"Flops, clock gates, macros and every cell whose name carries the RTL hierarchy are assigned by name, "
@@ -974,7 +974,7 @@ def write(record, out):
         if not energy or "rise_power" not in energy or "fall_power" not in energy:
             raise RecordError(f"no clock pin energy in the Liberty view of {record['cells'][name]}")
         clock_w = (energy["rise_power"] + energy["fall_power"]) / 2.0 * 1e-12 * clock[0]
-        idle_w = clock_w * (1.0 - enabled / clocked)
+        idle_w = max(0.0, clock_w * (1.0 - enabled / clocked))
         if abs(enabled - round(enabled)) > 0.05:
             duty_notes.append(name)
         bank = re.match(r"(g_slope\[\d\]\.g_bank\[\d\])\.", name)
@@ -983,7 +983,7 @@ def write(record, out):
                      f"{clocked:.0f}", percent(enabled / clocked), mw(power[name][0]), mw(clock_w), mw(idle_w)])
     lines += ["Each macro's accesses over the workload are set against the cycles in which its clock pin "
               "toggles below, with its internal power in mW.", ""]
-    lines += table("Table 3. Macro enable duty",
+    lines += table(f"Table {first + 2}. Macro enable duty",
                    ["Macro", "Enabled", "Writes", "Reads", "Bursts", "Clocked", "Duty (%)", "Internal",
                     "At clk pin", "Not enabled"], rows)
     lines += [
@@ -1016,7 +1016,7 @@ def write(record, out):
     listed_waste = sum(group.waste for _, group in listed)
     lines += [f"The register groups below spend at least {WASTE_LIMIT_MW} mW in their flops and have fewer than "
               f"0.5 Q changes per clock edge, sorted by the power spent on edges without new data, in mW.", ""]
-    lines += table("Table 4. Register groups that load unchanged data", header,
+    lines += table(f"Table {first + 3}. Register groups that load unchanged data", header,
                    [group_row(name, group) for name, group in listed], ["<"] + [">"] * 7)
     lines += [
         f"A group is the flops of one register, with bit indices removed and generate indices (lane, slope, "
@@ -1040,6 +1040,7 @@ def write(record, out):
     rows = []
     idle = None
     useful = None
+    multiply_edges = None
     for label, active, pairing, pattern in STAGES:
         active_bits = [flop for flop in bits if group_name(flop) == active]
         if not active_bits:
@@ -1059,14 +1060,22 @@ def write(record, out):
         if label == "multiply":
             idle = 1.0 - busy
             useful = paired
+            multiply_edges = merged.edges / merged.cycles if merged.cycles else None
         rows.append([label, f"{len(active_bits)}", percent(1.0 - busy),
                      "--" if paired is None else percent(paired)] + group_row("", merged)[1:])
     lines += [f"The lanes are idle in {percent(idle)}% of the workload's cycles, by the duty of their "
               f"multiply stage's active bits, and each lane stage's registers are given below, in mW, with the "
-              f"figures of Table 4.", ""]
+              f"figures of Table {first + 3}.", ""]
     if idle is None or useful is None:
         raise RecordError("no multiply stage in the lane stages")
-    lines += table("Table 5. Lane activity by stage",
+    if multiply_edges is None:
+        raise RecordError("no clock edges counted at the multiply stage")
+    if multiply_edges > 0.99:
+        loading = "and its stage registers load in every cycle either way"
+    else:
+        loading = (f"and the multiply stage's registers are clocked in {percent(multiply_edges)}% of the cycles, "
+                   "only for an existing pairing")
+    lines += table(f"Table {first + 4}. Lane activity by stage",
                    ["Stage", "Active bits", "Idle (%)", "Pairing (%)", "Flops", "Edges per cycle",
                     "Q changes per edge", "Internal", "Total", "Clock tree share", "Without new data"], rows)
     lines += [
@@ -1076,7 +1085,7 @@ def write(record, out):
         "equal bits of different lanes. Pairing is the share in which the stage holds a pairing whose A and "
         "B peaks both exist (``pair_q``). "
         f"A lane is busy in {percent(1.0 - idle)}% of cycles but holds an existing pairing in only "
-        f"{percent(useful)}%, and its stage registers load in every cycle either way. A stage's row counts its "
+        f"{percent(useful)}%, {loading}. A stage's row counts its "
         "capture registers (Pallene-RVS Specification, section 8) and the broadcast's ``*_1_q`` and ``*_2_q`` "
         "registers for A select and A term, without the configuration and C peak copies.",
         "",
@@ -1094,10 +1103,11 @@ def main():
     parser.add_argument("--netlist", required=True, help="final netlist of the run")
     parser.add_argument("--out", required=True, help="reStructuredText fragment to write")
     parser.add_argument("--label", default="", help="run name for the header, such as R10")
+    parser.add_argument("--first-table", type=int, default=1, help="number of the first table")
     args = parser.parse_args()
     record = build(args.run, args.netlist)
     record["label"] = args.label
-    write(record, args.out)
+    write(record, args.out, args.first_table)
     print(f"power_record: wrote {args.out}, {record['figures']['power_mw']:.3f} mW reconciled")
     return 0
 
