@@ -155,6 +155,87 @@ check-scan-case:
 	$(call scan_shift,$(CHECK_DIR)/scan_case,$(CURDIR)/tests/cases/checks/scan_stuck_enable.v,)
 
 # ------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------
+
+# The testbench runs the design at its default lane count, as the sign-off
+# benches do, and takes the clk_core period as the last plusarg.
+CLOCK_GATES_DIR       := $(CHECK_DIR)/clock_gates
+CLOCK_GATES_RTL       := rtl/pallene_pkg.sv $(filter-out rtl/pallene_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CLOCK_GATES_MODELS    := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_64x256.sv tb/models/fakeram7_128x64.sv
+CLOCK_GATES_BENCH     := $(CLOCK_GATES_MODELS) \
+                         tests/clock_gates/clock_gates_pkg.sv tests/clock_gates/clock_gates_probe.sv \
+                         tests/clock_gates/tb_clock_gates.sv
+CLOCK_GATES_PERIOD_NS := 0.889
+CLOCK_GATES_SECONDS   := 30
+
+# planted faults and the RTL files that each one edits
+CLOCK_GATES_CASE       ?= clock_gate_bank_stuck
+CLOCK_GATES_CASE_DIR    = $(CHECK_DIR)/clock_gates_case/$(CLOCK_GATES_CASE)
+clock_gate_bank_stuck_rtl  := rtl/pallene_sram_bank.sv
+clock_gate_queue_stuck_rtl := rtl/pallene_queue_ram.sv
+clock_gate_copy_stuck_rtl  := rtl/pallene_config_sync.sv
+clock_gate_lane_stuck_rtl  := rtl/pallene_lane.sv rtl/pallene_rvs.sv
+stage_active_unreset_rtl   := rtl/pallene_lane.sv
+CLOCK_GATES_CASE_RTL    = $($(CLOCK_GATES_CASE)_rtl)
+
+# $(call clock_gates_run,folder,design files): the testbench built and run
+# in the folder; prints the tables and PASS or FAIL. A run passes as a
+# sign-off bench does, on BENCH PASS as its last line before the
+# simulator's own report.
+define clock_gates_run
+	@mkdir -p $(1)
+	@rm -f $(1)/run.log
+	@$(CHECK_VERILATOR) --top-module tb_clock_gates \
+	  $(addprefix $(CURDIR)/,$(2) $(CLOCK_GATES_BENCH)) --Mdir $(1)/obj > $(1)/build.log 2>&1 \
+	  || { tail -n 20 $(1)/build.log; echo "FAIL clock gates: the testbench does not build"; exit 1; }
+	@timeout $(CLOCK_GATES_SECONDS) $(1)/obj/Vtb_clock_gates +period_ns=$(CLOCK_GATES_PERIOD_NS) \
+	  > $(1)/run.log 2>&1; status=$$?; \
+	  grep -E '^(clock gate |one-cycle reset |probe of |  [^ ]|FAIL|PASS|BENCH)' $(1)/run.log; \
+	  last=$$(grep -v '^- ' $(1)/run.log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && grep -q '^PASS clock gates' $(1)/run.log \
+	     && ! grep -Eq '^(FAIL|BENCH FAIL|%Error|%Fatal)' $(1)/run.log; then exit 0; fi; \
+	  grep -q '^FAIL clock gates' $(1)/run.log \
+	    || echo "FAIL clock gates: no result, status $$status, last line '$$last' in $(1)/run.log"; \
+	  exit 1
+endef
+
+.PHONY: check-clock-gates check-clock-gates-case check-clock-gates-flat
+
+check-clock-gates:
+	$(call clock_gates_run,$(CLOCK_GATES_DIR),$(CLOCK_GATES_RTL))
+
+# CLOCK_GATES_CASE names a sed script under tests/cases, which must change
+# every file that it is listed for.
+check-clock-gates-case:
+	@[ -n "$(CLOCK_GATES_CASE_RTL)" ] || { echo "check-clock-gates-case: no RTL file for $(CLOCK_GATES_CASE)"; exit 1; }
+	@mkdir -p $(CLOCK_GATES_CASE_DIR)/rtl
+	@for file in $(CLOCK_GATES_CASE_RTL); do \
+	  sed -f tests/cases/$(CLOCK_GATES_CASE).sed $$file > $(CLOCK_GATES_CASE_DIR)/rtl/$$(basename $$file); \
+	  if cmp -s $$file $(CLOCK_GATES_CASE_DIR)/rtl/$$(basename $$file); then \
+	    echo "check-clock-gates-case: $(CLOCK_GATES_CASE) changed nothing in $$file"; exit 1; \
+	  fi; \
+	done
+	$(call clock_gates_run,$(CLOCK_GATES_CASE_DIR),$(filter-out $(CLOCK_GATES_CASE_RTL),$(CLOCK_GATES_RTL)) \
+	  $(addprefix $(CLOCK_GATES_CASE_DIR)/rtl/,$(notdir $(CLOCK_GATES_CASE_RTL))))
+
+# The same testbench on the design flattened by Yosys into one module, with
+# only the cell models left as instances, as the mutant check of sign-off
+# builds it.
+CLOCK_GATES_FLAT_DIR := $(CHECK_DIR)/clock_gates_flat
+CLOCK_GATES_FLAT     := $(CLOCK_GATES_FLAT_DIR)/pallene_rvs_flat.v
+
+check-clock-gates-flat:
+	@mkdir -p $(CLOCK_GATES_FLAT_DIR)
+	@yosys -q -l $(CLOCK_GATES_FLAT_DIR)/yosys.log -p "read_verilog -sv -lib $(CLOCK_GATES_MODELS); \
+	  read_slang $(CLOCK_GATES_RTL) --top pallene_rvs; hierarchy -top pallene_rvs; proc; flatten; opt_clean; \
+	  write_verilog -noattr $(CLOCK_GATES_FLAT)" > /dev/null 2>&1 \
+	  || { tail -n 20 $(CLOCK_GATES_FLAT_DIR)/yosys.log; echo "FAIL clock gates: the design does not flatten"; exit 1; }
+	@[ "$$(grep -c '^module ' $(CLOCK_GATES_FLAT))" = 1 ] && grep -q '^module pallene_rvs(' $(CLOCK_GATES_FLAT) \
+	  || { echo "FAIL clock gates: $(CLOCK_GATES_FLAT) is not one module pallene_rvs"; exit 1; }
+	$(call clock_gates_run,$(CLOCK_GATES_FLAT_DIR),$(CLOCK_GATES_FLAT))
+
+# ------------------------------------------------------------------
 # Testbench on a wrong expected word
 # ------------------------------------------------------------------
 
@@ -184,7 +265,7 @@ check-bench-bad:
 	@echo "check-bench-bad: the testbench fails as it should: $$(grep -m 1 'directed case tag 3 pixel 0 rank 0' $(BENCH_BAD_DIR)/run.log)"
 
 checks: check-utilization check-floorplan check-floorplan-routed check-slvt check-fanout \
-        check-stage-balance check-latency check-scan
+        check-stage-balance check-latency check-clock-gates check-scan
 
 # ------------------------------------------------------------------
 # Seen to fail
@@ -221,6 +302,29 @@ FLOORPLAN_FAULTS := '^  \[fail\] outline' \
                     '\[fail\] scan chains.*not on clk_core' \
                     '^FAIL floorplan and scan targets: 9 of 9'
 
+# Each stuck enable must fail its own rows, with the expected count of the
+# good traffic.
+CLOCK_GATES_BANK_FAULTS  := '^FAIL clock gates: bank A0 gives [0-9]+ edges, expected 256, [0-9]+ of them outside an access' \
+                            '^FAIL clock gates: bank C1 gives [0-9]+ edges, expected 256, [0-9]+ of them outside an access' \
+                            '^FAIL clock gates: 6 of [0-9]+ gates'
+CLOCK_GATES_QUEUE_FAULTS := '^FAIL clock gates: queue gives [0-9]+ edges, expected 1024, [0-9]+ of them outside an access' \
+                            '^FAIL clock gates: 1 of [0-9]+ gates'
+CLOCK_GATES_COPY_FAULTS  := '^FAIL clock gates: coefficient copies 0 gives [0-9]+ edges, expected 6, [0-9]+ of them outside the load windows' \
+                            '^FAIL clock gates: broadcast lane 0 copies gives [0-9]+ edges, expected 6, [0-9]+ of them outside the load windows' \
+                            '^FAIL clock gates: lane 0 config copies gives [0-9]+ edges, expected 6, [0-9]+ of them outside the load windows'
+
+# Lane 2's multiply gate alone is held open, so it fails outside its
+# pairings and after each one-cycle reset. The predict valid bit without its
+# reset carries a lane's pairing through the one-cycle reset into the
+# reduce, select and score gates of every lane that held one.
+CLOCK_GATES_LANE_FAULTS  := '^FAIL clock gates: lane 2 multiply gives [0-9]+ edges, expected 907, [0-9]+ of them outside an existing pairing' \
+                            '^FAIL clock gates: lane 2 multiply gives [0-9]+ edges after the one-cycle resets? of lanes? ' \
+                            '^FAIL clock gates: 1 of [0-9]+ gates'
+CLOCK_GATES_STAGE_FAULTS := '^FAIL clock gates: lane 0 reduce gives [0-9]+ edges after the one-cycle resets? of lanes? ' \
+                            '^FAIL clock gates: lane 2 select gives [0-9]+ edges after the one-cycle resets? of lanes? ' \
+                            '^FAIL clock gates: lane 3 score gives [0-9]+ edges after the one-cycle resets? of lanes? ' \
+                            '^FAIL clock gates: 12 of [0-9]+ gates'
+
 .PHONY: check-selftest
 check-selftest:
 	@mkdir -p $(CHECK_DIR)/selftest
@@ -244,7 +348,17 @@ check-selftest:
 	  '^chain  5 .* [1-9][0-9]* wrong' '^FAIL scan shift: 1 of 17 chains')
 	$(call expect_fail,missing_input,python3 scripts/check_slvt.py --def $(CASES)/no_such.def \
 	  $(CHECK_LEF_ARGS),'^FAIL SLVT share cannot be measured: missing file')
+	$(call expect_fail,clock_gate_bank_stuck,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  check-clock-gates-case CLOCK_GATES_CASE=clock_gate_bank_stuck,$(CLOCK_GATES_BANK_FAULTS))
+	$(call expect_fail,clock_gate_queue_stuck,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  check-clock-gates-case CLOCK_GATES_CASE=clock_gate_queue_stuck,$(CLOCK_GATES_QUEUE_FAULTS))
+	$(call expect_fail,clock_gate_copy_stuck,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  check-clock-gates-case CLOCK_GATES_CASE=clock_gate_copy_stuck,$(CLOCK_GATES_COPY_FAULTS))
+	$(call expect_fail,clock_gate_lane_stuck,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  check-clock-gates-case CLOCK_GATES_CASE=clock_gate_lane_stuck,$(CLOCK_GATES_LANE_FAULTS))
+	$(call expect_fail,stage_active_unreset,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  check-clock-gates-case CLOCK_GATES_CASE=stage_active_unreset,$(CLOCK_GATES_STAGE_FAULTS))
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-bench-bad
 	@echo "check-selftest: every check fails on its bad input"
 
-CI_TARGETS += check-utilization check-floorplan check-selftest
+CI_TARGETS += check-utilization check-floorplan check-clock-gates check-selftest
