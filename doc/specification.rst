@@ -879,6 +879,19 @@ and in the four-state simulator, and +test=xcheck from an unknown start.
 The sign-off command runs the testbench on the RTL and on the netlists and
 appends +period_ns=0.889.
 
+The clock gates have a testbench of their own, outside the locked testbench.
+It drives four frames, two commits and egress back-pressure, and counts the
+rising edges at every clock gate of sections 7 and 8 against the counts given
+there: each macro's accesses (Table 13), three edges per commit load at each
+configuration copy gate, and one edge per existing pairing at each operand
+gate (Table 16). It then resets the core for exactly one cycle (with test_mode
+at 1, so that the pin drives the internal reset) while each lane in turn holds
+an existing pairing, and expects no operand gate to pass an edge and no egress
+word before the next commit. A gate enable held at 1 and a stage valid bit
+without its reset each fail it. The sign-off command runs it as an extra bench
+in its coverage and mutant checks, where it counts in a whole run but not at a
+release.
+
 15. RTL freeze
 ==============
 

@@ -59,6 +59,21 @@ input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # ------------------------------------------------------------------
+# Own bench of the clock gates
+# ------------------------------------------------------------------
+
+# Counts each clock gate's edges against the specification's access, load
+# and pairing counts, and resets the core for one cycle in mid-traffic.
+# It catches enables stuck open and lost resets of the stage valid bits,
+# which the testbench's outputs cannot show.
+[[extra_bench]]
+top       = "tb_clock_gates"
+files     = ["tests/clock_gates/clock_gates_pkg.sv", "tests/clock_gates/clock_gates_probe.sv",
+             "tests/clock_gates/tb_clock_gates.sv"]
+plusargs  = ["+test=clock_gates"]
+timescale = "1ns/1ps"
+
+# ------------------------------------------------------------------
 # Scan added by the layout flow
 # ------------------------------------------------------------------
 
