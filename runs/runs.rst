@@ -22,9 +22,19 @@ FF. A dash marks a figure that the run did not produce.
    R09   7f4d066  whole sign-off, clean    +34.0       0       +5.0         0         0      71,056   56.3%   Closure
    R10   04732d0  whole sign-off, clean    +28.6       0       +7.5         0         0      70,726   55.9%   Closure
    R11   04732d0  release bars on R10     +28.6       0       +7.5         0         0      70,726   55.9%   Release
+   R12   3b0eb9a  detailed route, power   +24.3       0       +8.7         0         0      70,042   --      Power
+   R13   bfe4a9f  detailed route, power   +31.0       0       +9.1         0         0      --       --      Power
+   R14   47ff2a3  whole sign-off           +27.0       0       +7.4         0         0      72,960   56.6%   Power
+   R15   04040e4  whole sign-off, clean    +27.0       0       +7.4         0         0      72,960   56.6%   Release 1.1
+   R16   04040e4  release bars on R15     +27.0       0       +7.4         0         0      72,960   56.6%   Release 1.1
    ====  =======  ======================  ==========  ======  ===========  ========  =====  =======  ======  ===================
 
 R02's slack is the synthesis estimate and its cells exclude macros. R01 is the
 lane alone in its own floorplan. From R09 on the layout includes the ECO
 stage. R07 ran with the M8 and M9 straps at 12.5 um
-from a working copy that was committed as 20ef7a5.
+from a working copy that was committed as 20ef7a5. R12 and R13 ran the
+layout flow and the sign-off command's power check only, so their slacks are
+the layout flow's own after the ECO stage. R14 ran the whole sign-off on its
+layout, which failed only its record check, because power and cell area had
+moved from R10's recorded figures as intended. R15 rebuilt the same layout
+from committed files, and every figure equals R14's.
