@@ -8,7 +8,8 @@ Pallene-RVS Design Review
 The architecture was reviewed before design work, against the requirements
 alone, by working concrete cases through it and recomputing its budgets.
 Findings DR-1 to DR-13 come from that review, and DR-14 to DR-16 from a second
-review of the revised architecture. DR-17 comes from a failing testbench run. The table below gives each failing case,
+review of the revised architecture. DR-17 comes from a failing testbench run. DR-18 to DR-20 were found
+while the clock gates of release 1.1 were designed and tested, not by a separate review. The table below gives each failing case,
 its severity, the fix taken and the test or run that covers it. Testbench runs are named by their plusargs.
 
 .. list-table:: Table 1. Review findings
@@ -168,6 +169,33 @@ its severity, the fix taken and the test or run that covers it. Testbench runs a
        which outlast the 3 clk_apb edges that clear req and the request
        synchronizer (at most 17 ns).
      - +test=resets (both resets over the commit handshake)
+   * - DR-18
+     - The configuration copies sit up to three registers behind the
+       shadow (broadcast copy, lane copy, lane weight rows). With their clock
+       gates open for only two cycles after a load, the lane weight rows keep
+       the old weight. A trial build with a two-cycle window gave 4 edges
+       per load at those gates instead of 6.
+     - high
+     - The gates stay open for the three cycles after a load (copy_load is
+       the OR of a three-stage shift of the load strobe).
+     - clock-gate testbench (three edges per load at each copy gate),
+       +test=commit
+   * - DR-19
+     - A lane stage valid bit without its reset is cleared by the stage
+       before within two cycles of any reset of the minimum length, so no
+       output shows it. After a one-cycle internal reset (test_mode = 1) it
+       reopens the next stage's operand gate with a stale pairing.
+     - medium
+     - Every stage valid bit is reset. The one-cycle reset is tested.
+     - clock-gate testbench, one-cycle resets, and its planted case of the
+       predict valid bit without its reset
+   * - DR-20
+     - With scan_en = 1 every SRAM gate is open, and the macros are written
+       with the values that the chains shift past their inputs.
+     - low
+     - None. Memory contents are undefined after scan, as the
+       specification (section 4.1) and the integration notes state.
+     - by reasoning only
 
 2. Figures that hold
 ====================

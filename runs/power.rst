@@ -9,17 +9,18 @@ Release 1.0 (run R10, commit 04732d0) drew 81.9 mW at TT on the sustained
 workload of the testbench. Three changes to the RTL, each taken from a line of
 section 2 and each measured on its own routed layout with the sign-off
 command's power check, brought it to 44.4 mW, 46% below release 1.0 and
-20.6 mW below the 65.0 mW that release 1.1 allows. The runs are given below.
+20.6 mW below the 65.0 mW that release 1.1 allows. Release 1.1 (run R15)
+measured the same 44.4 mW. The runs are given below.
 
 .. table:: Table 1. Power at TT by change, in mW
 
    ====  =======  ==========================================  ======  ======
-   Run   Commit   Change                                       Total  Saving
+   Run   Commit   Change                                      Total   Saving
    ====  =======  ==========================================  ======  ======
-   R10   04732d0  release 1.0                                  81.853      --
-   R12   3b0eb9a  SRAM clock gates (section 3.1)               61.823  20.030
-   R13   bfe4a9f  configuration copies (section 3.2)           59.880   1.943
-   R14   47ff2a3  lane and broadcast operands (section 3.3)    44.396  15.484
+   R10   04732d0  release 1.0                                 81.853  --
+   R12   3b0eb9a  SRAM clock gates (section 3.1)              61.823  20.030
+   R13   bfe4a9f  configuration copies (section 3.2)          59.880  1.943
+   R14   47ff2a3  lane and broadcast operands (section 3.3)   44.396  15.484
    ====  =======  ==========================================  ======  ======
 
 Every figure is the sign-off command's power check at TT, 0.7 V, 25 C, with
@@ -111,3 +112,53 @@ largest figure left in that column of the R14 tables is pred_key_q's 0.68
 mW, but each of its edges now loads an existing pairing, and the column is
 an upper bound that counts every edge whose value happens not to change. The
 next is u_best_two.level_q at 0.38 mW.
+
+4. Release 1.1
+==============
+
+The whole sign-off run of release 1.1, R15 (a clean checkout of commit
+04040e4 with an empty build folder, ``make signoff``), gave 44.396 mW, equal
+to R14 to the microwatt: its layout is the same, since the RTL differs from
+R14's only in a comment. The saving against release 1.0 is split by part
+below, in mW.
+
+.. table:: Table 8. Saving from release 1.0 to 1.1 by part, in mW
+
+   =====================================  =======  =======  ======
+   Part                                   1.0      1.1      Saving
+   =====================================  =======  =======  ======
+   SRAM macros, Liberty                   22.133    2.634   19.499
+   SRAM macros, specification's estimate  23.000   23.000    0.000
+   flops                                  16.249    7.814    8.435
+   clock gates and clock tree buffers      5.682    3.461    2.221
+   combinational logic and buffers        14.789    7.487    7.302
+   total                                  81.853   44.396   37.457
+   =====================================  =======  =======  ======
+
+5. What the saving rests on
+===========================
+
+The SRAM models charge 1.345 pJ at the clock pin on every clock transition,
+whatever the macro does, and nothing for a read or a write as such. The
+19.499 mW saved at the macros, 52% of the whole saving, therefore rests
+entirely on that charge model: a real macro that draws its power mainly on
+accesses would save far less from its clock gate. The other 17.958 mW (48%)
+comes from standard cells, whose Liberty views charge both clock edges and
+data changes.
+
+Sign-off adds the specification's estimates of 3.5 mW per bank and 2 mW for
+the queue, 23.0 mW in all, on top of the models' own charge in every run, so
+the macros count in both, 25.634 mW in release 1.1. A chip that budgets the
+macros from its own SRAM data must take out both figures, and must not add
+the 23.0 mW estimate to the 2.634 mW of the models, or the other way round
+(Pallene-RVS Integration Notes, section 3.1).
+
+6. Left out
+===========
+
+The activity comes from a simulation without cell delays, so glitch power is
+not counted. Power was measured at TT only; leakage at SS is several times
+higher. The power record's figure for edges without new data is an upper
+bound, as section 2 explains. scripts/power_record.py was seen to fail on a
+truncated power table, a missing figure, a total raised by 0.02 mW and a
+truncated activity file, each with its own message.
