@@ -11,7 +11,7 @@ final.gds and final.v of the layout flow), and reads each back before the
 target passes (section 6). The layout files are taken as they stand, and the
 target never rebuilds them. The timing models and the constraints are written
 for the func and shift modes, each at SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
-The sizes are those of run R10 (section 7).
+The sizes are those of run R15 (section 7).
 
 .. table:: Table 1. Hand-off views
 
@@ -21,7 +21,7 @@ The sizes are those of run R10 (section 7).
    pallene_rvs.gds             routed layout, SRAM macros as empty cells             119 MB
    pallene_rvs.lef             abstract, 238.140 x 159.570 um, 420 signal pins,      70 kB
                                VDD and VSS on M8 and M9
-   pallene_rvs.v               netlist of the logic and the seven SRAM macros        9.2 MB
+   pallene_rvs.v               netlist of the logic and the seven SRAM macros        9.3 MB
    pallene_rvs.spef            parasitics extracted from the routed DEF              67 MB
    pallene_rvs_func_ss.lib     timing model, func mode, SS                           1.1 MB
    pallene_rvs_func_ff.lib     timing model, func mode, FF                           1.1 MB
@@ -111,7 +111,7 @@ flop, so the SRAM derate only enters the check arcs.
 -----------
 
 Every arc includes the block's own clock tree, so the figures are referred to the
-clock at the block's pin. They are taken from the models of run R10 with an
+clock at the block's pin. They are taken from the models of run R15 with an
 ideal input edge and 10 fF on each output. The clock-to-output ranges are given
 below, early to late.
 
@@ -120,18 +120,18 @@ below, early to late.
    ===================  ========  =============  =============
    Outputs              Clock     SS             FF
    ===================  ========  =============  =============
-   s_axis_x_tready      clk_core  357.6 - 425.2  200.7 - 225.7
-   m_axis_tvalid        clk_core  448.6 - 489.4  232.3 - 247.3
-   m_axis_tdata         clk_core  398.6 - 514.5  213.5 - 256.3
-   m_axis_tlast         clk_core  423.6 - 456.2  219.0 - 231.2
-   apb_prdata           clk_apb   302.6 - 426.1  156.4 - 207.6
-   apb_pready           clk_apb   317.0 - 336.6  159.1 - 165.7
-   apb_pslverr          clk_apb   336.1 - 359.9  169.8 - 178.8
-   scan_out             both      391.3 - 521.1  198.3 - 294.2
-   all 120              both      302.6 - 521.1  156.4 - 294.2
+   s_axis_x_tready      clk_core  385.8 - 443.8  205.1 - 232.8
+   m_axis_tvalid        clk_core  468.0 - 504.7  238.8 - 253.2
+   m_axis_tdata         clk_core  418.6 - 549.4  227.1 - 274.2
+   m_axis_tlast         clk_core  441.3 - 475.6  229.9 - 242.2
+   apb_prdata           clk_apb   301.7 - 375.8  157.5 - 187.8
+   apb_pready           clk_apb   306.1 - 330.0  156.5 - 164.7
+   apb_pslverr          clk_apb   314.8 - 341.4  163.0 - 173.3
+   scan_out             both      398.9 - 555.2  202.8 - 303.8
+   all 120              both      301.7 - 555.2  156.5 - 303.8
    ===================  ========  =============  =============
 
-Setup and hold at the pins in run R10 are given below as ranges over each group.
+Setup and hold at the pins in run R15 are given below as ranges over each group.
 A negative setup means that the input may arrive after the clock edge at the
 pin, and a negative hold that it may change before that edge.
 
@@ -140,10 +140,10 @@ pin, and a negative hold that it may change before that edge.
    ===============  ========  ===============  =============  ==============  =============
    Inputs           Clock     Setup SS         Hold SS        Setup FF        Hold FF
    ===============  ========  ===============  =============  ==============  =============
-   s_axis_x_*       clk_core  -124.3 to -57.4  149.5 - 213.1  -73.9 to -49.8  103.9 - 121.2
-   m_axis_tready    clk_core  -18.2            197.3          -21.7           115.2
-   apb_*            clk_apb   102.2 - 672.4    -98.9 to 98.2  46.7 - 314.2    -28.0 to 58.0
-   scan_in          both      -115.2 to 43.0   52.2 - 190.8   -72.6 to 9.6    30.5 - 114.8
+   s_axis_x_*       clk_core  -126.2 to -84.0  177.1 - 213.5  -81.7 to -62.8  116.6 - 132.2
+   m_axis_tready    clk_core  -48.4            232.5          -40.6           128.0
+   apb_*            clk_apb   53.5 - 575.3     -3.3 to 93.7   19.4 - 265.0    8.9 - 61.9
+   scan_in          both      -167.3 to 34.8   52.7 - 246.3   -92.1 to -0.8   42.9 - 133.2
    ===============  ========  ===============  =============  ==============  =============
 
 Of the 298 data inputs, 265 have checks. The 33 without are bits that the design
@@ -155,7 +155,7 @@ and the test pins are held by case analysis.
 The clock tree arcs of the models give the earliest and latest clock arrival at
 any sink, the SRAM macros included. The mean over the registers alone is the
 latency that the chip balances to. All are taken without derate, and are given
-below for run R10.
+below for run R15.
 
 .. table:: Table 6. Clock latency at the pins, in ps
 
@@ -163,13 +163,31 @@ below for run R10.
    Clock     Corner  All sinks        Register mean  Register
                                                      spread
    ========  ======  ===============  =============  ============
-   clk_core  SS      203.9 - 302.0    270.1          38.2
-   clk_core  FF      113.1 - 166.7    147.3          26.5
-   clk_apb   SS      155.2 - 177.2    166.3          14.2
-   clk_apb   FF      82.7 - 94.9      90.5           7.9
+   clk_core  SS      213.6 - 326.3    293.2          39.4
+   clk_core  FF      118.3 - 177.3    160.0          25.8
+   clk_apb   SS      151.2 - 172.8    161.9          10.8
+   clk_apb   FF      83.0 - 95.4      90.3           7.1
    ========  ======  ===============  =============  ============
 
-In run R10 the minimum period of clk_core is 863.2 ps at SS and 497.3 ps at FF,
+Each SRAM macro is clocked through its own clock gate, and its clock pin is
+reached ahead of the registers' mean arrival. The clock pin arrivals of the
+macros in func mode are given below, early to late and without derate.
+
+.. table:: Table 7. SRAM clock pin latency in func mode, in ps
+
+   ===================================  ===============  ===============
+   SRAM macro                           SS               FF
+   ===================================  ===============  ===============
+   g_slope[0].g_bank[0].u_bank.u_macro  219.38 - 231.61  121.86 - 127.42
+   g_slope[0].g_bank[1].u_bank.u_macro  245.15 - 258.89  132.17 - 138.27
+   g_slope[1].g_bank[0].u_bank.u_macro  244.02 - 259.14  129.98 - 136.57
+   g_slope[1].g_bank[1].u_bank.u_macro  240.01 - 254.66  126.58 - 132.91
+   g_slope[2].g_bank[0].u_bank.u_macro  234.32 - 249.31  123.91 - 130.27
+   g_slope[2].g_bank[1].u_bank.u_macro  233.68 - 247.87  122.39 - 128.45
+   u_egress.u_queue.u_macro             213.55 - 225.72  118.34 - 123.76
+   ===================================  ===============  ===============
+
+In run R15 the minimum period of clk_core is 860.7 ps at SS and 505.1 ps at FF,
 with the derates and without the uncertainty.
 
 5. Parasitics and constraints
@@ -187,23 +205,23 @@ to an input delay and taken off an output delay. The late arrival serves an
 input's maximum and an output's minimum, the early one the other two. The
 arrival includes the source constraints' BUFx2_ASAP7_75t_R driver at the clock
 pin and the derates, and the SDC keeps that driver. The reference registers and
-their arrivals in run R10 are given below.
+their arrivals in run R15 are given below.
 
-.. table:: Table 7. Reference registers of the port budgets
+.. table:: Table 8. Reference registers of the port budgets
 
    ========  ======  ============================================  =================
    Clock     Corner  Register                                      Early - late (ps)
    ========  ======  ============================================  =================
-   clk_core  SS      u_target_solver.exists_q[1]                   262.34 - 308.79
-   clk_apb   SS      u_apb_regs.g_visible[7].value_q[3]            177.56 - 209.92
-   clk_core  FF      g_lane[2].u_lane.pred_mismatch_q[19]          143.03 - 166.09
-   clk_apb   FF      u_apb_regs.g_visible[13].value_q[4]           94.36 - 109.48
+   clk_core  SS      g_lane[2].u_lane.copy_c_bin_q[141]            284.48 - 333.16
+   clk_apb   SS      u_apb_regs.read_data_q[22]                    161.18 - 193.67
+   clk_core  FF      g_slope[1].u_ingress.g_slot[7].value_q[17]    153.89 - 180.75
+   clk_apb   FF      u_apb_regs.g_visible[2].value_q[13]           89.51 - 105.77
    ========  ======  ============================================  =================
 
-For example, the ingress inputs carry 886.787 ps (578 + 308.787) as their
+For example, the ingress inputs carry 911.155 ps (578 + 333.155) as their
 maximum input delay at SS. Plain delays lose the reconvergence credit between
 the reference and the capturing register, so a port path's slack can only fall,
-in run R10 by 24.8 ps at most at SS and 15.5 ps at FF. The worst slacks of the
+in run R15 by 32.5 ps at most at SS and 12.2 ps at FF. The worst slacks of the
 block are unchanged.
 
 6. Checks
@@ -212,7 +230,7 @@ block are unchanged.
 Each view is read back as listed below, and ``make test-handoff`` shows each
 check failing on a bad view, with its own message.
 
-.. table:: Table 8. Read-back checks
+.. table:: Table 9. Read-back checks
 
    =======  ============================================================  ============================================
    View     Check                                                         Bad views that must fail
@@ -240,28 +258,28 @@ check failing on a bad view, with its own message.
    =======  ============================================================  ============================================
 
 The figures that a check compares against are taken in the session that wrote
-the view. Within 1% means within 1% or 1 ps, whichever is larger. In run R10
-the models met the layout within 0.78 ps (clock-to-output) and 0.13 ps (setup
+the view. Within 1% means within 1% or 1 ps, whichever is larger. In run R15
+the models met the layout within 0.76 ps (clock-to-output) and 0.12 ps (setup
 and hold).
 
 7. Runs
 =======
 
-The views were built by ``make handoff`` in the clean checkout of run R10, from
-the layout of commit 04732d0, which is signed off, and read back by its checks.
+The views were built by ``make handoff`` in the clean checkout of run R15, from
+the layout of commit 04040e4, which is signed off, and read back by its checks.
 ``make test-handoff`` then ran in the same checkout. The run is given below.
 
-.. table:: Table 9. Hand-off runs
+.. table:: Table 10. Hand-off runs
 
    ====  ==========================  ======================================================
    Run   Layout                      Result
    ====  ==========================  ======================================================
-   R10   commit 04732d0, signed off  all 12 views built, the GDS, LEF, netlist, 4 Liberty
+   R15   commit 04040e4, signed off  all 12 views built, the GDS, LEF, netlist, 4 Liberty
          (final.def, final.gds and   and 4 SDC checks passed, all 19 bad views failed,
          final.v of the checkout)    each with its own message
    ====  ==========================  ======================================================
 
-In run R10, timed on the hand-off SPEF in func mode, the source constraints and
-the written SDC both give a worst setup slack of +25.8 ps at SS and a worst hold
-slack of +8.5 ps at FF. Sign-off read +28.6 ps and +7.5 ps on its own extraction
+In run R15, timed on the hand-off SPEF in func mode, the source constraints and
+the written SDC both give a worst setup slack of +28.3 ps at SS and a worst hold
+slack of +8.3 ps at FF. Sign-off read +27.0 ps and +7.4 ps on its own extraction
 of the same layout.

@@ -32,7 +32,7 @@ The pins are placed by edge, following the data flow from west to east, and no
 pin lies on the north edge. Each signal pin is a rectangle 0.024 um wide that
 reaches 0.084 um into the block. The groups are listed below with their
 positions along the edge (y on the west and east edges, x on the south edge),
-taken from the routed layout of run R10.
+taken from the routed layout of run R15.
 
 .. table:: Table 1. Pins by edge
 
@@ -42,18 +42,18 @@ taken from the routed layout of run R10.
    west   M4     s_axis_c_* (tdata, tkeep, tlast,        76    2.028 - 52.140
                  tready, tuser, tvalid)
    west   M4     s_axis_b_*                              76    54.252 - 105.324
-   west   M4     s_axis_a_*                              76    107.436 - 122.892
-   east   M4     m_axis_tready, m_axis_tlast,            67    131.436 - 147.084
+   west   M4     s_axis_a_*                              76    107.436 - 120.876
+   east   M4     m_axis_tready, m_axis_tlast,            67    131.340 - 146.124
                  m_axis_tvalid, m_axis_tdata
-   south  M5     apb_paddr, apb_pwdata, apb_pstrb        48    2.028 - 51.660
-   south  M5     apb_prdata, apb_pready, apb_penable,    37    43.980 - 51.564
+   south  M5     apb_paddr, apb_pwdata, apb_pstrb        48    2.028 - 150.348
+   south  M5     apb_prdata, apb_pready, apb_penable,    37    136.716 - 149.004
                  apb_psel, apb_pwrite, apb_pslverr
-   south  M5     rst_apb_n, test_mode, rst_core_n        3     53.100 - 54.060
-   south  M5     scan_out[16:0]                          17    67.404 - 89.484
-   south  M5     clk_apb                                 1     111.084
-   south  M5     clk_core                                1     120.204
-   south  M5     scan_en                                 1     230.892
-   south  M5     scan_in[16:0], spread along the edge    17    3.660 - 232.140
+   south  M5     rst_apb_n, test_mode, rst_core_n        3     135.084 - 135.372
+   south  M5     scan_out[16:0]                          17    103.500 - 139.308
+   south  M5     clk_apb                                 1     120.204
+   south  M5     clk_core                                1     117.132
+   south  M5     scan_en                                 1     9.612
+   south  M5     scan_in[16:0], spread along the edge    17    3.660 - 236.076
    =====  =====  ======================================  ====  ==================
 
 There are 228 pins on the west edge, 67 on the east edge and 125 on the south
@@ -82,8 +82,31 @@ grid joins from above. They are given below.
    ====  =====  ==========  ====================================  ======
 
 The block has one supply, 0.7 V nominal. Its power at TT on the sustained
-workload is 81.9 mW, of which 45.1 mW is in the SRAM macros (run R10). The SRAM
-figures rest on models for the typical corner only, so both are estimates.
+workload of the testbench is 44.4 mW in run R15, split as given below. The
+figures rest on SRAM models for the typical corner only, so all are
+estimates.
+
+.. table:: Table 3. Power at TT, run R15
+
+   ======================================  =======  ==========================================
+   Part                                    mW       Basis
+   ======================================  =======  ==========================================
+   standard cells                          18.762   Liberty views and the workload's activity
+   SRAM macros, their Liberty models       2.634    the models' charge at the clock pin on each
+                                                    edge, with leakage (0.902)
+   SRAM macros, specification's estimates  23.000   3.5 mW per bank, 2 mW for the queue
+   total, as sign-off counts it            44.396
+   ======================================  =======  ==========================================
+
+Sign-off counts each macro twice, by its model and by the specification's
+estimate, so the total above holds both. A chip that budgets the macros from
+its own SRAM data must replace both rows by that figure, and one that keeps
+the specification's estimates must drop the models' row. The macros are
+clocked only when they are read or written, in 5.6% of the cycles for each
+bank and 22.2% for the queue at this workload. Of the 37.5 mW saved since
+release 1.0, 19.5 mW rests on the models' charge on every clock edge, which
+the macros' clock gates now avoid; a real macro that draws its power mainly
+on accesses would save less (Pallene-RVS Power Record, section 5).
 
 3.2 Modelled bump feed
 ----------------------
@@ -92,7 +115,7 @@ The block's static drop is analysed with feed points that model the chip's
 bumps, as given below. The points are written from the routed M9 straps before
 each whole sign-off run.
 
-.. table:: Table 3. Modelled bumps
+.. table:: Table 4. Modelled bumps
 
    ====================  =====================================================
    Item                  Value
@@ -120,7 +143,7 @@ The block has two clocks, which are asynchronous to each other. Every crossing
 between them is synchronized inside the block. The block is timed in two modes,
 as given below.
 
-.. table:: Table 4. Clocks and modes
+.. table:: Table 5. Clocks and modes
 
    ========  ===================  ===============  ======================
    Clock     func                 shift            Registers
@@ -138,23 +161,45 @@ resets are held inactive.
 
 Each clock drives one tree from its pin. The latency below is the clock's
 arrival at the block's registers for an ideal edge at the pin, without derate,
-as the hand-off timing models of run R10 give it. The chip must balance its own tree to the
+as the hand-off timing models of run R15 give it. The chip must balance its own tree to the
 register mean, so that the block's registers are clocked with the chip's.
 
-.. table:: Table 5. Clock latency from the pin, in ps
+.. table:: Table 6. Clock latency from the pin, in ps
 
    ========  ======  =============  ===============  =========================
    Clock     Corner  Register mean  Register spread  All sinks, SRAMs included
    ========  ======  =============  ===============  =========================
-   clk_core  SS      270.1          38.2             203.9 - 302.0
-   clk_core  FF      147.3          26.5             113.1 - 166.7
-   clk_apb   SS      166.3          14.2             155.2 - 177.2
-   clk_apb   FF      90.5           7.9              82.7 - 94.9
+   clk_core  SS      293.2          39.4             213.6 - 326.3
+   clk_core  FF      160.0          25.8             118.3 - 177.3
+   clk_apb   SS      161.9          10.8             151.3 - 172.8
+   clk_apb   FF      90.3           7.1              83.0 - 95.4
    ========  ======  =============  ===============  =========================
 
-The SRAM macros' clock pins are clocked about 60 ps ahead of their channel
-registers, which is why the earliest sink of clk_core lies below the register
-spread. The timing models carry these latencies in their clock tree arcs.
+Each SRAM macro's clock passes a clock gate of its own, which opens only when
+the macro is read or written (and during scan shift). The gate stands beside
+the macro's clock pin and is fed from the register tree so that the pin is
+clocked ahead of the macro's channel registers, by 53 to 76 ps at SS in the
+layout flow's own timing. The latency to
+each macro's clock pin through its gate is given below, as early and late
+arrival.
+
+.. table:: Table 7. SRAM clock latency from the pin through each gate, in ps
+
+   ====================  ===============  ===============
+   Macro                 SS               FF
+   ====================  ===============  ===============
+   bank A0               219.4 - 231.6    121.9 - 127.4
+   bank A1               245.2 - 258.9    132.2 - 138.3
+   bank B0               244.0 - 259.1    130.0 - 136.6
+   bank B1               240.0 - 254.7    126.6 - 132.9
+   bank C0               234.3 - 249.3    123.9 - 130.3
+   bank C1               233.7 - 247.9    122.4 - 128.5
+   queue                 213.6 - 225.7    118.3 - 123.8
+   ====================  ===============  ===============
+
+The macros' early clocks are why the earliest sink of clk_core lies below
+the register spread. The timing models carry these latencies in their clock
+tree arcs.
 
 4.3 Port budgets
 ----------------
@@ -163,7 +208,7 @@ The block is built to the external delays below. They count from the clock at
 the block's registers near the mean arrival, and apply to every port of the
 group, in and out.
 
-.. table:: Table 6. Port budgets, input and output delay
+.. table:: Table 8. Port budgets, input and output delay
 
    ==============================  ========  ============  ============
    Ports                           Clock     func          shift
@@ -184,7 +229,7 @@ from flops.
 
 The hand-off SDC gives these budgets as plain delays at the pins, one file for
 each mode and corner. At SS the ingress inputs, for example, carry a maximum
-input delay of 886.8 ps in run R10, which is the 578 ps budget on the reference
+input delay of 911.2 ps in run R15, which is the 578 ps budget on the reference
 register's late clock arrival. The figures for each corner are given in the Pallene-RVS
 Hand-off Views, section 5.
 
@@ -195,7 +240,7 @@ Each reset pin is asynchronous and active low, and is synchronized inside the
 block by two flops on its own domain's clock. The chip must apply the resets as
 given below.
 
-.. table:: Table 7. Reset requirements
+.. table:: Table 9. Reset requirements
 
    ==========  ========  ================================  ===========================
    Pin         Domain    Held low for at least             Clocks running while low
@@ -210,7 +255,7 @@ The sequence runs as follows.
    domain's clock after the pin falls, the domain's ports accept nothing:
    s_axis_x_tready and m_axis_tvalid are 0 in the core domain, apb_pready,
    apb_pslverr and apb_prdata are 0 in the APB domain.
-2. The pin is held low for at least the time in Table 7, with the clocks named
+2. The pin is held low for at least the time in Table 9, with the clocks named
    there running.
 3. The chip releases the pin. The internal reset follows within 3 rising edges of
    the domain's clock.
@@ -227,18 +272,18 @@ internal reset directly, so the tester controls the resets during scan.
 6. Scan and test
 ================
 
-The block has full scan with 17 chains and 13,430 scan flops, on scan_in and
-scan_out bits of the same index. The chains of run R10 are given below.
+The block has full scan with 17 chains and 13,432 scan flops, on scan_in and
+scan_out bits of the same index. The chains of run R15 are given below.
 
-.. table:: Table 8. Scan chains
+.. table:: Table 10. Scan chains
 
-   ======  ========  =====  ==========
-   Chains  Clock     Flops  scan_out
-   ======  ========  =====  ==========
-   0 - 7   clk_core  811    scan_in inverted
-   8 - 15  clk_core  810    scan_in
-   16      clk_apb   462    scan_in
-   ======  ========  =====  ==========
+   =======  ========  =====  ================
+   Chains   Clock     Flops  scan_out
+   =======  ========  =====  ================
+   0 - 9    clk_core  811    scan_in inverted
+   10 - 15  clk_core  810    scan_in
+   16       clk_apb   462    scan_in
+   =======  ========  =====  ================
 
 The scan flop has an inverted output only, so each flop inverts the chain. A
 chain of even length passes scan_in to scan_out unchanged, and one of odd length
@@ -255,7 +300,9 @@ flops are not scanned, and the SRAM macros are not part of any chain.
 
 Shift is entered with scan_en = 1 and test_mode = 1 and runs at 100 MHz on both
 clocks. Every clock gate takes scan_en as its test enable, so every flop is
-clocked during shift. scan_en reaches the flops through a buffer tree inside the
+clocked during shift. The SRAM macros' own gates open too, so the macros are
+clocked in every shift cycle and may be written with whatever the chains shift
+past their inputs. Their contents are therefore undefined after scan. scan_en reaches the flops through a buffer tree inside the
 block.
 
 7. SRAM merge
@@ -265,7 +312,7 @@ The kit ships no layout for the SRAM macros, so the block's GDS holds them as
 empty cells. The chip's GDS merge must supply the cells below under exactly
 these names.
 
-.. table:: Table 9. SRAM cells to merge
+.. table:: Table 11. SRAM cells to merge
 
    ================  =========  ==========================
    Cell              Instances  Use
@@ -277,10 +324,10 @@ these names.
 8. Hand-off views
 =================
 
-The views are built from the signed-off layout of run R10 and described in the
+The views are built from the signed-off layout of run R15 and described in the
 Pallene-RVS Hand-off Views. They are listed below.
 
-.. table:: Table 10. Hand-off views
+.. table:: Table 12. Hand-off views
 
    ========  ================================================================
    View      Content
@@ -303,31 +350,31 @@ clock uncertainty. The block's paths are then derated exactly once.
 9. Margins at sign-off
 ======================
 
-The block leaves the margins below at sign-off in run R10 (commit 04732d0).
+The block leaves the margins below at sign-off in run R15 (commit 04040e4).
 
-.. table:: Table 11. Margins at sign-off
+.. table:: Table 13. Margins at sign-off
 
    ==========================  ===========================  =========================
-   Item                        Margin (run R10)             Target
+   Item                        Margin (run R15)             Target
    ==========================  ===========================  =========================
-   setup at SS, func           +28.6 ps                     not negative
-   hold at SS                  +10.8 ps                     at least +6 ps
-   hold at FF                  +7.5 ps                      at least +6 ps
-   static drop, VDD            1.80% (limit 3%)             at most 3%
-   static drop, VSS            2.72% (limit 3%)             at most 3%
+   setup at SS, func           +27.0 ps                     at least +20 ps
+   hold at SS                  +12.6 ps                     at least +6 ps
+   hold at FF                  +7.4 ps                      at least +6 ps
+   static drop, VDD            0.99% (limit 3%)             at most 3%
+   static drop, VSS            1.48% (limit 3%)             at most 3%
    ==========================  ===========================  =========================
 
 Hold inside a block has been seen 4 to 6 ps worse in flat chip-level timing than
 in the block alone, so the block leaves at least +6 ps of hold at each corner.
 The hold figures are the same in func and shift mode. The static drop stays
-within the block's 3% share by 1.20 points on VDD and 0.28 points on VSS. The
+within the block's 3% share by 2.01 points on VDD and 1.52 points on VSS. The
 drop, like the timing through the SRAM macros, rests on their typical-only
 models and is an estimate.
 
 10. Open items
 ==============
 
-The following items are open after run R10.
+The following items are open after run R15.
 
 1. The APB scan chain (462 flops) is not balanced with the core chains, because
    balancing them would mix clock domains in a chain.
@@ -335,12 +382,15 @@ The following items are open after run R10.
    estimates, covered by a 10% derate.
 3. The GDS holds the SRAM macros as empty cells, which the chip's GDS merge must
    supply (section 7).
-4. Six lane and broadcast flops drive 15 sinks after routing, one under the
-   specification's limit of 16.
-5. Hold at FF is +7.5 ps, which leaves 1.5 ps above the 6 ps that the block
+4. Three lane flops (weight copies) drive 16 sinks after routing, the
+   specification's limit itself, and seven more drive 15.
+5. Hold at FF is +7.4 ps, which leaves 1.4 ps above the 6 ps that the block
    keeps for chip-level timing.
-6. The hand-off SPEF, and so the timing models, read hold at FF 1.0 ps higher
-   and setup at SS 2.8 ps lower than sign-off's own extraction of the same
-   layout (+8.5 ps and +25.8 ps against +7.5 ps and +28.6 ps, run R10). The
-   cause was not found. Chip-level hold taken from the models is therefore
-   1.0 ps optimistic, inside the 6 ps that the block keeps.
+6. The hand-off SPEF, and so the timing models, read hold at FF 0.9 ps higher
+   and setup at SS 1.3 ps higher than sign-off's own extraction of the same
+   layout (+8.3 ps and +28.3 ps against +7.4 ps and +27.0 ps, run R15). The
+   cause was not found. Chip-level timing taken from the models is therefore
+   about 1 ps optimistic, inside the 6 ps of hold that the block keeps.
+7. The SRAM macros are clocked in every scan shift cycle, since their clock
+   gates open with scan_en, so their contents are undefined after scan
+   (section 6).
