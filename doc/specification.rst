@@ -232,17 +232,17 @@ frozen RTL and the routed layout of commit 8054b55.
 
 .. table:: Table 6. Planned size at L = 4
 
-   ===============================  ==========  ==========================================
-   Cells                            Count       Basis
-   ===============================  ==========  ==========================================
-   synthesized netlist              63,479      L = 4 with the accept copies (63,911 in R02)
-   hold buffers                     about 2,700  mostly on the scan paths, at SS and FF
-   timing repair buffers            about 3,000  setup and slew repair in the layout
-   scan enable tree                 about 460   buffers of scan_en in shift mode
-   port buffers                     about 390   one at each signal port
-   clock trees                      about 360   both clocks and the SRAM clock taps
+   ===============================  ============  ============================================
+   Cells                            Count         Basis
+   ===============================  ============  ============================================
+   synthesized netlist              63,479        L = 4 with the accept copies (63,911 in R02)
+   hold buffers                     about 2,700   mostly on the scan paths, at SS and FF
+   timing repair buffers            about 3,000   setup and slew repair in the layout
+   scan enable tree                 about 460     buffers of scan_en in shift mode
+   port buffers                     about 390     one at each signal port
+   clock trees                      about 360     both clocks and the SRAM clock taps
    planned size                     about 71,000
-   ===============================  ==========  ==========================================
+   ===============================  ============  ============================================
 
 4. Clocks, modes and resets
 ===========================
@@ -758,25 +758,29 @@ of the port figures. With about 30 ps of skew, the ingress input path keeps
 about 215 ps for wire and gates from the pin to the first flop. The SRAM read
 path has its margin for up to 100 um of wire and the bank select.
 
-Power is given below at the typical corner. The estimate was made before
-design. The measured figure comes from the first whole sign-off run (R05) with
-the activity of the sustained workload run. The SRAM power there is the
-specification's estimate of 3.5 mW per bank and 2 mW for the queue, plus the
-power of their Liberty models. These models exist for the typical corner only,
-so the measured figures are also estimates.
+Power is given below at the typical corner, with the activity of the
+sustained workload run. The estimate was made before design. The measured
+figures come from the whole sign-off runs of release 1.0 (R10) and release 1.1
+(R15). Sign-off adds the specification's estimate of 3.5 mW per bank and 2 mW
+for the queue to the power of the macros' Liberty models, which charge every
+clock edge at the clock pin. These models exist for the typical corner only, so
+the measured figures are also estimates. The clock gates of sections 7 and 8
+make up the difference between the two releases (Power Record, section 3).
 
 .. table:: Table 21. Power at TT
 
-   ===========  ==============  ===============  =============================
-   Part         Estimate (mW)   Measured (mW)    Basis of the estimate
-   ===========  ==============  ===============  =============================
-   logic        about 25        36.5             estimate
-   SRAM macros  23              45.1             6 x 3.5 mW per bank, 2 mW queue
-   total        about 48        81.6
-   ===========  ==============  ===============  =============================
+   =========================  ==============  =========  =========
+   Part                       Estimate (mW)   1.0 (mW)   1.1 (mW)
+   =========================  ==============  =========  =========
+   logic                      about 25        36.7       18.8
+   SRAM macros, Liberty       --              22.1       2.6
+   SRAM macros, estimate      23              23.0       23.0
+   total                      about 48        81.9       44.4
+   =========================  ==============  =========  =========
 
-The estimate was low because the logic is larger than planned (section 3). The
-measured total is about 2.2 W/mm2 of core.
+Release 1.1 must stay at or below 65.0 mW on the same workload. The logic
+still exceeds its estimate because it is larger than planned (section 3). The
+measured total of release 1.1 is about 1.2 W/mm2 of core.
 
 The static drop is held within 3% per rail, which is 21 mV at 0.7 V, measured
 from the modelled bumps. This is the block's whole share of the drop.
@@ -811,6 +815,7 @@ timing exception carries a written reason.
                                    the slowest lane stage, after routing
    throughput                      at least 64 Mpixels/s (17.5 cycles per pixel or fewer)
    static IR drop                  3% per rail
+   power at TT                     at most 65.0 mW on the sustained workload (release 1.1)
    layers                          signals on M1 to M7, M8 and M9 for power
    outline                         3:2, 54% starting utilization, frozen with the RTL
    placed cells                    at most 100,000
