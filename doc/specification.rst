@@ -2,8 +2,9 @@
 Pallene-RVS Specification
 =========================
 
-Release 1.0. The block of this release is the layout of run R10 (commit
-04732d0), signed off by the sign-off command with its release bars (run R11).
+Release 1.1. The block of this release is the layout of run R15 (commit
+04040e4), signed off by the sign-off command with its release bars (run R16).
+Release 1.0 was the layout of run R10 (commit 04732d0).
 
 1. Design
 =========

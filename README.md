@@ -1,8 +1,9 @@
 # Pallene-RVS
 
-Release 1.0: the layout of run R10 (commit 04732d0), signed off with the
-sign-off command's release bars in run R11. Release 1.0 is commit b9e69c5;
-checking it out and running `make signoff` rebuilds it.
+Release 1.1: the layout of run R15 (commit 04040e4), signed off with the
+sign-off command's release bars in run R16. Release 1.0 is commit b9e69c5
+(the layout of run R10); checking it out and running `make signoff`
+rebuilds it.
 
 Pallene-RVS is the three-slope range-velocity solver of a coherent lidar SoC.
 For each pixel it takes the FFT peaks of three chirp slopes on three 64-bit
