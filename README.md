@@ -89,6 +89,10 @@ Open items and weaknesses:
   Closure Runs, section 7).
 - The block is one flat level, so flat timing across a hierarchy has nothing
   to judge, and chip-level hold is covered only by the 6 ps margin.
+- `make ci` took about 41 minutes on a clean clone of commit 62d2341,
+  against an aim of 20. Most of the growth is the five planted faults of the
+  clock-gate testbench, each a Verilator build of several minutes, run one
+  after another in check-selftest.
 
 ## Targets and results
 
