@@ -97,7 +97,10 @@ $(RESULTS)/3_pdn.odb: $(call stamps,$(RESULTS)/2_scan_replace.odb flow/pdn.tcl $
 $(RESULTS)/4_place_global.odb: $(call stamps,$(RESULTS)/3_pdn.odb flow/place_global.tcl $(FLOW_COMMON))
 	$(call run_layout,4_place_global,$(FREE_TEST_PINS),place_global)
 
-$(RESULTS)/5_scan_stitch.odb: $(call stamps,$(RESULTS)/4_place_global.odb flow/scan_stitch.tcl $(FLOW_COMMON))
+$(RESULTS)/4_spares.odb: $(call stamps,$(RESULTS)/4_place_global.odb flow/spares.tcl $(FLOW_COMMON))
+	$(call run_layout,4_spares,$(FREE_TEST_PINS),spares)
+
+$(RESULTS)/5_scan_stitch.odb: $(call stamps,$(RESULTS)/4_spares.odb flow/scan_stitch.tcl $(FLOW_COMMON))
 	$(call run_layout,5_scan_stitch,$(FREE_TEST_PINS),scan_stitch)
 
 $(RESULTS)/6_place_detail.odb: $(call stamps,$(RESULTS)/5_scan_stitch.odb flow/place_detail.tcl $(FLOW_COMMON))
@@ -122,12 +125,13 @@ $(RESULTS)/9_eco.odb: $(call stamps,$(RESULTS)/9_eco_func.odb)
 	$(call run_layout,9_eco,0,eco,ECO_MODE=shift ECO_INPUT=9_eco_func ECO_OUTPUT=9_eco)
 	@cat $(FLOW_REPORTS)/eco_func_actions.rpt $(FLOW_REPORTS)/eco_shift_actions.rpt
 
-.PHONY: floorplan scan_replace pdn place_global scan_stitch place_detail place report cts route eco
+.PHONY: floorplan scan_replace pdn place_global spares scan_stitch place_detail place report cts route eco
 
 floorplan:    $(RESULTS)/1_floorplan.odb
 scan_replace: $(RESULTS)/2_scan_replace.odb
 pdn:          $(RESULTS)/3_pdn.odb
 place_global: $(RESULTS)/4_place_global.odb
+spares:       $(RESULTS)/4_spares.odb
 scan_stitch:  $(RESULTS)/5_scan_stitch.odb
 place_detail: $(RESULTS)/6_place_detail.odb
 report:       $(FLOW_REPORTS)/placed_summary.rpt

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-load_stage 4_place_global
+load_stage 4_spares
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

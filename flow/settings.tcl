@@ -132,6 +132,43 @@ set place_seed       1
 set setup_margin     0           ;# ps kept in hand by setup repair
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# One group: master and count. Inputs go to the group's tie cell, outputs
+# stay open. The flop is left free for the tree builder and the stitcher.
+set spare_group {
+  INVx2_ASAP7_75t_L    2
+  NAND2x1_ASAP7_75t_L  2
+  NOR2x1_ASAP7_75t_L   2
+  NAND3x1_ASAP7_75t_L  1
+  NOR3x1_ASAP7_75t_L   1
+  AOI21x1_ASAP7_75t_L  1
+  OAI21x1_ASAP7_75t_L  1
+  AOI22x1_ASAP7_75t_L  1
+  AO22x1_ASAP7_75t_L   1
+  XOR2x1_ASAP7_75t_L   1
+  XNOR2x1_ASAP7_75t_L  1
+  BUFx4_ASAP7_75t_L    1
+  SDFHx1_ASAP7_75t_L   1
+}
+set spare_tie        TIELOx1_ASAP7_75t_L
+
+# Region, register name expression, registers per group. Control regions
+# get a group for fewer registers than the lane and broadcast datapath.
+set spare_regions {
+  lane0     {^g_lane\[0\]\.}                                    250
+  lane1     {^g_lane\[1\]\.}                                    250
+  lane2     {^g_lane\[2\]\.}                                    250
+  lane3     {^g_lane\[3\]\.}                                    250
+  broadcast {^u_broadcast\.}                                    250
+  solver    {^(u_best_two|u_target_solver|u_egress)\.}           150
+  ingress   {^(g_slope\[[0-9]\]\.u_ingress|u_loader|u_frame_ctrl)\.} 150
+  apb       {^(u_apb_regs|u_config_sync|u_core_reset|u_apb_reset)\.} 150
+}
+set spare_box_trim   0.05        ;# share of registers left out at each side of a region's box
+
+# ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
 
