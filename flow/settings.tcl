@@ -212,6 +212,7 @@ set cut_resistances    {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8
 # ------------------------------------------------------------------
 
 # Chip-level flat timing has read hold inside a block 4 to 6 ps worse than
-# the block alone, so the block keeps 6 ps at sign-off. Sign-off read hold at
-# FF 1.1 ps below the ECO's own extraction, so the ECO aims 3 ps above 6.
-set eco_hold_margin    9         ;# ps, at SS and FF on extracted parasitics
+# the block alone, so the block keeps 6 ps at sign-off. Sign-off has read
+# hold at FF up to 3.4 ps below the ECO's own extraction (run R17), so the
+# ECO aims 6 ps above 6.
+set eco_hold_margin    12        ;# ps, at SS and FF on extracted parasitics
