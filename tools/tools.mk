@@ -34,10 +34,14 @@ SLOW_LIBS = $(foreach flavour,LVT RVT SLVT, \
 SYNTH_DIR     = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/pallene_rvs.v
 
-# $(call synthesize,folder,lanes)
+# output is the same at any thread count
+SYNTH_THREADS ?= 8
+
+# $(call synthesize,folder,lanes[,sources[,environment]])
 define synthesize
 	@mkdir -p $(1)
-	SYNTH_OUT=$(1) LANES=$(2) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FUNC) \
+	SYNTH_OUT=$(1) LANES=$(2) RTL_FILES="$(if $(3),$(3),$(RTL_FILES))" SYNTH_SDC=$(SDC_FUNC) \
+	  SYNTH_THREADS=$(SYNTH_THREADS) $(4) \
 	  gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -n 20 $(1)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(1)/synth.log || true
 	@cat $(1)/summary.txt
@@ -60,6 +64,47 @@ synth: $(SYNTH_NETLIST)
 synth-lanes: $(SYNTH_NETLIST) $(SYNTH_DIR)/L5/pallene_rvs.v $(SYNTH_DIR)/L6/pallene_rvs.v
 
 FORCE:
+
+# ------------------------------------------------------------------
+# Synthesis for a functional ECO
+# ------------------------------------------------------------------
+
+# The new RTL is synthesized twice with the base's settings: as it is, for
+# the reference netlist, and with combinational logic on the masters of a
+# spare group (flow/settings.tcl), which gives the gates of the patch.
+ECO_DIR           ?= build/eco
+ECO_RTL           ?= $(ECO_DIR)/src/rtl
+ECO_RTL_FILES      = $(ECO_RTL)/pallene_pkg.sv $(filter-out $(ECO_RTL)/pallene_pkg.sv,$(sort $(wildcard $(ECO_RTL)/*.sv)))
+ECO_SETTINGS      ?= flow/settings.tcl
+ECO_SPARES         = $(shell python3 scripts/eco_patch.py --settings $(ECO_SETTINGS) --list-spares)
+ECO_SYNTH_DIR      = $(ECO_DIR)/synth
+ECO_SPARE_DIR      = $(ECO_DIR)/spare
+ECO_REFERENCE      = $(ECO_SYNTH_DIR)/pallene_rvs.v
+ECO_SPARE_NETLIST  = $(ECO_SPARE_DIR)/pallene_rvs.v
+
+# checksums of the new sources, so that another RTL folder rebuilds both
+$(ECO_DIR)/rtl.sha256: FORCE
+	@[ -f $(ECO_RTL)/pallene_pkg.sv ] || { echo "eco: no RTL in $(ECO_RTL)"; exit 1; }
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_RTL_FILES) | sed 's|  .*/|  |' | cmp -s - $@ || sha256sum $(ECO_RTL_FILES) | sed 's|  .*/|  |' > $@
+
+$(ECO_REFERENCE): $(ECO_DIR)/rtl.sha256 $(SDC_FUNC) tools/synth.tcl
+	$(call synthesize,$(ECO_SYNTH_DIR),$(LANES),$(ECO_RTL_FILES))
+
+# the spare masters, rewritten only when they change
+$(ECO_SPARE_DIR)/spares.txt: FORCE
+	@mkdir -p $(@D)
+	@[ -n "$(ECO_SPARES)" ] || { echo "eco: no spare masters in $(ECO_SETTINGS)"; exit 1; }
+	@echo $(ECO_SPARES) | cmp -s - $@ || echo $(ECO_SPARES) > $@
+
+$(ECO_SPARE_NETLIST): $(ECO_DIR)/rtl.sha256 $(SDC_FUNC) tools/synth.tcl $(ECO_SPARE_DIR)/spares.txt
+	$(call synthesize,$(ECO_SPARE_DIR),$(LANES),$(ECO_RTL_FILES),SYNTH_SPARES="$(ECO_SPARES)")
+
+.PHONY: eco-synth
+eco-synth: $(ECO_REFERENCE) $(ECO_SPARE_NETLIST)
+
+# patched base that eco-patch writes
+ECO_PATCHED = $(ECO_DIR)/patch/pallene_rvs.v
 
 # ------------------------------------------------------------------
 # Layout
@@ -126,6 +171,13 @@ EQUIV_FINAL ?= build/flow/final.v
 .PHONY: equiv-final
 equiv-final:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth EQUIV_NETLIST=$(EQUIV_FINAL)
+
+# The patched base against the new RTL, as a netlist with stitched scan,
+# guided by the stages of the new RTL's normal synthesis
+.PHONY: eco-equiv
+eco-equiv: eco-patch
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth EQUIV_NETLIST=$(ECO_PATCHED) \
+	  EQUIV_SOURCE=$(ECO_REFERENCE) EQUIV_SCAN=1 EQUIV_NAME=eco RTL_FILES="$(ECO_RTL_FILES)"
 
 # ------------------------------------------------------------------
 # Planted faults of the equivalence check
