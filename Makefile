@@ -227,6 +227,52 @@ signoff-slack: $(FINAL_GDS) $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/slack
 
 # ------------------------------------------------------------------
+# Functional ECO
+# ------------------------------------------------------------------
+
+# Gates of the new RTL (ECO_RTL, synthesized onto spare masters by
+# eco-synth) carried into the routed base as a metal-only patch, which the
+# layout script places on spare cells. The script checks the patched base
+# against both new netlists on its own patterns before it passes.
+ECO_BASE       ?= $(FINAL_NETLIST)
+ECO_BASE_DEF   ?= $(FINAL_DEF)
+ECO_PATCH_DIR  := $(ECO_DIR)/patch
+ECO_PATCH      := $(ECO_PATCH_DIR)/patch.json
+ECO_REPORT     := $(ECO_PATCH_DIR)/patch.rpt
+ECO_LIBS        = $(foreach flavour,LVT RVT SLVT, \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz) \
+                  $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                  $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# scan_en and test_mode are low in function, and scan_out is left out
+ECO_ARGS        = --settings $(ECO_SETTINGS) --base $(ECO_BASE) --def $(ECO_BASE_DEF) \
+                  $(addprefix --liberty ,$(ECO_LIBS)) --hold scan_en=0 --hold test_mode=0 --skip-port scan_out
+
+$(ECO_PATCH): $(ECO_SPARE_NETLIST) $(ECO_REFERENCE) scripts/eco_patch.py scripts/layout_reader.py \
+              $(ECO_BASE) $(ECO_BASE_DEF)
+	@mkdir -p $(ECO_PATCH_DIR)
+	@rm -f $@
+	@echo "eco: patch of $(ECO_BASE), log in $(ECO_PATCH_DIR)/patch.log"
+	@python3 scripts/eco_patch.py $(ECO_ARGS) --new $(ECO_SPARE_NETLIST) \
+	  --reference $(ECO_REFERENCE) --patch $@ --report $(ECO_REPORT) --netlist $(ECO_PATCHED) \
+	  > $(ECO_PATCH_DIR)/patch.log 2>&1 || { tail -n 25 $(ECO_PATCH_DIR)/patch.log; rm -f $@ $(ECO_PATCHED); exit 1; }
+	@tail -n 1 $(ECO_PATCH_DIR)/patch.log
+
+# ECO_CHECK names a patch to check again, such as one edited by hand
+ECO_CHECK ?= $(ECO_PATCH)
+
+.PHONY: eco-patch eco-check
+eco-patch: $(ECO_PATCH)
+
+eco-check: $(ECO_SPARE_NETLIST) $(ECO_REFERENCE)
+	python3 scripts/eco_patch.py $(ECO_ARGS) --new $(ECO_SPARE_NETLIST) --reference $(ECO_REFERENCE) \
+	  --check $(ECO_CHECK)
+
+# ------------------------------------------------------------------
 # Project checks
 # ------------------------------------------------------------------
 

@@ -362,3 +362,31 @@ check-selftest:
 	@echo "check-selftest: every check fails on its bad input"
 
 CI_TARGETS += check-utilization check-floorplan check-clock-gates check-selftest
+
+# ------------------------------------------------------------------
+# ECO patch on bad inputs
+# ------------------------------------------------------------------
+
+# The patch script must refuse a spare netlist that holds a gate of another
+# master, and a patch that lacks one of its reconnections. Both cases are
+# made from the outputs of eco-patch, so they take its variables.
+ECO_CASE_DIR := $(CHECK_DIR)/eco
+
+.PHONY: check-eco-cases
+check-eco-cases: $(ECO_PATCH)
+	@mkdir -p $(ECO_CASE_DIR)
+	@sed -f tests/cases/eco_foreign_gate.sed $(ECO_SPARE_NETLIST) > $(ECO_CASE_DIR)/foreign_gate.v
+	@[ "$$(diff $(ECO_SPARE_NETLIST) $(ECO_CASE_DIR)/foreign_gate.v | grep -c '^>')" = 1 ] \
+	  || { echo "check-eco-cases: the foreign gate must change exactly one cell"; exit 1; }
+	$(call expect_fail,eco_foreign_gate,python3 scripts/eco_patch.py $(ECO_ARGS) \
+	  --new $(ECO_CASE_DIR)/foreign_gate.v --patch $(ECO_CASE_DIR)/foreign_gate.json \
+	  --report $(ECO_CASE_DIR)/foreign_gate.rpt,\
+	  '^FAIL eco patch: gates of the new netlist outside the spare group: 1. of NAND2x2_ASAP7_75t_L ')
+	@sed -f tests/cases/eco_dropped_reconnection.sed $(ECO_PATCH) > $(ECO_CASE_DIR)/dropped_reconnection.json
+	@[ "$$(diff $(ECO_PATCH) $(ECO_CASE_DIR)/dropped_reconnection.json | grep -c '^<')" = 1 ] \
+	  || { echo "check-eco-cases: the dropped reconnection must remove exactly one line"; exit 1; }
+	$(call expect_fail,eco_dropped_reconnection,python3 scripts/eco_patch.py $(ECO_ARGS) \
+	  --new $(ECO_SPARE_NETLIST) --check $(ECO_CASE_DIR)/dropped_reconnection.json,\
+	  '^FAIL eco patch: the patched base does not match' \
+	  '^  .* differs between the patched base and the new netlist$$')
+	@echo "check-eco-cases: the patch script fails on both bad inputs"
