@@ -138,6 +138,7 @@ lies under `$FLOW_HOME/platforms/asap7`.
 | `make place`, `make route`, `make eco`, `make gds` | The layout flow to each stage, every stage saving its database in build/flow/results; the ECO stage repairs the routed layout on extracted parasitics |
 | `make signoff` | Rebuilds from a clean checkout to GDS, ECO stage included, runs the whole sign-off, the proof of the final netlist and the project's own checks |
 | `make handoff` | Writes the hand-off views (GDS, LEF, netlist, SPEF, and Liberty and SDC for func and shift at SS and FF) into build/handoff and reads them back |
+| `make eco-patch ECO_RTL=DIR ECO_BASE=NETLIST ECO_BASE_DEF=DEF` | A functional ECO in spare-cell kinds: synthesizes the RTL in DIR as usual and onto the spare masters of flow/settings.tcl, finds the endpoints of the routed base whose function changed, and writes the patch of gates and reconnections (build/eco/patch/patch.json), its report and the patched netlist; `make eco-equiv` proves the patched netlist equal to the RTL in DIR, and `make check-eco-cases` shows the patch script failing on a spare netlist with a foreign gate and on a patch without one reconnection |
 | `make check-clock-gates` | The clock-gate testbench on the RTL: every gate's clock edges against the specification's counts, and one-cycle resets in mid-traffic |
 | `python3 scripts/power_record.py RUN --netlist NETLIST --out FILE` | Power record tables (by part, unit, macro duty, register group, lane stage) from a sign-off run's power check |
 
