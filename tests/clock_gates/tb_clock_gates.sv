@@ -323,6 +323,7 @@ module tb_clock_gates;
 
   // Frame 2 is short on slopes B and C, so ingress pads it to 64 words.
   function automatic int pixels_sent(input int frame, input int slope);
+    /*verilator no_inline_task*/
     if (frame == 2 && slope == 1) begin
       return 40;
     end else if (frame == 2 && slope == 2) begin
@@ -333,10 +334,12 @@ module tb_clock_gates;
 
   // up to 10 peaks, so some pixels overflow their eight slots
   function automatic int peaks_of(input int frame, input int pixel, input int slope);
+    /*verilator no_inline_task*/
     return (5 * pixel + 3 * frame + 7 * slope) % 11;
   endfunction
 
   function automatic logic [27:0] peak_of(input int frame, input int pixel, input int slope, input int slot);
+    /*verilator no_inline_task*/
     logic [15:0] bin;
     logic [11:0] magnitude;
     bin       = 16'((frame * PIXELS + pixel) * 37 + slope * 1811 + slot * 2311 + 16);
@@ -347,6 +350,7 @@ module tb_clock_gates;
   // Peaks after the eighth are dropped and padding words hold none
   // (Pallene-RVS Interface, section 3.2).
   function automatic int stored_peaks(input int frame, input int pixel, input int slope);
+    /*verilator no_inline_task*/
     if (pixel >= pixels_sent(frame, slope)) begin
       return 0;
     end
@@ -355,6 +359,7 @@ module tb_clock_gates;
 
   // lane l handles pairing n = t * LANES + l in cycle t of the pixel
   function automatic bit pairing_exists(input int frame, input int pixel, input int t, input int lane);
+    /*verilator no_inline_task*/
     int pairing;
     pairing = t * LANES + lane;
     return pairing < PEAKS * PEAKS && pairing / PEAKS < stored_peaks(frame, pixel, 0)
@@ -362,6 +367,7 @@ module tb_clock_gates;
   endfunction
 
   function automatic int pairings_of(input int frame, input int pixel, input int lane);
+    /*verilator no_inline_task*/
     int count;
     count = 0;
     for (int t = 0; t < PIXEL_CYCLES; t++) begin
@@ -505,6 +511,7 @@ module tb_clock_gates;
   // visible registers in map order, CTRL first; set 1 changes the lane
   // coefficients, the window and the weight
   function automatic logic [31:0] config_value(input int set, input int index);
+    /*verilator no_inline_task*/
     case (index)
       0:       return 32'h1;
       1:       return 32'h1_0000;
@@ -524,6 +531,7 @@ module tb_clock_gates;
   endfunction
 
   function automatic logic [11:0] address_of(input int index);
+    /*verilator no_inline_task*/
     return (index == 0) ? ADDR_CTRL : ADDR_K_A + 12'(4 * (index - 1));
   endfunction
 
@@ -685,6 +693,7 @@ module tb_clock_gates;
   // ------------------------------------------------------------------
 
   function automatic string padded(input string text, input int width);
+    /*verilator no_inline_task*/
     string result;
     result = text;
     while (result.len() < width) begin
