@@ -325,40 +325,85 @@ CLOCK_GATES_STAGE_FAULTS := '^FAIL clock gates: lane 0 reduce gives [0-9]+ edges
                             '^FAIL clock gates: lane 3 score gives [0-9]+ edges after the one-cycle resets? of lanes? ' \
                             '^FAIL clock gates: 12 of [0-9]+ gates'
 
-.PHONY: check-selftest
+# Each case is a target of its own, and check-selftest runs them
+# SELFTEST_JOBS at a time with every simulator build on one thread, so
+# that the planted faults build side by side within SELFTEST_JOBS cores.
+# The builds come first, since they take longest.
+SELFTEST_JOBS    ?= 4
+SELFTEST_THREADS := 1
+SELFTEST_CASES   := bench_bad clock_gate_bank_stuck clock_gate_queue_stuck clock_gate_copy_stuck clock_gate_lane_stuck \
+                    stage_active_unreset scan floorplan_good floorplan utilization slvt fanout \
+                    stage_balance latency missing_input
+SELFTEST_TARGETS := $(addprefix selftest-,$(SELFTEST_CASES))
+
+.PHONY: check-selftest $(SELFTEST_TARGETS)
 check-selftest:
+	@mkdir -p $(CHECK_DIR)/selftest
+	@rm -f $(CHECK_DIR)/selftest/*.log
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(SELFTEST_JOBS) --output-sync=target \
+	  CHECK_THREADS=$(SELFTEST_THREADS) $(SELFTEST_TARGETS)
+	@echo "check-selftest: every check fails on its bad input"
+
+selftest-floorplan_good:
 	@mkdir -p $(CHECK_DIR)/selftest
 	@python3 scripts/check_floorplan.py --def $(CASES)/floorplan_good.def \
 	  --settings $(CASES)/floorplan_settings.tcl $(FLOORPLAN_ARGS) > $(CHECK_DIR)/selftest/floorplan_good.log 2>&1 \
 	  || { cat $(CHECK_DIR)/selftest/floorplan_good.log; echo "check-selftest: the good floorplan case fails"; exit 1; }
 	@echo "check-selftest: the good floorplan case passes"
+
+selftest-floorplan:
 	$(call expect_fail,floorplan,python3 scripts/check_floorplan.py --def $(CASES)/floorplan_faults.def \
 	  --settings $(CASES)/floorplan_settings_faults.tcl $(FLOORPLAN_ARGS),$(FLOORPLAN_FAULTS))
+
+selftest-utilization:
 	$(call expect_fail,utilization,python3 scripts/check_utilization.py --def $(CASES)/utilization_low.def \
 	  $(CHECK_LEF_ARGS),'^FAIL utilization 23.18%')
+
+selftest-slvt:
 	$(call expect_fail,slvt,python3 scripts/check_slvt.py --def $(CASES)/slvt_excess.def \
 	  $(CHECK_LEF_ARGS),'^FAIL SLVT share 40.00%')
+
+selftest-fanout:
 	$(call expect_fail,fanout,python3 scripts/check_fanout.py --def $(CASES)/fanout_twenty.def \
 	  $(CHECK_LEF_ARGS) $(FANOUT_ARGS),'^FAIL flop fanout: worst 20 sinks')
+
+selftest-stage_balance:
 	$(call expect_fail,stage_balance,python3 scripts/check_stage_balance.py \
 	  --table $(CASES)/stages_unbalanced.txt,'^FAIL stage balance: spread 150.7 ps')
+
+selftest-latency:
 	$(call expect_fail,latency,python3 scripts/check_latency.py --table $(CASES)/latency_uneven.txt \
 	  --lanes 4,'^FAIL read-to-score latency: latency varies' 'latency 15 exceeds 14')
+
+selftest-scan:
 	$(call expect_fail,scan,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-case,\
 	  '^chain  5 .* [1-9][0-9]* wrong' '^FAIL scan shift: 1 of 17 chains')
+
+selftest-missing_input:
 	$(call expect_fail,missing_input,python3 scripts/check_slvt.py --def $(CASES)/no_such.def \
 	  $(CHECK_LEF_ARGS),'^FAIL SLVT share cannot be measured: missing file')
+
+selftest-clock_gate_bank_stuck:
 	$(call expect_fail,clock_gate_bank_stuck,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	  check-clock-gates-case CLOCK_GATES_CASE=clock_gate_bank_stuck,$(CLOCK_GATES_BANK_FAULTS))
+
+selftest-clock_gate_queue_stuck:
 	$(call expect_fail,clock_gate_queue_stuck,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	  check-clock-gates-case CLOCK_GATES_CASE=clock_gate_queue_stuck,$(CLOCK_GATES_QUEUE_FAULTS))
+
+selftest-clock_gate_copy_stuck:
 	$(call expect_fail,clock_gate_copy_stuck,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	  check-clock-gates-case CLOCK_GATES_CASE=clock_gate_copy_stuck,$(CLOCK_GATES_COPY_FAULTS))
+
+selftest-clock_gate_lane_stuck:
 	$(call expect_fail,clock_gate_lane_stuck,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	  check-clock-gates-case CLOCK_GATES_CASE=clock_gate_lane_stuck,$(CLOCK_GATES_LANE_FAULTS))
+
+selftest-stage_active_unreset:
 	$(call expect_fail,stage_active_unreset,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	  check-clock-gates-case CLOCK_GATES_CASE=stage_active_unreset,$(CLOCK_GATES_STAGE_FAULTS))
+
+selftest-bench_bad:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-bench-bad
-	@echo "check-selftest: every check fails on its bad input"
 
 CI_TARGETS += check-utilization check-floorplan check-clock-gates check-selftest
