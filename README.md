@@ -60,6 +60,12 @@ Open items and weaknesses:
   own proof stops undecided at eight cycles. The score of all mutants is
   96.7% at a release, as in release 1.0, with the same survivor (bank C1's
   read enable held at 1), which the clock-gate testbench now catches too.
+  The edge counts cannot move into the locked testbench, because the
+  sign-off command's design check refuses a testbench that binds probes into
+  the design's cells. In a trial with each of the three mutants planted, the
+  block's outputs were traced in every cycle of all twelve runs, with two
+  one-cycle resets in test mode added to the resets run, and they equalled
+  the good design's, so these runs cannot catch them at the ports.
 - 52% of the power saving rests on the SRAM models' charge at the clock pin
   on every clock edge. Real macros that draw their power mainly on accesses
   would save less from their clock gates. Sign-off counts each macro twice,
@@ -90,9 +96,12 @@ Open items and weaknesses:
 - The block is one flat level, so flat timing across a hierarchy has nothing
   to judge, and chip-level hold is covered only by the 6 ps margin.
 - `make ci` took about 41 minutes on a clean clone of commit 62d2341,
-  against an aim of 20. Most of the growth is the five planted faults of the
+  against an aim of 20. Most of the growth was the five planted faults of the
   clock-gate testbench, each a Verilator build of several minutes, run one
-  after another in check-selftest.
+  after another in check-selftest. Its cases now run four at a time with one
+  thread each (SELFTEST_JOBS), and the clock-gate testbench builds in 3 to 5
+  minutes on one thread, so check-selftest took 8.6 minutes against 30.4
+  before on the same machine. `make ci` has not been timed since.
 
 ## Targets and results
 
