@@ -179,6 +179,12 @@ eco-equiv: eco-patch
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth EQUIV_NETLIST=$(ECO_PATCHED) \
 	  EQUIV_SOURCE=$(ECO_REFERENCE) EQUIV_SCAN=1 EQUIV_NAME=eco RTL_FILES="$(ECO_RTL_FILES)"
 
+# The ECO's routed netlist against the new RTL
+.PHONY: eco-equiv-final
+eco-equiv-final:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth EQUIV_NETLIST=$(ECO_FINAL_V) \
+	  EQUIV_SOURCE=$(ECO_REFERENCE) EQUIV_SCAN=1 EQUIV_NAME=eco_final RTL_FILES="$(ECO_RTL_FILES)"
+
 # ------------------------------------------------------------------
 # Planted faults of the equivalence check
 # ------------------------------------------------------------------
