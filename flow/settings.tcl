@@ -122,27 +122,6 @@ set scan_buffer      BUFx4_ASAP7_75t_R
 set scan_fanout      24
 
 # ------------------------------------------------------------------
-# Spare cells
-# ------------------------------------------------------------------
-
-# masters of one spare group and their counts
-set spare_group {
-  INVx2_ASAP7_75t_L    2
-  NAND2x1_ASAP7_75t_L  2
-  NOR2x1_ASAP7_75t_L   2
-  NAND3x1_ASAP7_75t_L  1
-  NOR3x1_ASAP7_75t_L   1
-  AOI21x1_ASAP7_75t_L  1
-  OAI21x1_ASAP7_75t_L  1
-  AOI22x1_ASAP7_75t_L  1
-  AO22x1_ASAP7_75t_L   1
-  XOR2x1_ASAP7_75t_L   1
-  XNOR2x1_ASAP7_75t_L  1
-  BUFx4_ASAP7_75t_L    1
-  SDFHx1_ASAP7_75t_L   1
-}
-
-# ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
 
