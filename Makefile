@@ -32,6 +32,7 @@ PICTURE        := runs/pallene_rvs_placed.png
 ROUTED_PICTURE := runs/pallene_rvs_routed.png
 PICTURE_WIDTH  := 1000
 SIGNOFF_CONFIG := signoff/pallene_rvs.toml
+BASE_CONFIG    := signoff/pallene_rvs_base.toml
 
 export PLATFORM_DIR THREADS FLOW_RESULTS FLOW_REPORTS NETLIST FLOW_SDC FLOW_SDC_SHIFT SYNC_INSTANCES PLACED_DEF \
        FINAL_DEF FINAL_NETLIST
@@ -155,7 +156,7 @@ ci-flow: $(RESULTS)/5_scan_stitch.odb flow/write_def.tcl
 	@echo "layout: placed DEF in $(PLACED_DEF)"
 
 early: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(BASE_CONFIG) --early $(PLACED_DEF)
 
 # ------------------------------------------------------------------
 # Picture
@@ -208,29 +209,6 @@ $(FINAL_GDS): $(call stamps,$(RESULTS)/9_eco.odb flow/gds.py)
 gds: $(FINAL_GDS)
 
 # ------------------------------------------------------------------
-# Sign-off
-# ------------------------------------------------------------------
-
-# The whole sign-off run on the layout after the ECO stage, then the proof of
-# its netlist against the RTL and the project's own checks.
-# Between layouts, signoff-slack times the layout alone in a few minutes.
-.PHONY: signoff signoff-slack
-SIGNOFF_ARGS ?=
-
-# The bump feed points follow the routed grid's M9 straps, so they are
-# written again from the routed DEF before each whole run.
-signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
-	python3 scripts/bump_sources.py $(FINAL_DEF) signoff/pallene_rvs_power.toml
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory equiv-final EQUIV_FINAL=$(FINAL_NETLIST) || status=1; \
-	if [ -f scripts/checks.mk ]; then $(MAKE) --no-print-directory -k checks || status=1; fi; \
-	exit $$status
-
-signoff-slack: $(FINAL_GDS) $(SYNTH_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/slack
-
-# ------------------------------------------------------------------
 # Functional ECO
 # ------------------------------------------------------------------
 
@@ -276,6 +254,43 @@ eco-check: $(ECO_SPARE_NETLIST) $(ECO_REFERENCE)
 	python3 scripts/eco_patch.py $(ECO_ARGS) --new $(ECO_SPARE_NETLIST) --reference $(ECO_REFERENCE) \
 	  --check $(ECO_CHECK)
 
+# layout of the functional ECO on the base
+include flow/eco_function.mk
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# The whole sign-off run on the layout after the functional ECO, then the
+# check that the rebuilt base equals the signed-off one, the proofs of the
+# base's and the ECO's netlists, the masks that changed and the project's own
+# checks on the ECO. signoff-base runs the base's own configuration.
+# Between layouts, signoff-slack times the layout alone in a few minutes.
+.PHONY: signoff signoff-base signoff-slack
+SIGNOFF_ARGS ?=
+
+# The bump feed points follow the routed grid's M9 straps, so they are
+# written again from the routed DEF before each whole run.
+signoff: $(ECO_FINAL_GDS) $(FINAL_GDS) $(SYNTH_NETLIST)
+	python3 scripts/bump_sources.py $(ECO_FINAL_DEF) signoff/pallene_rvs_power.toml
+	@status=0; \
+	$(MAKE) --no-print-directory check-base || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory equiv-final EQUIV_FINAL=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory eco-equiv-final || status=1; \
+	$(MAKE) --no-print-directory eco-masks || status=1; \
+	$(MAKE) --no-print-directory eco-faults eco-netlist-faults || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+signoff-base: $(FINAL_GDS) $(SYNTH_NETLIST)
+	python3 scripts/bump_sources.py $(FINAL_DEF) signoff/pallene_rvs_power.toml
+	signoff run $(BASE_CONFIG) $(SIGNOFF_ARGS)
+
+signoff-slack: $(ECO_FINAL_GDS) $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/slack
+
+
 # ------------------------------------------------------------------
 # Project checks
 # ------------------------------------------------------------------
@@ -302,7 +317,7 @@ CI_NETLIST     := $(RESULTS)/5_scan_stitch.v
 # Sign-off of the sources alone, with its own folder so that a layout run's
 # report is kept.
 .PHONY: ci-signoff ci-equiv ci-early
-ci-signoff:
+ci-signoff: $(ECO_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_SIGNOFF_OUT)
 
 # The last netlist of the CI flow against the RTL, with scan_en held at 0.
@@ -310,7 +325,7 @@ ci-equiv: ci-flow
 	$(MAKE) --no-print-directory equiv-synth EQUIV_NETLIST=$(CI_NETLIST)
 
 ci-early: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early
+	signoff run $(BASE_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early
 
 CI_TARGETS += ci-signoff ci-flow ci-equiv test-equiv ci-early xcheck xcheck-case random-start random-start-case \
               random-start-sim

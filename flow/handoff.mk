@@ -17,9 +17,9 @@ HANDOFF_CHECKS         := $(HANDOFF_DIR)/checks
 # The views are made from the signed-off layout as it stands. Its files are
 # named by absolute path, so that no layout rule of the Makefile matches them
 # and rebuilds the layout on the way.
-HANDOFF_LAYOUT_GDS     ?= $(CURDIR)/build/flow/final.gds
-HANDOFF_LAYOUT_DEF     ?= $(CURDIR)/build/flow/final.def
-HANDOFF_LAYOUT_NETLIST ?= $(CURDIR)/build/flow/final.v
+HANDOFF_LAYOUT_GDS     ?= $(CURDIR)/build/eco/flow/final.gds
+HANDOFF_LAYOUT_DEF     ?= $(CURDIR)/build/eco/flow/final.def
+HANDOFF_LAYOUT_NETLIST ?= $(CURDIR)/build/eco/flow/final.v
 HANDOFF_COMMON         := flow/handoff/load.tcl flow/handoff.mk
 
 HANDOFF_MODES   := func shift

@@ -1142,7 +1142,7 @@ CONE_LIMIT = 4000
 FANOUT_LIMIT = 20000
 PAIR_LIMIT = 200000
 TRIES = 300
-ROUNDS = 50
+ROUNDS = 300
 
 
 def spare_with(masters, names, truth):
