@@ -323,115 +323,6 @@ foreach item $reconnect {
   move_pin $iterm [patch_net [dict get $item net]]
 }
 
-# ------------------------------------------------------------------
-# Slew repair with spare buffers
-# ------------------------------------------------------------------
-
-# A changed net that a far spare stretches past the slew limit takes the
-# free spare BUFx4 nearest the midpoint between its driver and its far
-# loads, and those loads move to the buffer's output. Three rounds, on
-# placement estimates.
-set far_limit    [expr {int(30.0 * $dbu)}]
-set buffer_nets  {}
-set buffer_count 0
-
-# nearest free spare of a kind to a point, taken off the free list
-proc take_spare {kind x y} {
-  global free
-  if {![dict exists $free $kind] || [llength [dict get $free $kind]] == 0} {
-    error "eco_function: no free spare $kind for the slew repair"
-  }
-  set best ""
-  set best_distance 0
-  foreach spare [dict get $free $kind] {
-    lassign [inst_center $spare] spare_x spare_y
-    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $spare
-      set best_distance $distance
-    }
-  }
-  dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
-  return $best
-}
-
-proc slew_violators {} {
-  with_output_to_variable text {report_check_types -max_slew -violators -scene ss}
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return [lsort -unique $pins]
-}
-
-for {set round 1} {$round <= 3} {incr round} {
-  estimate_parasitics -placement
-  set nets {}
-  foreach name [slew_violators] {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      continue
-    }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net ne "NULL" && [dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND CLOCK}} {
-      dict set nets [$net getName] $net
-    }
-  }
-  puts "eco_function: slew round $round, [dict size $nets] changed nets over the limit"
-  if {[dict size $nets] == 0} {
-    break
-  }
-  dict for {name net} $nets {
-    set driver [driver_center $net]
-    if {$driver eq {}} {
-      continue
-    }
-    set far {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      lassign [inst_center [$iterm getInst]] x y
-      if {abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1]) > $far_limit} {
-        lappend far $iterm
-      }
-    }
-    if {[llength $far] == 0} {
-      continue
-    }
-    set x 0
-    set y 0
-    foreach iterm $far {
-      lassign [inst_center [$iterm getInst]] load_x load_y
-      incr x $load_x
-      incr y $load_y
-    }
-    set x [expr {([lindex $driver 0] + $x / [llength $far]) / 2}]
-    set y [expr {([lindex $driver 1] + $y / [llength $far]) / 2}]
-    # a spare BUFx4, or two spare inverters once the buffers are used up
-    if {[llength [dict get $free BUFx4]] > 0} {
-      set stages [list [take_spare BUFx4 $x $y]]
-    } else {
-      set stages [list [take_spare INVx2 $x $y] [take_spare INVx2 $x $y]]
-    }
-    set input $net
-    foreach stage $stages {
-      set output [patch_net "eco_buffer_[incr buffer_count]"]
-      $stage setDoNotTouch 0
-      move_pin [$stage findITerm A] $input
-      move_pin [$stage findITerm Y] $output
-      set input $output
-    }
-    foreach iterm $far {
-      move_pin $iterm $output
-    }
-    set best [lindex $stages 0]
-    dict set buffer_nets $name [list [join [lmap stage $stages {$stage getName}] +] [llength $far]]
-  }
-}
-
 # The tie nets keep their hold.
 dict for {name net} $touched {
   if {[string match spare_*_tie_low $name]} {
@@ -500,11 +391,6 @@ foreach gate $gates {
     [[dict get $assigned $name] getName] [expr {double($distance) / $dbu}]]
 }
 puts $record ""
-puts $record "slew buffers: [dict size $buffer_nets]"
-dict for {name item} $buffer_nets {
-  puts $record [format "  %-40s %-40s %3d loads" $name {*}$item]
-}
-puts $record ""
 puts $record "nets routed again: [dict size $touched]"
 foreach name [lsort [dict keys $touched]] {
   puts $record "  $name"
@@ -539,8 +425,7 @@ foreach corner {ss ff} {
   read_spef -corner $corner $results/10_eco_function.spef
 }
 report_stage_summary eco_function [list router_violations [count_markers $reports/eco_function_drc.rpt] \
-  nets_routed_again [dict size $touched] spares_used [expr {[llength $gates] + $buffer_count}] \
-  slew_buffers $buffer_count]
+  nets_routed_again [dict size $touched] spares_used [llength $gates]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_function_limits.rpt
 
 # worst paths through the patch's gates
