@@ -67,12 +67,16 @@ def main():
     bench["inc"] = [moved(path, prefix) for path in bench.get("inc", [])]
     bench["data"] = [moved(path, prefix) for path in bench.get("data", [])]
 
-    # The testbench opens its directed file from the project's root, so
-    # every run is pointed at the copy's file.
+    # The testbench opens its directed file from the project's root, so the
+    # runs that read it are pointed at the copy's file.
     directed = out / "tests" / "cases" / "directed.hex"
     if not directed.is_file():
         fail(f"no directed file {directed}")
-    bench["plusargs"] = [f"{plusargs} +cases={directed.as_posix()}" for plusargs in bench["plusargs"]]
+    readers = {"+test=directed", "+test=backpressure"}
+    bench["plusargs"] = [f"{plusargs} +cases={directed.as_posix()}" if plusargs.split()[0] in readers
+                         else plusargs for plusargs in bench["plusargs"]]
+    if sum("+cases=" in plusargs for plusargs in bench["plusargs"]) != len(readers):
+        fail("the design file lacks a directed or backpressure run")
     if "model" in design:
         design["model"] = moved(design["model"], prefix)
     pathlib.Path(options.design).write_text(json.dumps(design, indent=2) + "\n")
