@@ -314,7 +314,15 @@ foreach gate $gates {
   }
 }
 
+# The scan pins keep their chain nets. Scan is held off in function, so the
+# patch may list them with a net of its own, but moving them would cut a
+# chain.
+set scan_pins_kept {}
 foreach item $reconnect {
+  if {[dict get $item pin] in {SI SE}} {
+    lappend scan_pins_kept "[dict get $item instance]/[dict get $item pin]"
+    continue
+  }
   set inst  [find_inst [dict get $item instance]]
   set iterm [$inst findITerm [dict get $item pin]]
   if {$iterm eq "NULL"} {
@@ -390,6 +398,8 @@ foreach gate $gates {
   puts $record [format "%-28s %-22s %-40s %10.1f" $name [[[dict get $assigned $name] getMaster] getName] \
     [[dict get $assigned $name] getName] [expr {double($distance) / $dbu}]]
 }
+puts $record ""
+puts $record "scan pins kept on their chains: [llength $scan_pins_kept] $scan_pins_kept"
 puts $record ""
 puts $record "nets routed again: [dict size $touched]"
 foreach name [lsort [dict keys $touched]] {
