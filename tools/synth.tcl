@@ -37,7 +37,7 @@ flow_source $platform/setRC.tcl
 
 # Flops only where a scan twin exists (DFFHQNx1 to x3 for SDFHx1 to x3), no
 # latches, and no scan flop or clock gate that the RTL does not place.
-set dont_use {
+set_dont_use {
   *x1p*_ASAP7*
   *xp*_ASAP7*
   SDF*
@@ -49,28 +49,11 @@ set dont_use {
   DLL*
 }
 
-# The spare run of an ECO maps all combinational logic onto the masters of
-# a spare group, so that its gates can be placed on spares. Flops, tie cells
-# and macros stay as they are.
-if {[info exists ::env(SYNTH_SPARES)] && $::env(SYNTH_SPARES) ne ""} {
-  foreach cell [get_lib_cells *] {
-    set name [get_name $cell]
-    if {$name in $::env(SYNTH_SPARES)} {
-      continue
-    }
-    if {[regexp {^(DFFHQN|TIE|fakeram7_)} $name]} {
-      continue
-    }
-    lappend dont_use $name
-  }
-}
-set_dont_use $dont_use
-
 # ------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------
 
-set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 8}]
+set_thread_count 8
 
 read_rtl -top pallene_rvs -parameter LANES=$lanes {*}$sources
 

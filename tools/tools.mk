@@ -37,12 +37,12 @@ SYNTH_NETLIST = $(SYNTH_DIR)/pallene_rvs.v
 # output is the same at any thread count
 SYNTH_THREADS ?= 8
 
-# $(call synthesize,folder,lanes[,sources[,environment]])
+# $(call synthesize,folder,lanes[,sources[,environment[,script]]])
 define synthesize
 	@mkdir -p $(1)
 	SYNTH_OUT=$(1) LANES=$(2) RTL_FILES="$(if $(3),$(3),$(RTL_FILES))" SYNTH_SDC=$(SDC_FUNC) \
 	  SYNTH_THREADS=$(SYNTH_THREADS) $(4) \
-	  gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -n 20 $(1)/synth.log; exit 1; }
+	  gatesyn $(if $(5),$(5),tools/synth.tcl) > $(1)/synth.log 2>&1 || { tail -n 20 $(1)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(1)/synth.log || true
 	@cat $(1)/summary.txt
 endef
@@ -88,8 +88,8 @@ $(ECO_DIR)/rtl.sha256: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(ECO_RTL_FILES) | sed 's|  .*/|  |' | cmp -s - $@ || sha256sum $(ECO_RTL_FILES) | sed 's|  .*/|  |' > $@
 
-$(ECO_REFERENCE): $(ECO_DIR)/rtl.sha256 $(SDC_FUNC) tools/synth.tcl
-	$(call synthesize,$(ECO_SYNTH_DIR),$(LANES),$(ECO_RTL_FILES))
+$(ECO_REFERENCE): $(ECO_DIR)/rtl.sha256 $(SDC_FUNC) tools/eco_synth.tcl
+	$(call synthesize,$(ECO_SYNTH_DIR),$(LANES),$(ECO_RTL_FILES),,tools/eco_synth.tcl)
 
 # the spare masters, rewritten only when they change
 $(ECO_SPARE_DIR)/spares.txt: FORCE
@@ -97,8 +97,8 @@ $(ECO_SPARE_DIR)/spares.txt: FORCE
 	@[ -n "$(ECO_SPARES)" ] || { echo "eco: no spare masters in $(ECO_SETTINGS)"; exit 1; }
 	@echo $(ECO_SPARES) | cmp -s - $@ || echo $(ECO_SPARES) > $@
 
-$(ECO_SPARE_NETLIST): $(ECO_DIR)/rtl.sha256 $(SDC_FUNC) tools/synth.tcl $(ECO_SPARE_DIR)/spares.txt
-	$(call synthesize,$(ECO_SPARE_DIR),$(LANES),$(ECO_RTL_FILES),SYNTH_SPARES="$(ECO_SPARES)")
+$(ECO_SPARE_NETLIST): $(ECO_DIR)/rtl.sha256 $(SDC_FUNC) tools/eco_synth.tcl $(ECO_SPARE_DIR)/spares.txt
+	$(call synthesize,$(ECO_SPARE_DIR),$(LANES),$(ECO_RTL_FILES),SYNTH_SPARES="$(ECO_SPARES)",tools/eco_synth.tcl)
 
 .PHONY: eco-synth
 eco-synth: $(ECO_REFERENCE) $(ECO_SPARE_NETLIST)
