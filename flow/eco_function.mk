@@ -17,7 +17,7 @@ ECO_LOGS       := $(ECO_DIR)/flow/logs
 ECO_FINAL_DEF  := $(ECO_DIR)/flow/final.def
 ECO_FINAL_V    := $(ECO_DIR)/flow/final.v
 ECO_FINAL_GDS  := $(ECO_DIR)/flow/final.gds
-ECO_PICTURE    := runs/pallene_rvs_eco.png
+ECO_PICTURE    := $(ROUTED_PICTURE)
 
 # ------------------------------------------------------------------
 # Patched sources
