@@ -184,7 +184,8 @@ eco-netlist-faults: $(ECO_RESULTS)/10_eco_function.odb
 	  python3 scripts/eco_netlist_fault.py --netlist $(ECO_FINAL_V) --instance $$spare --fault $$fault \
 	    --out $(ECO_FAULT_DIR)/netlist_$$fault/faulted.v || exit 1; \
 	  python3 scripts/scan_setup.py --netlist $(ECO_FAULT_DIR)/netlist_$$fault/faulted.v $(CHECK_LEF_ARGS) \
-	    --models $(CHECK_PLATFORM)/verilog/stdcell --out $(ECO_FAULT_DIR)/netlist_$$fault/views \
+	    --models $(CHECK_PLATFORM)/verilog/stdcell --macro-model $(ECO_SRC)/tb/models/fakeram7_64x256.sv \
+	    --macro-model $(ECO_SRC)/tb/models/fakeram7_128x64.sv --out $(ECO_FAULT_DIR)/netlist_$$fault/views \
 	    > $(ECO_FAULT_DIR)/netlist_$$fault/setup.log 2>&1 \
 	    || { cat $(ECO_FAULT_DIR)/netlist_$$fault/setup.log; exit 1; }; \
 	done
