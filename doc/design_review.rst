@@ -196,6 +196,34 @@ its severity, the fix taken and the test or run that covers it. Testbench runs a
      - None. Memory contents are undefined after scan, as the
        specification (section 4.1) and the integration notes state.
      - by reasoning only
+   * - DR-21
+     - The TIE flag needs rank 1's window test, which is known only in the
+       cycle of rank 1's velocity step, four cycles after rank 0's word has
+       been written to the queue. Rank 0's word would carry a flag that is
+       not yet known.
+     - high
+     - Both words enter the queue after rank 1's window test, from a copy
+       of the word register one cycle late.
+     - +test=directed (tie frame, ties in the first and last pixel),
+       +test=backpressure (tie frame held between its two words), and the
+       planted compare faults
+   * - DR-22
+     - Written in the cycle of the window test, rank 0's flag runs from the
+       end of the velocity window compare, 140 um from the queue macro,
+       whose clock is about 110 ps early: -124 ps at SS after the ECO.
+     - high
+     - The scores and rank 0's valid bit are compared into a register as
+       rank 1's word is loaded, and rank 1's registered valid bit completes
+       the flag.
+     - ECO stage timing and the whole run on the ECO layout
+   * - DR-23
+     - The queue copy needs 63 flops, and the spare plan holds 72, one a
+       group, spread over the die. Most of the copy's flops lie far from the
+       target solver, and their nets exceed the slew limit.
+     - medium
+     - None in this release. A slew repair with spare buffers did not
+       converge. The pins stand in signoff/pending.
+     - sign-off electrical check (open)
 
 2. Figures that hold
 ====================

@@ -6,12 +6,16 @@ Pallene-RVS Hand-off Views
 ========
 
 The block is handed to chip integration as the views below. ``make handoff``
-writes them into build/handoff from the signed-off layout (final.def,
-final.gds and final.v of the layout flow), and reads each back before the
+writes them into build/handoff from the release layout (final.def,
+final.gds and final.v of the functional ECO on the base), and reads each back before the
 target passes (section 6). The layout files are taken as they stand, and the
 target never rebuilds them. The timing models and the constraints are written
 for the func and shift modes, each at SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
-The sizes are those of run R15 (section 7).
+The sizes are those of run R15 (section 7). The views of release 1.2 were
+written from the ECO layout and read back, and every read-back check passed,
+but the figures below were not taken again from them and remain those of
+release 1.1 (run R15). The LEF of release 1.2 equals the LEF written from
+the base layout byte for byte.
 
 .. table:: Table 1. Hand-off views
 

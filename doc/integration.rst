@@ -6,7 +6,7 @@ Pallene-RVS Integration Notes
 ========
 
 Pallene-RVS is delivered as one flat ASAP7 hard macro, ``pallene_rvs``. It
-holds about 71,000 cells and seven SRAM macros on a die of 238.140 x 159.570 um,
+holds about 75,000 cells and seven SRAM macros on a die of 238.140 x 159.570 um,
 3:2 wide, and runs clk_core at 1.125 GHz (889 ps) at SS (0.63 V, 100 C). The
 function, the floorplan and the targets are given in the Pallene-RVS
 Specification, the ports and registers in the Pallene-RVS Interface, and the
@@ -272,16 +272,17 @@ internal reset directly, so the tester controls the resets during scan.
 6. Scan and test
 ================
 
-The block has full scan with 17 chains and 13,432 scan flops, on scan_in and
-scan_out bits of the same index. The chains of run R15 are given below.
+The block has full scan with 17 chains and 13,504 scan flops, the 72 spare
+flops among them, on scan_in and scan_out bits of the same index. The chains
+of the base layout (run R18), which the ECO keeps, are given below.
 
 .. table:: Table 10. Scan chains
 
    =======  ========  =====  ================
    Chains   Clock     Flops  scan_out
    =======  ========  =====  ================
-   0 - 9    clk_core  811    scan_in inverted
-   10 - 15  clk_core  810    scan_in
+   0 - 1    clk_core  816    scan_in
+   2 - 15   clk_core  815    scan_in inverted
    16       clk_apb   462    scan_in
    =======  ========  =====  ================
 
@@ -371,10 +372,34 @@ within the block's 3% share by 2.01 points on VDD and 1.52 points on VSS. The
 drop, like the timing through the SRAM macros, rests on their typical-only
 models and is an estimate.
 
-10. Open items
+10. Release 1.2
+===============
+
+Release 1.2 changes the block by its metal masks alone. Every front-end
+layer, V7, M8, V8 and M9 are those of the base layout (run R18), and M1 to M7
+with V1 to V6 change (Pallene-RVS Release 1.2 Record, section 3). A chip that
+has taped out the base takes new masks for those layers only.
+
+The LEF written from the release 1.2 layout equals the base's byte for byte,
+so the outline, the pins, their layers and shapes, and the blockages are
+unchanged, and the floorplan of the chip needs no change. The netlist, the
+SPEF, the Liberty models and the constraints were written again from the ECO
+layout, and the chip must take all of them again: the patch adds logic behind
+the egress data, rewires 69 base pins and routes 327 nets again, which moves
+the models' arcs on the egress and queue paths. The egress word gains the TIE
+flag in bit 62, and rank 0's word now leaves four cycles later than in release
+1.1 (Pallene-RVS Interface, section 4), so a chip-level testbench that expects
+a fixed egress latency needs the new figure. The ID register reads
+0x52560002.
+
+The base carries 72 groups of spare cells (Pallene-RVS Specification,
+section 9.4). After this change 994 spares are left, but only 8 of the 72
+spare flops.
+
+11. Open items
 ==============
 
-The following items are open after run R15.
+The following items are open after run R19.
 
 1. The APB scan chain (462 flops) is not balanced with the core chains, because
    balancing them would mix clock domains in a chain.
@@ -382,10 +407,20 @@ The following items are open after run R15.
    estimates, covered by a 10% derate.
 3. The GDS holds the SRAM macros as empty cells, which the chip's GDS merge must
    supply (section 7).
-4. Three lane flops (weight copies) drive 16 sinks after routing, the
-   specification's limit itself, and seven more drive 15.
-5. Hold at FF is +7.4 ps, which leaves 1.4 ps above the 6 ps that the block
-   keeps for chip-level timing.
+4. Three lane flops (weight copies, config_weight_low_q of lanes 1, 2 and 3)
+   drive 16 sinks after routing, the specification's limit itself. Each has
+   8 readers in the RTL, but synthesis ties the bit to two pins of some of
+   its AO32 and AO332 cells, which gives 15 pins in the synthesized netlist,
+   and the scan-in pin of the next flop adds one at stitching. The rule that
+   replicates a flop above 15 synthesized sinks leaves no room for that
+   scan-in pin. The count holds through layout, so the cause is synthesis and
+   the rule, not the layout. It was recorded and not changed, since a fix in
+   the RTL would change the frozen base.
+5. The ECO layout has 76 pins over the 320 ps slew limit at SS, on the nets
+   of the spare flops that carry the queue copy (Pallene-RVS Release 1.2
+   Record, section 2). Setup and hold are met with these slews, but the
+   delays there rest on slews outside the Liberty tables' limit, and the
+   release is not signed off.
 6. The hand-off SPEF, and so the timing models, read hold at FF 0.9 ps higher
    and setup at SS 1.3 ps higher than sign-off's own extraction of the same
    layout (+8.3 ps and +28.3 ps against +7.4 ps and +27.0 ps, run R15). The
@@ -393,4 +428,6 @@ The following items are open after run R15.
    about 1 ps optimistic, inside the 6 ps of hold that the block keeps.
 7. The SRAM macros are clocked in every scan shift cycle, since their clock
    gates open with scan_en, so their contents are undefined after scan
-   (section 6).
+   (section 6). Shift at 100 MHz draws about 10.6 mW at TT by estimate
+   (Pallene-RVS Specification, section 4.1).
+8. Only 8 of the 72 spare flops are left after the release 1.2 change.

@@ -138,8 +138,17 @@ The fields of a word are given below.
    [59:56]   frame tag
    [61:60]   u of the winner: 00 for 0, 01 for +1, 11 for -1, 00 without
              a winner
-   [63:62]   zero
+   [62]      TIE: 1 in both words of a pixel whose two words are both valid
+             and carry equal scores, 0 otherwise
+   [63]      zero
    ========  ===============================================================
+
+TIE tells the point-cloud packer that the two winners of the pixel were told
+apart by the lower pairing index alone, since equal scores go to the lower
+index. A pixel with fewer than two valid words has TIE = 0 in both words,
+even where an invalid word's score field equals the other's. TIE is new in
+release 1.2. Both words of a pixel enter the queue in two consecutive cycles
+after the window test of rank 1, so that the flag can be written in both.
 
 The port follows the AXI4-Stream master rules. Once TVALID is high it stays
 high, with TDATA and TLAST unchanged, until a transfer. The only exception is a
@@ -183,7 +192,7 @@ outside the map (0x014 to 0x01C, and 0x054 to 0xFFC).
    ======  ===========  ============  ===========  ===================================
    Offset  Name         Access        Reset        Fields
    ======  ===========  ============  ===========  ===================================
-   0x000   ID           RO            0x52560001   [31:0] constant
+   0x000   ID           RO            0x52560002   [31:0] constant
    0x004   CTRL         RW            0            [0] ENABLE
    0x008   COMMIT       WO, reads 0                [0] COMMIT, [1] CLEAR_FLAGS
    0x00C   STATUS       RO            0            [0] BUSY, [1] CORE_ENABLE

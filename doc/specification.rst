@@ -2,9 +2,10 @@
 Pallene-RVS Specification
 =========================
 
-Release 1.1. The block of this release is the layout of run R15 (commit
-04040e4), signed off by the sign-off command with its release bars (run R16).
-Release 1.0 was the layout of run R10 (commit 04732d0).
+Release 1.2. The block of this release is the base layout of run R18 (commit
+204e2c4), which carries spare cells, with the change of function of section 16
+built from those spares by a metal-only ECO. Release 1.1 was the layout of run
+R15 (commit 04040e4) and release 1.0 the layout of run R10 (commit 04732d0).
 
 1. Design
 =========
@@ -14,7 +15,7 @@ receives the FFT peaks of three chirp slopes (A, B and C), tests each pairing of
 a slope-A peak with a slope-B peak against the slope-C peaks, keeps the two best
 pairings and reports their range and velocity. It serves the 64 receive channels
 of the chip. The block is one flat ASAP7 hard macro, ``pallene_rvs``, of about
-71,000 placed cells and seven SRAM macros, closed at 1.125 GHz (889 ps) at SS.
+75,000 placed cells and seven SRAM macros, closed at 1.125 GHz (889 ps) at SS.
 
 Data flows from west to east. Each of the three ingress ports packs a pixel's
 peaks into one 256-bit word of its slope's current bank. When all three slopes
@@ -140,6 +141,14 @@ Among the accepted pairings of a pixel, the lowest score is rank 0 and the next
 lowest is rank 1. Equal scores go to the lower pairing index n = 8a + b, where a
 is the A slot and b the B slot. A rank without an accepted pairing is reported
 with valid = 0, range 0, velocity 0, score 0xFFFF and u code 00.
+
+From release 1.2 both words of a pixel carry a TIE flag. It is 1 when both
+winners are valid (section 2.6) and their scores are equal, and 0 otherwise,
+also for a pixel with fewer than two valid winners. The point-cloud packer is
+then told that the winner was chosen by the lower pairing index alone. Two
+valid winners can both score 0xFFFF, because the weighted mismatch and the sum
+saturate (section 2.4) while a distance window of 32,768 or more accepts every
+distance.
 
 2.6 Conversion
 --------------
@@ -288,7 +297,34 @@ broadcast and the lane stages load only for a pairing that exists (section 8). I
 open, the macro gates included, so the macros are clocked in every shift
 cycle and may be written with the values that the chains shift past their
 inputs. With test_mode = 1 and scan_en = 0 (capture) the gates follow their
-functional enables.
+functional enables, so a capture cycle is a real access of any macro whose
+enable the shifted state decodes as set: a write of shifted data, or a read of
+undefined contents into the loader or egress registers, which the pattern
+generator must take as unknown.
+
+The shift power was estimated with the layout tool's power report on the
+release 1.1 layout (run R15), TT libraries, both clocks at 100 MHz, scan_en and
+test_mode at 1 and a toggle rate of 0.5 per cycle on every net. The estimate
+rests on the macros' typical-only views.
+
+.. table:: Table 9. Power in scan shift at 100 MHz, TT (estimate)
+
+   ===============================  =========  =============================================
+   Part                             mW         Source
+   ===============================  =========  =============================================
+   flops                            3.32       power report
+   clock tree and gates             0.97       power report
+   combinational logic              3.40       power report, 0.5 toggles per cycle
+   SRAM macros, 7                   2.91       power report (clock pin and enables)
+   total                            10.60
+   SRAM address and data pins       about 1.1  Liberty pin energy that the report leaves out
+   ===============================  =========  =============================================
+
+Each macro's clock pin costs 2.69 pJ per cycle in its Liberty view whether or
+not it is accessed, 0.27 mW at 100 MHz, and with random shift data a bank is
+enabled in 7/16 of the cycles and the queue in about 3/4. Where the
+specification's macro estimates are taken as energy per access at 1.125 GHz
+instead, the seven macros draw 0.95 mW in shift.
 
 4.2 Resets
 ----------
@@ -313,7 +349,7 @@ therefore finds the handshake idle.
 From the third rising edge after the pin falls until the pin rises, the ports
 of the domain in reset accept nothing. Their values are given below.
 
-.. table:: Table 9. Ports while a domain is in reset
+.. table:: Table 10. Ports while a domain is in reset
 
    ======  =================================================================
    Domain  Ports
@@ -325,7 +361,7 @@ of the domain in reset accept nothing. Their values are given below.
 Traffic may start as soon as TREADY or PREADY returns to 1. A reset of one
 domain alone has the outcomes below.
 
-.. table:: Table 10. Outcome of each reset
+.. table:: Table 11. Outcome of each reset
 
    ===========  ================================================================
    Reset        Outcome
@@ -432,7 +468,7 @@ The seven macros are the kit's fakeram7 views. Each has one read-write port, a
 218 ps access time, a typical timing view only and all pins on one vertical edge
 on M4.
 
-.. table:: Table 11. SRAM macros
+.. table:: Table 12. SRAM macros
 
    ===============  =====  ===============  =========================================
    Macro            Count  Size (um)        Use
@@ -445,7 +481,7 @@ on M4.
 The macro area is 9,698 um2. A bank word holds one pixel of one slope, laid out
 as below.
 
-.. table:: Table 12. Bank word
+.. table:: Table 13. Bank word
 
    ===============  ==========================================================
    Bits             Content
@@ -469,7 +505,7 @@ or written. The access counts are given below for a frame of 64 pixels. A
 frame that closes early is padded to 64 words, and each padding word is a
 write.
 
-.. table:: Table 13. Access counts per frame
+.. table:: Table 14. Access counts per frame
 
    ===============  ======  =====  ==============================================
    Macro            Writes  Reads  Clock edges
@@ -487,7 +523,7 @@ both, written from their Liberty pins.
 The pipeline is cut by delay rather than by function. The table below gives
 the cut, counted from the bank read of a pixel's first pairing.
 
-.. table:: Table 14. Pipeline from bank read to score
+.. table:: Table 15. Pipeline from bank read to score
 
    =====  =========  ========  ===========================================================
    Cycle  Unit       Stage     Work
@@ -540,7 +576,7 @@ every stage lies in the band. In lane trial R01 the five stages were placed at
 742 to 787 ps at SS. The lane stages and their capture registers are given in
 the table below.
 
-.. table:: Table 15. Lane stages and capture registers
+.. table:: Table 16. Lane stages and capture registers
 
    =====  ========  ==============  =================
    Cycle  Stage     Captured at     Capture registers
@@ -572,7 +608,7 @@ operands behind a closed gate are never read. At the workload of the
 sustained testbench run, a lane holds an existing pairing in about 37% of the
 cycles.
 
-.. table:: Table 16. Clock gates of the operand registers
+.. table:: Table 17. Clock gates of the operand registers
 
    ==============================  ==========================  ============================
    Registers                       Gate                        Enable
@@ -618,7 +654,7 @@ builds these dimensions as given and no longer sizes the core from the
 netlist. The RTL changes after the freeze brought the scan-replaced cells to
 10,201.9 um2 (commit 04732d0), which starts the frozen core at 53.6%.
 
-.. table:: Table 17. Outline
+.. table:: Table 18. Outline
 
    ======================  =================================================
    Item                    Value
@@ -637,7 +673,7 @@ netlist. The RTL changes after the freeze brought the scan-replaced cells to
 The floorplan follows the data flow. The regions from west to east are given
 below, with approximate widths.
 
-.. table:: Table 18. Floorplan regions from west to east
+.. table:: Table 19. Floorplan regions from west to east
 
    ==================================  ==========  ===============================================
    Region                              Width (um)  Content
@@ -674,14 +710,15 @@ register centroid.
 ---------------
 
 The scan chains are stitched after the first global placement. The block has
-13,415 scan flops in the chains below. The 36 synchronizer flops are left out.
+13,504 scan flops in the chains below, the 72 spare flops among them. The 36
+synchronizer flops are left out.
 
-.. table:: Table 19. Scan chains
+.. table:: Table 20. Scan chains
 
    ======  ========  ================
    Chains  Clock     Flops per chain
    ======  ========  ================
-   0-15    clk_core  809 or 810
+   0-15    clk_core  815 or 816
    16      clk_apb   462
    ======  ========  ================
 
@@ -689,6 +726,75 @@ The chains are balanced within one flop inside each clock domain. The APB chain
 is shorter than the core chains and cannot be balanced with them without mixing
 clock domains in a chain, which would need lockup latches. The specification's
 balance across all 17 chains is therefore not met and is an open item.
+
+9.4 Spare cells
+---------------
+
+The layout carries groups of spare cells, so that a change of function after
+tape-out can be built by a change of the metal masks alone. The changes that a
+block of this kind meets are small: a status or flag bit, a compare, an enable
+term or a mux select, a decode of an address or state, a polarity fix and, now
+and then, a register stage. Each group is sized for one such change.
+
+.. table:: Table 21. Spare cell group
+
+   ==============  =====  ========================================================
+   Cell            Count  Use
+   ==============  =====  ========================================================
+   INVx2           2      polarity, and a small buffer
+   NAND2x1         2      any two-input function, with the inverters
+   NOR2x1          2      any two-input function, with the inverters
+   NAND3x1         1      three-input decode of an address or state
+   NOR3x1          1      three-input decode of an address or state
+   AOI21x1         1      an enable or hold term ahead of a register
+   OAI21x1         1      an enable or hold term ahead of a register
+   AOI22x1         1      2:1 select with its select decoded, inverted output
+   AO22x1          1      2:1 select with its select decoded (the kit has no mux cell)
+   XOR2x1          1      compare, parity or polarity of a flag
+   XNOR2x1         1      compare, parity or polarity of a flag
+   BUFx4           1      a long new net, or a slow one
+   SDFHx1          1      one state bit or pipeline stage
+   TIELOx1         1      ties the group's inputs low
+   ==============  =====  ========================================================
+
+The gates are LVT, the flavour that most of the design's fast paths use. Their
+inputs are tied to the group's tie cell and their outputs are open. The gates
+and the tie cell are marked dont_touch, so that no repair resizes, moves or
+removes them. The flop is left free, because the clock tree builder must
+connect it. It sits on the ungated core clock tree and in a scan chain, with
+its D input tied low. A used spare flop is then clocked and tested without any
+change to the tree or to the chains, and its new D input needs only metal. It
+has no clock gate, so a register that must hold takes an enable term from the
+group's AOI21, OAI21 or AO22. The 72 spare flops cost their share of the clock
+power (section 12).
+
+The groups are spread by region in proportion to the region's registers, one
+group for every 250 registers in the lane and broadcast datapath and for every
+150 in the control regions, where most changes are expected.
+
+.. table:: Table 22. Spare groups by region
+
+   =================================  =========  ======  ================
+   Region (registers)                 Registers  Groups  Spacing (um)
+   =================================  =========  ======  ================
+   lane 0                             1,776      8       27.0
+   lane 1                             1,760      8       26.7
+   lane 2                             1,765      8       26.5
+   lane 3                             1,760      8       21.4
+   broadcast                          1,827      8       32.0
+   selector, solver and egress        1,157      8       18.5
+   ingress, loader and frame control  2,702      19      20.4
+   APB and configuration              721        5       38.5
+   total                                         72
+   =================================  =========  ======  ================
+
+The 72 groups hold 1,152 spare cells and 72 tie cells, 1.6% of the 74,415
+placed cells of the base layout. A flow step after global placement finds each
+region's registers by name, clusters them into the region's group count, and
+places each group at a cluster's centre, where the region's logic actually
+lies. The spacing is the mean distance from a group to the nearest other group
+of its region. Detailed placement then legalizes the groups with the rest. The
+spare flops join the scan chains, which now hold 13,504 flops (section 9.3).
 
 10. Clocking
 ============
@@ -728,7 +834,7 @@ with 27 ps setup uncertainty, 24 ps setup and 73 ps clock-to-Q of the scan flop
 (SDFHx1), 8 ps for clock variation and a 5% derate. The port and memory paths
 have the budgets below.
 
-.. table:: Table 20. Path budgets
+.. table:: Table 23. Path budgets
 
    ============================  ====================================  ==========  ===========
    Path                          Period less delays                    Left (ps)   Derated (ps)
@@ -768,7 +874,7 @@ clock edge at the clock pin. These models exist for the typical corner only, so
 the measured figures are also estimates. The clock gates of sections 7 and 8
 make up the difference between the two releases (Power Record, section 3).
 
-.. table:: Table 21. Power at TT
+.. table:: Table 24. Power at TT
 
    =========================  ==============  =========  =========
    Part                       Estimate (mW)   1.0 (mW)   1.1 (mW)
@@ -792,7 +898,7 @@ from the modelled bumps. This is the block's whole share of the drop.
 The specification's limits are listed below. No limit is relaxed, and every
 timing exception carries a written reason.
 
-.. table:: Table 22. Targets
+.. table:: Table 25. Targets
 
    ==============================  ========================================================
    Target                          Limit
@@ -820,6 +926,7 @@ timing exception carries a written reason.
    layers                          signals on M1 to M7, M8 and M9 for power
    outline                         3:2, 54% starting utilization, frozen with the RTL
    placed cells                    at most 100,000
+   spare cells                     1% to 2% of the placed cells, on the frozen outline
    ==============================  ========================================================
 
 The sign-off command judges timing in both modes, the drop, the layout and the
@@ -839,20 +946,27 @@ against the model. AXI4-Stream protocol assertions watch the three ingress ports
 and the egress port in every run. There are at most 12 runs, which together take
 under 40 s. They are listed below.
 
-.. table:: Table 23. Testbench runs
+.. table:: Table 26. Testbench runs
 
    ======================  ==================================================================
    Plusargs                Covers
    ======================  ==================================================================
    +test=directed          arithmetic corner cases: negative coefficients, coefficients above
                            1 and at -2^17, bins at 0 and 4095.9375, u = -1 and +1, and the
-                           tie order with an integer K_B
+                           tie order with an integer K_B; from release 1.2 a frame of TIE
+                           cases: equal valid scores in the first and last pixel, valid
+                           scores that differ in exactly one bit for each of the 16 bits,
+                           equal scores with either or both ranks outside the range window,
+                           a valid 0xFFFF beside no winner, an invalid 0xFFFF and a valid
+                           0xFFFF, and no winner
    +test=back_to_back      full frames of back-to-back 8-peak pixels with distinct peaks in
                            every pixel
    +test=workload          sustained traffic over at least 4 frames in steady state, printing
                            FIGURE cycles_per_pixel, and the activity for power
    +test=backpressure      egress TREADY toggling every cycle, then low for 10,000 cycles and
-                           released
+                           released; from release 1.2 the TIE frame four times, with
+                           TREADY toggling and then low for 5,000 cycles between the two
+                           words of a tied pixel
    +test=commit            commits in mid-traffic and during a backlog of back-to-back frames,
                            with COMMIT, register and STATUS accesses across the load
    +test=apb_reset_commit  an APB reset in each cycle of the commit handshake, and around the
@@ -885,12 +999,12 @@ and in the four-state simulator, and +test=xcheck from an unknown start.
 The sign-off command runs the testbench on the RTL and on the netlists and
 appends +period_ns=0.889.
 
-The clock gates have a testbench of their own, outside the locked testbench.
+The clock gates have a testbench of their own, beside the top-level testbench.
 It drives four frames, two commits and egress back-pressure, and counts the
 rising edges at every clock gate of sections 7 and 8 against the counts given
-there: each macro's accesses (Table 13), three edges per commit load at each
+there: each macro's accesses (Table 14), three edges per commit load at each
 configuration copy gate, and one edge per existing pairing at each operand
-gate (Table 16). It then resets the core for exactly one cycle (with test_mode
+gate (Table 17). It then resets the core for exactly one cycle (with test_mode
 at 1, so that the pin drives the internal reset) while each lane in turn holds
 an existing pairing, and expects no operand gate to pass an edge and no egress
 word before the next commit. A gate enable held at 1 and a stage valid bit
@@ -905,7 +1019,7 @@ The RTL is frozen together with the outline of section 9.1. A later change of
 the RTL needs a reason from a report, a review or a failing test. The changes
 made after the freeze are listed in the table below.
 
-.. table:: Table 24. RTL changes after the freeze
+.. table:: Table 27. RTL changes after the freeze
 
    =================================  ==============================================
    Change                             Reason
@@ -930,4 +1044,51 @@ made after the freeze are listed in the table below.
    existing pairing (section 8)       pairing that exists in 36.5% of the cycles,
                                       and pred_key_q alone spent 1.9 mW on edges
                                       without new data (run R10)
+   TIE flag in egress bit 62 and ID   Release 1.2's change of function, by the ECO
+   0x52560002, as a patch of a copy   of section 16; the frozen RTL builds the base
+   of the sources (section 16)        layout of run R18
    =================================  ==============================================
+
+16. Release 1.2 by metal-only ECO
+=================================
+
+Release 1.2 adds the TIE flag of section 2.5 in egress bit 62 and reads the ID
+register as 0x52560002. The frozen RTL and the layout flow stay as they were,
+so that the flow rebuilds the base layout of run R18 byte for byte. The change
+is a patch of the RTL, the reference model, the testbench and its directed
+file, kept with the sources and applied by make to a copy. A layout stage then
+builds the change from the base's spare cells (section 9.4) on the base's
+routed database.
+
+Rank 1's window test is known only in the cycle of its velocity step, after
+rank 0's word has been formed, so rank 0's word cannot carry the flag when it
+is first loaded. The patched target solver therefore feeds the result queue
+from a copy of the word register one cycle late. The scores of the two winners
+and rank 0's valid bit are compared as rank 1's word is loaded, into a register
+of its own, and rank 1's registered valid bit completes the flag as rank 0's
+word enters the queue. Rank 1's word follows in the next cycle with the flag.
+The egress order, the two writes a pixel and the credits are unchanged. Rank
+0's word enters the queue four cycles later than in release 1.1, and rank 1's
+one cycle later.
+
+Three earlier forms were built and timed on the base (Release 1.2 Record).
+Writing rank 0's word in the cycle of rank 1's window test,
+with a combinational write strobe, missed setup by 318 ps in the egress
+counters; with a registered strobe it missed by 124 ps on the path from the
+window test into the queue macro, whose clock runs about 110 ps ahead; and
+the queue copy with the compare on the copied words missed by 258 ps. The
+form above meets setup, but its 63-bit copy takes 63 of the 72 spare flops,
+most of them far from the target solver, and 76 pins on their nets exceed the
+slew limit (section 13, an open item).
+
+The ECO stage takes the gates of the change from a synthesis of the patched
+RTL restricted to the spare masters. It finds the changed endpoints by random
+simulation of the base's routed netlist against the new netlist, and cuts each
+new function at nets that are proved equal to base nets. Each gate takes the
+nearest free spare of its master to the mean of its loads and of the driver of
+its most critical input. The stage rewires the spares' inputs off their tie
+cells and the changed pins, routes only the nets whose pins changed, and fails
+if any base cell is added, removed, moved or resized. The sign-off command's
+frozen check then holds the ECO layout to the base's cells and places, clock
+tree, ports, pins and outline, and to unchanged M8 and M9.
+

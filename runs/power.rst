@@ -82,7 +82,7 @@ layouts of the same function.
 Section 2 also showed about 1.9 mW spent by pred_key_q alone on edges without
 new data, more than the 0.5 mW bar for a change. The data registers of each
 lane stage and the broadcast's per-lane operand registers now load only for a
-pairing that exists (Pallene-RVS Specification, section 8, Table 16). The
+pairing that exists (Pallene-RVS Specification, section 8, Table 17). The
 stage registers are now clocked in about 37% of the cycles, and the logic
 behind them holds still in the others. Flops fell by 6.76 mW, the clock tree
 by 1.38 mW and the combinational logic with its buffers by 7.42 mW. This

@@ -27,6 +27,10 @@ FF. A dash marks a figure that the run did not produce.
    R14   47ff2a3  whole sign-off           +27.0       0       +7.4         0         0      72,960   56.6%   Power
    R15   04040e4  whole sign-off, clean    +27.0       0       +7.4         0         0      72,960   56.6%   Release 1.1
    R16   04040e4  release bars on R15     +27.0       0       +7.4         0         0      72,960   56.6%   Release 1.1
+   R17   b73e445  whole sign-off, clean    +34.5       0       +5.7         0         0      74,487   --      Release 1.2
+   R18   204e2c4  whole sign-off, clean    +34.1       0       +9.3         0         0      74,956   --      Release 1.2
+   R19   51c3e7a  ECO, whole sign-off      +24.4       0       +11.6        0         0      74,956   --      Release 1.2
+   R20   c856ef8  ECO, whole sign-off      +33.8       0       +9.4         0         0      74,956   --      Release 1.2
    ====  =======  ======================  ==========  ======  ===========  ========  =====  =======  ======  ===================
 
 R02's slack is the synthesis estimate and its cells exclude macros. R01 is the
@@ -37,4 +41,8 @@ layout flow and the sign-off command's power check only, so their slacks are
 the layout flow's own after the ECO stage. R14 ran the whole sign-off on its
 layout, which failed only its record check, because power and cell area had
 moved from R10's recorded figures as intended. R15 rebuilt the same layout
-from committed files, and every figure equals R14's.
+from committed files, and every figure equals R14's. R17 and R18 are the
+base layout with spare cells; R18 is release 1.2's base. R19 and R20 are the
+ECO on R18's base: R19 failed its equivalence check on the egress bit 62 and
+cut a scan chain, and the fixes are in R20. The ECO rows give the ECO stage's
+own extracted slack where the sign-off figure is not stated.
