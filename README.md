@@ -1,9 +1,11 @@
 # Pallene-RVS
 
-Release 1.1: the layout of run R15 (commit 04040e4), signed off with the
-sign-off command's release bars in run R16. Release 1.0 is commit b9e69c5
-(the layout of run R10); checking it out and running `make signoff`
-rebuilds it.
+Release 1.2: the base layout of run R18 (commit 204e2c4), which carries
+spare cells and is signed off, with the egress TIE flag built from those
+spares by a metal-only ECO, run R19 (commit 109a0df). The ECO layout is
+**not signed off**: 76 pins on its nets exceed the slew limit (open items).
+Release 1.1 is commit dfc2030 (run R15) and release 1.0 commit b9e69c5 (run
+R10); checking either out and running `make signoff` rebuilds it.
 
 Pallene-RVS is the three-slope range-velocity solver of a coherent lidar SoC.
 For each pixel it takes the FFT peaks of three chirp slopes on three 64-bit
@@ -14,124 +16,108 @@ Configuration is written over APB. It is one flat ASAP7 hard macro,
 `pallene_rvs`, with six 64x256 peak banks and one 128x64 result queue, closed
 at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
-![Routed layout of run R15](runs/pallene_rvs_routed.png)
+![Routed layout of run R19](runs/pallene_rvs_routed.png)
 
-Routed layout of run R15 (commit 04040e4): the three bank columns on the
-west half, the queue in the north-east corner, the lanes to the east.
+Routed layout of run R19 (commit 109a0df), the base with the ECO: the three
+bank columns on the west half, the queue in the north-east corner, the lanes
+to the east.
 
 ## Status
 
-The block is **signed off** as release 1.1. Run R15, a clean checkout of
-commit 04040e4 rebuilt from an empty build folder with `make signoff`, gave
-**SIGNOFF PASS** (28 checks passed, the lock among them; frozen, antenna,
-rebuilt, levels, faults and record not applicable, record because the run
-wrote runs/signoff.csv), and every project check passed after it: the
-equivalence proof of the final netlist, utilization, floorplan and scan
-targets, SLVT share, flop fanout, stage balance, read-to-score latency, the
-clock-gate testbench, the scan shift through all 17 chains, the four-state
-run and the runs from random start states. Run R16 then ran
-`signoff run signoff/pallene_rvs.toml --release` on the same checkout and
-build, and it passed, with nothing open: signoff/pending is empty. The
-figures below come from R15 and R16, and their records are
-[runs/release_1_1.rst](runs/release_1_1.rst) and
-[runs/power.rst](runs/power.rst). The hand-off views were built and read
-back from the R15 layout.
+Release 1.2 is **not signed off**. Its base layout is: run R18, a clean
+checkout of commit 204e2c4 rebuilt from an empty build folder with
+`make signoff`, gave **SIGNOFF PASS** (28 passed, the lock among them), the
+proof of its final netlist against release 1.1's RTL with the spares
+unconnected (EQUIVALENT), and every project check. The change of function
+was then built from the base's spare cells by a metal-only ECO on R18's
+routed database. Run R20 (a clean checkout of commit c856ef8) rebuilt the
+base, found its DEF and netlist equal to R18's by checksum, built the ECO
+and ran the whole sign-off on it: **SIGNOFF OPEN**, 28 checks passed (lock,
+equivalence with the new RTL and the frozen check among them) and one open,
+the slew limit on 82 pins, which signoff/pending lists. The project's checks
+after it are given below; the run `signoff run signoff/pallene_rvs.toml
+--release` was not run on R20, since an open item fails a release by rule. Its records are
+[runs/release_1_2.rst](runs/release_1_2.rst) and
+[runs/runs.rst](runs/runs.rst), and the specification's section 16 gives the
+change.
 
-Release 1.1 recovers power: 44.4 mW at TT on the sustained workload against
-81.9 mW in release 1.0, below the 65.0 mW target. Each SRAM macro's clock is
-gated by its access enable (saving 20.0 mW), the lane and broadcast
-configuration copies load only after a commit (1.9 mW), and the lane stage
-operands load only for a pairing that exists (15.5 mW), each measured on a
-routed layout (runs R12 to R14). A testbench of its own counts every new
-clock gate's edges against the specification's counts, and fails on a gate
-held open.
+Release 1.2 adds the egress TIE flag in bit 62 (1 in both words of a pixel
+whose two winners are valid with equal scores) and reads the ID register as
+0x52560002. The frozen RTL and flow stay as they were: the change is a patch
+in eco/ that make applies to a copy of the sources, and a layout stage
+(flow/eco_function.tcl) takes the gates from a synthesis of the patched RTL
+onto the spare masters, places each on a free spare near its loads, rewires
+the spares and the changed pins, and routes only the nets that changed. No
+base cell was added, removed, moved or resized, and the sign-off command's
+frozen check held the base layers, placement, clock tree, ports, pins,
+outline, M8 and M9. Only M1 to M7 and V1 to V6 changed. The LEF is unchanged.
 
 Open items and weaknesses:
 
-- The sign-off command's mutant check counts the clock-gate testbench in a
-  whole run (100% of all and 100% of control mutants in R15), but at a
-  release only the locked testbench counts, and there the control score is
-  90.0% (18 of 20) against release 1.0's 100%. The two survivors are lane 2's
-  multiply gate enable held at 1 and a lost reset of lane 1's predict valid
-  bit. Neither changes an output of the locked testbench: the first only
-  clocks registers whose values are never read, and the second is cleared
-  by the stage before within two cycles of any reset of the specification's
-  length. The clock-gate testbench catches both, and the sign-off command's
-  own proof stops undecided at eight cycles. The score of all mutants is
-  96.7% at a release, as in release 1.0, with the same survivor (bank C1's
-  read enable held at 1), which the clock-gate testbench now catches too.
-  The edge counts cannot move into the locked testbench, because the
+- The ECO's nets to 64 spare flops exceed the slew limit on 82 pins at SS
+  (worst 574 ps against 320 ps, R20), listed in signoff/pending. The change needs
+  a 63-bit copy of the result word, because rank 1's window test comes after
+  rank 0's word is formed, and the spare plan has only 72 flops spread over
+  the die. Four forms of the change and one slew repair with spare buffers
+  were tried (release record, section 2). Only 8 spare flops are left.
+- At a release the sign-off command counts only the testbench, and the
+  control mutant score there is 90.0% (18 of 20) against the target of 100%
+  (96.7% of all mutants, on target). The survivors (lane 2's multiply gate
+  enable term held at 1, a lost reset of lane 1's predict valid bit, and
+  bank C1's read enable held at 1) change no output of the block in any
+  cycle of the twelve runs, traced at every port. The clock-gate testbench
+  catches all three and counts in a whole run (100% and 100%), but the
   sign-off command's design check refuses a testbench that binds probes into
-  the design's cells. In a trial with each of the three mutants planted, the
-  block's outputs were traced in every cycle of all twelve runs, with two
-  one-cycle resets in test mode added to the resets run, and they equalled
-  the good design's, so these runs cannot catch them at the ports.
-- 52% of the power saving rests on the SRAM models' charge at the clock pin
-  on every clock edge. Real macros that draw their power mainly on accesses
-  would save less from their clock gates. Sign-off counts each macro twice,
-  by its model (2.6 mW in all) and by the specification's estimate (23.0
-  mW), so the integration notes give the split. Power, static drop and
-  timing through the SRAMs rest on typical-only models, so they are
-  estimates. The GDS holds the SRAMs as empty cells, since the kit ships no
-  SRAM layout.
-- Three lane flops (configuration weight copies) drive exactly 16 sinks
-  after routing, the limit itself, and seven more drive 15.
-- Hold at FF is +7.4 ps, 1.4 ps above the 6 ps that the block keeps for
-  chip-level timing.
-- The 16 core scan chains are balanced within one flop, but the APB chain
-  has 462 flops. Balancing it with the core chains would mix clock domains
-  in one chain, so the chains are balanced within each domain.
-- 72,960 placed cells against the specification's planned size of about
-  71,000 (section 3.1). The first plan's estimate was about 50,000; four
-  lanes, the smallest count that serves 64 Mpixels/s, hold most of the
-  difference, and the new clock gates and their tree added about 2,200.
-- The SRAM macros are clocked during scan shift, so their contents are
-  undefined after scan.
-- The sign-off command's own equivalence check rests 673 of 42,178 compare
-  points (multiply registers) on 20,000 random cycles. The project's proof
-  of the final netlist with the equivalence checker is complete.
-- The layout flow's extraction and the hand-off SPEF differ from sign-off's
-  by a few ps on the same layout, and the cause was not found (run record
-  Closure Runs, section 7).
-- The block is one flat level, so flat timing across a hierarchy has nothing
-  to judge, and chip-level hold is covered only by the 6 ps margin.
-- `make ci` took about 41 minutes on a clean clone of commit 62d2341,
-  against an aim of 20. Most of the growth was the five planted faults of the
-  clock-gate testbench, each a Verilator build of several minutes, run one
-  after another in check-selftest. Its cases now run four at a time with one
-  thread each (SELFTEST_JOBS), and the clock-gate testbench builds in 3 to 5
-  minutes on one thread, so check-selftest took 8.6 minutes against 30.4
-  before on the same machine. `make ci` has not been timed since.
+  the design, so its edge counts could not join the testbench.
+- 52% of release 1.1's power saving rests on the SRAM models' charge at the
+  clock pin on every edge. Power, static drop and timing through the SRAMs
+  rest on typical-only models and are estimates. The GDS holds the SRAMs as
+  empty cells.
+- Three lane weight-copy flops drive exactly 16 sinks, the limit itself.
+  Synthesis ties the bit to two pins of some cells (15 pins), and the next
+  flop's scan-in adds one at stitching; recorded, not changed (integration
+  notes, section 11).
+- The SRAM macros are clocked and may be written in scan shift, so their
+  contents are undefined after scan; shift draws about 10.6 mW at TT by
+  estimate (specification, section 4.1).
+- The APB scan chain (462 flops) is not balanced with the 16 core chains,
+  which would mix clock domains.
+- The layout flow's extraction and sign-off's differ by up to 3.4 ps of FF
+  hold on the base layout, so the routed repair aims 12 ps above zero; the
+  cause was not found.
+- The block is one flat level, so chip-level hold is covered only by the
+  6 ps margin.
+- `make ci`: check-selftest now runs its planted-fault builds four at a time
+  (8.6 minutes against 30.4); the whole `make ci` has not been timed since.
 
 ## Targets and results
 
-The table gives each target of the specification against the figure measured
-in release 1.1 by the whole run R15 and the release run R16 (commit 04040e4),
-with release 1.0's figure (runs R10 and R11, commit 04732d0) beside it.
+The table gives each target of the specification against release 1.2 as run
+R20 measured it (commit c856ef8), with the base R18 (commit 204e2c4) and
+release 1.1 (R15, R16, commit 04040e4) beside it.
 
-| Target | Specification | Release 1.1 (R15, R16) | Release 1.0 (R10, R11) |
-|---|---|---|---|
-| Sign-off command | SIGNOFF PASS, release bars | SIGNOFF PASS (R15, 28 passed; R16 with --release) | SIGNOFF PASS |
-| Power at TT on the workload | at most 65.0 mW (release 1.1); first estimate 48 mW | **44.4 mW** (2.6 mW SRAM models, 23.0 mW SRAM estimates; estimate) | 81.9 mW |
-| Core clock, setup at SS 0.63 V 100 C | 889 ps, at least +20 ps | +27.0 ps worst slack, both modes | +28.6 ps |
-| Hold at SS and FF, both modes | at least +6 ps | +12.6 ps (SS), +7.4 ps (FF) | +10.8 ps, +7.5 ps |
-| APB clock and shift mode | 5 ns; 10 ns | met at SS, TT and FF (shift setup +703 ps) | met |
-| Port budgets | 578 ps ingress, 400 ps egress, 2.5 ns APB | met; port register skew 10.7 ps at SS | met, 10.9 ps |
-| Clock tree | slew at most 60 ps | 32.5 ps slew, 38.1 ps skew, 317 ps latency | 31.6, 37.9, 293 ps |
-| Throughput | at most 17.5 cycles/pixel, at least 64 Mpixels/s | 16 cycles/pixel, 70.3 Mpixels/s | same |
-| Outline and starting utilization | 3:2 at 54%, frozen | 238.140 x 159.570 um (38,000 um2), 53.99% | same outline, 53.57% |
-| Signal layers | M1 to M7, M8 and M9 for power | none above M7 | same |
-| Static IR drop per rail | at most 3% | 0.99% VDD, 1.48% VSS (estimate) | 1.80%, 2.72% |
-| SLVT share | at most 35% | 11.93% | 14.01% |
-| Bank read to lane score | at most 14 cycles, fixed | 9 cycles for every pixel | same |
-| Lane and broadcast flop fanout after routing | at most 16 sinks | 16 sinks at worst | 15 |
-| Lane stage balance after routing | within 133 ps of the slowest | 61.5 ps spread (score fastest, reduce slowest) | 86.6 ps |
-| Scan | 16 core chains and one APB chain | 10 x 811, 6 x 810 and 1 x 462, a pattern shifted through all 17 | 16 x 810/811, 1 x 462 |
-| DRC, LVS, routing | clean | 0 markers, LVS pass, 0 router violations | same |
-| Equivalence of the final netlist | proved | EQUIVALENT | EQUIVALENT |
-| Coverage | 90% lines and branches | 99.76% / 99.17% | 99.75% / 99.17% |
-| Mutants, all and control | 85% and 70%; release 1.1 at least 1.0's | 100% and 100% with the clock-gate testbench (R15); 96.7% and **90.0%** by the locked testbench at a release (R16, open item) | 96.7% and 100% |
-| Placed cells | planned about 71,000 (first estimate about 50,000); at most 100,000 | 72,960 | 70,726 |
+| Target | Specification | Release 1.2 (R20, ECO) | Base (R18) | Release 1.1 (R15) |
+|---|---|---|---|---|
+| Sign-off command | SIGNOFF PASS, release bars | **SIGNOFF OPEN** (28 passed, slew open) | SIGNOFF PASS (28 passed) | SIGNOFF PASS, release bars passed |
+| Frozen base (ECO) | base layers, placement, clock tree, ports, pins, outline, M8 and M9 unchanged | passed (9 of 9), M1 to M7 and V1 to V6 changed | -- | -- |
+| Equivalence | final netlist proved | ECO netlist against the new RTL: EQUIVALENT (sign-off and the project's proof) | against release 1.1's RTL: EQUIVALENT | EQUIVALENT |
+| Power at TT on the workload | at most 65.0 mW | 44.9 mW (estimate) | 44.9 mW | 44.4 mW |
+| Setup at SS, both modes | at least +20 ps | +33.8 ps (func), +705 ps (shift) | +34.1 ps | +27.0 ps |
+| Hold at SS and FF, both modes | at least +6 ps | +19.7 ps (SS), +9.4 ps (FF) | +19.6, +9.3 ps | +12.6, +7.4 ps |
+| Slew, capacitance, fanout limits | none over | **82 pins over the slew limit** (open) | none | none |
+| Throughput | at most 17.5 cycles/pixel, at least 64 Mpixels/s | 16 cycles/pixel, 70.3 Mpixels/s | same | same |
+| Static IR drop per rail | at most 3% | 1.00% VDD, 1.48% VSS (estimate) | 1.00%, 1.48% | 0.99%, 1.48% |
+| SLVT share | at most 35% | 11.83% | 11.83% | 11.93% |
+| Bank read to lane score | at most 14 cycles, fixed | 9 cycles for every pixel | 9 cycles | 9 cycles |
+| Lane and broadcast flop fanout | at most 16 sinks | 16 sinks at worst | 16 | 16 |
+| Lane stage balance | within 133 ps | 33.8 ps | 33.9 ps | 61.5 ps |
+| Scan | 17 chains, shift through all | 17 chains, 13,504 flops, a pattern shifted through all (on the same ECO netlist rebuilt in the working build) | 17 chains, 13,504 flops | 17 chains, 13,432 flops |
+| DRC, LVS, routing | clean | 0 markers, LVS pass, 0 router violations | same | same |
+| Coverage | at least release 1.1's | 99.76% lines, 99.17% branches | 99.76%, 99.17% | 99.76%, 99.17% |
+| Mutants at a release | at least 96.7% of all and 100% of control | 96.7% and **90.0%** (whole run 100% and 100%) | 96.7%, 90.0% | 96.7%, 90.0% |
+| Spare cells | 1% to 2% of placed cells | 1,152 spares and 72 tie cells (1.6% of 74,956), 158 used, 994 left | 1,152, none used | none |
+| Placed cells | at most 100,000 | 74,956 | 74,956 | 72,960 |
+| Outline | 238.140 x 159.570 um, frozen | same, 53.99% starting utilization | same | same |
 
 ## Use
 
