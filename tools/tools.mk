@@ -180,12 +180,16 @@ eco-equiv: eco-patch
 	  EQUIV_SOURCE=$(ECO_REFERENCE) EQUIV_SCAN=1 EQUIV_NAME=eco RTL_FILES="$(ECO_RTL_FILES)"
 
 # The ECO's routed netlist against the new RTL. The change's new registers
-# sit on spare flops under the spares' names, so the lookup by name is left
-# out and the proof pairs them by function.
+# sit on spare flops under the spares' names, so the proof reads a copy of
+# the netlist in which each such flop carries its register's name.
+ECO_NAMED_V = $(ECO_DIR)/flow/final_named.v
+
 .PHONY: eco-equiv-final
 eco-equiv-final:
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth EQUIV_NETLIST=$(ECO_FINAL_V) \
-	  EQUIV_SOURCE=$(ECO_REFERENCE) EQUIV_SCAN=1 EQUIV_NAME=eco_final RTL_FILES="$(ECO_RTL_FILES)" EQUIV_KEPT=0
+	python3 scripts/eco_register_names.py --patch $(ECO_PATCH) --spares $(ECO_DIR)/flow/reports/eco_function_spares.rpt \
+	  --netlist $(ECO_FINAL_V) --out $(ECO_NAMED_V)
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth EQUIV_NETLIST=$(ECO_NAMED_V) \
+	  EQUIV_SOURCE=$(ECO_REFERENCE) EQUIV_SCAN=1 EQUIV_NAME=eco_final RTL_FILES="$(ECO_RTL_FILES)"
 
 # ------------------------------------------------------------------
 # Planted faults of the equivalence check
