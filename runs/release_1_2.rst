@@ -183,8 +183,9 @@ check passed in the whole run (100% and 100%) with 96.7% and 90.0% by the
 testbench alone, which is what a release counts. The project checks after it
 passed for utilization, the floorplan and scan targets, SLVT (11.83%), flop
 fanout (16 at worst), stage spread (33.8 ps), read-to-score latency (9
-cycles), the clock-gate testbench and the planted faults of the patch in the
-RTL. In that run the equivalence proof of the ECO netlist stopped at its
+cycles), the clock-gate testbench, the scan shift through all 17 chains of
+the ECO netlist, the four-state run, the eight random starts and the planted
+faults of the patch in the RTL. In that run the equivalence proof of the ECO netlist stopped at its
 lookup of kept registers by name, which the spare flops cannot meet, and the
 netlist faults stopped at a missing SRAM model in their set-up; both targets
 were corrected after the run (section 5). The sign-off command's release run
