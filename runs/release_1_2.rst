@@ -201,6 +201,13 @@ was not started on R20, since an open item fails a release.
   clock-gate checks could not join the testbench, because the sign-off
   command's design check refuses a testbench that binds into the design.
 - Only 8 spare flops are left for a later change.
-- The equivalence proof of the ECO netlist and the netlist faults of the
-  patch were run after R20 in the working build on the same ECO netlist
-  (equal checksums), not inside R20.
+- The project's equivalence proof of the ECO netlist was run after R20 in the
+  working build on the same ECO netlist (equal checksums), first as it
+  stood and then on a copy whose spare flops carry their registers' names.
+  Both ended INCONCLUSIVE (exit 2): no relation between the registers was
+  found, and the suspects lie in the ingress banks, away from the change.
+  The sign-off command's own equivalence check of that netlist passed (6 of
+  6). The proof stays open.
+- The netlist faults of the patch (an XNOR of the compare as an XOR, and one
+  compare bit dropped) were started after R20 in the working build; their
+  result was not in when this record was written.

@@ -60,6 +60,12 @@ Open items and weaknesses:
   rank 0's word is formed, and the spare plan has only 72 flops spread over
   the die. Four forms of the change and one slew repair with spare buffers
   were tried (release record, section 2). Only 8 spare flops are left.
+- The project's proof of the ECO's final netlist against the new RTL ends
+  INCONCLUSIVE (exit 2, no relation found between the registers, with its
+  suspects in the ingress banks, away from the change), also on a copy in
+  which the spare flops carry their registers' names. The sign-off command's
+  own equivalence check of the same netlist passed, and the base's netlist
+  is proved equal to release 1.1's RTL.
 - At a release the sign-off command counts only the testbench, and the
   control mutant score there is 90.0% (18 of 20) against the target of 100%
   (96.7% of all mutants, on target). The survivors (lane 2's multiply gate
@@ -100,7 +106,7 @@ release 1.1 (R15, R16, commit 04040e4) beside it.
 |---|---|---|---|---|
 | Sign-off command | SIGNOFF PASS, release bars | **SIGNOFF OPEN** (28 passed, slew open) | SIGNOFF PASS (28 passed) | SIGNOFF PASS, release bars passed |
 | Frozen base (ECO) | base layers, placement, clock tree, ports, pins, outline, M8 and M9 unchanged | passed (9 of 9), M1 to M7 and V1 to V6 changed | -- | -- |
-| Equivalence | final netlist proved | ECO netlist against the new RTL: EQUIVALENT (sign-off and the project's proof) | against release 1.1's RTL: EQUIVALENT | EQUIVALENT |
+| Equivalence | final netlist proved | sign-off's check against the new RTL passed (6 of 6); the project's proof of the ECO netlist is **INCONCLUSIVE** (open) | against release 1.1's RTL: EQUIVALENT | EQUIVALENT |
 | Power at TT on the workload | at most 65.0 mW | 44.9 mW (estimate) | 44.9 mW | 44.4 mW |
 | Setup at SS, both modes | at least +20 ps | +33.8 ps (func), +705 ps (shift) | +34.1 ps | +27.0 ps |
 | Hold at SS and FF, both modes | at least +6 ps | +19.7 ps (SS), +9.4 ps (FF) | +19.6, +9.3 ps | +12.6, +7.4 ps |
