@@ -2,8 +2,8 @@
 
 Release 1.2: the base layout of run R18 (commit 204e2c4), which carries
 spare cells and is signed off, with the egress TIE flag built from those
-spares by a metal-only ECO, run R19 (commit 109a0df). The ECO layout is
-**not signed off**: 76 pins on its nets exceed the slew limit (open items).
+spares by a metal-only ECO, run R20 (commit c856ef8). The ECO layout is
+**not signed off**: 82 pins on its nets exceed the slew limit (open items).
 Release 1.1 is commit dfc2030 (run R15) and release 1.0 commit b9e69c5 (run
 R10); checking either out and running `make signoff` rebuilds it.
 
@@ -16,9 +16,9 @@ Configuration is written over APB. It is one flat ASAP7 hard macro,
 `pallene_rvs`, with six 64x256 peak banks and one 128x64 result queue, closed
 at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
-![Routed layout of run R19](runs/pallene_rvs_routed.png)
+![Routed layout of run R20](runs/pallene_rvs_routed.png)
 
-Routed layout of run R19 (commit 109a0df), the base with the ECO: the three
+Routed layout of run R20 (commit c856ef8), the base with the ECO: the three
 bank columns on the west half, the queue in the north-east corner, the lanes
 to the east.
 
