@@ -383,28 +383,39 @@ selftest-missing_input:
 	$(call expect_fail,missing_input,python3 scripts/check_slvt.py --def $(CASES)/no_such.def \
 	  $(CHECK_LEF_ARGS),'^FAIL SLVT share cannot be measured: missing file')
 
+# A planted fault's build serves only to be seen failing, so its simulator
+# objects (about 200 MB each) are removed once its log is read, to keep the
+# build area small on CI hosts.
+drop_case_objects = @rm -rf $(CHECK_DIR)/clock_gates_case/$(1)/obj
+
 selftest-clock_gate_bank_stuck:
 	$(call expect_fail,clock_gate_bank_stuck,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	  check-clock-gates-case CLOCK_GATES_CASE=clock_gate_bank_stuck,$(CLOCK_GATES_BANK_FAULTS))
+	$(call drop_case_objects,clock_gate_bank_stuck)
 
 selftest-clock_gate_queue_stuck:
 	$(call expect_fail,clock_gate_queue_stuck,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	  check-clock-gates-case CLOCK_GATES_CASE=clock_gate_queue_stuck,$(CLOCK_GATES_QUEUE_FAULTS))
+	$(call drop_case_objects,clock_gate_queue_stuck)
 
 selftest-clock_gate_copy_stuck:
 	$(call expect_fail,clock_gate_copy_stuck,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	  check-clock-gates-case CLOCK_GATES_CASE=clock_gate_copy_stuck,$(CLOCK_GATES_COPY_FAULTS))
+	$(call drop_case_objects,clock_gate_copy_stuck)
 
 selftest-clock_gate_lane_stuck:
 	$(call expect_fail,clock_gate_lane_stuck,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	  check-clock-gates-case CLOCK_GATES_CASE=clock_gate_lane_stuck,$(CLOCK_GATES_LANE_FAULTS))
+	$(call drop_case_objects,clock_gate_lane_stuck)
 
 selftest-stage_active_unreset:
 	$(call expect_fail,stage_active_unreset,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	  check-clock-gates-case CLOCK_GATES_CASE=stage_active_unreset,$(CLOCK_GATES_STAGE_FAULTS))
+	$(call drop_case_objects,stage_active_unreset)
 
 selftest-bench_bad:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-bench-bad
+	@rm -rf $(BENCH_BAD_DIR)/obj
 
 CI_TARGETS += check-utilization check-floorplan check-clock-gates check-selftest
 
