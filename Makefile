@@ -330,8 +330,15 @@ ci-early: ci-flow
 CI_TARGETS += ci-signoff ci-flow ci-equiv test-equiv ci-early xcheck xcheck-case random-start random-start-case \
               random-start-sim
 
-.PHONY: ci clean-flow
-ci: $(CI_TARGETS)
+# The CI targets run CI_JOBS at a time, in the order that their shared
+# inputs (synthesis, the placed layout, the patched sources) allow.
+CI_JOBS ?= 3
+
+.PHONY: ci ci-all clean-flow
+ci:
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-all
+
+ci-all: $(CI_TARGETS)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(STAMP_DIR) $(PLACED_DEF) \

@@ -327,9 +327,9 @@ CLOCK_GATES_STAGE_FAULTS := '^FAIL clock gates: lane 0 reduce gives [0-9]+ edges
 
 # Each case is a target of its own, and check-selftest runs them
 # SELFTEST_JOBS at a time with every simulator build on one thread, so
-# that the planted faults build side by side within SELFTEST_JOBS cores.
-# The builds come first, since they take longest.
-SELFTEST_JOBS    ?= 4
+# that the six planted-fault builds run side by side within SELFTEST_JOBS
+# cores. The builds come first, since they take longest.
+SELFTEST_JOBS    ?= 6
 SELFTEST_THREADS := 1
 SELFTEST_CASES   := bench_bad clock_gate_bank_stuck clock_gate_queue_stuck clock_gate_copy_stuck clock_gate_lane_stuck \
                     stage_active_unreset scan floorplan_good floorplan utilization slvt fanout \
