@@ -132,6 +132,11 @@ EQUIV_DIR     ?= build/equiv/$(EQUIV_NAME)
 EQUIV_JOB      = tools/eqcheck/$(if $(filter 1,$(EQUIV_SCAN)),scan,synth).yaml
 EQUIV_BUDGET  ?= 3600
 
+# A golden that is itself a netlist (EQUIV_GOLDEN=netlist, RTL_FILES naming
+# it) takes no lane parameter, and no synthesis stages guide the proof.
+EQUIV_GOLDEN  ?= rtl
+golden_rtl     = $(filter rtl,$(EQUIV_GOLDEN))
+
 # The checker refuses paths through links and inputs beside its job, so it
 # runs in the resolved folder with its inputs in in/.
 equiv_real = $(abspath $(shell mkdir -p $(EQUIV_DIR) && cd $(EQUIV_DIR) && pwd -P))
@@ -145,16 +150,16 @@ equiv-synth: $(EQUIV_NETLIST) $(EQUIV_SOURCE)
 	$(if $(filter 0,$(EQUIV_KEPT)),,python3 tools/eqcheck/kept_registers.py $(dir $(EQUIV_SOURCE))registers.tsv $(EQUIV_NETLIST))
 	rm -rf $(equiv_real)/in
 	mkdir -p $(equiv_real)/in
-	gatesyn ref --top pallene_rvs -G LANES=$(EQUIV_LANES) $(addprefix --lib ,$(SLOW_LIBS)) \
+	gatesyn ref --top pallene_rvs $(if $(golden_rtl),-G LANES=$(EQUIV_LANES)) $(addprefix --lib ,$(SLOW_LIBS)) \
 	  $(if $(filter 1,$(EQUIV_SCAN)),--remove-port scan_out) \
 	  --findings $(equiv_real)/in/findings.txt -o $(equiv_real)/in/ref.v $(RTL_FILES) \
 	  > $(equiv_real)/ref.log 2>&1 || { cat $(equiv_real)/ref.log; exit 1; }
 	$(if $(filter 1,$(EQUIV_SCAN)), \
 	  python3 tools/eqcheck/drop_output.py pallene_rvs scan_out $(EQUIV_NETLIST) $(equiv_real)/in/net.v, \
 	  cp $(EQUIV_NETLIST) $(equiv_real)/in/net.v)
-	cp -r $(dir $(EQUIV_SOURCE))stages $(equiv_real)/in/stages
+	$(if $(golden_rtl),cp -r $(dir $(EQUIV_SOURCE))stages $(equiv_real)/in/stages)
 	sed -e 's|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),"$(lib)",)|; s|,]|]|; s|@BUDGET@|$(EQUIV_BUDGET)|' \
-	  $(EQUIV_JOB) > $(equiv_real)/job.yaml
+	  $(if $(golden_rtl),,-e '/^hints:/d') $(EQUIV_JOB) > $(equiv_real)/job.yaml
 	cd $(equiv_real) && eqcheck --config job.yaml > eqcheck.out 2>&1 \
 	  || { tail -n 20 eqcheck.out; exit 1; }
 	@grep -h "Verdict" $(equiv_real)/eqcheck.out
@@ -179,17 +184,25 @@ eco-equiv: eco-patch
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth EQUIV_NETLIST=$(ECO_PATCHED) \
 	  EQUIV_SOURCE=$(ECO_REFERENCE) EQUIV_SCAN=1 EQUIV_NAME=eco RTL_FILES="$(ECO_RTL_FILES)"
 
-# The ECO's routed netlist against the new RTL. The change's new registers
-# sit on spare flops under the spares' names, so the proof reads a copy of
-# the netlist in which each such flop carries its register's name.
+# The ECO's routed netlist against the new RTL, in two proofs: the new RTL's
+# reference synthesis against the RTL, guided by its stages, then the routed
+# netlist against that synthesis. Each proof shows that every power-up of its
+# netlist acts as a power-up of its golden, so together they give the routed
+# netlist against the RTL. The routed netlist's logic comes from the base's
+# synthesis, which no stage of the new RTL's synthesis describes, and the
+# direct proof ends INCONCLUSIVE. The change's new registers sit on spare
+# flops under the spares' names, so the second proof reads a copy of the
+# netlist in which each such flop carries its register's name.
 ECO_NAMED_V = $(ECO_DIR)/flow/final_named.v
 
 .PHONY: eco-equiv-final
 eco-equiv-final:
 	python3 scripts/eco_register_names.py --patch $(ECO_PATCH) --spares $(ECO_DIR)/flow/reports/eco_function_spares.rpt \
 	  --netlist $(ECO_FINAL_V) --out $(ECO_NAMED_V)
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth EQUIV_NETLIST=$(ECO_REFERENCE) \
+	  EQUIV_SOURCE=$(ECO_REFERENCE) EQUIV_SCAN=0 EQUIV_NAME=eco_synth RTL_FILES="$(ECO_RTL_FILES)"
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth EQUIV_NETLIST=$(ECO_NAMED_V) \
-	  EQUIV_SOURCE=$(ECO_REFERENCE) EQUIV_SCAN=1 EQUIV_NAME=eco_final RTL_FILES="$(ECO_RTL_FILES)"
+	  EQUIV_SOURCE=$(ECO_REFERENCE) EQUIV_SCAN=1 EQUIV_GOLDEN=netlist EQUIV_NAME=eco_final RTL_FILES=$(ECO_REFERENCE)
 
 # ------------------------------------------------------------------
 # Planted faults of the equivalence check
@@ -232,6 +245,33 @@ test-equiv: $(SYNTH_NETLIST) $(DECODE_FAULT) $(COPY_FAULT)
 	  echo "test-equiv: the dropped copy passed"; exit 1; \
 	fi
 	@echo "test-equiv: the dropped copy is found, as it must be"
+
+# The second proof of eco-equiv-final on its named copy with each netlist
+# fault of the patch planted in the compare's first XNOR2. Only a proof that
+# fails passes the test. These faults show only on equal scores, which the
+# checker's own runs do not reach, so it ends INCONCLUSIVE rather than
+# NOT-EQUIVALENT.
+ECO_EQUIV_FAULTS := xnor_as_xor bit_dropped
+
+.PHONY: test-eco-equiv
+test-eco-equiv:
+	@[ -f $(ECO_NAMED_V) ] || { echo "test-eco-equiv: no $(ECO_NAMED_V), run eco-equiv-final first"; exit 1; }
+	@spare=$$(awk '$$2 ~ /^XNOR2/ {print $$3; exit}' $(ECO_DIR)/flow/reports/eco_function_spares.rpt); \
+	[ -n "$$spare" ] || { echo "test-eco-equiv: no XNOR2 among the ECO's spares"; exit 1; }; \
+	for fault in $(ECO_EQUIV_FAULTS); do \
+	  python3 scripts/eco_netlist_fault.py --netlist $(ECO_NAMED_V) --instance $$spare --fault $$fault \
+	    --out $(ECO_DIR)/flow/final_named_$$fault.v || exit 1; \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth \
+	       EQUIV_NETLIST=$(ECO_DIR)/flow/final_named_$$fault.v EQUIV_SOURCE=$(ECO_REFERENCE) EQUIV_SCAN=1 \
+	       EQUIV_GOLDEN=netlist EQUIV_NAME=eco_fault_$$fault RTL_FILES=$(ECO_REFERENCE) \
+	       > $(ECO_DIR)/flow/equiv_fault_$$fault.log 2>&1; then \
+	    echo "test-eco-equiv: the proof passed the netlist with $$fault"; exit 1; \
+	  fi; \
+	  verdict=$$(grep -h -m 1 "Verdict:" build/equiv/eco_fault_$$fault/eqcheck.out | sed 's/.*Verdict: //' | cut -c 1-40); \
+	  [ -n "$$verdict" ] || { tail -n 5 $(ECO_DIR)/flow/equiv_fault_$$fault.log; \
+	                          echo "test-eco-equiv: no verdict for $$fault"; exit 1; }; \
+	  echo "test-eco-equiv: $$fault fails the proof as it must: $$verdict"; \
+	done
 
 # ------------------------------------------------------------------
 # Simulation
