@@ -144,8 +144,8 @@ ECO_RTL_FAULTS   := tie_compare_bit_dropped tie_compare_bit_inverted
 ECO_BENCH_RTL     = $(filter-out $(ECO_RTL)/pallene_target_solver.sv,$(ECO_RTL_FILES))
 
 # $(call eco_directed,folder,design files,options): the testbench's directed
-# run on the files, which must print BENCH FAIL with a tie bit in its first
-# error
+# run on the files, which must print BENCH FAIL, with a first error whose
+# word has the tie bit opposite to the expected word's
 define eco_directed
 	@mkdir -p $(1)
 	@$(CHECK_VERILATOR) --timescale 1ns/1ps --top-module pallene_rvs_tb $(3) \
@@ -154,7 +154,7 @@ define eco_directed
 	  || { tail -n 20 $(1)/build.log; echo "eco-faults: the testbench does not build in $(1)"; exit 1; }
 	@$(1)/obj/Vpallene_rvs_tb +test=directed +cases=$(ECO_SRC)/tests/cases/directed.hex +period_ns=0.889 \
 	  > $(1)/run.log 2>&1; \
-	  grep -q '^BENCH FAIL' $(1)/run.log && grep -m 1 'ERROR' $(1)/run.log | grep -q 'tie' \
+	  grep -q '^BENCH FAIL' $(1)/run.log && grep -m 1 'ERROR' $(1)/run.log | grep -Eq 'tie 0\), expected .* tie 1\)|tie 1\), expected .* tie 0\)' \
 	    && ! grep -q '^BENCH PASS' $(1)/run.log \
 	  || { tail -n 5 $(1)/run.log; echo "FAIL eco-faults: $(1) did not fail on a tie bit"; exit 1; }
 	@echo "eco-faults: $(notdir $(1)) fails as it should: $$(grep -m 1 'ERROR' $(1)/run.log | cut -c 1-160)"
@@ -175,6 +175,11 @@ eco-faults: $(ECO_DESIGN)
 # compare: as an XOR2, and with both inputs on one net, which drops its bit.
 ECO_NET_FAULTS := xnor_as_xor bit_dropped
 
+# The netlist bench holds one C++ function of about 20 MB, on which the
+# compiler ran for over 40 minutes at the default -Os without finishing, so
+# the netlist builds use -O1.
+ECO_NETLIST_SIM_FLAGS := -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1
+
 .PHONY: eco-netlist-faults
 eco-netlist-faults: $(ECO_RESULTS)/10_eco_function.odb
 	@spare=$$(awk '$$2 ~ /^XNOR2/ {print $$3; exit}' $(ECO_REPORTS)/eco_function_spares.rpt); \
@@ -190,4 +195,4 @@ eco-netlist-faults: $(ECO_RESULTS)/10_eco_function.odb
 	    || { cat $(ECO_FAULT_DIR)/netlist_$$fault/setup.log; exit 1; }; \
 	done
 	$(foreach fault,$(ECO_NET_FAULTS),$(call eco_directed,$(ECO_FAULT_DIR)/netlist_$(fault),\
-	  $(ECO_FAULT_DIR)/netlist_$(fault)/views/netlist.v,-f $(CURDIR)/$(ECO_FAULT_DIR)/netlist_$(fault)/views/models.f))
+	  $(ECO_FAULT_DIR)/netlist_$(fault)/views/netlist.v,-f $(CURDIR)/$(ECO_FAULT_DIR)/netlist_$(fault)/views/models.f $(ECO_NETLIST_SIM_FLAGS)))
