@@ -11,22 +11,19 @@ final.gds and final.v of the functional ECO on the base), and reads each back be
 target passes (section 6). The layout files are taken as they stand, and the
 target never rebuilds them. The timing models and the constraints are written
 for the func and shift modes, each at SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
-The sizes are those of run R15 (section 7). The views of release 1.2 were
-written from the ECO layout and read back, and every read-back check passed,
-but the figures below were not taken again from them and remain those of
-release 1.1 (run R15). The LEF of release 1.2 equals the LEF written from
-the base layout byte for byte.
+The sizes and figures below are those of run R21 (section 7), whose views
+were written from the layout of release 1.2 and read back.
 
 .. table:: Table 1. Hand-off views
 
    ==========================  ====================================================  ========
    File                        Content                                               Size
    ==========================  ====================================================  ========
-   pallene_rvs.gds             routed layout, SRAM macros as empty cells             119 MB
+   pallene_rvs.gds             routed layout, SRAM macros as empty cells             120 MB
    pallene_rvs.lef             abstract, 238.140 x 159.570 um, 420 signal pins,      70 kB
                                VDD and VSS on M8 and M9
-   pallene_rvs.v               netlist of the logic and the seven SRAM macros        9.3 MB
-   pallene_rvs.spef            parasitics extracted from the routed DEF              67 MB
+   pallene_rvs.v               netlist of the logic and the seven SRAM macros        9.6 MB
+   pallene_rvs.spef            parasitics extracted from the routed DEF              69 MB
    pallene_rvs_func_ss.lib     timing model, func mode, SS                           1.1 MB
    pallene_rvs_func_ff.lib     timing model, func mode, FF                           1.1 MB
    pallene_rvs_shift_ss.lib    timing model, shift mode, SS                          1.1 MB
@@ -115,7 +112,7 @@ flop, so the SRAM derate only enters the check arcs.
 -----------
 
 Every arc includes the block's own clock tree, so the figures are referred to the
-clock at the block's pin. They are taken from the models of run R15 with an
+clock at the block's pin. They are taken from the models of run R21 with an
 ideal input edge and 10 fF on each output. The clock-to-output ranges are given
 below, early to late.
 
@@ -124,18 +121,18 @@ below, early to late.
    ===================  ========  =============  =============
    Outputs              Clock     SS             FF
    ===================  ========  =============  =============
-   s_axis_x_tready      clk_core  385.8 - 443.8  205.1 - 232.8
-   m_axis_tvalid        clk_core  468.0 - 504.7  238.8 - 253.2
-   m_axis_tdata         clk_core  418.6 - 549.4  227.1 - 274.2
-   m_axis_tlast         clk_core  441.3 - 475.6  229.9 - 242.2
-   apb_prdata           clk_apb   301.7 - 375.8  157.5 - 187.8
-   apb_pready           clk_apb   306.1 - 330.0  156.5 - 164.7
-   apb_pslverr          clk_apb   314.8 - 341.4  163.0 - 173.3
-   scan_out             both      398.9 - 555.2  202.8 - 303.8
-   all 120              both      301.7 - 555.2  156.5 - 303.8
+   s_axis_x_tready      clk_core  372.8 - 434.6  203.1 - 227.8
+   m_axis_tvalid        clk_core  458.6 - 497.6  236.0 - 251.1
+   m_axis_tdata         clk_core  423.7 - 535.8  223.9 - 269.8
+   m_axis_tlast         clk_core  427.6 - 460.6  225.5 - 237.8
+   apb_prdata           clk_apb   335.6 - 416.2  177.2 - 211.9
+   apb_pready           clk_apb   337.1 - 360.5  176.1 - 184.9
+   apb_pslverr          clk_apb   349.9 - 377.1  183.9 - 195.0
+   scan_out             both      411.9 - 542.4  212.4 - 299.1
+   all 120              both      335.6 - 542.4  176.1 - 299.1
    ===================  ========  =============  =============
 
-Setup and hold at the pins in run R15 are given below as ranges over each group.
+Setup and hold at the pins in run R21 are given below as ranges over each group.
 A negative setup means that the input may arrive after the clock edge at the
 pin, and a negative hold that it may change before that edge.
 
@@ -144,10 +141,10 @@ pin, and a negative hold that it may change before that edge.
    ===============  ========  ===============  =============  ==============  =============
    Inputs           Clock     Setup SS         Hold SS        Setup FF        Hold FF
    ===============  ========  ===============  =============  ==============  =============
-   s_axis_x_*       clk_core  -126.2 to -84.0  177.1 - 213.5  -81.7 to -62.8  116.6 - 132.2
-   m_axis_tready    clk_core  -48.4            232.5          -40.6           128.0
-   apb_*            clk_apb   53.5 - 575.3     -3.3 to 93.7   19.4 - 265.0    8.9 - 61.9
-   scan_in          both      -167.3 to 34.8   52.7 - 246.3   -92.1 to -0.8   42.9 - 133.2
+   s_axis_x_*       clk_core  -116.7 to -64.2  155.0 - 203.1  -74.5 to -52.7  105.0 - 121.6
+   m_axis_tready    clk_core  -7.3             198.6          -22.4           113.2
+   apb_*            clk_apb   25.2 - 534.7     28.9 - 126.0   -1.4 to 241.7   33.3 - 79.8
+   scan_in          both      -136.5 to 16.9   71.1 - 228.4   -77.4 to -12.3  58.1 - 121.0
    ===============  ========  ===============  =============  ==============  =============
 
 Of the 298 data inputs, 265 have checks. The 33 without are bits that the design
@@ -159,7 +156,7 @@ and the test pins are held by case analysis.
 The clock tree arcs of the models give the earliest and latest clock arrival at
 any sink, the SRAM macros included. The mean over the registers alone is the
 latency that the chip balances to. All are taken without derate, and are given
-below for run R15.
+below for run R21.
 
 .. table:: Table 6. Clock latency at the pins, in ps
 
@@ -167,10 +164,10 @@ below for run R15.
    Clock     Corner  All sinks        Register mean  Register
                                                      spread
    ========  ======  ===============  =============  ============
-   clk_core  SS      213.6 - 326.3    293.2          39.4
-   clk_core  FF      118.3 - 177.3    160.0          25.8
-   clk_apb   SS      151.2 - 172.8    161.9          10.8
-   clk_apb   FF      83.0 - 95.4      90.3           7.1
+   clk_core  SS      206.1 - 311.9    280.4          36.7
+   clk_core  FF      114.3 - 169.8    155.2          20.5
+   clk_apb   SS      183.0 - 201.8    194.2          9.6
+   clk_apb   FF      103.1 - 115.1    110.1          6.6
    ========  ======  ===============  =============  ============
 
 Each SRAM macro is clocked through its own clock gate, and its clock pin is
@@ -182,16 +179,16 @@ macros in func mode are given below, early to late and without derate.
    ===================================  ===============  ===============
    SRAM macro                           SS               FF
    ===================================  ===============  ===============
-   g_slope[0].g_bank[0].u_bank.u_macro  219.38 - 231.61  121.86 - 127.42
-   g_slope[0].g_bank[1].u_bank.u_macro  245.15 - 258.89  132.17 - 138.27
-   g_slope[1].g_bank[0].u_bank.u_macro  244.02 - 259.14  129.98 - 136.57
-   g_slope[1].g_bank[1].u_bank.u_macro  240.01 - 254.66  126.58 - 132.91
-   g_slope[2].g_bank[0].u_bank.u_macro  234.32 - 249.31  123.91 - 130.27
-   g_slope[2].g_bank[1].u_bank.u_macro  233.68 - 247.87  122.39 - 128.45
-   u_egress.u_queue.u_macro             213.55 - 225.72  118.34 - 123.76
+   g_slope[0].g_bank[0].u_bank.u_macro  206.08 - 217.72  114.25 - 119.33
+   g_slope[0].g_bank[1].u_bank.u_macro  228.99 - 242.31  123.42 - 129.60
+   g_slope[1].g_bank[0].u_bank.u_macro  234.77 - 249.79  127.79 - 134.58
+   g_slope[1].g_bank[1].u_bank.u_macro  226.89 - 241.48  122.21 - 128.74
+   g_slope[2].g_bank[0].u_bank.u_macro  225.81 - 240.57  124.21 - 130.96
+   g_slope[2].g_bank[1].u_bank.u_macro  229.99 - 244.87  125.44 - 132.05
+   u_egress.u_queue.u_macro             213.10 - 224.78  120.62 - 125.95
    ===================================  ===============  ===============
 
-In run R15 the minimum period of clk_core is 860.7 ps at SS and 505.1 ps at FF,
+In run R21 the minimum period of clk_core is 860.2 ps at SS and 502.9 ps at FF,
 with the derates and without the uncertainty.
 
 5. Parasitics and constraints
@@ -209,23 +206,23 @@ to an input delay and taken off an output delay. The late arrival serves an
 input's maximum and an output's minimum, the early one the other two. The
 arrival includes the source constraints' BUFx2_ASAP7_75t_R driver at the clock
 pin and the derates, and the SDC keeps that driver. The reference registers and
-their arrivals in run R15 are given below.
+their arrivals in run R21 are given below.
 
 .. table:: Table 8. Reference registers of the port budgets
 
    ========  ======  ============================================  =================
    Clock     Corner  Register                                      Early - late (ps)
    ========  ======  ============================================  =================
-   clk_core  SS      g_lane[2].u_lane.copy_c_bin_q[141]            284.48 - 333.16
-   clk_apb   SS      u_apb_regs.read_data_q[22]                    161.18 - 193.67
-   clk_core  FF      g_slope[1].u_ingress.g_slot[7].value_q[17]    153.89 - 180.75
-   clk_apb   FF      u_apb_regs.g_visible[2].value_q[13]           89.51 - 105.77
+   clk_core  SS      g_slope[1].u_ingress.skid_data_q[51]          274.75 - 322.54
+   clk_apb   SS      u_apb_regs.g_visible[9].value_q[3]            191.05 - 222.61
+   clk_core  FF      g_lane[2].u_lane.pred_key_q[358]              149.22 - 177.77
+   clk_apb   FF      u_apb_regs.transfer_q[205]                    106.86 - 124.55
    ========  ======  ============================================  =================
 
-For example, the ingress inputs carry 911.155 ps (578 + 333.155) as their
+For example, the ingress inputs carry 900.541 ps (578 + 322.541) as their
 maximum input delay at SS. Plain delays lose the reconvergence credit between
 the reference and the capturing register, so a port path's slack can only fall,
-in run R15 by 32.5 ps at most at SS and 12.2 ps at FF. The worst slacks of the
+in run R21 by 35.2 ps at most at SS and 24.2 ps at FF. The worst slacks of the
 block are unchanged.
 
 6. Checks
@@ -262,16 +259,19 @@ check failing on a bad view, with its own message.
    =======  ============================================================  ============================================
 
 The figures that a check compares against are taken in the session that wrote
-the view. Within 1% means within 1% or 1 ps, whichever is larger. In run R15
-the models met the layout within 0.76 ps (clock-to-output) and 0.12 ps (setup
+the view. Within 1% means within 1% or 1 ps, whichever is larger. In run R21
+the models met the layout within 0.70 ps (clock-to-output) and 0.13 ps (setup
 and hold).
 
 7. Runs
 =======
 
-The views were built by ``make handoff`` in the clean checkout of run R15, from
-the layout of commit 04040e4, which is signed off, and read back by its checks.
-``make test-handoff`` then ran in the same checkout. The run is given below.
+The views of release 1.2 were built by ``make handoff`` in run R21, a
+checkout of commit af84241 with an empty build folder, from the ECO layout
+that the checkout rebuilt (the layout of run R20, which is not signed off),
+and read back by their checks. ``make test-handoff`` then ran in the same
+checkout. The LEF was also written from the rebuilt base layout, and the two
+LEF files are equal byte for byte. Both runs are given below.
 
 .. table:: Table 10. Hand-off runs
 
@@ -281,9 +281,14 @@ the layout of commit 04040e4, which is signed off, and read back by its checks.
    R15   commit 04040e4, signed off  all 12 views built, the GDS, LEF, netlist, 4 Liberty
          (final.def, final.gds and   and 4 SDC checks passed, all 19 bad views failed,
          final.v of the checkout)    each with its own message
+   R21   commit af84241, the ECO     all 12 views built, the GDS, LEF, netlist, 4 Liberty
+         layout of release 1.2, not  and 4 SDC checks passed, all 19 bad views failed,
+         signed off (slew open)      each with its own message
    ====  ==========================  ======================================================
 
-In run R15, timed on the hand-off SPEF in func mode, the source constraints and
-the written SDC both give a worst setup slack of +28.3 ps at SS and a worst hold
-slack of +8.3 ps at FF. Sign-off read +27.0 ps and +7.4 ps on its own extraction
-of the same layout.
+In run R21, timed on the hand-off SPEF in func mode, the source constraints and
+the written SDC both give a worst setup slack of +28.8 ps at SS and a worst hold
+slack of +8.9 ps at FF. Sign-off read +33.8 ps and +9.4 ps on its own
+extraction of the same layout (run R21, slack and electrical checks only), so
+the views are pessimistic there. In run R15 the views read +28.3 ps and
++8.3 ps against sign-off's +27.0 ps and +7.4 ps.

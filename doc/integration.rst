@@ -161,7 +161,7 @@ resets are held inactive.
 
 Each clock drives one tree from its pin. The latency below is the clock's
 arrival at the block's registers for an ideal edge at the pin, without derate,
-as the hand-off timing models of run R15 give it. The chip must balance its own tree to the
+as the hand-off timing models of run R21 give it. The chip must balance its own tree to the
 register mean, so that the block's registers are clocked with the chip's.
 
 .. table:: Table 6. Clock latency from the pin, in ps
@@ -169,17 +169,17 @@ register mean, so that the block's registers are clocked with the chip's.
    ========  ======  =============  ===============  =========================
    Clock     Corner  Register mean  Register spread  All sinks, SRAMs included
    ========  ======  =============  ===============  =========================
-   clk_core  SS      293.2          39.4             213.6 - 326.3
-   clk_core  FF      160.0          25.8             118.3 - 177.3
-   clk_apb   SS      161.9          10.8             151.3 - 172.8
-   clk_apb   FF      90.3           7.1              83.0 - 95.4
+   clk_core  SS      280.4          36.7             206.1 - 311.9
+   clk_core  FF      155.2          20.5             114.3 - 169.8
+   clk_apb   SS      194.2          9.6              183.0 - 201.8
+   clk_apb   FF      110.1          6.6              103.1 - 115.1
    ========  ======  =============  ===============  =========================
 
 Each SRAM macro's clock passes a clock gate of its own, which opens only when
 the macro is read or written (and during scan shift). The gate stands beside
 the macro's clock pin and is fed from the register tree so that the pin is
 clocked ahead of the macro's channel registers, by 53 to 76 ps at SS in the
-layout flow's own timing. The latency to
+layout flow's own timing of run R15. The latency to
 each macro's clock pin through its gate is given below, as early and late
 arrival.
 
@@ -188,13 +188,13 @@ arrival.
    ====================  ===============  ===============
    Macro                 SS               FF
    ====================  ===============  ===============
-   bank A0               219.4 - 231.6    121.9 - 127.4
-   bank A1               245.2 - 258.9    132.2 - 138.3
-   bank B0               244.0 - 259.1    130.0 - 136.6
-   bank B1               240.0 - 254.7    126.6 - 132.9
-   bank C0               234.3 - 249.3    123.9 - 130.3
-   bank C1               233.7 - 247.9    122.4 - 128.5
-   queue                 213.6 - 225.7    118.3 - 123.8
+   bank A0               206.1 - 217.7    114.3 - 119.3
+   bank A1               229.0 - 242.3    123.4 - 129.6
+   bank B0               234.8 - 249.8    127.8 - 134.6
+   bank B1               226.9 - 241.5    122.2 - 128.7
+   bank C0               225.8 - 240.6    124.2 - 131.0
+   bank C1               230.0 - 244.9    125.4 - 132.1
+   queue                 213.1 - 224.8    120.6 - 126.0
    ====================  ===============  ===============
 
 The macros' early clocks are why the earliest sink of clk_core lies below
@@ -229,7 +229,7 @@ from flops.
 
 The hand-off SDC gives these budgets as plain delays at the pins, one file for
 each mode and corner. At SS the ingress inputs, for example, carry a maximum
-input delay of 911.2 ps in run R15, which is the 578 ps budget on the reference
+input delay of 900.5 ps in run R21, which is the 578 ps budget on the reference
 register's late clock arrival. The figures for each corner are given in the Pallene-RVS
 Hand-off Views, section 5.
 
@@ -325,7 +325,8 @@ these names.
 8. Hand-off views
 =================
 
-The views are built from the signed-off layout of run R15 and described in the
+The views of release 1.2 are built from its layout, the ECO on the base (run
+R21), which is not signed off (section 11), and are described in the
 Pallene-RVS Hand-off Views. They are listed below.
 
 .. table:: Table 12. Hand-off views
@@ -351,24 +352,26 @@ clock uncertainty. The block's paths are then derated exactly once.
 9. Margins at sign-off
 ======================
 
-The block leaves the margins below at sign-off in run R15 (commit 04040e4).
+The release 1.2 layout leaves the margins below at sign-off in run R20
+(commit c856ef8). Run R21 timed the same layout, rebuilt from commit af84241,
+to the same setup and hold figures.
 
 .. table:: Table 13. Margins at sign-off
 
    ==========================  ===========================  =========================
-   Item                        Margin (run R15)             Target
+   Item                        Margin (run R20)             Target
    ==========================  ===========================  =========================
-   setup at SS, func           +27.0 ps                     at least +20 ps
-   hold at SS                  +12.6 ps                     at least +6 ps
-   hold at FF                  +7.4 ps                      at least +6 ps
-   static drop, VDD            0.99% (limit 3%)             at most 3%
+   setup at SS, func           +33.8 ps                     at least +20 ps
+   hold at SS                  +19.7 ps                     at least +6 ps
+   hold at FF                  +9.4 ps                      at least +6 ps
+   static drop, VDD            1.00% (limit 3%)             at most 3%
    static drop, VSS            1.48% (limit 3%)             at most 3%
    ==========================  ===========================  =========================
 
 Hold inside a block has been seen 4 to 6 ps worse in flat chip-level timing than
 in the block alone, so the block leaves at least +6 ps of hold at each corner.
 The hold figures are the same in func and shift mode. The static drop stays
-within the block's 3% share by 2.01 points on VDD and 1.52 points on VSS. The
+within the block's 3% share by 2.00 points on VDD and 1.52 points on VSS. The
 drop, like the timing through the SRAM macros, rests on their typical-only
 models and is an estimate.
 
@@ -399,7 +402,7 @@ spare flops.
 11. Open items
 ==============
 
-The following items are open after run R19.
+The following items are open after run R21.
 
 1. The APB scan chain (462 flops) is not balanced with the core chains, because
    balancing them would mix clock domains in a chain.
@@ -416,16 +419,17 @@ The following items are open after run R19.
    scan-in pin. The count holds through layout, so the cause is synthesis and
    the rule, not the layout. It was recorded and not changed, since a fix in
    the RTL would change the frozen base.
-5. The ECO layout has 76 pins over the 320 ps slew limit at SS, on the nets
-   of the spare flops that carry the queue copy (Pallene-RVS Release 1.2
-   Record, section 2). Setup and hold are met with these slews, but the
-   delays there rest on slews outside the Liberty tables' limit, and the
-   release is not signed off.
-6. The hand-off SPEF, and so the timing models, read hold at FF 0.9 ps higher
-   and setup at SS 1.3 ps higher than sign-off's own extraction of the same
-   layout (+8.3 ps and +28.3 ps against +7.4 ps and +27.0 ps, run R15). The
-   cause was not found. Chip-level timing taken from the models is therefore
-   about 1 ps optimistic, inside the 6 ps of hold that the block keeps.
+5. The ECO layout has 82 pins over the 320 ps slew limit at SS (runs R20
+   and R21), on the nets of the spare flops that carry the queue copy
+   (Pallene-RVS Release 1.2 Record, section 2). Setup and hold are met with
+   these slews, but the delays there rest on slews outside the Liberty
+   tables' limit, and the release is not signed off.
+6. The hand-off SPEF, and so the timing models, read hold at FF 0.5 ps lower
+   and setup at SS 5.0 ps lower than sign-off's own extraction of the same
+   layout (+8.9 ps and +28.8 ps against +9.4 ps and +33.8 ps, run R21). On
+   release 1.1's layout they read about 1 ps higher (run R15). The cause was
+   not found. Chip-level timing taken from the models of release 1.2 is
+   therefore pessimistic by up to 5 ps.
 7. The SRAM macros are clocked in every scan shift cycle, since their clock
    gates open with scan_en, so their contents are undefined after scan
    (section 6). Shift at 100 MHz draws about 10.6 mW at TT by estimate

@@ -1079,8 +1079,8 @@ counters; with a registered strobe it missed by 124 ps on the path from the
 window test into the queue macro, whose clock runs about 110 ps ahead; and
 the queue copy with the compare on the copied words missed by 258 ps. The
 form above meets setup, but its 63-bit copy takes 63 of the 72 spare flops,
-most of them far from the target solver, and 76 pins on their nets exceed the
-slew limit (section 13, an open item).
+most of them far from the target solver, and 82 pins on their nets exceed the
+slew limit at sign-off (section 13, an open item).
 
 The ECO stage takes the gates of the change from a synthesis of the patched
 RTL restricted to the spare masters. It finds the changed endpoints by random

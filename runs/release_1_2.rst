@@ -6,7 +6,7 @@ Release 1.2 makes the block ready for a metal-only change and carries one
 such change through: a base layout with 72 spare-cell groups, signed off on
 its own, and the egress TIE flag with the new ID built from those spares on
 the base's routed database. The base is signed off. The ECO layout meets
-setup and hold but leaves 76 pins over the slew limit, which stands in
+setup and hold but leaves 82 pins over the slew limit, which stands in
 signoff/pending, so release 1.2 is not signed off.
 
 1. Base layout
@@ -191,7 +191,80 @@ netlist faults stopped at a missing SRAM model in their set-up; both targets
 were corrected after the run (section 5). The sign-off command's release run
 was not started on R20, since an open item fails a release.
 
-5. Not met, and left open
+5. Run R21
+==========
+
+Run R21 rebuilt the layout of release 1.2 from a checkout of commit af84241
+(the same layout inputs as R20's commit c856ef8) beside the locked limits,
+with an empty build folder, and ran the items that R20 left without a result.
+``make eco-gds`` took 13.7 minutes on 8 threads, base and ECO together, and
+the base's checksums matched R18's. The sign-off command's slack and
+electrical checks on the rebuilt ECO layout read what R20 read:
+
+.. code-block:: text
+
+   PASS base: the rebuilt DEF and netlist equal the signed-off base's (runs/eco/base_layout.sha256)
+   OPEN  electrical   9 of 13 items passed, 678 s
+           fail slew/func/SS: 82 pins over; worst spare_lane1_07_OAI21x1_0/A1 0.5743 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 680 s
+   figures: period_ns=0.889 setup_slack_ns=0.033834 hold_slack_ns=0.009412
+
+The ECO's DEF and netlist of R21 have the SHA-256 sums 9d6c76564d2b... and
+8fb68e4c6498...; R20's were not recorded, so the two layouts are shown equal
+only by these figures.
+
+The direct proof of the ECO netlist against the new RTL was tried four more
+times: guided by the base synthesis's stages in place of the new RTL's, and
+with each guide and the resets named (both held low for 16 cycles, test_mode
+at 0). The first ended INCONCLUSIVE after 11 minutes, the other two ran out
+of their hour's budget at about 2,620 s, INCONCLUSIVE. The netlist's logic
+comes from the base's synthesis of the old RTL, which no stage of either
+synthesis leads to from the new RTL. The proof was therefore split in two
+(``make eco-equiv-final``, commit 2ac4540): the new RTL's reference synthesis
+against the new RTL, guided by its own stages, then the routed netlist,
+with the spare flops under their registers' names, against that synthesis.
+Each step shows that every power-up of its netlist acts as one of its
+golden, so the two give the routed netlist against the new RTL.
+
+.. table:: Table 5. Proof of the ECO netlist, run R21
+
+   ==========================================  ==============  ================================
+   Step                                        Golden          Result
+   ==========================================  ==============  ================================
+   reference synthesis of the new RTL          new RTL         EQUIVALENT, about 40 s
+   routed ECO netlist, spare flops named       the synthesis   EQUIVALENT, about 30 s
+   routed ECO netlist as written               the synthesis   INCONCLUSIVE, 113 s
+   routed netlist with the XNOR as an XOR      the synthesis   INCONCLUSIVE, the test passes
+   routed netlist, one compare bit dropped     the synthesis   INCONCLUSIVE, the test passes
+   ==========================================  ==============  ================================
+
+The netlist faults of the patch, planted in the ECO's routed netlist, fail
+the testbench's directed run on the tie bit. Their benches now build at -O1
+(commit da61563): at the simulator's default -Os, the compiler had not
+finished the netlist bench's largest function after 40 minutes.
+
+.. code-block:: text
+
+   eco-faults: netlist_xnor_as_xor fails as it should: ERROR at 3115.356 ns, core cycle 3504:
+     frame tag 3 pixel 1 rank 0: got ... tie 0), expected ... tie 1)
+   eco-faults: netlist_bit_dropped fails as it should: ERROR at 13363.748 ns, core cycle 15032:
+     frame tag 11 pixel 4 rank 0: got ... tie 1), expected ... tie 0)
+
+The hand-off views were written from the rebuilt ECO layout and read back,
+and all 19 bad views of ``make test-handoff`` failed with their own messages.
+Their figures are in the Pallene-RVS Hand-off Views. The LEF written from the
+rebuilt base equals the ECO's byte for byte.
+
+``make ci`` took 31.8 minutes on a clean clone of commit af84241 with an
+empty HOME, its targets one after another. After the CI targets were set to
+run three at a time and the planted-fault builds in one wave (commit
+3089206), it took 17.3 minutes on a clean clone of commit 338020e, with
+another simulator build running beside it. The CI host had stopped the
+earlier submission in its sign-off builds with no space left on /tmp, so CI
+now keeps compiler temporaries under /var/tmp and removes the planted-fault
+builds' objects once their logs are read (commit 7608a88).
+
+6. Not met, and left open
 =========================
 
 - The slew limit on 82 pins of the ECO (signoff/pending), after the forms and
@@ -201,13 +274,9 @@ was not started on R20, since an open item fails a release.
   clock-gate checks could not join the testbench, because the sign-off
   command's design check refuses a testbench that binds into the design.
 - Only 8 spare flops are left for a later change.
-- The project's equivalence proof of the ECO netlist was run after R20 in the
-  working build on the same ECO netlist (equal checksums), first as it
-  stood and then on a copy whose spare flops carry their registers' names.
-  Both ended INCONCLUSIVE (exit 2): no relation between the registers was
-  found, and the suspects lie in the ingress banks, away from the change.
-  The sign-off command's own equivalence check of that netlist passed (6 of
-  6). The proof stays open.
-- The netlist faults of the patch (an XNOR of the compare as an XOR, and one
-  compare bit dropped) were started after R20 in the working build; their
-  result was not in when this record was written.
+- The direct proof of the ECO netlist against the new RTL stays
+  INCONCLUSIVE, under every guide that was tried (section 5). The netlist is
+  proved equal to the new RTL in two steps through the new RTL's reference
+  synthesis instead.
+- The planted netlist faults of the patch fail the proof's second step as
+  INCONCLUSIVE, not NOT-EQUIVALENT, so they are refused but not located.

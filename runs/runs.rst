@@ -31,6 +31,7 @@ FF. A dash marks a figure that the run did not produce.
    R18   204e2c4  whole sign-off, clean    +34.1       0       +9.3         0         0      74,956   --      Release 1.2
    R19   51c3e7a  ECO, whole sign-off      +24.4       0       +11.6        0         0      74,956   --      Release 1.2
    R20   c856ef8  ECO, whole sign-off      +33.8       0       +9.4         0         0      74,956   --      Release 1.2
+   R21   af84241  ECO, slack and slew      +33.8       0       +9.4         --        --     74,956   --      Release 1.2
    ====  =======  ======================  ==========  ======  ===========  ========  =====  =======  ======  ===================
 
 R02's slack is the synthesis estimate and its cells exclude macros. R01 is the
@@ -44,5 +45,7 @@ moved from R10's recorded figures as intended. R15 rebuilt the same layout
 from committed files, and every figure equals R14's. R17 and R18 are the
 base layout with spare cells; R18 is release 1.2's base. R19 and R20 are the
 ECO on R18's base: R19 failed its equivalence check on the egress bit 62 and
-cut a scan chain, and the fixes are in R20. The ECO rows give the ECO stage's
+cut a scan chain, and the fixes are in R20. R21 rebuilt R20's layout inputs and ran
+the sign-off command's slack and electrical checks only, the two-step proof
+of the ECO netlist, the netlist faults and the hand-off views. The ECO rows give the ECO stage's
 own extracted slack where the sign-off figure is not stated.

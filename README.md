@@ -41,6 +41,17 @@ after it are given below; the run `signoff run signoff/pallene_rvs.toml
 [runs/runs.rst](runs/runs.rst), and the specification's section 16 gives the
 change.
 
+Run R21 (commit af84241, the same layout inputs as R20, empty build folder)
+rebuilt the base and the ECO, matched R18's base checksums, and timed the ECO
+layout with the sign-off command's slack and electrical checks to R20's
+figures (+33.8 ps setup, +9.4 ps hold at FF, the same 82 slew pins). In R21
+the ECO's routed netlist is proved equal to the new RTL in two steps through
+the new RTL's reference synthesis (both EQUIVALENT), the patch's netlist
+faults fail the testbench on the tie bit and fail the proof, and the hand-off
+views were rebuilt from the ECO layout, read back, and their figures written
+into doc/handoff.rst. Each figure in this README names the run it comes
+from.
+
 Release 1.2 adds the egress TIE flag in bit 62 (1 in both words of a pixel
 whose two winners are valid with equal scores) and reads the ID register as
 0x52560002. The frozen RTL and flow stay as they were: the change is a patch
@@ -60,12 +71,14 @@ Open items and weaknesses:
   rank 0's word is formed, and the spare plan has only 72 flops spread over
   the die. Four forms of the change and one slew repair with spare buffers
   were tried (release record, section 2). Only 8 spare flops are left.
-- The project's proof of the ECO's final netlist against the new RTL ends
-  INCONCLUSIVE (exit 2, no relation found between the registers, with its
-  suspects in the ingress banks, away from the change), also on a copy in
-  which the spare flops carry their registers' names. The sign-off command's
-  own equivalence check of the same netlist passed, and the base's netlist
-  is proved equal to release 1.1's RTL.
+- The project's proof of the ECO's final netlist against the new RTL passes
+  only in two steps, through the new RTL's reference synthesis (R21). The
+  direct proof ends INCONCLUSIVE under every guide tried (the stages of
+  either synthesis, with and without the resets named), and the routed
+  netlist proves against the synthesis only on the copy whose spare flops
+  carry their registers' names. The planted netlist faults of the patch
+  fail the second step as INCONCLUSIVE, not NOT-EQUIVALENT, so they are
+  refused but not located.
 - At a release the sign-off command counts only the testbench, and the
   control mutant score there is 90.0% (18 of 20) against the target of 100%
   (96.7% of all mutants, on target). The survivors (lane 2's multiply gate
@@ -93,8 +106,14 @@ Open items and weaknesses:
   cause was not found.
 - The block is one flat level, so chip-level hold is covered only by the
   6 ps margin.
-- `make ci`: check-selftest now runs its planted-fault builds four at a time
-  (8.6 minutes against 30.4); the whole `make ci` has not been timed since.
+- `make ci` takes 17.3 minutes on a clean clone (commit 338020e, another
+  simulator build beside it), against the 20-minute aim; it took 31.8
+  minutes with its targets one after another (commit af84241). The CI host
+  stopped the previous submission for lack of space on /tmp, so CI keeps
+  compiler temporaries under /var/tmp; how much space that host has is not
+  known, and .ci/run now prints it.
+- The hand-off views read setup at SS 5.0 ps and hold at FF 0.5 ps below
+  sign-off's own extraction of the same layout (R21); the cause was not found.
 
 ## Targets and results
 
@@ -106,7 +125,7 @@ release 1.1 (R15, R16, commit 04040e4) beside it.
 |---|---|---|---|---|
 | Sign-off command | SIGNOFF PASS, release bars | **SIGNOFF OPEN** (28 passed, slew open) | SIGNOFF PASS (28 passed) | SIGNOFF PASS, release bars passed |
 | Frozen base (ECO) | base layers, placement, clock tree, ports, pins, outline, M8 and M9 unchanged | passed (9 of 9), M1 to M7 and V1 to V6 changed | -- | -- |
-| Equivalence | final netlist proved | sign-off's check against the new RTL passed (6 of 6); the project's proof of the ECO netlist is **INCONCLUSIVE** (open) | against release 1.1's RTL: EQUIVALENT | EQUIVALENT |
+| Equivalence | final netlist proved | sign-off's check against the new RTL passed (6 of 6); the project's proof: EQUIVALENT in two steps through the new RTL's synthesis (R21) | against release 1.1's RTL: EQUIVALENT | EQUIVALENT |
 | Power at TT on the workload | at most 65.0 mW | 44.9 mW (estimate) | 44.9 mW | 44.4 mW |
 | Setup at SS, both modes | at least +20 ps | +33.8 ps (func), +705 ps (shift) | +34.1 ps | +27.0 ps |
 | Hold at SS and FF, both modes | at least +6 ps | +19.7 ps (SS), +9.4 ps (FF) | +19.6, +9.3 ps | +12.6, +7.4 ps |
@@ -135,7 +154,7 @@ lies under `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: testbench, coverage and mutants by sign-off, the flow through scan stitching, equivalence of the stitched netlist with the RTL, the early sign-off run on the placed DEF, the four-state and random-start simulations, and the project's own checks with their failing cases |
+| `make ci` | The test command: testbench, coverage and mutants by sign-off, the flow through scan stitching, equivalence of the stitched netlist with the RTL, the early sign-off run on the placed DEF, the four-state and random-start simulations, and the project's own checks with their failing cases, three targets at a time |
 | `make place`, `make route`, `make eco`, `make gds` | The layout flow to each stage, every stage saving its database in build/flow/results; the ECO stage repairs the routed layout on extracted parasitics |
 | `make signoff` | Rebuilds from a clean checkout to GDS, ECO stage included, runs the whole sign-off, the proof of the final netlist and the project's own checks |
 | `make handoff` | Writes the hand-off views (GDS, LEF, netlist, SPEF, and Liberty and SDC for func and shift at SS and FF) into build/handoff and reads them back |
