@@ -388,7 +388,7 @@ so the outline, the pins, their layers and shapes, and the blockages are
 unchanged, and the floorplan of the chip needs no change. The netlist, the
 SPEF, the Liberty models and the constraints were written again from the ECO
 layout, and the chip must take all of them again: the patch adds logic behind
-the egress data, rewires 69 base pins and routes 327 nets again, which moves
+the egress data, rewires 69 base pins and routes 329 nets again, which moves
 the models' arcs on the egress and queue paths. The egress word gains the TIE
 flag in bit 62, and rank 0's word now leaves four cycles later than in release
 1.1 (Pallene-RVS Interface, section 4), so a chip-level testbench that expects

@@ -105,7 +105,10 @@ The ECO stage reads the base's routed database and the patch. The patch
 comes from a synthesis of the patched RTL on the spare masters alone: 71
 endpoints changed, 158 gates, 69 reconnections of base pins. Every gate took
 a free spare of its kind, no base cell was added, removed, moved or resized,
-and 327 nets were routed again with no router violation.
+and 329 nets were routed again with no router violation (the ECO stage's
+count in runs R21 and R22, whose ECO layouts are equal byte for byte; this
+record gave 327 before, a figure those runs did not reproduce). The sign-off
+command's frozen check counts 342 nets whose wires changed (R22).
 
 .. table:: Table 3. Spares used and left by region
 
@@ -191,8 +194,8 @@ netlist faults stopped at a missing SRAM model in their set-up; both targets
 were corrected after the run (section 5). The sign-off command's release run
 was not started on R20, since an open item fails a release.
 
-5. Run R21
-==========
+5. Runs R21 and R22
+==================
 
 Run R21 rebuilt the layout of release 1.2 from a checkout of commit af84241
 (the same layout inputs as R20's commit c856ef8) beside the locked limits,
@@ -263,6 +266,34 @@ another simulator build running beside it. The CI host had stopped the
 earlier submission in its sign-off builds with no space left on /tmp, so CI
 now keeps compiler temporaries under /var/tmp and removes the planted-fault
 builds' objects once their logs are read (commit 7608a88).
+
+Run R22 (commit 4134806, a clean checkout beside the locked limits, empty
+build folder, ``make signoff``) then ran the whole sign-off and every project
+step with these changes, in 127 minutes, and make exited with 0:
+
+.. code-block:: text
+
+   PASS base: the rebuilt DEF and netlist equal the signed-off base's (runs/eco/base_layout.sha256)
+   PASS  frozen       9 of 9 items passed, 510 s
+   PASS  equiv        6 of 6 items passed, 413 s
+   OPEN  electrical   9 of 13 items passed, 643 s
+           fail slew/func/SS: 82 pins over; worst spare_lane1_07_OAI21x1_0/A1 0.5743 ns (at most 0.32)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN pallene_rvs (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults
+   Verdict: EQUIVALENT (exit 0) ... (base final netlist against release 1.1's RTL)
+   Verdict: EQUIVALENT (exit 0) ... (reference synthesis against the new RTL)
+   Verdict: EQUIVALENT (exit 0) ... (ECO netlist, spare flops named, against that synthesis)
+   test-eco-equiv: xnor_as_xor fails the proof as it must: INCONCLUSIVE (exit 2)
+   test-eco-equiv: bit_dropped fails the proof as it must: INCONCLUSIVE (exit 2)
+   gds_layer_diff: 44 layers compared, 13 changed: M1 to M7 and V1 to V6
+   PASS scan shift: 17 chains, 13504 flops, each pattern out after exactly its chain's length
+
+The record check passed against R20's figures in runs/signoff.csv, so setup,
+hold, power and the other recorded figures are R20's. The ECO DEF of R22
+equals R21's byte for byte. The RTL and netlist faults of the patch, the
+clock-gate testbench, utilization, floorplan and scan targets, SLVT
+(11.83%), fanout (16), stage spread (33.8 ps), latency (9 cycles), the
+four-state run and the eight random starts all passed.
 
 6. Not met, and left open
 =========================

@@ -32,6 +32,7 @@ FF. A dash marks a figure that the run did not produce.
    R19   51c3e7a  ECO, whole sign-off      +24.4       0       +11.6        0         0      74,956   --      Release 1.2
    R20   c856ef8  ECO, whole sign-off      +33.8       0       +9.4         0         0      74,956   --      Release 1.2
    R21   af84241  ECO, slack and slew      +33.8       0       +9.4         --        --     74,956   --      Release 1.2
+   R22   4134806  ECO, whole sign-off      +33.8       0       +9.4         0         0      74,956   --      Release 1.2
    ====  =======  ======================  ==========  ======  ===========  ========  =====  =======  ======  ===================
 
 R02's slack is the synthesis estimate and its cells exclude macros. R01 is the
@@ -47,5 +48,6 @@ base layout with spare cells; R18 is release 1.2's base. R19 and R20 are the
 ECO on R18's base: R19 failed its equivalence check on the egress bit 62 and
 cut a scan chain, and the fixes are in R20. R21 rebuilt R20's layout inputs and ran
 the sign-off command's slack and electrical checks only, the two-step proof
-of the ECO netlist, the netlist faults and the hand-off views. The ECO rows give the ECO stage's
+of the ECO netlist, the netlist faults and the hand-off views. R22 is the
+whole ``make signoff`` of commit 4134806 from a clean checkout. The ECO rows give the ECO stage's
 own extracted slack where the sign-off figure is not stated.

@@ -49,8 +49,11 @@ the ECO's routed netlist is proved equal to the new RTL in two steps through
 the new RTL's reference synthesis (both EQUIVALENT), the patch's netlist
 faults fail the testbench on the tie bit and fail the proof, and the hand-off
 views were rebuilt from the ECO layout, read back, and their figures written
-into doc/handoff.rst. Each figure in this README names the run it comes
-from.
+into doc/handoff.rst. Run R22, the whole `make signoff` of commit 4134806
+from a clean checkout, then gave **SIGNOFF OPEN** again (29 passed, the
+record check against R20's figures among them, slew open) with every
+project step passing, the two-step proof and the netlist faults included.
+Each figure in this README names the run it comes from.
 
 Release 1.2 adds the egress TIE flag in bit 62 (1 in both words of a pixel
 whose two winners are valid with equal scores) and reads the ID register as
@@ -118,7 +121,8 @@ Open items and weaknesses:
 ## Targets and results
 
 The table gives each target of the specification against release 1.2 as run
-R20 measured it (commit c856ef8), with the base R18 (commit 204e2c4) and
+R20 measured it (commit c856ef8; R22 at commit 4134806 passed the record
+check against these figures), with the base R18 (commit 204e2c4) and
 release 1.1 (R15, R16, commit 04040e4) beside it.
 
 | Target | Specification | Release 1.2 (R20, ECO) | Base (R18) | Release 1.1 (R15) |
