@@ -1274,7 +1274,9 @@ class Patcher:
                 moved = frozenset([point[1:]])
                 net = self.patched.port_nets[point[2]] if point[1] == "PIN" \
                     else self.patched.cells[point[1]][1][point[2]]
-            if not moved:
+            # A port keeps its net in the netlist and the layout, so a
+            # changed output is mended at the input of its port buffer.
+            if not moved or any(name == "PIN" for name, _ in moved):
                 continue
             ends = set()
             for name, pin in moved:
@@ -1663,6 +1665,31 @@ def parse_held(words):
     return held
 
 
+REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9]+_[A-Z0-9]*_?$")
+
+
+def match_register_names(base, other):
+    """Give a register of other the name of its base twin where only the mapped-cell suffix differs."""
+    def stem(name):
+        return REGISTER_SUFFIX.sub("", name)
+
+    base_flops = {}
+    for name, (master, _) in base.cells.items():
+        if master.kind == "flop":
+            base_flops.setdefault(stem(name), []).append(name)
+    renamed = []
+    for name, (master, pins) in list(other.cells.items()):
+        if master.kind != "flop" or name in base.cells:
+            continue
+        twins = [twin for twin in base_flops.get(stem(name), []) if twin not in other.cells]
+        if len(twins) == 1:
+            other.cells[twins[0]] = other.cells.pop(name)
+            renamed.append((name, twins[0]))
+    if renamed:
+        other.build()
+    return renamed
+
+
 def read_model(label, path, top):
     try:
         design = layout_reader.read_netlist(path, top)
@@ -1730,6 +1757,13 @@ def main():
     new = Model("new netlist", designs["new"], masters)
     reference = Model("reference", designs["reference"], masters) if "reference" in designs else None
     del designs
+
+    # A register keeps its name across the two syntheses, but the suffix of
+    # its mapped cell follows the reset or enable form that synthesis found.
+    for model in (new, reference):
+        if model is not None:
+            for name, twin in match_register_names(base, model):
+                print(f"{model.label}: register {name} taken as its base twin {twin}")
 
     # combinational gates of the new netlist on spare masters alone
     foreign = sorted((master.name, name) for name, (master, _) in new.cells.items()
