@@ -198,6 +198,7 @@ ECO_NAMED_V = $(ECO_DIR)/flow/final_named.v
 .PHONY: eco-equiv-final
 eco-equiv-final:
 	python3 scripts/eco_register_names.py --patch $(ECO_PATCH) --spares $(ECO_DIR)/flow/reports/eco_function_spares.rpt \
+	  --registers $(ECO_SYNTH_DIR)/registers.tsv \
 	  --netlist $(ECO_FINAL_V) --out $(ECO_NAMED_V)
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth EQUIV_NETLIST=$(ECO_REFERENCE) \
 	  EQUIV_SOURCE=$(ECO_REFERENCE) EQUIV_SCAN=0 EQUIV_NAME=eco_synth RTL_FILES="$(ECO_RTL_FILES)"
