@@ -147,8 +147,16 @@ TIE tells the point-cloud packer that the two winners of the pixel were told
 apart by the lower pairing index alone, since equal scores go to the lower
 index. A pixel with fewer than two valid words has TIE = 0 in both words,
 even where an invalid word's score field equals the other's. TIE is new in
-release 1.2. Both words of a pixel enter the queue in two consecutive cycles
-after the window test of rank 1, so that the flag can be written in both.
+release 1.2.
+
+Rank 1's window test comes after rank 0's word has entered the queue, so rank
+0's word is queued without the flag and rank 1's word with it. The output
+stage holds two words (the output register and the skid register behind it).
+A rank 0 word in the output register is not offered until its rank 1 word is
+held in the skid register, and it is offered with rank 1's TIE bit. Rank 1's
+word is therefore offered in the cycle after rank 0's transfer. From release
+1.2.1 this form decides when the port shows a rank 0 word. What the port
+shows, and in which order, is unchanged.
 
 The port follows the AXI4-Stream master rules. Once TVALID is high it stays
 high, with TDATA and TLAST unchanged, until a transfer. The only exception is a

@@ -967,7 +967,9 @@ under 40 s. They are listed below.
    +test=backpressure      egress TREADY toggling every cycle, then low for 10,000 cycles and
                            released; from release 1.2 the TIE frame four times, with
                            TREADY toggling and then low for 5,000 cycles between the two
-                           words of a tied pixel
+                           words of a tied pixel; from release 1.2.1 every run checks
+                           that rank 1's word is offered in the cycle after rank 0's
+                           transfer and that no word is transferred twice
    +test=commit            commits in mid-traffic and during a backlog of back-to-back frames,
                            with COMMIT, register and STATUS accesses across the load
    +test=apb_reset_commit  an APB reset in each cycle of the commit handshake, and around the
@@ -1045,47 +1047,48 @@ made after the freeze are listed in the table below.
    existing pairing (section 8)       pairing that exists in 36.5% of the cycles,
                                       and pred_key_q alone spent 1.9 mW on edges
                                       without new data (run R10)
-   TIE flag in egress bit 62 and ID   Release 1.2's change of function, by the ECO
-   0x52560002, as a patch of a copy   of section 16; the frozen RTL builds the base
+   TIE flag in egress bit 62 and ID   Release 1.2.1's change of function, by the
+   0x52560002, as a patch of a copy   ECO of section 16; the frozen RTL builds the base
    of the sources (section 16)        layout of run R18
    =================================  ==============================================
 
-16. Release 1.2 by metal-only ECO
-=================================
+16. Release 1.2.1 by metal-only ECO
+===================================
 
-Release 1.2 adds the TIE flag of section 2.5 in egress bit 62 and reads the ID
-register as 0x52560002. The frozen RTL and the layout flow stay as they were,
-so that the flow rebuilds the base layout of run R18 byte for byte. The change
-is a patch of the RTL, the reference model, the testbench and its directed
-file, kept with the sources and applied by make to a copy. A layout stage then
-builds the change from the base's spare cells (section 9.4) on the base's
-routed database.
+Release 1.2.1 adds the TIE flag of section 2.5 in egress bit 62 and reads the
+ID register as 0x52560002. The frozen RTL and the layout flow stay as they
+were, so that the flow rebuilds the base layout of run R18 byte for byte. The
+change is a patch of the RTL, the reference model, the testbench and its
+directed file, kept with the sources and applied by make to a copy. A layout
+stage then builds the change from the base's spare cells (section 9.4) on the
+base's routed database.
 
 Rank 1's window test is known only in the cycle of its velocity step, after
 rank 0's word has been formed, so rank 0's word cannot carry the flag when it
-is first loaded. The patched target solver therefore feeds the result queue
-from a copy of the word register one cycle late. The scores of the two winners
-and rank 0's valid bit are compared as rank 1's word is loaded, into a register
-of its own, and rank 1's registered valid bit completes the flag as rank 0's
-word enters the queue. Rank 1's word follows in the next cycle with the flag.
-The egress order, the two writes a pixel and the credits are unchanged. Rank
-0's word enters the queue four cycles later than in release 1.1, and rank 1's
-one cycle later.
+enters the queue. Rank 0's word therefore enters the queue as in release 1.1,
+with bit 62 at 0. The scores of the two winners and rank 0's valid bit are
+compared as rank 1's word is loaded, into one register, and rank 1's valid bit
+completes the flag as rank 1's word enters the queue. The egress output stage
+already holds two words. A rank 0 word in its output register is not offered
+on the port until its rank 1 word is held in the skid register behind it, and
+it is offered with the skid register's bit 62. The form changes when the port
+shows a rank 0 word (Pallene-RVS Interface, section 4), not what it shows. The
+queue writes, their cycles and the credits are those of release 1.1.
 
-Three earlier forms were built and timed on the base (Release 1.2 Record).
-Writing rank 0's word in the cycle of rank 1's window test,
-with a combinational write strobe, missed setup by 318 ps in the egress
-counters; with a registered strobe it missed by 124 ps on the path from the
-window test into the queue macro, whose clock runs about 110 ps ahead; and
-the queue copy with the compare on the copied words missed by 258 ps. The
-form above meets setup, but its 63-bit copy takes 63 of the 72 spare flops,
-most of them far from the target solver, and 82 pins on their nets exceed the
-slew limit at sign-off (section 13, an open item).
+Release 1.2 built the change in four other forms (Release 1.2 Record). Its
+release form fed the queue from a 63-bit copy of the word register, which took
+64 of the 72 spare flops, most of them far from the target solver, and left 82
+pins over the slew limit at sign-off. The form above needs one spare flop and
+33 gates, 16 of them for the score compare (Release 1.2.1 Record).
 
 The ECO stage takes the gates of the change from a synthesis of the patched
 RTL restricted to the spare masters. It finds the changed endpoints by random
 simulation of the base's routed netlist against the new netlist, and cuts each
-new function at nets that are proved equal to base nets. Each gate takes the
+new function at nets that are proved equal to base nets. A register of the
+new netlist whose name differs from a base register's only in the suffix of
+its mapped cell (such as $_DFF_P_ for $_SDFF_PP0_) is taken as that register,
+and a changed output is mended at the input of its port buffer, since a port
+keeps its net. Each gate takes the
 nearest free spare of its master to the mean of its loads and of the driver of
 its most critical input. The stage rewires the spares' inputs off their tie
 cells and the changed pins, routes only the nets whose pins changed, and fails

@@ -138,14 +138,31 @@ eco-checks: $(ECO_RESULTS)/10_eco_function.odb
 # ------------------------------------------------------------------
 
 # Each fault of the tie compare, in the patched RTL and in the ECO's routed
-# netlist, must make the testbench's directed run fail on a tie bit.
+# netlist, must make the testbench's directed run fail on a tie bit. Each
+# fault of the egress output stage must fail it with the error that its
+# check prints.
 ECO_FAULT_DIR    := $(ECO_DIR)/faults
-ECO_RTL_FAULTS   := tie_compare_bit_dropped tie_compare_bit_inverted
-ECO_BENCH_RTL     = $(filter-out $(ECO_RTL)/pallene_target_solver.sv,$(ECO_RTL_FILES))
+ECO_TIE_ERROR    := tie 0\), expected .* tie 1\)|tie 1\), expected .* tie 0\)
+ECO_RTL_FAULTS   := tie_compare_bit_dropped tie_compare_bit_inverted egress_flag_from_output \
+                    egress_offered_early egress_offered_alone egress_load_without_offer
 
-# $(call eco_directed,folder,design files,options): the testbench's directed
-# run on the files, which must print BENCH FAIL, with a first error whose
-# word has the tie bit opposite to the expected word's
+fault_file_tie_compare_bit_dropped    := pallene_target_solver.sv
+fault_file_tie_compare_bit_inverted   := pallene_target_solver.sv
+fault_file_egress_flag_from_output    := pallene_egress.sv
+fault_file_egress_offered_early       := pallene_egress.sv
+fault_file_egress_offered_alone       := pallene_egress.sv
+fault_file_egress_load_without_offer  := pallene_egress.sv
+
+fault_error_tie_compare_bit_dropped   := $(ECO_TIE_ERROR)
+fault_error_tie_compare_bit_inverted  := $(ECO_TIE_ERROR)
+fault_error_egress_flag_from_output   := $(ECO_TIE_ERROR)
+fault_error_egress_offered_early      := egress word transferred twice
+fault_error_egress_offered_alone      := no rank 1 word offered in the cycle after a rank 0 transfer
+fault_error_egress_load_without_offer := rank 0: got .* rank 1 valid
+
+# $(call eco_directed,folder,design files,options,first error): the
+# testbench's directed run on the files, which must print BENCH FAIL with
+# a first error that matches the extended regular expression
 define eco_directed
 	@mkdir -p $(1)
 	@$(CHECK_VERILATOR) --timescale 1ns/1ps --top-module pallene_rvs_tb $(3) \
@@ -154,22 +171,21 @@ define eco_directed
 	  || { tail -n 20 $(1)/build.log; echo "eco-faults: the testbench does not build in $(1)"; exit 1; }
 	@$(1)/obj/Vpallene_rvs_tb +test=directed +cases=$(ECO_SRC)/tests/cases/directed.hex +period_ns=0.889 \
 	  > $(1)/run.log 2>&1; \
-	  grep -q '^BENCH FAIL' $(1)/run.log && grep -m 1 'ERROR' $(1)/run.log | grep -Eq 'tie 0\), expected .* tie 1\)|tie 1\), expected .* tie 0\)' \
+	  grep -q '^BENCH FAIL' $(1)/run.log && grep -m 1 'ERROR' $(1)/run.log | grep -Eq '$(4)' \
 	    && ! grep -q '^BENCH PASS' $(1)/run.log \
-	  || { tail -n 5 $(1)/run.log; echo "FAIL eco-faults: $(1) did not fail on a tie bit"; exit 1; }
+	  || { tail -n 5 $(1)/run.log; echo "FAIL eco-faults: $(1) did not fail with '$(4)'"; exit 1; }
 	@echo "eco-faults: $(notdir $(1)) fails as it should: $$(grep -m 1 'ERROR' $(1)/run.log | cut -c 1-160)"
 endef
 
 .PHONY: eco-faults
 eco-faults: $(ECO_DESIGN)
-	@for fault in $(ECO_RTL_FAULTS); do \
-	  mkdir -p $(ECO_FAULT_DIR)/$$fault; \
-	  sed -f tests/cases/$$fault.sed $(ECO_RTL)/pallene_target_solver.sv > $(ECO_FAULT_DIR)/$$fault/pallene_target_solver.sv; \
-	  if cmp -s $(ECO_RTL)/pallene_target_solver.sv $(ECO_FAULT_DIR)/$$fault/pallene_target_solver.sv; then \
-	    echo "FAIL eco-faults: tests/cases/$$fault.sed changes nothing"; exit 1; \
-	  fi; \
-	done
-	$(foreach fault,$(ECO_RTL_FAULTS),$(call eco_directed,$(ECO_FAULT_DIR)/$(fault),$(ECO_BENCH_RTL) $(ECO_FAULT_DIR)/$(fault)/pallene_target_solver.sv))
+	@$(foreach fault,$(ECO_RTL_FAULTS),mkdir -p $(ECO_FAULT_DIR)/$(fault); \
+	  sed -f tests/cases/$(fault).sed $(ECO_RTL)/$(fault_file_$(fault)) > $(ECO_FAULT_DIR)/$(fault)/$(fault_file_$(fault)); \
+	  if cmp -s $(ECO_RTL)/$(fault_file_$(fault)) $(ECO_FAULT_DIR)/$(fault)/$(fault_file_$(fault)); then \
+	    echo "FAIL eco-faults: tests/cases/$(fault).sed changes nothing"; exit 1; \
+	  fi;)
+	$(foreach fault,$(ECO_RTL_FAULTS),$(call eco_directed,$(ECO_FAULT_DIR)/$(fault),\
+	  $(filter-out $(ECO_RTL)/$(fault_file_$(fault)),$(ECO_RTL_FILES)) $(ECO_FAULT_DIR)/$(fault)/$(fault_file_$(fault)),,$(fault_error_$(fault))))
 
 # The netlist faults change the first XNOR2 that the ECO took for the
 # compare: as an XOR2, and with both inputs on one net, which drops its bit.
@@ -195,4 +211,4 @@ eco-netlist-faults: $(ECO_RESULTS)/10_eco_function.odb
 	    || { cat $(ECO_FAULT_DIR)/netlist_$$fault/setup.log; exit 1; }; \
 	done
 	$(foreach fault,$(ECO_NET_FAULTS),$(call eco_directed,$(ECO_FAULT_DIR)/netlist_$(fault),\
-	  $(ECO_FAULT_DIR)/netlist_$(fault)/views/netlist.v,-f $(CURDIR)/$(ECO_FAULT_DIR)/netlist_$(fault)/views/models.f $(ECO_NETLIST_SIM_FLAGS)))
+	  $(ECO_FAULT_DIR)/netlist_$(fault)/views/netlist.v,-f $(CURDIR)/$(ECO_FAULT_DIR)/netlist_$(fault)/views/models.f $(ECO_NETLIST_SIM_FLAGS),$(ECO_TIE_ERROR)))
