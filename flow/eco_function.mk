@@ -69,6 +69,21 @@ eco-gds: $(ECO_FINAL_GDS)
 eco-picture: $(ECO_RESULTS)/10_eco_function.odb flow/picture.tcl
 	$(call draw,$(ECO_FINAL_DEF),$(ECO_DIR)/flow/routed.png,$(ECO_PICTURE),1)
 
+# Worst paths through the ECO's gates at SS and FF, in each mode on its own
+ECO_PATHS := $(ECO_REPORTS)/eco_paths_func.rpt $(ECO_REPORTS)/eco_paths_shift.rpt
+
+$(ECO_REPORTS)/eco_paths_%.rpt: $(ECO_RESULTS)/10_eco_function.odb flow/eco_paths.tcl $(FLOW_COMMON)
+	@FLOW_RESULTS=$(CURDIR)/$(ECO_RESULTS) FLOW_REPORTS=$(CURDIR)/$(ECO_REPORTS) \
+	  ECO_DB=$(CURDIR)/$(ECO_RESULTS)/10_eco_function.odb ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/10_eco_function.spef \
+	  ECO_SPARES=$(CURDIR)/$(ECO_REPORTS)/eco_function_spares.rpt ECO_PATH_MODE=$* \
+	  ECO_PATH_SDC=$(if $(filter shift,$*),$(FLOW_SDC_SHIFT),$(FLOW_SDC)) SDC_FREE_TEST_PINS=0 \
+	  $(LAYOUT_RUN) flow/eco_paths.tcl > $(ECO_LOGS)/eco_paths_$*.log 2>&1 \
+	  || { tail -n 25 $(ECO_LOGS)/eco_paths_$*.log; echo "eco-paths: $* failed"; rm -f $@; exit 1; }
+
+.PHONY: eco-paths
+eco-paths: $(ECO_PATHS)
+	@cat $(ECO_PATHS)
+
 # ------------------------------------------------------------------
 # Base as signed off
 # ------------------------------------------------------------------
