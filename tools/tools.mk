@@ -189,8 +189,8 @@ eco-equiv: eco-patch
 # netlist against that synthesis. Each proof shows that every power-up of its
 # netlist acts as a power-up of its golden, so together they give the routed
 # netlist against the RTL. The routed netlist's logic comes from the base's
-# synthesis, which no stage of the new RTL's synthesis describes, and the
-# direct proof ends INCONCLUSIVE. The change's new registers sit on spare
+# synthesis, which no stage of the new RTL's synthesis describes, so the
+# second proof needs no stages. The change's new registers sit on spare
 # flops under the spares' names, so the second proof reads a copy of the
 # netlist in which each such flop carries its register's name.
 ECO_NAMED_V = $(ECO_DIR)/flow/final_named.v
@@ -204,6 +204,14 @@ eco-equiv-final:
 	  EQUIV_SOURCE=$(ECO_REFERENCE) EQUIV_SCAN=0 EQUIV_NAME=eco_synth RTL_FILES="$(ECO_RTL_FILES)"
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth EQUIV_NETLIST=$(ECO_NAMED_V) \
 	  EQUIV_SOURCE=$(ECO_REFERENCE) EQUIV_SCAN=1 EQUIV_GOLDEN=netlist EQUIV_NAME=eco_final RTL_FILES=$(ECO_REFERENCE)
+
+# The named routed netlist against the new RTL in one proof, guided by the
+# new RTL's synthesis stages, beside the two proofs of eco-equiv-final
+.PHONY: eco-equiv-direct
+eco-equiv-direct:
+	@[ -f $(ECO_NAMED_V) ] || { echo "eco-equiv-direct: no $(ECO_NAMED_V), run eco-equiv-final first"; exit 1; }
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth EQUIV_NETLIST=$(ECO_NAMED_V) \
+	  EQUIV_SOURCE=$(ECO_REFERENCE) EQUIV_SCAN=1 EQUIV_NAME=eco_direct RTL_FILES="$(ECO_RTL_FILES)"
 
 # ------------------------------------------------------------------
 # Planted faults of the equivalence check
