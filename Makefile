@@ -277,8 +277,8 @@ signoff: $(ECO_FINAL_GDS) $(FINAL_GDS) $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory check-base || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory equiv-final EQUIV_FINAL=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory eco-equiv-final test-eco-equiv || status=1; \
-	$(MAKE) --no-print-directory eco-masks || status=1; \
+	$(MAKE) --no-print-directory eco-equiv-final eco-equiv-direct test-eco-equiv || status=1; \
+	$(MAKE) --no-print-directory eco-masks eco-paths || status=1; \
 	$(MAKE) --no-print-directory eco-faults eco-netlist-faults || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
