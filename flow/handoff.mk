@@ -151,6 +151,27 @@ HANDOFF_OK := $(addprefix $(HANDOFF_CHECKS)/,gds.ok lef.ok netlist.ok) \
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_OK)
 	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS)) | awk '{ printf "handoff: %-24s %10d bytes\n", $$NF, $$5 }'
 
+# The hand-off SPEF's worst setup path in func mode at SS, and the path to
+# the same endpoint on another extraction of the layout (PATH_OTHER_SPEF,
+# such as the sign-off command's), pin by pin
+PATH_OTHER_SPEF ?=
+PATH_DIR        := $(HANDOFF_CHECKS)/path
+
+.PHONY: handoff-path
+handoff-path: $(HANDOFF_SPEF) flow/handoff/path.tcl scripts/path_compare.py
+	@[ -f "$(PATH_OTHER_SPEF)" ] || { echo "handoff-path: PATH_OTHER_SPEF names no file"; exit 1; }
+	@rm -rf $(PATH_DIR)
+	@mkdir -p $(PATH_DIR)
+	$(call handoff_run,path_handoff,path,HANDOFF_CORNER=ss HANDOFF_SDC=$(CURDIR)/$(HANDOFF_SOURCE_SDC_func) \
+	  PATH_SPEF=$(CURDIR)/$(HANDOFF_SPEF) PATH_ENDPOINT_FILE=$(CURDIR)/$(PATH_DIR)/endpoint.txt \
+	  PATH_REPORT=$(CURDIR)/$(PATH_DIR)/handoff.rpt)
+	$(call handoff_run,path_other,path,HANDOFF_CORNER=ss HANDOFF_SDC=$(CURDIR)/$(HANDOFF_SOURCE_SDC_func) \
+	  PATH_SPEF=$(abspath $(PATH_OTHER_SPEF)) PATH_ENDPOINT_FILE=$(CURDIR)/$(PATH_DIR)/endpoint.txt \
+	  PATH_REPORT=$(CURDIR)/$(PATH_DIR)/other.rpt)
+	python3 scripts/path_compare.py --first $(PATH_DIR)/handoff.rpt --second $(PATH_DIR)/other.rpt \
+	  --out $(PATH_DIR)/compare.txt
+	@cat $(PATH_DIR)/compare.txt
+
 # ------------------------------------------------------------------
 # Bad views
 # ------------------------------------------------------------------
