@@ -255,11 +255,11 @@ test-equiv: $(SYNTH_NETLIST) $(DECODE_FAULT) $(COPY_FAULT)
 	fi
 	@echo "test-equiv: the dropped copy is found, as it must be"
 
-# The second proof of eco-equiv-final on its named copy with each netlist
-# fault of the patch planted in the compare's first XNOR2. Only a proof that
-# fails passes the test. These faults show only on equal scores, which the
-# checker's own runs do not reach, so it ends INCONCLUSIVE rather than
-# NOT-EQUIVALENT.
+# The second proof of eco-equiv-final and the direct proof on the named copy
+# with each netlist fault of the patch planted in the compare's first XNOR2.
+# Only proofs that fail pass the test. These faults show only on equal
+# scores, which the checker's own runs do not reach, so it ends INCONCLUSIVE
+# rather than NOT-EQUIVALENT.
 ECO_EQUIV_FAULTS := xnor_as_xor bit_dropped
 
 .PHONY: test-eco-equiv
@@ -280,6 +280,16 @@ test-eco-equiv:
 	  [ -n "$$verdict" ] || { tail -n 5 $(ECO_DIR)/flow/equiv_fault_$$fault.log; \
 	                          echo "test-eco-equiv: no verdict for $$fault"; exit 1; }; \
 	  echo "test-eco-equiv: $$fault fails the proof as it must: $$verdict"; \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth \
+	       EQUIV_NETLIST=$(ECO_DIR)/flow/final_named_$$fault.v EQUIV_SOURCE=$(ECO_REFERENCE) EQUIV_SCAN=1 \
+	       EQUIV_NAME=eco_direct_fault_$$fault RTL_FILES="$(ECO_RTL_FILES)" \
+	       > $(ECO_DIR)/flow/equiv_direct_fault_$$fault.log 2>&1; then \
+	    echo "test-eco-equiv: the direct proof passed the netlist with $$fault"; exit 1; \
+	  fi; \
+	  verdict=$$(grep -h -m 1 "Verdict:" build/equiv/eco_direct_fault_$$fault/eqcheck.out | sed 's/.*Verdict: //' | cut -c 1-40); \
+	  [ -n "$$verdict" ] || { tail -n 5 $(ECO_DIR)/flow/equiv_direct_fault_$$fault.log; \
+	                          echo "test-eco-equiv: no verdict of the direct proof for $$fault"; exit 1; }; \
+	  echo "test-eco-equiv: $$fault fails the direct proof as it must: $$verdict"; \
 	done
 
 # ------------------------------------------------------------------
