@@ -44,13 +44,14 @@ HANDOFF_VIEWS   := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLI
 CHECK_RUN = openroad -no_init -no_splash -threads 4 -exit
 STA_RUN   = sta -no_init -no_splash -threads 4 -exit
 
-# $(call handoff_run,log,script,environment)
+# $(call handoff_run,log,script,environment,command): the command is the
+# layout tool unless given
 define handoff_run
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	@echo "handoff: $(1)"
 	@PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) \
 	  HANDOFF_DEF=$(abspath $(HANDOFF_LAYOUT_DEF)) SDC_FREE_TEST_PINS=0 $(3) \
-	  $(PNR_RUN) flow/handoff/$(2).tcl > $(HANDOFF_LOGS)/$(1).log 2>&1 \
+	  $(if $(4),$(4),$(PNR_RUN)) flow/handoff/$(2).tcl > $(HANDOFF_LOGS)/$(1).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_LOGS)/$(1).log; echo "handoff: $(1) failed, see $(HANDOFF_LOGS)/$(1).log"; exit 1; }
 endef
 
@@ -72,9 +73,15 @@ $(HANDOFF_GDS): $(HANDOFF_LAYOUT_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) &: $(HANDOFF_LAYOUT_GDS) $(HANDOFF_LAYOUT_DEF) \
-                                                    flow/handoff/layout.tcl $(HANDOFF_COMMON)
+$(HANDOFF_LEF) $(HANDOFF_NETLIST) &: $(HANDOFF_LAYOUT_GDS) $(HANDOFF_LAYOUT_DEF) flow/handoff/layout.tcl $(HANDOFF_COMMON)
 	$(call handoff_run,layout,layout)
+
+# The SPEF is extracted in OpenROAD, the extractor that the sign-off command
+# runs. The layout tool's extractor, given the same rules and cut
+# resistances, wrote 9% more capacitance over all nets, and 20% more on the
+# median net under 0.5 fF.
+$(HANDOFF_SPEF): $(HANDOFF_LAYOUT_DEF) flow/handoff/spef.tcl $(HANDOFF_COMMON)
+	$(call handoff_run,spef,spef,,$(CHECK_RUN))
 
 # ------------------------------------------------------------------
 # Read-back checks

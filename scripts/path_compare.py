@@ -57,10 +57,45 @@ def read_path(path):
     return stages, totals
 
 
+def spef_nets(path, wanted):
+    """Total capacitance (fF) and resistance (ohm) of the wanted nets in a SPEF."""
+    names = {}
+    found = {}
+    scale = {"PF": 1e3, "FF": 1.0}
+    c_unit = 1.0
+    net = None
+    section = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "*C_UNIT":
+                c_unit = float(words[1]) * scale.get(words[2].upper(), 1.0)
+            elif words[0].startswith("*") and words[0][1:].isdigit() and net is None and section is None:
+                if words[1] in wanted:
+                    names[words[0]] = words[1]
+            elif words[0] == "*D_NET":
+                name = names.get(words[1], words[1])
+                net = name if name in wanted else None
+                if net:
+                    found[net] = [float(words[2]) * c_unit, 0.0]
+            elif words[0] in ("*CONN", "*CAP", "*RES"):
+                section = words[0]
+            elif words[0] == "*END":
+                net = None
+                section = None
+            elif net and section == "*RES" and len(words) >= 4:
+                found[net][1] += float(words[3])
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description="compare one path timed on two extractions")
     parser.add_argument("--first", required=True, help="path report on the first SPEF")
     parser.add_argument("--second", required=True, help="path report to the same endpoint on the second SPEF")
+    parser.add_argument("--first-spef", help="first SPEF, for each net's total capacitance and resistance")
+    parser.add_argument("--second-spef", help="second SPEF")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
@@ -93,6 +128,20 @@ def main():
     lines.append(f"capture clock delay, second less first:   {parts['capture']:+.2f}")
     for part in ("launch", "capture"):
         lines.append(f"  {part}: wires {kinds[(part, 'wire')]:+.2f}, cells {kinds[(part, 'cell')]:+.2f}")
+    if options.first_spef and options.second_spef:
+        nets = [stage["net"] for stage in first if stage["net"] != "-"]
+        wanted = set(nets)
+        first_nets = spef_nets(options.first_spef, wanted)
+        second_nets = spef_nets(options.second_spef, wanted)
+        lines += ["", f"{'net':40} {'C 1 (fF)':>9} {'C 2 (fF)':>9} {'R 1 (ohm)':>10} {'R 2 (ohm)':>10}"]
+        totals = [0.0, 0.0, 0.0, 0.0]
+        for net in dict.fromkeys(nets):
+            if net not in first_nets or net not in second_nets:
+                fail(f"net {net} is not in both SPEFs")
+            values = first_nets[net] + second_nets[net]
+            totals = [total + value for total, value in zip(totals, (values[0], values[2], values[1], values[3]))]
+            lines.append(f"{net[:40]:40} {values[0]:9.2f} {values[2]:9.2f} {values[1]:10.1f} {values[3]:10.1f}")
+        lines.append(f"{'all nets of the path':40} {totals[0]:9.2f} {totals[1]:9.2f} {totals[2]:10.1f} {totals[3]:10.1f}")
     with open(options.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # layout.tcl
-# LEF abstract, netlist and parasitics of the block
+# LEF abstract and netlist of the block
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
@@ -25,13 +25,3 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical_only $views/$top.v
-
-# The platform's RC file gives no resistance for M8 and M9, and the LEF
-# gives none for the vias; both are set as the layout flow sets them.
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
-# one RC set in the kit, so one SPEF
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/$top.spef
