@@ -11,19 +11,19 @@ final.gds and final.v of the functional ECO on the base), and reads each back be
 target passes (section 6). The layout files are taken as they stand, and the
 target never rebuilds them. The timing models and the constraints are written
 for the func and shift modes, each at SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
-The sizes and figures below are those of run R21 (section 7), whose views
-were written from the layout of release 1.2 and read back.
+The sizes and figures below are those of run R25 (section 7), whose views
+were written from the layout of release 1.2.1 and read back.
 
 .. table:: Table 1. Hand-off views
 
    ==========================  ====================================================  ========
    File                        Content                                               Size
    ==========================  ====================================================  ========
-   pallene_rvs.gds             routed layout, SRAM macros as empty cells             120 MB
+   pallene_rvs.gds             routed layout, SRAM macros as empty cells             119 MB
    pallene_rvs.lef             abstract, 238.140 x 159.570 um, 420 signal pins,      70 kB
                                VDD and VSS on M8 and M9
    pallene_rvs.v               netlist of the logic and the seven SRAM macros        9.6 MB
-   pallene_rvs.spef            parasitics extracted from the routed DEF              69 MB
+   pallene_rvs.spef            parasitics extracted from the routed DEF              111 MB
    pallene_rvs_func_ss.lib     timing model, func mode, SS                           1.1 MB
    pallene_rvs_func_ff.lib     timing model, func mode, FF                           1.1 MB
    pallene_rvs_shift_ss.lib    timing model, shift mode, SS                          1.1 MB
@@ -45,7 +45,8 @@ Each view is made as given below. Every session runs with 4 threads.
                  cell layouts of the three flavours
    LEF           write_abstract_lef -bloat_occupied_layers on the routed DEF
    netlist       write_verilog of the routed DEF, taps and fill left out
-   SPEF          extract_parasitics with the kit's extraction rules on the routed DEF
+   SPEF          extract_parasitics in OpenROAD with the kit's extraction rules and the
+                 cut resistances on the routed DEF
    Liberty       write_timing_model in one session a mode and corner, with only that
                  corner's libraries loaded, on the SPEF and the view constraints of the mode
    SDC           write_sdc of the source constraints timed on the SPEF at the corner, with
@@ -105,49 +106,49 @@ block's derates: 0.95 early and 1.05 late on every cell and net, and 0.90 and
 none. No arc holds the clock uncertainty. The chip therefore derates the model's
 delay arcs with its own cell delay derate (0.95 and 1.05), must leave the
 model's check arcs without a cell check derate, and adds its own uncertainty.
-The block's paths are then derated exactly once. Every output is driven from a
-flop, so the SRAM derate only enters the check arcs.
+The block's paths are then derated exactly once. Every output path starts at a
+flop and passes no SRAM macro, so the SRAM derate only enters the check arcs.
 
 4.3 Figures
 -----------
 
 Every arc includes the block's own clock tree, so the figures are referred to the
-clock at the block's pin. They are taken from the models of run R21 with an
+clock at the block's pin. They are taken from the models of run R25 with an
 ideal input edge and 10 fF on each output. The clock-to-output ranges are given
 below, early to late.
 
 .. table:: Table 4. Clock-to-output, in ps
 
-   ===================  ========  =============  =============
-   Outputs              Clock     SS             FF
-   ===================  ========  =============  =============
-   s_axis_x_tready      clk_core  372.8 - 434.6  203.1 - 227.8
-   m_axis_tvalid        clk_core  458.6 - 497.6  236.0 - 251.1
-   m_axis_tdata         clk_core  423.7 - 535.8  223.9 - 269.8
-   m_axis_tlast         clk_core  427.6 - 460.6  225.5 - 237.8
-   apb_prdata           clk_apb   335.6 - 416.2  177.2 - 211.9
-   apb_pready           clk_apb   337.1 - 360.5  176.1 - 184.9
-   apb_pslverr          clk_apb   349.9 - 377.1  183.9 - 195.0
-   scan_out             both      411.9 - 542.4  212.4 - 299.1
-   all 120              both      335.6 - 542.4  176.1 - 299.1
-   ===================  ========  =============  =============
+   ===============  ========  =============  =============
+   Outputs          Clock     SS             FF
+   ===============  ========  =============  =============
+   s_axis_x_tready  clk_core  380.3 - 439.4  211.6 - 235.8
+   m_axis_tvalid    clk_core  497.2 - 578.6  261.7 - 299.1
+   m_axis_tdata     clk_core  429.8 - 565.9  231.8 - 293.1
+   m_axis_tlast     clk_core  503.3 - 539.6  263.4 - 278.8
+   apb_prdata       clk_apb   340.0 - 420.4  182.7 - 218.1
+   apb_pready       clk_apb   341.8 - 365.9  182.3 - 191.9
+   apb_pslverr      clk_apb   353.8 - 381.8  189.8 - 201.7
+   scan_out         both      413.3 - 550.9  216.7 - 310.0
+   all 120          both      340.0 - 578.6  182.3 - 310.0
+   ===============  ========  =============  =============
 
-Setup and hold at the pins in run R21 are given below as ranges over each group.
+Setup and hold at the pins in run R25 are given below as ranges over each group.
 A negative setup means that the input may arrive after the clock edge at the
 pin, and a negative hold that it may change before that edge.
 
 .. table:: Table 5. Setup and hold at the pins, in ps
 
-   ===============  ========  ===============  =============  ==============  =============
-   Inputs           Clock     Setup SS         Hold SS        Setup FF        Hold FF
-   ===============  ========  ===============  =============  ==============  =============
-   s_axis_x_*       clk_core  -116.7 to -64.2  155.0 - 203.1  -74.5 to -52.7  105.0 - 121.6
-   m_axis_tready    clk_core  -7.3             198.6          -22.4           113.2
-   apb_*            clk_apb   25.2 - 534.7     28.9 - 126.0   -1.4 to 241.7   33.3 - 79.8
-   scan_in          both      -136.5 to 16.9   71.1 - 228.4   -77.4 to -12.3  58.1 - 121.0
-   ===============  ========  ===============  =============  ==============  =============
+   =============  ========  ===============  =============  ==============  =============
+   Inputs         Clock     Setup SS         Hold SS        Setup FF        Hold FF
+   =============  ========  ===============  =============  ==============  =============
+   s_axis_x_*     clk_core  -124.8 to -72.6  165.1 - 212.4  -82.3 to -61.4  116.0 - 131.6
+   m_axis_tready  clk_core  -11.2            206.8          -24.6           121.0
+   apb_*          clk_apb   18.2 - 518.8     39.5 - 132.6   -6.4 to 233.0   42.1 - 86.7
+   scan_in        both      -138.1 to 0.5    87.4 - 224.5   -84.3 to -20.8  68.7 - 131.2
+   =============  ========  ===============  =============  ==============  =============
 
-Of the 298 data inputs, 265 have checks. The 33 without are bits that the design
+Of the 294 data inputs, 265 have checks. The 29 without are bits that the design
 does not read (apb_pwdata 14, apb_paddr[1:0], apb_pstrb[3] and the top 4 tdata
 bits of each slope). The reset pins, scan_en and test_mode are left out of the
 comparison in section 6, since the reset pins are timed by a maximum delay only
@@ -156,19 +157,18 @@ and the test pins are held by case analysis.
 The clock tree arcs of the models give the earliest and latest clock arrival at
 any sink, the SRAM macros included. The mean over the registers alone is the
 latency that the chip balances to. All are taken without derate, and are given
-below for run R21.
+below for run R25.
 
 .. table:: Table 6. Clock latency at the pins, in ps
 
-   ========  ======  ===============  =============  ============
-   Clock     Corner  All sinks        Register mean  Register
-                                                     spread
-   ========  ======  ===============  =============  ============
-   clk_core  SS      206.1 - 311.9    280.4          36.7
-   clk_core  FF      114.3 - 169.8    155.2          20.5
-   clk_apb   SS      183.0 - 201.8    194.2          9.6
-   clk_apb   FF      103.1 - 115.1    110.1          6.6
-   ========  ======  ===============  =============  ============
+   ========  ======  =============  =============  ===============
+   Clock     Corner  All sinks      Register mean  Register spread
+   ========  ======  =============  =============  ===============
+   clk_core  SS      212.4 - 318.4  287.3          36.0
+   clk_core  FF      120.2 - 180.5  163.5          25.0
+   clk_apb   SS      188.7 - 208.2  199.0          10.2
+   clk_apb   FF      109.1 - 121.8  115.6          6.6
+   ========  ======  =============  =============  ===============
 
 Each SRAM macro is clocked through its own clock gate, and its clock pin is
 reached ahead of the registers' mean arrival. The clock pin arrivals of the
@@ -179,25 +179,28 @@ macros in func mode are given below, early to late and without derate.
    ===================================  ===============  ===============
    SRAM macro                           SS               FF
    ===================================  ===============  ===============
-   g_slope[0].g_bank[0].u_bank.u_macro  206.08 - 217.72  114.25 - 119.33
-   g_slope[0].g_bank[1].u_bank.u_macro  228.99 - 242.31  123.42 - 129.60
-   g_slope[1].g_bank[0].u_bank.u_macro  234.77 - 249.79  127.79 - 134.58
-   g_slope[1].g_bank[1].u_bank.u_macro  226.89 - 241.48  122.21 - 128.74
-   g_slope[2].g_bank[0].u_bank.u_macro  225.81 - 240.57  124.21 - 130.96
-   g_slope[2].g_bank[1].u_bank.u_macro  229.99 - 244.87  125.44 - 132.05
-   u_egress.u_queue.u_macro             213.10 - 224.78  120.62 - 125.95
+   g_slope[0].g_bank[0].u_bank.u_macro  212.38 - 224.34  120.20 - 125.89
+   g_slope[0].g_bank[1].u_bank.u_macro  235.18 - 249.28  130.35 - 137.17
+   g_slope[1].g_bank[0].u_bank.u_macro  241.67 - 257.14  134.67 - 142.25
+   g_slope[1].g_bank[1].u_bank.u_macro  231.91 - 247.10  127.82 - 135.16
+   g_slope[2].g_bank[0].u_bank.u_macro  231.68 - 246.97  130.74 - 138.26
+   g_slope[2].g_bank[1].u_bank.u_macro  235.93 - 251.30  131.48 - 138.51
+   u_egress.u_queue.u_macro             218.59 - 230.75  126.47 - 132.27
    ===================================  ===============  ===============
 
-In run R21 the minimum period of clk_core is 860.2 ps at SS and 502.9 ps at FF,
+In run R25 the minimum period of clk_core is 855.4 ps at SS and 507.3 ps at FF,
 with the derates and without the uncertainty.
 
 5. Parasitics and constraints
 =============================
 
 The kit has one set of extraction rules, so one SPEF serves both corners. It is
-extracted from the routed DEF with the platform's layer and via resistances, and
-with M8 and M9 at 8.4e-3 and 8.9e-3 ohm a square. Nets that the SPEF leaves out
-are single-pin outputs of adder cells.
+extracted from the routed DEF in OpenROAD, with the kit's rules and each cut's
+resistance set in the technology (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2
+on V6 and V7, 6.3 on V8 and V9), as the layout flow and the sign-off command
+set them. In run R25 it equals the sign-off command's SPEF of the same layout
+byte for byte, but for its date. Nets that the SPEF leaves out are single-pin
+outputs of adder cells.
 
 The source constraints give each port budget against a register near the mean
 clock arrival of its tree. For the hand-off, each budget is written as a plain
@@ -206,23 +209,23 @@ to an input delay and taken off an output delay. The late arrival serves an
 input's maximum and an output's minimum, the early one the other two. The
 arrival includes the source constraints' BUFx2_ASAP7_75t_R driver at the clock
 pin and the derates, and the SDC keeps that driver. The reference registers and
-their arrivals in run R21 are given below.
+their arrivals in run R25 are given below.
 
 .. table:: Table 8. Reference registers of the port budgets
 
-   ========  ======  ============================================  =================
-   Clock     Corner  Register                                      Early - late (ps)
-   ========  ======  ============================================  =================
-   clk_core  SS      g_slope[1].u_ingress.skid_data_q[51]          274.75 - 322.54
-   clk_apb   SS      u_apb_regs.g_visible[9].value_q[3]            191.05 - 222.61
-   clk_core  FF      g_lane[2].u_lane.pred_key_q[358]              149.22 - 177.77
-   clk_apb   FF      u_apb_regs.transfer_q[205]                    106.86 - 124.55
-   ========  ======  ============================================  =================
+   ========  ======  ==================================  =================
+   Clock     Corner  Register                            Early - late (ps)
+   ========  ======  ==================================  =================
+   clk_apb   SS      u_apb_regs.transfer_q[95]           194.25 - 227.96
+   clk_core  SS      u_broadcast.g_lane[2].b_mag_1_q[5]  280.12 - 330.00
+   clk_apb   FF      u_apb_regs.transfer_q[52]           111.59 - 130.44
+   clk_core  FF      g_lane[0].u_lane.pred_key_q[28]     157.83 - 185.21
+   ========  ======  ==================================  =================
 
-For example, the ingress inputs carry 900.541 ps (578 + 322.541) as their
+For example, the ingress inputs carry 907.997 ps (578 + 329.997) as their
 maximum input delay at SS. Plain delays lose the reconvergence credit between
 the reference and the capturing register, so a port path's slack can only fall,
-in run R21 by 35.2 ps at most at SS and 24.2 ps at FF. The worst slacks of the
+in run R25 by 25.5 ps at most at SS and 14.5 ps at FF. The worst slacks of the
 block are unchanged.
 
 6. Checks
@@ -259,19 +262,17 @@ check failing on a bad view, with its own message.
    =======  ============================================================  ============================================
 
 The figures that a check compares against are taken in the session that wrote
-the view. Within 1% means within 1% or 1 ps, whichever is larger. In run R21
-the models met the layout within 0.70 ps (clock-to-output) and 0.13 ps (setup
+the view. Within 1% means within 1% or 1 ps, whichever is larger. In run R25
+the models met the layout within 0.69 ps (clock-to-output) and 0.13 ps (setup
 and hold).
 
 7. Runs
 =======
 
-The views of release 1.2 were built by ``make handoff`` in run R21, a
-checkout of commit af84241 with an empty build folder, from the ECO layout
-that the checkout rebuilt (the layout of run R20, which is not signed off),
-and read back by their checks. ``make test-handoff`` then ran in the same
-checkout. The LEF was also written from the rebuilt base layout, and the two
-LEF files are equal byte for byte. Both runs are given below.
+The views of release 1.2.1 were built by ``make handoff`` in run R25, at
+commit 2485eee, from an ECO layout equal byte for byte to the one that run R24
+signed off (the DEF's SHA-256 sum begins cdc7c0b0be44), and read back by their
+checks. ``make test-handoff`` then ran on them. The runs are given below.
 
 .. table:: Table 10. Hand-off runs
 
@@ -281,14 +282,24 @@ LEF files are equal byte for byte. Both runs are given below.
    R15   commit 04040e4, signed off  all 12 views built, the GDS, LEF, netlist, 4 Liberty
          (final.def, final.gds and   and 4 SDC checks passed, all 19 bad views failed,
          final.v of the checkout)    each with its own message
-   R21   commit af84241, the ECO     all 12 views built, the GDS, LEF, netlist, 4 Liberty
-         layout of release 1.2, not  and 4 SDC checks passed, all 19 bad views failed,
-         signed off (slew open)      each with its own message
+   R21   commit af84241, the ECO     all 12 views built and read back, all 19 bad views
+         layout of release 1.2, not  failed
+         signed off (slew open)
+   R25   commit 2485eee, the ECO     all 12 views built, the GDS, LEF, netlist, 4 Liberty
+         layout of release 1.2.1     and 4 SDC checks passed, all 19 bad views failed,
+         (run R24)                   each with its own message
    ====  ==========================  ======================================================
 
-In run R21, timed on the hand-off SPEF in func mode, the source constraints and
-the written SDC both give a worst setup slack of +28.8 ps at SS and a worst hold
-slack of +8.9 ps at FF. Sign-off read +33.8 ps and +9.4 ps on its own
-extraction of the same layout (run R21, slack and electrical checks only), so
-the views are pessimistic there. In run R15 the views read +28.3 ps and
-+8.3 ps against sign-off's +27.0 ps and +7.4 ps.
+In run R25, timed on the hand-off SPEF in func mode, the source constraints
+and the written SDC both give a worst setup slack of +33.60 ps at SS and a
+worst hold slack of +9.26 ps at FF, against sign-off's +33.55 ps and +9.29 ps
+on the same layout. Up to release 1.2 the views read setup at SS about 5 ps
+below sign-off (+28.8 ps against +33.8 ps in run R21). One path timed on both
+extractions, stage by stage (``make handoff-path``), showed two causes. The
+hand-off SPEF had no via resistance, because the script set it with
+set_layer_rc, which the extractor does not read, and it was extracted by the
+layout tool, whose extractor wrote 9% more capacitance over all nets than
+OpenROAD's with the same rules and cut resistances. Both were mended
+(commit 2485eee). On the path from g_lane[3].u_lane.pred_key_q[89] to
+red_key_q[23], the worst of the hand-off SPEF, the two SPEFs now give the same
+slack, +33.60 ps, at every stage.
