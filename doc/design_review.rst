@@ -9,7 +9,8 @@ The architecture was reviewed before design work, against the requirements
 alone, by working concrete cases through it and recomputing its budgets.
 Findings DR-1 to DR-13 come from that review, and DR-14 to DR-16 from a second
 review of the revised architecture. DR-17 comes from a failing testbench run. DR-18 to DR-20 were found
-while the clock gates of release 1.1 were designed and tested, not by a separate review. The table below gives each failing case,
+while the clock gates of release 1.1 were designed and tested, DR-21 to DR-23 while release 1.2's change was built, and
+DR-24 and DR-25 while release 1.2.1's form of it was designed, none by a separate review. The table below gives each failing case,
 its severity, the fix taken and the test or run that covers it. Testbench runs are named by their plusargs.
 
 .. list-table:: Table 1. Review findings
@@ -202,8 +203,11 @@ its severity, the fix taken and the test or run that covers it. Testbench runs a
        been written to the queue. Rank 0's word would carry a flag that is
        not yet known.
      - high
-     - Both words enter the queue after rank 1's window test, from a copy
-       of the word register one cycle late.
+     - Release 1.2: both words enter the queue after rank 1's window test,
+       from a copy of the word register one cycle late. Release 1.2.1: rank
+       0's word is queued without the flag, rank 1's with it, and the egress
+       offers rank 0's word only once rank 1's is held behind it, with its
+       flag.
      - +test=directed (tie frame, ties in the first and last pixel),
        +test=backpressure (tie frame held between its two words), and the
        planted compare faults
@@ -221,9 +225,29 @@ its severity, the fix taken and the test or run that covers it. Testbench runs a
        group, spread over the die. Most of the copy's flops lie far from the
        target solver, and their nets exceed the slew limit.
      - medium
-     - None in this release. A slew repair with spare buffers did not
-       converge. The pins stand in signoff/pending.
-     - sign-off electrical check (open)
+     - None in release 1.2, where a slew repair with spare buffers did not
+       converge. Release 1.2.1 has no copy and takes one spare flop.
+     - sign-off electrical check, passed in run R24
+   * - DR-24
+     - A rank 0 word waits unoffered in the output register while TREADY is
+       high. If the register loads on TREADY alone, rank 1's word overwrites
+       it, and rank 0's word is lost.
+     - high
+     - The output register loads when it is empty or on a transfer, which
+       needs TVALID as well as TREADY.
+     - every testbench run (word order against the model), and the planted
+       egress faults egress_load_without_offer and egress_offered_early
+   * - DR-25
+     - A rank 0 word offered with no rank 1 word behind it has no flag to
+       take, and would leave with TIE at 0 on a tie.
+     - high
+     - TVALID needs TLAST on the output register or a word in the skid
+       register. The read that brings rank 1's word is issued while rank 0's
+       waits, since the output stage then holds one word.
+     - the testbench's check that rank 1's word is offered in the cycle
+       after rank 0's transfer, +test=directed and +test=backpressure (tie
+       frame), and the planted egress faults egress_offered_alone and
+       egress_flag_from_output
 
 2. Figures that hold
 ====================

@@ -161,7 +161,7 @@ resets are held inactive.
 
 Each clock drives one tree from its pin. The latency below is the clock's
 arrival at the block's registers for an ideal edge at the pin, without derate,
-as the hand-off timing models of run R21 give it. The chip must balance its own tree to the
+as the hand-off timing models of run R25 give it. The chip must balance its own tree to the
 register mean, so that the block's registers are clocked with the chip's.
 
 .. table:: Table 6. Clock latency from the pin, in ps
@@ -169,10 +169,10 @@ register mean, so that the block's registers are clocked with the chip's.
    ========  ======  =============  ===============  =========================
    Clock     Corner  Register mean  Register spread  All sinks, SRAMs included
    ========  ======  =============  ===============  =========================
-   clk_core  SS      280.4          36.7             206.1 - 311.9
-   clk_core  FF      155.2          20.5             114.3 - 169.8
-   clk_apb   SS      194.2          9.6              183.0 - 201.8
-   clk_apb   FF      110.1          6.6              103.1 - 115.1
+   clk_core  SS      287.3          36.0             212.4 - 318.4
+   clk_core  FF      163.5          25.0             120.2 - 180.5
+   clk_apb   SS      199.0          10.2             188.7 - 208.2
+   clk_apb   FF      115.6          6.6              109.1 - 121.8
    ========  ======  =============  ===============  =========================
 
 Each SRAM macro's clock passes a clock gate of its own, which opens only when
@@ -188,13 +188,13 @@ arrival.
    ====================  ===============  ===============
    Macro                 SS               FF
    ====================  ===============  ===============
-   bank A0               206.1 - 217.7    114.3 - 119.3
-   bank A1               229.0 - 242.3    123.4 - 129.6
-   bank B0               234.8 - 249.8    127.8 - 134.6
-   bank B1               226.9 - 241.5    122.2 - 128.7
-   bank C0               225.8 - 240.6    124.2 - 131.0
-   bank C1               230.0 - 244.9    125.4 - 132.1
-   queue                 213.1 - 224.8    120.6 - 126.0
+   bank A0               212.4 - 224.3    120.2 - 125.9
+   bank A1               235.2 - 249.3    130.4 - 137.2
+   bank B0               241.7 - 257.1    134.7 - 142.3
+   bank B1               231.9 - 247.1    127.8 - 135.2
+   bank C0               231.7 - 247.0    130.7 - 138.3
+   bank C1               235.9 - 251.3    131.5 - 138.5
+   queue                 218.6 - 230.8    126.5 - 132.3
    ====================  ===============  ===============
 
 The macros' early clocks are why the earliest sink of clk_core lies below
@@ -223,13 +223,17 @@ group, in and out.
 Every input is assumed to be driven by a BUFx2_ASAP7_75t_R, and every output to
 drive 10 fF. The reset pins are asynchronous and bounded only by a maximum delay
 of 889 ps to their first flops, with no hold check. m_axis_tready enables the
-egress output registers in the same cycle through a buffer tree, so it must
-arrive within its 400 ps input delay. The ingress TREADY outputs come straight
+egress output registers in the same cycle through their enable gates and a
+buffer tree, so it must arrive within its 400 ps input delay. From release
+1.2.1 m_axis_tvalid and bit 62 of m_axis_tdata each pass one gate of the
+patch between their flops and the port buffer, and reach the pin up to 578.6
+ps after the clock at the block's pin at SS (Pallene-RVS Hand-off Views,
+section 4.3). The ingress TREADY outputs come straight
 from flops.
 
 The hand-off SDC gives these budgets as plain delays at the pins, one file for
 each mode and corner. At SS the ingress inputs, for example, carry a maximum
-input delay of 900.5 ps in run R21, which is the 578 ps budget on the reference
+input delay of 908.0 ps in run R25, which is the 578 ps budget on the reference
 register's late clock arrival. The figures for each corner are given in the Pallene-RVS
 Hand-off Views, section 5.
 
@@ -325,9 +329,9 @@ these names.
 8. Hand-off views
 =================
 
-The views of release 1.2 are built from its layout, the ECO on the base (run
-R21), which is not signed off (section 11), and are described in the
-Pallene-RVS Hand-off Views. They are listed below.
+The views of release 1.2.1 are built from its layout, the ECO on the base
+signed off in run R24 (run R25), and are described in the Pallene-RVS Hand-off
+Views. They are listed below.
 
 .. table:: Table 12. Hand-off views
 
@@ -352,57 +356,60 @@ clock uncertainty. The block's paths are then derated exactly once.
 9. Margins at sign-off
 ======================
 
-The release 1.2 layout leaves the margins below at sign-off in run R20
-(commit c856ef8). Run R21 timed the same layout, rebuilt from commit af84241,
-to the same setup and hold figures.
+The release 1.2.1 layout leaves the margins below at sign-off in run R24
+(commit 29df8d2).
 
 .. table:: Table 13. Margins at sign-off
 
    ==========================  ===========================  =========================
-   Item                        Margin (run R20)             Target
+   Item                        Margin (run R24)             Target
    ==========================  ===========================  =========================
-   setup at SS, func           +33.8 ps                     at least +20 ps
-   hold at SS                  +19.7 ps                     at least +6 ps
-   hold at FF                  +9.4 ps                      at least +6 ps
-   static drop, VDD            1.00% (limit 3%)             at most 3%
+   setup at SS, func           +33.6 ps                     at least +20 ps
+   hold at SS                  +19.6 ps                     at least +6 ps
+   hold at FF                  +9.3 ps                      at least +6 ps
+   static drop, VDD            0.99% (limit 3%)             at most 3%
    static drop, VSS            1.48% (limit 3%)             at most 3%
    ==========================  ===========================  =========================
 
 Hold inside a block has been seen 4 to 6 ps worse in flat chip-level timing than
 in the block alone, so the block leaves at least +6 ps of hold at each corner.
 The hold figures are the same in func and shift mode. The static drop stays
-within the block's 3% share by 2.00 points on VDD and 1.52 points on VSS. The
+within the block's 3% share by 2.01 points on VDD and 1.52 points on VSS. The
 drop, like the timing through the SRAM macros, rests on their typical-only
 models and is an estimate.
 
-10. Release 1.2
-===============
+10. Release 1.2.1
+=================
 
-Release 1.2 changes the block by its metal masks alone. Every front-end
+Release 1.2.1 changes the block by its metal masks alone. Every front-end
 layer, V7, M8, V8 and M9 are those of the base layout (run R18), and M1 to M7
-with V1 to V6 change (Pallene-RVS Release 1.2 Record, section 3). A chip that
-has taped out the base takes new masks for those layers only.
+with V1 to V6 change (Pallene-RVS Release 1.2.1 Record, section 3). A chip
+that has taped out the base takes new masks for those layers only.
 
-The LEF written from the release 1.2 layout equals the base's byte for byte,
-so the outline, the pins, their layers and shapes, and the blockages are
+The LEF written from the release 1.2.1 layout equals the base's byte for
+byte, so the outline, the pins, their layers and shapes, and the blockages are
 unchanged, and the floorplan of the chip needs no change. The netlist, the
 SPEF, the Liberty models and the constraints were written again from the ECO
-layout, and the chip must take all of them again: the patch adds logic behind
-the egress data, rewires 69 base pins and routes 329 nets again, which moves
-the models' arcs on the egress and queue paths. The egress word gains the TIE
-flag in bit 62, and rank 0's word now leaves four cycles later than in release
-1.1 (Pallene-RVS Interface, section 4), so a chip-level testbench that expects
-a fixed egress latency needs the new figure. The ID register reads
+layout, and the chip must take all of them again: the patch adds 33 gates
+behind the egress output stage, the target solver and the ID register,
+rewires 9 base pins and routes 97 nets again, which moves the models' arcs on
+the egress paths. The egress word gains the TIE flag in bit 62, and a rank 0
+word is offered only once its rank 1 word is held behind it (Pallene-RVS
+Interface, section 4). With TREADY held at 1, rank 0's word therefore leaves
+four cycles later than in release 1.1 and rank 1's one cycle later, a
+figure measured by printing each transfer's core cycle in +test=back_to_back
+on both RTLs (a probe not kept in the testbench). A chip-level testbench that
+expects a fixed egress latency needs the new figure. The ID register reads
 0x52560002.
 
 The base carries 72 groups of spare cells (Pallene-RVS Specification,
-section 9.4). After this change 994 spares are left, but only 8 of the 72
-spare flops.
+section 9.4). After this change 1,119 spares are left, 71 of the 72 spare
+flops among them.
 
 11. Open items
 ==============
 
-The following items are open after run R21.
+The following items are open after run R24.
 
 1. The APB scan chain (462 flops) is not balanced with the core chains, because
    balancing them would mix clock domains in a chain.
@@ -419,19 +426,7 @@ The following items are open after run R21.
    scan-in pin. The count holds through layout, so the cause is synthesis and
    the rule, not the layout. It was recorded and not changed, since a fix in
    the RTL would change the frozen base.
-5. The ECO layout has 82 pins over the 320 ps slew limit at SS (runs R20
-   and R21), on the nets of the spare flops that carry the queue copy
-   (Pallene-RVS Release 1.2 Record, section 2). Setup and hold are met with
-   these slews, but the delays there rest on slews outside the Liberty
-   tables' limit, and the release is not signed off.
-6. The hand-off SPEF, and so the timing models, read hold at FF 0.5 ps lower
-   and setup at SS 5.0 ps lower than sign-off's own extraction of the same
-   layout (+8.9 ps and +28.8 ps against +9.4 ps and +33.8 ps, run R21). On
-   release 1.1's layout they read about 1 ps higher (run R15). The cause was
-   not found. Chip-level timing taken from the models of release 1.2 is
-   therefore pessimistic by up to 5 ps.
-7. The SRAM macros are clocked in every scan shift cycle, since their clock
+5. The SRAM macros are clocked in every scan shift cycle, since their clock
    gates open with scan_en, so their contents are undefined after scan
    (section 6). Shift at 100 MHz draws about 10.6 mW at TT by estimate
    (Pallene-RVS Specification, section 4.1).
-8. Only 8 of the 72 spare flops are left after the release 1.2 change.
