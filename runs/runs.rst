@@ -33,6 +33,10 @@ FF. A dash marks a figure that the run did not produce.
    R20   c856ef8  ECO, whole sign-off      +33.8       0       +9.4         0         0      74,956   --      Release 1.2
    R21   af84241  ECO, slack and slew      +33.8       0       +9.4         --        --     74,956   --      Release 1.2
    R22   4134806  ECO, whole sign-off      +33.8       0       +9.4         0         0      74,956   --      Release 1.2
+   R23   f8f704c  ECO, slack and slew      +33.6       0       +9.3         --        --     74,956   --      Release 1.2.1
+   R24   29df8d2  ECO, whole sign-off      +33.6       0       +9.3         0         0      74,956   --      Release 1.2.1
+   R25   2485eee  hand-off views           +33.6       0       +9.3         --        --     74,956   --      Release 1.2.1
+   R26   29df8d2  release bars on R24      +33.6       0       +9.3         0         0      74,956   --      Release 1.2.1
    ====  =======  ======================  ==========  ======  ===========  ========  =====  =======  ======  ===================
 
 R02's slack is the synthesis estimate and its cells exclude macros. R01 is the
@@ -49,5 +53,10 @@ ECO on R18's base: R19 failed its equivalence check on the egress bit 62 and
 cut a scan chain, and the fixes are in R20. R21 rebuilt R20's layout inputs and ran
 the sign-off command's slack and electrical checks only, the two-step proof
 of the ECO netlist, the netlist faults and the hand-off views. R22 is the
-whole ``make signoff`` of commit 4134806 from a clean checkout. The ECO rows give the ECO stage's
-own extracted slack where the sign-off figure is not stated.
+whole ``make signoff`` of commit 4134806 from a clean checkout. R23 to R26
+build release 1.2.1's form of the change on the same base: R23 is its first
+ECO layout with the sign-off command's slack and electrical checks, R24 the
+whole ``make signoff`` of a clean checkout, R25 the hand-off views on R24's
+layout, and R26 the sign-off command's release run on R24's build. The ECO
+rows give the ECO stage's own extracted slack where the sign-off figure is
+not stated.
