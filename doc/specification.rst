@@ -2,10 +2,11 @@
 Pallene-RVS Specification
 =========================
 
-Release 1.2. The block of this release is the base layout of run R18 (commit
-204e2c4), which carries spare cells, with the change of function of section 16
-built from those spares by a metal-only ECO (run R20, commit c856ef8), which
-is not signed off. Release 1.1 was the layout of run
+Release 1.2.1. The block of this release is the base layout of run R18
+(commit 204e2c4), which carries spare cells, with the change of function of
+section 16 built from those spares by a metal-only ECO and signed off in run
+R24 (commit 29df8d2). Release 1.2 built the same change in another form (run
+R20, commit c856ef8) and was not signed off. Release 1.1 was the layout of run
 R15 (commit 04040e4) and release 1.0 the layout of run R10 (commit 04732d0).
 
 1. Design
