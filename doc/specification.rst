@@ -1080,7 +1080,8 @@ Release 1.2 built the change in four other forms (Release 1.2 Record). Its
 release form fed the queue from a 63-bit copy of the word register, which took
 64 of the 72 spare flops, most of them far from the target solver, and left 82
 pins over the slew limit at sign-off. The form above needs one spare flop and
-33 gates, 16 of them for the score compare (Release 1.2.1 Record).
+33 gates, 16 of them the XOR2 and XNOR2 of the score compare (Release 1.2.1
+Record).
 
 The ECO stage takes the gates of the change from a synthesis of the patched
 RTL restricted to the spare masters. It finds the changed endpoints by random
