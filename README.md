@@ -24,8 +24,8 @@ ECO and ran `make signoff`: **SIGNOFF PASS** (29 checks passed, the lock, the
 frozen base and the equivalence with the new RTL among them), with every
 project step passing. Run R26 then ran the sign-off command's release bars on
 R24's build: **SIGNOFF PASS** (30 passed, the record check among them).
-signoff/pending is empty. `make ci` took 15.3 minutes with an empty HOME on a
-clean clone of commit 3726dda, with another build running beside it.
+signoff/pending is empty. `make ci` took 15.8 minutes with an empty HOME on a
+clean clone of commit 0cbf586 (the release commit), and passed.
 
 Release 1.2.1 changes only M1 to M7 and V1 to V6 of the base. The frozen RTL
 and flow rebuild the base byte for byte, the change is a patch in eco/ that
