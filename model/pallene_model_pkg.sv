@@ -243,6 +243,12 @@ package pallene_model_pkg;
       result[rank] = word;
     end
 
+    // tie: both winners valid with equal scores
+    if (result[0][55] && result[1][55] && result[0][47:32] == result[1][47:32]) begin
+      result[0][62] = 1'b1;
+      result[1][62] = 1'b1;
+    end
+
     return result;
   endfunction
 

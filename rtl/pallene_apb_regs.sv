@@ -53,7 +53,7 @@ module pallene_apb_regs (
   localparam logic [9:0] FIRST_FIELD  = 10'd8;
   localparam logic [9:0] LAST_FIELD   = 10'd20;
 
-  localparam logic [31:0] ID_VALUE    = 32'h5256_0001;
+  localparam logic [31:0] ID_VALUE    = 32'h5256_0002;
 
   // visible registers: CTRL, then K_A to VEL_MAX at word 8 onwards
   localparam int VISIBLE = 14;

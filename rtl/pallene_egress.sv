@@ -72,7 +72,10 @@ module pallene_egress (
   // ------------------------------------------------------------------
 
   // TREADY from the pin drives both load enables in the cycle of the
-  // transfer, so a word is never shown twice.
+  // transfer, so a word is never shown twice. A rank 0 word waits in the
+  // output register, not offered, until its rank 1 word is in the skid
+  // register, and takes the TIE flag from it.
+  logic        shown;
   logic        load_out;
   logic        load_skid;
   logic        out_clk;
@@ -82,8 +85,9 @@ module pallene_egress (
   logic        out_last_q;
   logic [63:0] next_word;
 
-  assign load_out  = ~out_valid_q | m_tready;
-  assign load_skid = pending_q & out_valid_q & ~m_tready;
+  assign shown     = out_valid_q & (out_last_q | skid_valid_q);
+  assign load_out  = ~out_valid_q | (shown & m_tready);
+  assign load_skid = pending_q & ~load_out;
   assign next_word = skid_valid_q ? skid_data_q : read_data;
 
   pallene_clock_gate u_out_gate (
@@ -132,8 +136,8 @@ module pallene_egress (
     end
   end
 
-  assign m_tdata  = out_data_q;
+  assign m_tdata  = {out_data_q[63], out_data_q[62] | (skid_data_q[62] & ~out_last_q), out_data_q[61:0]};
   assign m_tlast  = out_last_q;
-  assign m_tvalid = out_valid_q;
+  assign m_tvalid = shown;
 
 endmodule

@@ -440,8 +440,22 @@ module pallene_target_solver (
     end
   end
 
+  // Rank 0's word enters the queue before rank 1's window test, so only rank
+  // 1's word takes the tie here. The scores and rank 0's valid bit are
+  // compared as rank 1's word is loaded, and rank 1's valid bit joins them
+  // from word_q. The egress shows rank 0's word with rank 1's flag.
+  logic tie_ready_q;
+  logic tie;
+
+  always_ff @(posedge clk) begin
+    tie_ready_q <= velocity_step & word_rank & word_q[55]
+             & (field_score_q[0] == field_score_q[1]);
+  end
+
+  assign tie = tie_ready_q & word_q[55];
+
   assign queue_write   = write_q;
-  assign queue_data    = word_q;
+  assign queue_data    = {word_q[63], word_q[62] | tie, word_q[61:0]};
   assign pixel_written = write_q & word_q[54];
 
 endmodule

@@ -164,9 +164,9 @@ module pallene_rvs_tb;
 
   function automatic string describe(input logic [63:0] word);
     
-    return $sformatf("range %0d velocity %0d score %0d channel %0d rank %0d valid %0d tag %0d u %b",
+    return $sformatf("range %0d velocity %0d score %0d channel %0d rank %0d valid %0d tag %0d u %b tie %0d",
                      word[15:0], $signed(word[31:16]), word[47:32], word[53:48], word[54],
-                     word[55], word[59:56], word[61:60]);
+                     word[55], word[59:56], word[61:60], word[62]);
   endfunction
 
   // ================================================================
@@ -583,6 +583,9 @@ module pallene_rvs_tb;
   bit    core_reset_seen   = 0;
   bit    egress_pending    = 0;
   logic [64:0] egress_held = '0;
+  bit    rank1_due         = 0;
+  bit    word_taken        = 0;
+  logic [63:0] last_taken  = '0;
   bit    watch_tready      = 0;
 
   // first cycles after a core reset: TREADY of each slope and the first
@@ -714,13 +717,26 @@ module pallene_rvs_tb;
       if (m_axis_tvalid === 1'b1 && solved_tags.size() == 0) begin
         fail($sformatf("egress TVALID with no result due: %s", describe(m_axis_tdata)));
       end
+      // A rank 0 word is offered only once its rank 1 word is held behind
+      // it, so rank 1 follows in the cycle after rank 0's transfer.
+      if (rst_core_n && rank1_due && m_axis_tvalid !== 1'b1) begin
+        fail("egress: no rank 1 word offered in the cycle after a rank 0 transfer");
+      end
       if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+        if (word_taken && m_axis_tdata === last_taken) begin
+          fail($sformatf("egress word transferred twice: %s", describe(m_axis_tdata)));
+        end
         check_word(m_axis_tdata, m_axis_tlast);
       end
+      rank1_due      = rst_core_n && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && m_axis_tlast === 1'b0;
+      word_taken     = rst_core_n && (word_taken || (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1));
+      last_taken     = (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) ? m_axis_tdata : last_taken;
       egress_pending = rst_core_n && m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
       egress_held    = {m_axis_tlast, m_axis_tdata};
     end else begin
       egress_pending = 0;
+      rank1_due      = 0;
+      word_taken     = 0;
     end
   end
 
@@ -1392,6 +1408,103 @@ module pallene_rvs_tb;
   endtask
 
   // ================================================================
+  // Tie flag under back-pressure
+  // ================================================================
+
+  localparam int TIE_TAG    = 11;
+  localparam int TIE_FRAMES = 4;
+
+  int tie_words       = 0;
+  int tie_words_held  = 0;
+  bit egress_waited   = 0;
+
+  // tie words transferred, and those that waited for TREADY
+  always @(posedge clk_core) begin
+    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && m_axis_tdata[62] === 1'b1) begin
+      tie_words++;
+      tie_words_held += egress_waited ? 1 : 0;
+    end
+    egress_waited = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
+  end
+
+  function automatic void push_directed_frame(input int frame);
+    int first;
+    first = 0;
+    for (int f = 0; f < frame; f++) begin
+      first += 3 * directed_counts[f];
+    end
+    for (int p = 0; p < PIXELS; p++) begin
+      for (int s = 0; s < SLOPES; s++) begin
+        pixel_word_t word;
+        word = (p < directed_counts[frame]) ? directed_words[first + 3 * p + s] : '0;
+        push_word_pixel(s, word, p == 0, 4'(directed_tags[frame]), random_range(0, 1));
+      end
+    end
+  endfunction
+
+  // The directed tie frame, held to the file's words, goes out with TREADY
+  // toggling. The egress then stops between the two words of the second
+  // frame's pixel 0, a tie, until the queue and the banks are full.
+  task automatic tie_backpressure();
+    int frame;
+    int ties;
+    int frames_before;
+    int words_before;
+    int held_before;
+
+    load_directed();
+    frame = -1;
+    foreach (directed_tags[f]) begin
+      if (directed_tags[f] == TIE_TAG) begin
+        frame = f;
+      end
+    end
+    if (frame < 0) begin
+      fail($sformatf("no frame of tag %0d among the directed cases", TIE_TAG));
+      return;
+    end
+    ties = 0;
+    for (int p = 0; p < PIXELS; p++) begin
+      ties += file_expect[64 * TIE_TAG + p][62] ? 2 : 0;
+    end
+
+    directed_mode = 1;
+    commit_config(directed_configs[frame]);
+    frames_before = frames_checked;
+    words_before  = tie_words;
+    held_before   = tie_words_held;
+    sink_mode     = SINK_TOGGLE;
+    for (int f = 0; f < TIE_FRAMES; f++) begin
+      push_directed_frame(frame);
+    end
+    while (frames_checked != frames_before + 1 || check_pixel != 0 || check_rank != 1) begin
+      @(posedge clk_core);
+    end
+    sink_mode     = SINK_STOP;
+    ingress_waits = 0;
+    wait_core(5000);
+    if (m_axis_tvalid !== 1'b1 || m_axis_tlast !== 1'b1 || m_axis_tdata[62] !== 1'b1
+        || m_axis_tdata[53:48] !== 6'd0) begin
+      fail($sformatf("egress stopped: offered %b, TLAST %b, %s; expected rank 1 of tie pixel 0",
+                     m_axis_tvalid, m_axis_tlast, describe(m_axis_tdata)));
+    end
+    if (ingress_waits < 1000) begin
+      fail($sformatf("egress stopped on a tie: the ingress waited only %0d cycles", ingress_waits));
+    end
+    sink_mode = SINK_READY;
+    wait_quiet();
+
+    $display("ties under back-pressure: %0d frames, %0d tie words, %0d of them after a wait",
+             frames_checked - frames_before, tie_words - words_before, tie_words_held - held_before);
+    if (frames_checked - frames_before != TIE_FRAMES || tie_words - words_before != TIE_FRAMES * ties
+        || tie_words_held == held_before) begin
+      fail($sformatf("ties under back-pressure: expected %0d frames and %0d tie words, some after a wait",
+                     TIE_FRAMES, TIE_FRAMES * ties));
+    end
+    directed_mode = 0;
+  endtask
+
+  // ================================================================
   // Runs
   // ================================================================
 
@@ -1517,6 +1630,7 @@ module pallene_rvs_tb;
     sink_mode = SINK_READY;
     wait_quiet();
     check_flags();
+    tie_backpressure();
   endtask
 
   task automatic run_commit();

@@ -30,7 +30,7 @@ package pallene_tb_pkg;
   localparam logic [11:0] ADDR_VEL_MIN     = 12'h04C;
   localparam logic [11:0] ADDR_VEL_MAX     = 12'h050;
 
-  localparam logic [31:0] ID_VALUE         = 32'h5256_0001;
+  localparam logic [31:0] ID_VALUE         = 32'h5256_0002;
 
   // writable bits of each visible register, 0 elsewhere
   function automatic logic [31:0] writable_mask(input logic [11:0] address);

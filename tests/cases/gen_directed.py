@@ -8,7 +8,8 @@
 The expected egress words are computed here from the arithmetic rules of
 the specification, apart from the SystemVerilog model, so the testbench can
 hold both the model and the design to them. A few results are also given as
-hand-computed numbers and asserted below.
+hand-computed numbers and asserted below. The tie frame (tag 11) is also sent
+by the +test=backpressure run.
 
 Usage: python3 tests/cases/gen_directed.py > tests/cases/directed.hex
        python3 tests/cases/gen_directed.py --bad > tests/cases/directed_bad.hex
@@ -96,8 +97,14 @@ def solve(cfg, a_peaks, b_peaks, c_peaks):
     return ranks
 
 
-def egress_word(result, pixel, rank, tag):
-    word = (pixel << 48) | (rank << 54) | (tag << 56)
+def tied(ranks):
+    """Both winners valid with equal scores."""
+    return (None not in ranks and ranks[0][4] and ranks[1][4]
+            and ranks[0][2] == ranks[1][2])
+
+
+def egress_word(result, pixel, rank, tag, tie=False):
+    word = (pixel << 48) | (rank << 54) | (tag << 56) | (int(tie) << 62)
     if result is None:
         return word | (0xFFFF << 32)
     range_value, velocity, score, u, valid = result
@@ -257,6 +264,109 @@ def window_pixels(rng, window):
 
 
 # ------------------------------------------------------------------
+# Tie flag
+# ------------------------------------------------------------------
+
+# One A peak at magnitude 0 and one C peak at f_A + K_0, so a B peak at
+# f_B <= 0x8000 has distance f_B and mismatch m_B + m_C. Each pixel below
+# sets its two pairings' scores and validity; range f_A + f_B is valid up
+# to 0xC000. Ties sit in the first and last pixel of the frame.
+TIE_TAG = 11
+PIXELS = 64
+TIE_K_0 = 0x0A5C
+TIE_MAGNITUDE = 100
+
+
+def tie_config():
+    return config(K_A=q216(1.0), K_B=q216(1.0), K_0=TIE_K_0, DIST_WINDOW=0xFFFF, WEIGHT=0xFF,
+                  K_RA=q216(1.0), K_RB=q216(1.0), K_VA=q216(1.0), K_VB=q216(-1.0), RANGE_MAX=0xC000)
+
+
+def weighted(mismatch):
+    return min(65535, (tie_config()["WEIGHT"] * mismatch + 8) // 16)
+
+
+def aim(score, m_c, m_b=0):
+    """B peak (distance, magnitude) that scores exactly score, m_B from m_b up."""
+    for magnitude in range(m_b, 4096):
+        rest = score - weighted(magnitude + m_c)
+        if 0 <= rest <= 0x8000:
+            return (rest, magnitude)
+    raise ValueError("score %d out of reach" % score)
+
+
+def tie_pixel(f_a, pairings, m_c=0):
+    return [[(f_a, 0)], list(pairings), [((f_a + TIE_K_0) & MASK16, m_c)]]
+
+
+# Each fixed pixel comes with what it must give: "tie", the two scores, the
+# validity of the two ranks, or "none".
+def tie_pixels(rng):
+    cases = []
+    m_c = TIE_MAGNITUDE
+
+    # 0xFFFF from the weighted mismatch alone, and from the sum
+    saturated = (0, 4095)
+    overflow = aim(0x8000 + 40000, m_c)
+
+    # equal valid scores, one by distance alone
+    cases.append((tie_pixel(0x0100, [(0x1234, 0), aim(0x1234, 0, 40)]), "tie"))
+
+    # scores that differ in exactly one bit, near 0 and near 0xFFFF
+    for bit in range(16):
+        cases.append((tie_pixel(0, [(0, 0), (1 << bit, 0)]), (0, 1 << bit)))
+    for bit in range(16):
+        cases.append((tie_pixel(0, [aim(0xFFFF ^ (1 << bit), m_c), saturated], m_c), (0xFFFF ^ (1 << bit), 0xFFFF)))
+
+    # equal scores with rank 1, rank 0 or both out of the range window
+    low, high = aim(3000, m_c, 50), aim(3000, m_c)
+    cases.append((tie_pixel(0xC000 - low[0], [low, high], m_c), "valid, invalid"))
+    cases.append((tie_pixel(0xC000 - low[0], [high, low], m_c), "invalid, valid"))
+    cases.append((tie_pixel(0xC001, [low, high], m_c), "invalid, invalid"))
+
+    # a valid 0xFFFF beside no winner, an invalid 0xFFFF and a valid 0xFFFF
+    cases.append((tie_pixel(0, [saturated], m_c), "valid, none"))
+    cases.append((tie_pixel(0xC001 - 0x7000, [saturated, (0x7000, 4095)], m_c), "valid, invalid"))
+    cases.append((tie_pixel(0, [saturated, overflow], m_c), "tie"))
+
+    # no winner at all
+    cases.append(([[(0, 0)], [(0, 0), (1, 0)], []], "none"))
+
+    # equal and near scores in turn, then a tie in the last pixel
+    while len(cases) < PIXELS - 1:
+        score = rng.randrange(0x1000, 0x8000)
+        other = score if len(cases) % 2 else score ^ (1 << rng.randrange(15))
+        cases.append((tie_pixel(rng.randrange(0x4000), [aim(score, m_c), aim(other, m_c, 20)], m_c), None))
+    cases.append((tie_pixel(0x0200, [(0x8000, 0), (0x8000, 0)]), "tie"))
+    return cases
+
+
+def tie_frames():
+    cases = tie_pixels(random.Random(20261223))
+    cfg = tie_config()
+    for pixel, (slopes, expected) in enumerate(cases):
+        ranks = solve(cfg, *slopes)
+        if expected is None:
+            continue
+        if expected == "tie":
+            assert tied(ranks), (pixel, ranks)
+        elif expected == "none":
+            assert ranks == [None, None], (pixel, ranks)
+        elif isinstance(expected, tuple):
+            assert not tied(ranks) and ranks[0][4] and ranks[1][4], (pixel, ranks)
+            assert (ranks[0][2], ranks[1][2]) == expected, (pixel, ranks)
+        else:
+            validity = [rank is not None and rank[4] for rank in ranks]
+            wanted = [word == "valid" for word in expected.split(", ")]
+            assert validity == wanted and not tied(ranks), (pixel, ranks)
+            if ranks[1] is not None:
+                assert ranks[0][2] == ranks[1][2], (pixel, ranks)
+    ties = [pixel for pixel, (slopes, _) in enumerate(cases) if tied(solve(cfg, *slopes))]
+    assert ties[0] == 0 and ties[-1] == PIXELS - 1 and len(ties) >= 12, ties
+    return [(TIE_TAG, cfg, [slopes for slopes, _ in cases])]
+
+
+# ------------------------------------------------------------------
 # Hand-computed checks
 # ------------------------------------------------------------------
 
@@ -315,6 +425,7 @@ def main():
     rng = random.Random(20261222)
     cases = frames(rng)
     hand_checks(cases)
+    cases += tie_frames()
     out = sys.stdout
     if bad:
         out.write("// directed_bad.hex, written by tests/cases/gen_directed.py --bad; do not edit\n")
@@ -334,7 +445,7 @@ def main():
                 out.write(" ".join("%08x" % w for w in slope_words(peaks)) + "\n")
             ranks = solve(cfg, *slopes)
             for rank in range(2):
-                word = egress_word(ranks[rank], pixel, rank, tag)
+                word = egress_word(ranks[rank], pixel, rank, tag, tied(ranks))
                 if bad and tag == 3 and pixel == 0 and rank == 0:
                     word += 1
                 out.write("%08x %08x\n" % (word & 0xFFFFFFFF, word >> 32))
