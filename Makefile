@@ -13,6 +13,10 @@ include tools/layout.mk
 # Layout settings
 # ------------------------------------------------------------------
 
+# The layout is built for the faster grade and signed off at both.
+SDC_GRADE ?= 1250
+export SDC_GRADE
+
 FLOW_DIR       := build/flow
 RESULTS        := $(FLOW_DIR)/results
 FLOW_RESULTS   := $(CURDIR)/$(RESULTS)
@@ -31,8 +35,7 @@ FINAL_NETLIST  := $(CURDIR)/$(FLOW_DIR)/final.v
 PICTURE        := runs/pallene_rvs_placed.png
 ROUTED_PICTURE := runs/pallene_rvs_routed.png
 PICTURE_WIDTH  := 1000
-SIGNOFF_CONFIG := signoff/pallene_rvs.toml
-BASE_CONFIG    := signoff/pallene_rvs_base.toml
+SIGNOFF_CONFIG := signoff/pallene_rvs_1250.toml
 
 export PLATFORM_DIR THREADS FLOW_RESULTS FLOW_REPORTS NETLIST FLOW_SDC FLOW_SDC_SHIFT SYNC_INSTANCES PLACED_DEF \
        FINAL_DEF FINAL_NETLIST
@@ -155,8 +158,7 @@ ci-flow: $(RESULTS)/5_scan_stitch.odb flow/write_def.tcl
 	  || { tail -n 25 $(FLOW_LOGS)/placed_def.log; exit 1; }
 	@echo "layout: placed DEF in $(PLACED_DEF)"
 
-early: ci-flow
-	signoff run $(BASE_CONFIG) --early $(PLACED_DEF)
+early: ci-early
 
 # ------------------------------------------------------------------
 # Picture
@@ -209,86 +211,41 @@ $(FINAL_GDS): $(call stamps,$(RESULTS)/9_eco.odb flow/gds.py)
 gds: $(FINAL_GDS)
 
 # ------------------------------------------------------------------
-# Functional ECO
-# ------------------------------------------------------------------
-
-# Gates of the new RTL (ECO_RTL, synthesized onto spare masters by
-# eco-synth) carried into the routed base as a metal-only patch, which the
-# layout script places on spare cells. The script checks the patched base
-# against both new netlists on its own patterns before it passes.
-ECO_BASE       ?= $(FINAL_NETLIST)
-ECO_BASE_DEF   ?= $(FINAL_DEF)
-ECO_PATCH_DIR  := $(ECO_DIR)/patch
-ECO_PATCH      := $(ECO_PATCH_DIR)/patch.json
-ECO_REPORT     := $(ECO_PATCH_DIR)/patch.rpt
-ECO_LIBS        = $(foreach flavour,LVT RVT SLVT, \
-                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib \
-                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
-                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
-                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
-                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz) \
-                  $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-                  $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
-
-# scan_en and test_mode are low in function, and scan_out is left out
-ECO_ARGS        = --settings $(ECO_SETTINGS) --base $(ECO_BASE) --def $(ECO_BASE_DEF) \
-                  $(addprefix --liberty ,$(ECO_LIBS)) --hold scan_en=0 --hold test_mode=0 --skip-port scan_out
-
-$(ECO_PATCH): $(ECO_SPARE_NETLIST) $(ECO_REFERENCE) scripts/eco_patch.py scripts/layout_reader.py \
-              $(ECO_BASE) $(ECO_BASE_DEF)
-	@mkdir -p $(ECO_PATCH_DIR)
-	@rm -f $@
-	@echo "eco: patch of $(ECO_BASE), log in $(ECO_PATCH_DIR)/patch.log"
-	@python3 scripts/eco_patch.py $(ECO_ARGS) --new $(ECO_SPARE_NETLIST) \
-	  --reference $(ECO_REFERENCE) --patch $@ --report $(ECO_REPORT) --netlist $(ECO_PATCHED) \
-	  > $(ECO_PATCH_DIR)/patch.log 2>&1 || { tail -n 25 $(ECO_PATCH_DIR)/patch.log; rm -f $@ $(ECO_PATCHED); exit 1; }
-	@tail -n 1 $(ECO_PATCH_DIR)/patch.log
-
-# ECO_CHECK names a patch to check again, such as one edited by hand
-ECO_CHECK ?= $(ECO_PATCH)
-
-.PHONY: eco-patch eco-check
-eco-patch: $(ECO_PATCH)
-
-eco-check: $(ECO_SPARE_NETLIST) $(ECO_REFERENCE)
-	python3 scripts/eco_patch.py $(ECO_ARGS) --new $(ECO_SPARE_NETLIST) --reference $(ECO_REFERENCE) \
-	  --check $(ECO_CHECK)
-
-# layout of the functional ECO on the base
-include flow/eco_function.mk
-
-# ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
-# The whole sign-off run on the layout after the functional ECO, then the
-# check that the rebuilt base equals the signed-off one, the proofs of the
-# base's and the ECO's netlists, the masks that changed and the project's own
-# checks on the ECO. signoff-base runs the base's own configuration.
-# Between layouts, signoff-slack times the layout alone in a few minutes.
-.PHONY: signoff signoff-base signoff-slack
-SIGNOFF_ARGS ?=
+# One layout, judged at both speed grades side by side, then the proof of
+# the final netlist and the project's own checks. Between layouts,
+# signoff-slack times the layout alone in a few minutes.
+.PHONY: signoff signoff-slack
+SIGNOFF_ARGS    ?=
+SIGNOFF_GRADES  := pallene_rvs pallene_rvs_1250
+SIGNOFF_LOGS    := build/signoff/logs
 
 # The bump feed points follow the routed grid's M9 straps, so they are
 # written again from the routed DEF before each whole run.
-signoff: $(ECO_FINAL_GDS) $(FINAL_GDS) $(SYNTH_NETLIST)
-	python3 scripts/bump_sources.py $(ECO_FINAL_DEF) signoff/pallene_rvs_power.toml
+signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
+	python3 scripts/bump_sources.py $(FINAL_DEF) signoff/pallene_rvs_power.toml
+	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(MAKE) --no-print-directory check-base || status=1; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory equiv-final EQUIV_FINAL=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory eco-equiv-final eco-equiv-direct test-eco-equiv || status=1; \
-	$(MAKE) --no-print-directory eco-masks eco-paths || status=1; \
-	$(MAKE) --no-print-directory eco-faults eco-netlist-faults || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  signoff run signoff/$$grade.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$grade.log 2>&1 & \
+	done; \
+	for grade in $(SIGNOFF_GRADES); do wait -n || status=1; done; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  echo "signoff: $$grade: $$(tail -n 1 $(SIGNOFF_LOGS)/$$grade.log)"; \
+	  tail -n 1 $(SIGNOFF_LOGS)/$$grade.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	$(MAKE) --no-print-directory equiv-final || status=1; \
+	$(MAKE) --no-print-directory -k checks rtl-faults || status=1; \
 	exit $$status
 
-signoff-base: $(FINAL_GDS) $(SYNTH_NETLIST)
-	python3 scripts/bump_sources.py $(FINAL_DEF) signoff/pallene_rvs_power.toml
-	signoff run $(BASE_CONFIG) $(SIGNOFF_ARGS)
-
-signoff-slack: $(ECO_FINAL_GDS) $(SYNTH_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/slack
+signoff-slack: $(FINAL_GDS) $(SYNTH_NETLIST)
+	@for grade in $(SIGNOFF_GRADES); do \
+	  signoff run signoff/$$grade.toml --only slack,electrical --out build/signoff/slack_$$grade \
+	    > build/signoff/slack_$$grade.log 2>&1 & \
+	done; wait; \
+	for grade in $(SIGNOFF_GRADES); do echo "$$grade: $$(tail -n 1 build/signoff/slack_$$grade.log)"; done
 
 
 # ------------------------------------------------------------------
@@ -317,15 +274,20 @@ CI_NETLIST     := $(RESULTS)/5_scan_stitch.v
 # Sign-off of the sources alone, with its own folder so that a layout run's
 # report is kept.
 .PHONY: ci-signoff ci-equiv ci-early
-ci-signoff: $(ECO_DESIGN)
+ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_SIGNOFF_OUT)
 
 # The last netlist of the CI flow against the RTL, with scan_en held at 0.
 ci-equiv: ci-flow
 	$(MAKE) --no-print-directory equiv-synth EQUIV_NETLIST=$(CI_NETLIST)
 
+# the early run of each grade's configuration on the placed design
 ci-early: ci-flow
-	signoff run $(BASE_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early
+	@status=0; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  signoff run signoff/$$grade.toml --early $(PLACED_DEF) --out build/signoff/ci_early_$$grade || status=1; \
+	done; \
+	exit $$status
 
 CI_TARGETS += ci-signoff ci-flow ci-equiv test-equiv ci-early xcheck xcheck-case random-start random-start-case \
               random-start-sim

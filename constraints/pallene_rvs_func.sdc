@@ -6,10 +6,36 @@
 # Times in ps and capacitances in fF, the units of the ASAP7 libraries.
 
 # ------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------
+
+# SDC_GRADE names the grade in MHz. Each grade sets the core period and the
+# stream budgets, 65% of the period at ingress and 45% at egress.
+if {![info exists ::env(SDC_GRADE)]} {
+  error "SDC_GRADE is not set: give 1125 or 1250"
+}
+
+switch -- $::env(SDC_GRADE) {
+  1125 {
+    set core_period    889
+    set ingress_budget 578
+    set egress_budget  400
+  }
+  1250 {
+    set core_period    800
+    set ingress_budget 520
+    set egress_budget  360
+  }
+  default {
+    error "SDC_GRADE $::env(SDC_GRADE) is no speed grade: give 1125 or 1250"
+  }
+}
+
+# ------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------
 
-create_clock -name clk_core -period 889  [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_apb  -period 5000 [get_ports clk_apb]
 
 set_clock_uncertainty -setup 27 [get_clocks {clk_core clk_apb}]
@@ -56,18 +82,18 @@ set apb_outside  [at_mean_arrival clk_apb]
 set ingress_inputs  [get_ports -filter "direction == input"  s_axis_*]
 set ingress_outputs [get_ports -filter "direction == output" s_axis_*]
 
-set_input_delay  {*}$core_outside -max 578 $ingress_inputs
+set_input_delay  {*}$core_outside -max $ingress_budget $ingress_inputs
 set_input_delay  {*}$core_outside -min 0   $ingress_inputs
-set_output_delay {*}$core_outside -max 578 $ingress_outputs
+set_output_delay {*}$core_outside -max $ingress_budget $ingress_outputs
 set_output_delay {*}$core_outside -min 0   $ingress_outputs
 
 # egress on clk_core
 set egress_inputs  [get_ports -filter "direction == input"  m_axis_*]
 set egress_outputs [get_ports -filter "direction == output" m_axis_*]
 
-set_input_delay  {*}$core_outside -max 400 $egress_inputs
+set_input_delay  {*}$core_outside -max $egress_budget $egress_inputs
 set_input_delay  {*}$core_outside -min 0   $egress_inputs
-set_output_delay {*}$core_outside -max 400 $egress_outputs
+set_output_delay {*}$core_outside -max $egress_budget $egress_outputs
 set_output_delay {*}$core_outside -min 0   $egress_outputs
 
 # configuration on clk_apb
@@ -114,8 +140,8 @@ set_input_delay {*}$apb_outside  -min 0    $test_inputs -add_delay
 # sticky flags) or at a shadow register that loads from the transfer set only
 # after the synchronized request, while the set stands still. Each is bounded
 # to one core period without clock latency, and hold is not checked.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_apb]  -to [get_clocks clk_core]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_apb]  -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
 set_false_path -hold -from [get_clocks clk_apb]  -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
 
@@ -126,5 +152,5 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
 # Each reset pin is asynchronous. It feeds the first stage of its domain's
 # reset synchronizer and the test bypass mux, which the timer may not see as
 # closed. Both paths are bounded to one core period, and hold is not checked.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]

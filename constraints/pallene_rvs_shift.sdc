@@ -99,8 +99,9 @@ set_output_delay {*}$apb_outside  -min 0    $apb_scan_output
 # of a two-stage synchronizer (commit request and acknowledge, core enable, the
 # sticky flags) or at a shadow register that loads from the transfer set only
 # after the synchronized request, while the set stands still. Each is bounded
-# to one core period without clock latency, and hold is not checked.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_apb]  -to [get_clocks clk_core]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
+# to one functional core period of the faster grade (800 ps), without clock
+# latency, and hold is not checked.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_apb]  -to [get_clocks clk_core]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
 set_false_path -hold -from [get_clocks clk_apb]  -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]

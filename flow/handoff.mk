@@ -17,9 +17,9 @@ HANDOFF_CHECKS         := $(HANDOFF_DIR)/checks
 # The views are made from the signed-off layout as it stands. Its files are
 # named by absolute path, so that no layout rule of the Makefile matches them
 # and rebuilds the layout on the way.
-HANDOFF_LAYOUT_GDS     ?= $(CURDIR)/build/eco/flow/final.gds
-HANDOFF_LAYOUT_DEF     ?= $(CURDIR)/build/eco/flow/final.def
-HANDOFF_LAYOUT_NETLIST ?= $(CURDIR)/build/eco/flow/final.v
+HANDOFF_LAYOUT_GDS     ?= $(CURDIR)/build/flow/final.gds
+HANDOFF_LAYOUT_DEF     ?= $(CURDIR)/build/flow/final.def
+HANDOFF_LAYOUT_NETLIST ?= $(CURDIR)/build/flow/final.v
 HANDOFF_COMMON         := flow/handoff/load.tcl flow/handoff.mk
 
 HANDOFF_MODES   := func shift
@@ -303,3 +303,72 @@ test-handoff: $(HANDOFF_OK) $(HANDOFF_CASES)
 	  port slack is above the source constraints,the SDC with one input delay at 0)
 	$(call handoff_must_fail,sdc_tight_input,$(call sdc_case,$(HANDOFF_BAD)/tight_input.sdc),$\
 	  by more than the reference spread,the SDC with one input delay at 2 ns)
+
+# ------------------------------------------------------------------
+# Pins against release 1.2.1
+# ------------------------------------------------------------------
+
+# Release 1.2.1's abstract is built again from its own commit, in a copy
+# of the sources under build/reference, by that commit's own rules. There
+# the views come from the functional ECO on the base layout, and the ECO's
+# GDS has to be made first, because its hand-off rule names the layout by
+# absolute path and has no rule for it. The sub-make is cut off from this
+# make's flags and variables so that nothing of the current flow leaks in.
+LEF_REFERENCE_COMMIT := 0cbf586
+LEF_REFERENCE_DIR    := build/reference/release_1_2_1
+LEF_REFERENCE_SRC    := $(LEF_REFERENCE_DIR)/src
+LEF_REFERENCE        := $(LEF_REFERENCE_DIR)/pallene_rvs.lef
+LEF_REFERENCE_LOG    := $(LEF_REFERENCE_DIR)/build.log
+LEF_REFERENCE_MAKE    = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u SDC_GRADE \
+                        $(MAKE) --no-print-directory -C $(LEF_REFERENCE_SRC) THREADS=4 SYNTH_THREADS=4
+
+$(LEF_REFERENCE):
+	@git rev-parse --quiet --verify '$(LEF_REFERENCE_COMMIT)^{commit}' > /dev/null \
+	  || { echo "lef-reference: commit $(LEF_REFERENCE_COMMIT) is not in this repository"; exit 1; }
+	@mkdir -p $(LEF_REFERENCE_SRC)
+	git archive --output $(LEF_REFERENCE_DIR)/src.tar $(LEF_REFERENCE_COMMIT)
+	tar -x -f $(LEF_REFERENCE_DIR)/src.tar -C $(LEF_REFERENCE_SRC)
+	@echo "lef-reference: layout of $(LEF_REFERENCE_COMMIT) on 4 threads, log in $(LEF_REFERENCE_LOG)"
+	@start=$$(date +%s); \
+	{ $(LEF_REFERENCE_MAKE) eco-gds && $(LEF_REFERENCE_MAKE) build/handoff/pallene_rvs.lef; } > $(LEF_REFERENCE_LOG) 2>&1 \
+	  || { tail -n 25 $(LEF_REFERENCE_LOG); echo "lef-reference: the build of $(LEF_REFERENCE_COMMIT) failed"; exit 1; }; \
+	echo "lef-reference: built in $$(( $$(date +%s) - start )) s"
+	cp $(LEF_REFERENCE_SRC)/build/handoff/pallene_rvs.lef $@
+
+.PHONY: lef-reference
+lef-reference: $(LEF_REFERENCE)
+
+# LEF_CANDIDATE names another abstract to hold against the reference
+LEF_CANDIDATE ?= $(HANDOFF_LEF)
+LEF_COMPARE   := $(HANDOFF_CHECKS)/lef_compare.txt
+
+.PHONY: lef-compare
+lef-compare: $(LEF_CANDIDATE) $(LEF_REFERENCE) scripts/lef_pins_compare.py
+	@mkdir -p $(HANDOFF_CHECKS)
+	@python3 scripts/lef_pins_compare.py --reference $(LEF_REFERENCE) --candidate $(LEF_CANDIDATE) \
+	  > $(LEF_COMPARE) 2>&1; status=$$?; \
+	head -n 20 $(LEF_COMPARE); \
+	if [ $$(wc -l < $(LEF_COMPARE)) -gt 20 ]; then echo "..."; tail -n 1 $(LEF_COMPARE); fi; \
+	exit $$status
+
+# The reference with test_mode one routing track over must fail, and name
+# the pin.
+LEF_CASE_PIN := test_mode
+
+.PHONY: lef-compare-case
+lef-compare-case: $(LEF_REFERENCE) scripts/lef_pins_compare.py tests/cases/handoff_pin_moved.py
+	@mkdir -p $(HANDOFF_BAD) $(HANDOFF_CHECKS)
+	python3 tests/cases/handoff_pin_moved.py $(LEF_REFERENCE) $(HANDOFF_BAD)/pin_moved.lef $(LEF_CASE_PIN)
+	@cmp -s $(LEF_REFERENCE) $(HANDOFF_BAD)/pin_moved.lef \
+	  && { echo "lef-compare-case: the moved pin changed nothing"; exit 1; } || true
+	@if python3 scripts/lef_pins_compare.py --reference $(LEF_REFERENCE) --candidate $(HANDOFF_BAD)/pin_moved.lef \
+	     > $(HANDOFF_CHECKS)/lef_compare_pin_moved.log 2>&1; then \
+	  cat $(HANDOFF_CHECKS)/lef_compare_pin_moved.log; echo "lef-compare-case: the moved pin passed"; exit 1; \
+	fi
+	@grep -q "^FAIL lef pins" $(HANDOFF_CHECKS)/lef_compare_pin_moved.log \
+	  && grep -q "^pin $(LEF_CASE_PIN) " $(HANDOFF_CHECKS)/lef_compare_pin_moved.log \
+	  || { cat $(HANDOFF_CHECKS)/lef_compare_pin_moved.log; \
+	       echo "lef-compare-case: the moved pin failed without naming $(LEF_CASE_PIN)"; exit 1; }
+	@echo "lef-compare-case: the moved pin fails as it should:"
+	@grep -v "^FAIL" $(HANDOFF_CHECKS)/lef_compare_pin_moved.log
+	@grep "^FAIL" $(HANDOFF_CHECKS)/lef_compare_pin_moved.log

@@ -8,7 +8,6 @@ import argparse
 import sys
 
 
-PERIOD_PS = 889.0
 SHARE     = 0.15
 HEADER    = ["stage", "pattern", "endpoints", "delay_ps"]
 
@@ -45,10 +44,11 @@ def read_table(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--table", required=True)
+    parser.add_argument("--period-ps", type=float, required=True)
     args = parser.parse_args()
 
     stages = read_table(args.table)
-    limit = SHARE * PERIOD_PS
+    limit = SHARE * args.period_ps
     slowest = max(stages, key=lambda stage: stage[3])
     fastest = min(stages, key=lambda stage: stage[3])
     spread = slowest[3] - fastest[3]
@@ -58,7 +58,7 @@ def main():
         print(f"{stage:<10} {endpoints:9d} {delay:9.1f} {slowest[3] - delay:13.1f}")
     verdict = "PASS" if spread <= limit else "FAIL"
     print(f"{verdict} stage balance: spread {spread:.1f} ps from {fastest[0]} to {slowest[0]} "
-          f"(limit {limit:.2f} ps, 15% of {PERIOD_PS:.0f} ps)")
+          f"(limit {limit:.2f} ps, 15% of {args.period_ps:.0f} ps)")
     return 0 if verdict == "PASS" else 1
 
 

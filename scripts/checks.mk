@@ -22,6 +22,10 @@ CHECK_SETTINGS    ?= flow/settings.tcl
 CHECK_SDC         ?= constraints/pallene_rvs_func.sdc
 CHECK_LANES       ?= $(if $(LANES),$(LANES),4)
 
+# core period of the faster grade, in ps and ns
+CHECK_PERIOD_PS   := 800
+CHECK_PERIOD_NS   := 0.800
+
 CHECK_LEFS := $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
               $(foreach flavour,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
               $(CHECK_PLATFORM)/lef/fakeram7_64x256.lef \
@@ -106,7 +110,7 @@ check-stage-balance:
 	  openroad -exit -no_init -threads $(CHECK_THREADS) scripts/stage_timing.tcl > $(CHECK_DIR)/stages/timing.log 2>&1 \
 	  || { tail -n 20 $(CHECK_DIR)/stages/timing.log; rm -f $(CHECK_DIR)/stages/stages.txt; \
 	       echo "FAIL stage balance: the timing run failed, see $(CHECK_DIR)/stages/timing.log"; exit 1; }
-	@python3 scripts/check_stage_balance.py --table $(CHECK_DIR)/stages/stages.txt
+	@python3 scripts/check_stage_balance.py --table $(CHECK_DIR)/stages/stages.txt --period-ps $(CHECK_PERIOD_PS)
 
 # ------------------------------------------------------------------
 # Simulations
@@ -128,9 +132,9 @@ check-latency:
 	@rm -f $(LATENCY_DIR)/latency.txt
 	@$(CHECK_VERILATOR) --top-module tb_latency -GLANES=$(CHECK_LANES) $(addprefix $(CURDIR)/,$(LATENCY_SOURCES)) \
 	  --Mdir $(LATENCY_DIR)/obj > $(LATENCY_DIR)/build.log 2>&1 \
-	  || { tail -n 20 $(LATENCY_DIR)/build.log; echo "FAIL read-to-score latency: the testbench does not build"; exit 1; }
+	  || { tail -n 20 $(LATENCY_DIR)/build.log; echo "FAIL latency: the testbench does not build"; exit 1; }
 	@$(LATENCY_DIR)/obj/Vtb_latency +table=$(LATENCY_DIR)/latency.txt > $(LATENCY_DIR)/run.log 2>&1 \
-	  || { tail -n 5 $(LATENCY_DIR)/run.log; echo "FAIL read-to-score latency: the testbench stopped"; exit 1; }
+	  || { tail -n 5 $(LATENCY_DIR)/run.log; echo "FAIL latency: the testbench stopped"; exit 1; }
 	@python3 scripts/check_latency.py --table $(LATENCY_DIR)/latency.txt --lanes $(CHECK_LANES)
 
 # $(call scan_shift,folder,netlist,setup options): chain table and cell
@@ -166,7 +170,7 @@ CLOCK_GATES_MODELS    := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_64x25
 CLOCK_GATES_BENCH     := $(CLOCK_GATES_MODELS) \
                          tests/clock_gates/clock_gates_pkg.sv tests/clock_gates/clock_gates_probe.sv \
                          tests/clock_gates/tb_clock_gates.sv
-CLOCK_GATES_PERIOD_NS := 0.889
+CLOCK_GATES_PERIOD_NS := $(CHECK_PERIOD_NS)
 CLOCK_GATES_SECONDS   := 30
 
 # planted faults and the RTL files that each one edits
@@ -255,7 +259,7 @@ check-bench-bad:
 	@$(CHECK_VERILATOR) --timescale 1ns/1ps --top-module pallene_rvs_tb $(addprefix $(CURDIR)/,$(BENCH_BAD_SOURCES)) \
 	  --Mdir $(BENCH_BAD_DIR)/obj > $(BENCH_BAD_DIR)/build.log 2>&1 \
 	  || { tail -n 20 $(BENCH_BAD_DIR)/build.log; echo "check-bench-bad: the testbench does not build"; exit 1; }
-	@$(BENCH_BAD_DIR)/obj/Vpallene_rvs_tb +test=directed +cases=$(BENCH_BAD_CASES) +period_ns=0.889 \
+	@$(BENCH_BAD_DIR)/obj/Vpallene_rvs_tb +test=directed +cases=$(BENCH_BAD_CASES) +period_ns=$(CHECK_PERIOD_NS) \
 	  > $(BENCH_BAD_DIR)/run.log 2>&1; \
 	  grep -q '^BENCH FAIL' $(BENCH_BAD_DIR)/run.log \
 	    && grep -q 'directed case tag 3 pixel 0 rank 0' $(BENCH_BAD_DIR)/run.log \
@@ -369,11 +373,14 @@ selftest-fanout:
 
 selftest-stage_balance:
 	$(call expect_fail,stage_balance,python3 scripts/check_stage_balance.py \
-	  --table $(CASES)/stages_unbalanced.txt,'^FAIL stage balance: spread 150.7 ps')
+	  --table $(CASES)/stages_unbalanced.txt --period-ps $(CHECK_PERIOD_PS),'^FAIL stage balance: spread 150.7 ps')
 
 selftest-latency:
 	$(call expect_fail,latency,python3 scripts/check_latency.py --table $(CASES)/latency_uneven.txt \
-	  --lanes 4,'^FAIL read-to-score latency: latency varies' 'latency 15 exceeds 14')
+	  --lanes 4,'^FAIL read-to-score latency: latency varies' 'latency 15 exceeds 14' '^PASS egress latency')
+	$(call expect_fail,latency_egress,python3 scripts/check_latency.py --table $(CASES)/latency_egress_uneven.txt \
+	  --lanes 4,'^FAIL egress latency: rank 0 latency varies' 'rank 1 follows rank 0 by 3 cycles in 1 of [0-9]+ pixels' \
+	  '^PASS read-to-score latency')
 
 selftest-scan:
 	$(call expect_fail,scan,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-case,\
@@ -420,29 +427,56 @@ selftest-bench_bad:
 CI_TARGETS += check-utilization check-floorplan check-clock-gates check-selftest
 
 # ------------------------------------------------------------------
-# ECO patch on bad inputs
+# Planted faults of the tie flag and egress stage
 # ------------------------------------------------------------------
 
-# The patch script must refuse a spare netlist that holds a gate of another
-# master, and a patch that lacks one of its reconnections. Both cases are
-# made from the outputs of eco-patch, so they take its variables.
-ECO_CASE_DIR := $(CHECK_DIR)/eco
+# Each fault of the tie compare must make the testbench's directed run fail
+# on a tie bit, and each fault of the egress output stage with the error
+# that its check prints.
+RTL_FAULT_DIR   := $(CHECK_DIR)/faults
+FAULT_TIE_ERROR := tie 0\), expected .* tie 1\)|tie 1\), expected .* tie 0\)
+RTL_FAULTS      := tie_compare_bit_dropped tie_compare_bit_inverted egress_flag_from_output \
+                   egress_offered_early egress_offered_alone egress_load_without_offer
+FAULT_BENCH     := $(sort $(wildcard tb/models/*.sv)) model/pallene_model_pkg.sv tb/pallene_tb_pkg.sv \
+                   tb/pallene_rvs_tb.sv
 
-.PHONY: check-eco-cases
-check-eco-cases: $(ECO_PATCH)
-	@mkdir -p $(ECO_CASE_DIR)
-	@sed -f tests/cases/eco_foreign_gate.sed $(ECO_SPARE_NETLIST) > $(ECO_CASE_DIR)/foreign_gate.v
-	@[ "$$(diff $(ECO_SPARE_NETLIST) $(ECO_CASE_DIR)/foreign_gate.v | grep -c '^>')" = 1 ] \
-	  || { echo "check-eco-cases: the foreign gate must change exactly one cell"; exit 1; }
-	$(call expect_fail,eco_foreign_gate,python3 scripts/eco_patch.py $(ECO_ARGS) \
-	  --new $(ECO_CASE_DIR)/foreign_gate.v --patch $(ECO_CASE_DIR)/foreign_gate.json \
-	  --report $(ECO_CASE_DIR)/foreign_gate.rpt,\
-	  '^FAIL eco patch: gates of the new netlist outside the spare group: 1. of NAND2x2_ASAP7_75t_L ')
-	@sed -f tests/cases/eco_dropped_reconnection.sed $(ECO_PATCH) > $(ECO_CASE_DIR)/dropped_reconnection.json
-	@[ "$$(diff $(ECO_PATCH) $(ECO_CASE_DIR)/dropped_reconnection.json | grep -c '^<')" = 1 ] \
-	  || { echo "check-eco-cases: the dropped reconnection must remove exactly one line"; exit 1; }
-	$(call expect_fail,eco_dropped_reconnection,python3 scripts/eco_patch.py $(ECO_ARGS) \
-	  --new $(ECO_SPARE_NETLIST) --check $(ECO_CASE_DIR)/dropped_reconnection.json,\
-	  '^FAIL eco patch: the patched base does not match' \
-	  '^  .* differs between the patched base and the new netlist$$')
-	@echo "check-eco-cases: the patch script fails on both bad inputs"
+fault_file_tie_compare_bit_dropped    := pallene_target_solver.sv
+fault_file_tie_compare_bit_inverted   := pallene_target_solver.sv
+fault_file_egress_flag_from_output    := pallene_egress.sv
+fault_file_egress_offered_early       := pallene_egress.sv
+fault_file_egress_offered_alone       := pallene_egress.sv
+fault_file_egress_load_without_offer  := pallene_egress.sv
+
+fault_error_tie_compare_bit_dropped   := $(FAULT_TIE_ERROR)
+fault_error_tie_compare_bit_inverted  := $(FAULT_TIE_ERROR)
+fault_error_egress_flag_from_output   := $(FAULT_TIE_ERROR)
+fault_error_egress_offered_early      := egress word transferred twice
+fault_error_egress_offered_alone      := no rank 1 word offered in the cycle after a rank 0 transfer
+fault_error_egress_load_without_offer := rank 0: got .* rank 1 valid
+
+# $(call fault_directed,folder,design files,first error): the testbench's
+# directed run on the files, which must print BENCH FAIL with a first error
+# that matches the extended regular expression
+define fault_directed
+	@mkdir -p $(1)
+	@$(CHECK_VERILATOR) --timescale 1ns/1ps --top-module pallene_rvs_tb \
+	  $(addprefix $(CURDIR)/,$(2) $(FAULT_BENCH)) --Mdir $(1)/obj > $(1)/build.log 2>&1 \
+	  || { tail -n 20 $(1)/build.log; echo "rtl-faults: the testbench does not build in $(1)"; exit 1; }
+	@$(1)/obj/Vpallene_rvs_tb +test=directed +cases=tests/cases/directed.hex +period_ns=$(CHECK_PERIOD_NS) \
+	  > $(1)/run.log 2>&1; \
+	  grep -q '^BENCH FAIL' $(1)/run.log && grep -m 1 'ERROR' $(1)/run.log | grep -Eq '$(3)' \
+	    && ! grep -q '^BENCH PASS' $(1)/run.log \
+	  || { tail -n 5 $(1)/run.log; echo "FAIL rtl-faults: $(1) did not fail with '$(3)'"; exit 1; }
+	@echo "rtl-faults: $(notdir $(1)) fails as it should: $$(grep -m 1 'ERROR' $(1)/run.log | cut -c 1-160)"
+
+endef
+
+.PHONY: rtl-faults
+rtl-faults:
+	@$(foreach fault,$(RTL_FAULTS),mkdir -p $(RTL_FAULT_DIR)/$(fault); \
+	  sed -f tests/cases/$(fault).sed rtl/$(fault_file_$(fault)) > $(RTL_FAULT_DIR)/$(fault)/$(fault_file_$(fault)); \
+	  if cmp -s rtl/$(fault_file_$(fault)) $(RTL_FAULT_DIR)/$(fault)/$(fault_file_$(fault)); then \
+	    echo "FAIL rtl-faults: tests/cases/$(fault).sed changes nothing"; exit 1; \
+	  fi;)
+	$(foreach fault,$(RTL_FAULTS),$(call fault_directed,$(RTL_FAULT_DIR)/$(fault),\
+	  $(filter-out rtl/$(fault_file_$(fault)),$(RTL_FILES)) $(RTL_FAULT_DIR)/$(fault)/$(fault_file_$(fault)),$(fault_error_$(fault))))

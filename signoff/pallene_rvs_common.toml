@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # pallene_rvs_common.toml
-# Sign-off settings shared by the base and the ECO
+# Sign-off settings shared by both speed grades
 # ------------------------------------------------------------------
 
 # ------------------------------------------------------------------
@@ -14,18 +14,6 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
-
-# ------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/pallene_rvs_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/pallene_rvs_shift.sdc"]
 
 # ------------------------------------------------------------------
 # Test port budgets

@@ -1,0 +1,32 @@
+# ------------------------------------------------------------------
+# pallene_rvs_1250.toml
+# Sign-off configuration of the 1.25 GHz grade
+# ------------------------------------------------------------------
+
+include = ["signoff/pallene_rvs_1250.limits.toml", "signoff/pallene_rvs_power.toml",
+           "signoff/pallene_rvs_common.toml"]
+design  = "design.json"
+
+# ------------------------------------------------------------------
+# Build products
+# ------------------------------------------------------------------
+
+[files]
+synth = "build/synth/pallene_rvs.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+# SDC_GRADE selects the grade's period and stream budgets in the
+# functional constraints
+[[mode]]
+name = "func"
+sdc  = ["constraints/pallene_rvs_func.sdc"]
+vars = { SDC_GRADE = "1250" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pallene_rvs_shift.sdc"]
