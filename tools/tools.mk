@@ -66,47 +66,6 @@ synth-lanes: $(SYNTH_NETLIST) $(SYNTH_DIR)/L5/pallene_rvs.v $(SYNTH_DIR)/L6/pall
 FORCE:
 
 # ------------------------------------------------------------------
-# Synthesis for a functional ECO
-# ------------------------------------------------------------------
-
-# The new RTL is synthesized twice with the base's settings: as it is, for
-# the reference netlist, and with combinational logic on the masters of a
-# spare group (flow/settings.tcl), which gives the gates of the patch.
-ECO_DIR           ?= build/eco
-ECO_RTL           ?= $(ECO_DIR)/src/rtl
-ECO_RTL_FILES      = $(ECO_RTL)/pallene_pkg.sv $(filter-out $(ECO_RTL)/pallene_pkg.sv,$(sort $(wildcard $(ECO_RTL)/*.sv)))
-ECO_SETTINGS      ?= flow/settings.tcl
-ECO_SPARES         = $(shell python3 scripts/eco_patch.py --settings $(ECO_SETTINGS) --list-spares)
-ECO_SYNTH_DIR      = $(ECO_DIR)/synth
-ECO_SPARE_DIR      = $(ECO_DIR)/spare
-ECO_REFERENCE      = $(ECO_SYNTH_DIR)/pallene_rvs.v
-ECO_SPARE_NETLIST  = $(ECO_SPARE_DIR)/pallene_rvs.v
-
-# checksums of the new sources, so that another RTL folder rebuilds both
-$(ECO_DIR)/rtl.sha256: FORCE
-	@[ -f $(ECO_RTL)/pallene_pkg.sv ] || { echo "eco: no RTL in $(ECO_RTL)"; exit 1; }
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_RTL_FILES) | sed 's|  .*/|  |' | cmp -s - $@ || sha256sum $(ECO_RTL_FILES) | sed 's|  .*/|  |' > $@
-
-$(ECO_REFERENCE): $(ECO_DIR)/rtl.sha256 $(SDC_FUNC) tools/eco_synth.tcl
-	$(call synthesize,$(ECO_SYNTH_DIR),$(LANES),$(ECO_RTL_FILES),,tools/eco_synth.tcl)
-
-# the spare masters, rewritten only when they change
-$(ECO_SPARE_DIR)/spares.txt: FORCE
-	@mkdir -p $(@D)
-	@[ -n "$(ECO_SPARES)" ] || { echo "eco: no spare masters in $(ECO_SETTINGS)"; exit 1; }
-	@echo $(ECO_SPARES) | cmp -s - $@ || echo $(ECO_SPARES) > $@
-
-$(ECO_SPARE_NETLIST): $(ECO_DIR)/rtl.sha256 $(SDC_FUNC) tools/eco_synth.tcl $(ECO_SPARE_DIR)/spares.txt
-	$(call synthesize,$(ECO_SPARE_DIR),$(LANES),$(ECO_RTL_FILES),SYNTH_SPARES="$(ECO_SPARES)",tools/eco_synth.tcl)
-
-.PHONY: eco-synth
-eco-synth: $(ECO_REFERENCE) $(ECO_SPARE_NETLIST)
-
-# patched base that eco-patch writes
-ECO_PATCHED = $(ECO_DIR)/patch/pallene_rvs.v
-
-# ------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------
 
@@ -177,42 +136,6 @@ EQUIV_FINAL ?= build/flow/final.v
 equiv-final:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth EQUIV_NETLIST=$(EQUIV_FINAL)
 
-# The patched base against the new RTL, as a netlist with stitched scan,
-# guided by the stages of the new RTL's normal synthesis
-.PHONY: eco-equiv
-eco-equiv: eco-patch
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth EQUIV_NETLIST=$(ECO_PATCHED) \
-	  EQUIV_SOURCE=$(ECO_REFERENCE) EQUIV_SCAN=1 EQUIV_NAME=eco RTL_FILES="$(ECO_RTL_FILES)"
-
-# The ECO's routed netlist against the new RTL, in two proofs: the new RTL's
-# reference synthesis against the RTL, guided by its stages, then the routed
-# netlist against that synthesis. Each proof shows that every power-up of its
-# netlist acts as a power-up of its golden, so together they give the routed
-# netlist against the RTL. The routed netlist's logic comes from the base's
-# synthesis, which no stage of the new RTL's synthesis describes, so the
-# second proof needs no stages. The change's new registers sit on spare
-# flops under the spares' names, so the second proof reads a copy of the
-# netlist in which each such flop carries its register's name.
-ECO_NAMED_V = $(ECO_DIR)/flow/final_named.v
-
-.PHONY: eco-equiv-final
-eco-equiv-final:
-	python3 scripts/eco_register_names.py --patch $(ECO_PATCH) --spares $(ECO_DIR)/flow/reports/eco_function_spares.rpt \
-	  --registers $(ECO_SYNTH_DIR)/registers.tsv \
-	  --netlist $(ECO_FINAL_V) --out $(ECO_NAMED_V)
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth EQUIV_NETLIST=$(ECO_REFERENCE) \
-	  EQUIV_SOURCE=$(ECO_REFERENCE) EQUIV_SCAN=0 EQUIV_NAME=eco_synth RTL_FILES="$(ECO_RTL_FILES)"
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth EQUIV_NETLIST=$(ECO_NAMED_V) \
-	  EQUIV_SOURCE=$(ECO_REFERENCE) EQUIV_SCAN=1 EQUIV_GOLDEN=netlist EQUIV_NAME=eco_final RTL_FILES=$(ECO_REFERENCE)
-
-# The named routed netlist against the new RTL in one proof, guided by the
-# new RTL's synthesis stages, beside the two proofs of eco-equiv-final
-.PHONY: eco-equiv-direct
-eco-equiv-direct:
-	@[ -f $(ECO_NAMED_V) ] || { echo "eco-equiv-direct: no $(ECO_NAMED_V), run eco-equiv-final first"; exit 1; }
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth EQUIV_NETLIST=$(ECO_NAMED_V) \
-	  EQUIV_SOURCE=$(ECO_REFERENCE) EQUIV_SCAN=1 EQUIV_NAME=eco_direct RTL_FILES="$(ECO_RTL_FILES)"
-
 # ------------------------------------------------------------------
 # Planted faults of the equivalence check
 # ------------------------------------------------------------------
@@ -254,43 +177,6 @@ test-equiv: $(SYNTH_NETLIST) $(DECODE_FAULT) $(COPY_FAULT)
 	  echo "test-equiv: the dropped copy passed"; exit 1; \
 	fi
 	@echo "test-equiv: the dropped copy is found, as it must be"
-
-# The second proof of eco-equiv-final and the direct proof on the named copy
-# with each netlist fault of the patch planted in the compare's first XNOR2.
-# Only proofs that fail pass the test. These faults show only on equal
-# scores, which the checker's own runs do not reach, so it ends INCONCLUSIVE
-# rather than NOT-EQUIVALENT.
-ECO_EQUIV_FAULTS := xnor_as_xor bit_dropped
-
-.PHONY: test-eco-equiv
-test-eco-equiv:
-	@[ -f $(ECO_NAMED_V) ] || { echo "test-eco-equiv: no $(ECO_NAMED_V), run eco-equiv-final first"; exit 1; }
-	@spare=$$(awk '$$2 ~ /^XNOR2/ {print $$3; exit}' $(ECO_DIR)/flow/reports/eco_function_spares.rpt); \
-	[ -n "$$spare" ] || { echo "test-eco-equiv: no XNOR2 among the ECO's spares"; exit 1; }; \
-	for fault in $(ECO_EQUIV_FAULTS); do \
-	  python3 scripts/eco_netlist_fault.py --netlist $(ECO_NAMED_V) --instance $$spare --fault $$fault \
-	    --out $(ECO_DIR)/flow/final_named_$$fault.v || exit 1; \
-	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth \
-	       EQUIV_NETLIST=$(ECO_DIR)/flow/final_named_$$fault.v EQUIV_SOURCE=$(ECO_REFERENCE) EQUIV_SCAN=1 \
-	       EQUIV_GOLDEN=netlist EQUIV_NAME=eco_fault_$$fault RTL_FILES=$(ECO_REFERENCE) \
-	       > $(ECO_DIR)/flow/equiv_fault_$$fault.log 2>&1; then \
-	    echo "test-eco-equiv: the proof passed the netlist with $$fault"; exit 1; \
-	  fi; \
-	  verdict=$$(grep -h -m 1 "Verdict:" build/equiv/eco_fault_$$fault/eqcheck.out | sed 's/.*Verdict: //' | cut -c 1-40); \
-	  [ -n "$$verdict" ] || { tail -n 5 $(ECO_DIR)/flow/equiv_fault_$$fault.log; \
-	                          echo "test-eco-equiv: no verdict for $$fault"; exit 1; }; \
-	  echo "test-eco-equiv: $$fault fails the proof as it must: $$verdict"; \
-	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth \
-	       EQUIV_NETLIST=$(ECO_DIR)/flow/final_named_$$fault.v EQUIV_SOURCE=$(ECO_REFERENCE) EQUIV_SCAN=1 \
-	       EQUIV_NAME=eco_direct_fault_$$fault RTL_FILES="$(ECO_RTL_FILES)" \
-	       > $(ECO_DIR)/flow/equiv_direct_fault_$$fault.log 2>&1; then \
-	    echo "test-eco-equiv: the direct proof passed the netlist with $$fault"; exit 1; \
-	  fi; \
-	  verdict=$$(grep -h -m 1 "Verdict:" build/equiv/eco_direct_fault_$$fault/eqcheck.out | sed 's/.*Verdict: //' | cut -c 1-40); \
-	  [ -n "$$verdict" ] || { tail -n 5 $(ECO_DIR)/flow/equiv_direct_fault_$$fault.log; \
-	                          echo "test-eco-equiv: no verdict of the direct proof for $$fault"; exit 1; }; \
-	  echo "test-eco-equiv: $$fault fails the direct proof as it must: $$verdict"; \
-	done
 
 # ------------------------------------------------------------------
 # Simulation
