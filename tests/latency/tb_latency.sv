@@ -1,6 +1,6 @@
 // ------------------------------------------------------------------
 // tb_latency.sv
-// Bank read to lane score latency of every pixel
+// Read-to-score and read-to-egress latency of every pixel
 // ------------------------------------------------------------------
 
 module tb_latency;
@@ -13,7 +13,8 @@ module tb_latency;
   parameter  int      LANES        = 4;
   localparam realtime CORE_PERIOD  = 1.0ns;
   localparam realtime APB_PERIOD   = 5.0ns;
-  localparam int      FRAMES       = 2;
+  localparam int      FRAMES       = 3;
+  localparam int      OPEN_FRAMES  = 1;
   localparam int      PIXELS       = 64;
   localparam int      STALL_PULSES = 12;
   localparam int      WATCHDOG     = 200000;
@@ -51,7 +52,7 @@ module tb_latency;
   logic [63:0] m_axis_tdata;
   logic        m_axis_tlast;
   logic        m_axis_tvalid;
-  logic        m_axis_tready = 1'b0;
+  logic        m_axis_tready = 1'b1;
   logic [11:0] apb_paddr = '0;
   logic        apb_psel = 1'b0;
   logic        apb_penable = 1'b0;
@@ -191,7 +192,7 @@ module tb_latency;
         return;
       end
     end
-    $display("FAIL read-to-score latency: the commit of ENABLE never completed");
+    $display("FAIL latency: the commit of ENABLE never completed");
     $fatal(1);
   endtask
 
@@ -199,11 +200,15 @@ module tb_latency;
   // Egress
   // ------------------------------------------------------------------
 
-  // The queue first fills with the first frame, then drains in short
-  // pulses, so the second frame's pixels are admitted with gaps.
+  // TREADY stays at 1 from the start until the open frames have left, so
+  // their words measure the egress latency. The queue then fills with the
+  // next frame and drains in short pulses, so the last frame's pixels are
+  // admitted with gaps.
   task automatic drive_egress();
+    wait (transfers.size() >= 2 * OPEN_FRAMES * PIXELS);
+    @(negedge clk_core);
     m_axis_tready = 1'b0;
-    wait (bank_reads.size() >= 3 * PIXELS);
+    wait (bank_reads.size() >= 3 * (OPEN_FRAMES + 1) * PIXELS);
     repeat (400) @(negedge clk_core);
     for (int pulse = 0; pulse < STALL_PULSES; pulse++) begin
       @(negedge clk_core);
@@ -215,8 +220,20 @@ module tb_latency;
     m_axis_tready = 1'b1;
   endtask
 
+  // first cycle with TREADY low
+  int stall_cycle = -1;
+
+  always @(posedge clk_core) begin
+    if (m_axis_tvalid && m_axis_tready) begin
+      note_transfer($realtime, m_axis_tdata, m_axis_tlast);
+    end
+    if (!m_axis_tready && stall_cycle < 0) begin
+      stall_cycle = cycle_of($realtime);
+    end
+  end
+
   // ------------------------------------------------------------------
-  // Pairing reads with scores
+  // Pairing reads with scores and transfers
   // ------------------------------------------------------------------
 
   int table_file;
@@ -228,6 +245,7 @@ module tb_latency;
   task automatic report();
     int read_cycle  [FRAMES][PIXELS];
     int score_cycle [FRAMES][PIXELS];
+    int rank_cycle  [FRAMES][PIXELS][2];
     int triples = 0;
     int index   = 0;
     int previous = -1;
@@ -235,6 +253,7 @@ module tb_latency;
     foreach (read_cycle[frame, pixel]) begin
       read_cycle[frame][pixel]  = -1;
       score_cycle[frame][pixel] = -1;
+      rank_cycle[frame][pixel]  = '{-1, -1};
     end
 
     // reads of the three banks in one cycle, in frame order
@@ -272,13 +291,43 @@ module tb_latency;
       end
     end
 
-    $fwrite(table_file, "frame pixel read_cycle score_cycle latency read_gap\n");
+    // egress words by frame tag, channel and rank
+    foreach (transfers[entry]) begin
+      logic [63:0] word  = transfers[entry].data;
+      int          frame = int'(word[59:56]);
+      int          pixel = int'(word[53:48]);
+      int          rank  = int'(word[54]);
+      int          cycle = cycle_of(transfers[entry].at);
+      if (frame >= FRAMES) begin
+        $display("FAIL egress latency: a word of frame tag %0d in cycle %0d", frame, cycle);
+        $fatal(1);
+      end
+      if (transfers[entry].last != word[54]) begin
+        $display("FAIL egress latency: TLAST %0b on the rank %0d word of frame %0d pixel %0d in cycle %0d",
+                 transfers[entry].last, rank, frame, pixel, cycle);
+        $fatal(1);
+      end
+      if (rank_cycle[frame][pixel][rank] >= 0) begin
+        $display("FAIL egress latency: the rank %0d word of frame %0d pixel %0d left in cycles %0d and %0d",
+                 rank, frame, pixel, rank_cycle[frame][pixel][rank], cycle);
+        $fatal(1);
+      end
+      rank_cycle[frame][pixel][rank] = cycle;
+    end
+
+    $fwrite(table_file, "frame pixel read_cycle score_cycle latency read_gap ");
+    $fwrite(table_file, "rank0_cycle rank1_cycle rank0_latency rank1_latency tready_held\n");
     for (int frame = 0; frame < FRAMES; frame++) begin
       for (int pixel = 0; pixel < PIXELS; pixel++) begin
         int read  = read_cycle[frame][pixel];
         int score = score_cycle[frame][pixel];
-        $fwrite(table_file, "%5d %5d %10d %11d %7d %8d\n", frame, pixel, read, score,
-                (read < 0 || score < 0) ? -1 : score - read, (previous < 0 || read < 0) ? -1 : read - previous);
+        int rank0 = rank_cycle[frame][pixel][0];
+        int rank1 = rank_cycle[frame][pixel][1];
+        int held  = rank0 >= 0 && rank1 >= 0 && (stall_cycle < 0 || (rank0 < stall_cycle && rank1 < stall_cycle));
+        $fwrite(table_file, "%5d %5d %10d %11d %7d %8d %11d %11d %13d %13d %11d\n", frame, pixel, read, score,
+                (read < 0 || score < 0) ? -1 : score - read, (previous < 0 || read < 0) ? -1 : read - previous,
+                rank0, rank1, (read < 0 || rank0 < 0) ? -1 : rank0 - read, (read < 0 || rank1 < 0) ? -1 : rank1 - read,
+                held);
         previous = read;
       end
     end
@@ -308,19 +357,19 @@ module tb_latency;
       drive_egress();
     join_none
 
-    wait (lane_firsts.size() >= LANES * FRAMES * PIXELS);
+    wait (lane_firsts.size() >= LANES * FRAMES * PIXELS && transfers.size() >= 2 * FRAMES * PIXELS);
     repeat (20) @(negedge clk_core);
     report();
     $fclose(table_file);
-    $display("latency table written to %s: %0d bank reads, %0d lane outputs", table_path,
-             bank_reads.size(), lane_firsts.size());
+    $display("latency table written to %s: %0d bank reads, %0d lane outputs, %0d egress transfers", table_path,
+             bank_reads.size(), lane_firsts.size(), transfers.size());
     $finish;
   end
 
   initial begin
     repeat (WATCHDOG) @(negedge clk_core);
-    $display("FAIL read-to-score latency: watchdog after %0d cycles, %0d bank reads, %0d lane outputs",
-             WATCHDOG, bank_reads.size(), lane_firsts.size());
+    $display("FAIL latency: watchdog after %0d cycles, %0d bank reads, %0d lane outputs, %0d egress transfers",
+             WATCHDOG, bank_reads.size(), lane_firsts.size(), transfers.size());
     $fatal(1);
   end
 
