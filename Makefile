@@ -145,6 +145,31 @@ route:        $(RESULTS)/8_route.odb
 eco:          $(RESULTS)/9_eco.odb
 
 # ------------------------------------------------------------------
+# Path classes
+# ------------------------------------------------------------------
+
+# Setup endpoints below ENDPOINT_BOUND_PS by path class, after global
+# placement and after the placement repair, with ideal clocks; and the same
+# from a sign-off timing run's func SS table (CLASS_TABLE).
+ENDPOINT_BOUND_PS ?= 50
+ENDPOINT_STAGES   := 5_scan_stitch 6_place_detail
+CLASS_TABLE       ?= build/signoff/slack_pallene_rvs_1250/timing/func/SS/sta.tsv
+
+$(FLOW_REPORTS)/endpoints_%.tsv: $(RESULTS)/%.odb flow/report_endpoints.tcl
+	$(call run_layout,endpoints_$*,0,report_endpoints,ENDPOINT_STAGE=$* ENDPOINT_BOUND_PS=$(ENDPOINT_BOUND_PS) \
+	  ENDPOINT_TABLE=$@)
+
+.PHONY: path-classes signoff-classes
+path-classes: $(foreach stage,$(ENDPOINT_STAGES),$(FLOW_REPORTS)/endpoints_$(stage).tsv)
+	@for stage in $(ENDPOINT_STAGES); do \
+	  echo "$$stage, endpoints below $(ENDPOINT_BOUND_PS) ps, ideal clocks:"; \
+	  python3 scripts/path_classes.py --table $(FLOW_REPORTS)/endpoints_$$stage.tsv || exit 1; \
+	done
+
+signoff-classes:
+	python3 scripts/path_classes.py --table $(CLASS_TABLE) --margin-ps 10
+
+# ------------------------------------------------------------------
 # Placed layout for the early sign-off run
 # ------------------------------------------------------------------
 
@@ -222,9 +247,20 @@ SIGNOFF_ARGS    ?=
 SIGNOFF_GRADES  := pallene_rvs pallene_rvs_1250
 SIGNOFF_LOGS    := build/signoff/logs
 
+# design.json gives the 1.25 GHz grade's period, at which the testbench runs
+# and the workload is timed; the 1.125 GHz grade's copy differs only there.
+GRADE_DESIGN := build/design_1125.json
+
+$(GRADE_DESIGN): design.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py --design design.json --clock clk_core --period-ns 0.889 --out $@
+
+.PHONY: design-1125
+design-1125: $(GRADE_DESIGN)
+
 # The bump feed points follow the routed grid's M9 straps, so they are
 # written again from the routed DEF before each whole run.
-signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
+signoff: $(FINAL_GDS) $(SYNTH_NETLIST) $(GRADE_DESIGN)
 	python3 scripts/bump_sources.py $(FINAL_DEF) signoff/pallene_rvs_power.toml
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
@@ -240,7 +276,7 @@ signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory -k checks rtl-faults || status=1; \
 	exit $$status
 
-signoff-slack: $(FINAL_GDS) $(SYNTH_NETLIST)
+signoff-slack: $(FINAL_GDS) $(SYNTH_NETLIST) $(GRADE_DESIGN)
 	@for grade in $(SIGNOFF_GRADES); do \
 	  signoff run signoff/$$grade.toml --only slack,electrical --out build/signoff/slack_$$grade \
 	    > build/signoff/slack_$$grade.log 2>&1 & \
@@ -282,7 +318,7 @@ ci-equiv: ci-flow
 	$(MAKE) --no-print-directory equiv-synth EQUIV_NETLIST=$(CI_NETLIST)
 
 # the early run of each grade's configuration on the placed design
-ci-early: ci-flow
+ci-early: ci-flow $(GRADE_DESIGN)
 	@status=0; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  signoff run signoff/$$grade.toml --early $(PLACED_DEF) --out build/signoff/ci_early_$$grade || status=1; \

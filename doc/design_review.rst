@@ -10,7 +10,9 @@ alone, by working concrete cases through it and recomputing its budgets.
 Findings DR-1 to DR-13 come from that review, and DR-14 to DR-16 from a second
 review of the revised architecture. DR-17 comes from a failing testbench run. DR-18 to DR-20 were found
 while the clock gates of release 1.1 were designed and tested, DR-21 to DR-23 while release 1.2's change was built, and
-DR-24 and DR-25 while release 1.2.1's form of it was designed, none by a separate review. The table below gives each failing case,
+DR-24 and DR-25 while release 1.2.1's form of it was designed, none by a separate review. DR-26 to DR-32 come
+from a review of the 1.25 GHz grade's plan (specification, section 17), made against the requirements,
+the grade's limits and the plan alone before the RTL changed. The table below gives each failing case,
 its severity, the fix taken and the test or run that covers it. Testbench runs are named by their plusargs.
 
 .. list-table:: Table 1. Review findings
@@ -248,6 +250,72 @@ its severity, the fix taken and the test or run that covers it. Testbench runs a
        after rank 0's transfer, +test=directed and +test=backpressure (tie
        frame), and the planted egress faults egress_offered_alone and
        egress_flag_from_output
+
+   * - DR-26
+     - The usable logic of 633 ps per stage allows 8 ps of clock variation,
+       but the plan lets the tree's skew reach 40 ps. With 40 ps between
+       launch and capture, (800 - 27 - 24 - 40) / 1.05 - 73 = 602 ps, and
+       the placement repair's +16.4 ps with ideal clocks would become
+       -23.6 ps.
+     - medium
+     - The lane stages' logic is held to 600 ps, and keeping the cut rests
+       on the routed slack with the tree in (+23.2 ps in run R27), not on
+       the placed figure.
+     - sign-off slack check at 800 ps on the routed layout, runs R27 and
+       R28
+   * - DR-27
+     - The plan gave the 1.25 GHz throughput only in Mpixels/s, while the
+       testbench limit stayed at 17.5 cycles a pixel. One lost cycle at each
+       frame changeover gives 1,025 / 64 = 16.016 cycles, which passes
+       78.0 Mpixels/s but fails the grade's limit of 16.0 cycles.
+     - medium
+     - The limit is 16.0 cycles a pixel at 1.25 GHz (specification,
+       section 3), so a frame changeover may cost no cycle.
+     - the sign-off command's goal on bench_cycles_per_pixel (16.0 in the
+       workload run)
+   * - DR-28
+     - The testbench and the sign-off command's runs stayed at 0.889 ns, so
+       the 1.25 GHz grade's power would take the activity of a 1.125 GHz
+       run, about 10% low on the data nets, and the resets and commit
+       handshake would never see the 800 ps phase relation to clk_apb.
+     - medium
+     - design.json gives 0.8 ns, the 1.25 GHz configuration runs the
+       testbench and the workload at 800 ps, and the 1.125 GHz
+       configuration reads a copy at 0.889 ns that make writes.
+     - the sign-off command's bench check (a run at each clock's period)
+       in both configurations
+   * - DR-29
+     - The bound on the paths between clk_apb and clk_core was one period
+       of the 1.125 GHz grade. Copied to the faster grade, a shadow register
+       could load a transfer bit that is still settling in the last 89 ps.
+     - medium
+     - The functional constraints bound those paths, and the reset pins, to
+       one core period of the grade in use (SDC_GRADE), and shift mode to
+       800 ps.
+     - sign-off slack and constrained checks in both configurations
+   * - DR-30
+     - Section 8 still filled the lane stages to a band of 740 to 860 ps,
+       above the 800 ps period, so the rule as written called for a new
+       cut of stages that meet it (674 to 693 ps in run R27).
+     - low
+     - Section 8 gives the spread limit for each grade, and section 17.3
+       the 600 ps logic budget.
+     - the project's stage balance check at 120 ps (15% of 800 ps)
+   * - DR-31
+     - The weight copies add 288 flops, so the chain lengths and the lane
+       register counts of section 9 are out of date.
+     - low
+     - Tables 20 and 22 give the counts of the 1.25 GHz layout.
+     - the project's floorplan and scan check, and the scan shift
+       simulation through every chain
+   * - DR-32
+     - Section 17.1 said the clocks are the same for both grades, Table 28
+       gave no power limit at 1.125 GHz, and the plan did not say which
+       scan-port budget applies in functional mode at 800 ps.
+     - low
+     - Reworded. The scan ports keep 400 ps (50% of 800 ps), and the power
+       limit is 65.0 mW at both grades.
+     - the sign-off command's port budget checks in both configurations
 
 2. Figures that hold
 ====================

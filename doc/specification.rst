@@ -190,7 +190,8 @@ per channel.
 
 L = 3 cannot serve 64 channels and is excluded. The sustained workload run of
 the testbench measures the cycles per pixel, which must be 17.5 or fewer (64
-Mpixels/s).
+Mpixels/s) at 1.125 GHz and 16.0 or fewer (78.0 Mpixels/s) at 1.25 GHz, so a
+frame changeover may cost no cycle.
 
 L is chosen from the first syntheses of L = 4, 5 and 6. Each synthesized cell
 count is raised by an allowance for cells that appear only after synthesis, and
@@ -269,7 +270,8 @@ The block has two clocks, which are asynchronous to each other.
    ========  ==================  ==========================================
    Clock     Frequency           Use
    ========  ==================  ==========================================
-   clk_core  1.125 GHz (889 ps)  everything except the APB register file
+   clk_core  1.25 GHz (800 ps),  everything except the APB register file
+             1.125 GHz (889 ps)
    clk_apb   200 MHz (5 ns)      APB register file and commit request
    ========  ==================  ==========================================
 
@@ -571,8 +573,9 @@ selector recovers the pairing index of a result from its cycle within the pixel.
 
 A lane stage is a register-to-register stage whose capture registers lie in a
 lane, up to the score register. After routing, each lane stage's worst delay
-must lie within 133 ps (15% of the period) of the slowest lane stage's, so the
-stages are filled to a band of about 740 to 860 ps at SS. The lane is
+must lie within 15% of the period of the slowest lane stage's, 120 ps at the
+1.25 GHz grade (section 17), and 133 ps at 1.125 GHz, where the stages were
+first filled to a band of about 740 to 860 ps at SS. The lane is
 synthesized and placed alone before the other units, and its cut is moved until
 every stage lies in the band. In lane trial R01 the five stages were placed at
 742 to 787 ps at SS. The lane stages and their capture registers are given in
@@ -905,13 +908,16 @@ timing exception carries a written reason.
    ==============================  ========================================================
    Target                          Limit
    ==============================  ========================================================
-   core clock                      1.125 GHz (889 ps) at SS, 0.63 V, 100 C
+   core clock                      1.125 GHz (889 ps) and 1.25 GHz (800 ps) at SS, 0.63 V,
+                                   100 C, one layout signed off at both (section 17)
    hold                            met at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
    clock uncertainty               27 ps setup, 8 ps hold
    on-chip variation               5% derate, 10% on macros with a typical view only
    APB clock                       200 MHz, asynchronous to clk_core
-   ingress port delay              578 ps input and output (65% of the period)
-   egress port delay               400 ps input and output (45% of the period)
+   ingress port delay              65% of the period, input and output: 578 ps at
+                                   1.125 GHz, 520 ps at 1.25 GHz
+   egress port delay               45% of the period, input and output: 400 ps at
+                                   1.125 GHz, 360 ps at 1.25 GHz
    APB port delay                  2,500 ps input and output
    shift-mode port delay           4.0 ns input and output on every port (40% of 10 ns)
    scan port delay in func mode    400 ps input and output on scan_in and scan_out
@@ -920,13 +926,17 @@ timing exception carries a written reason.
    threshold voltage               SLVT at most 35% of cells, LVT unrestricted
    read-to-score latency           at most 14 cycles, fixed
    lane and broadcast fanout       at most 16 sinks per flop after routing
-   lane stage balance              every lane stage within 15% of the period (133 ps) of
-                                   the slowest lane stage, after routing
-   throughput                      at least 64 Mpixels/s (17.5 cycles per pixel or fewer)
+   lane stage balance              every lane stage within 15% of the period of the
+                                   slowest lane stage, after routing (120 ps at 800 ps)
+   throughput                      at least 64 Mpixels/s at 1.125 GHz (17.5 cycles per
+                                   pixel or fewer), at least 78.0 Mpixels/s at 1.25 GHz
+                                   (16 cycles per pixel or fewer)
    static IR drop                  3% per rail
-   power at TT                     at most 65.0 mW on the sustained workload (release 1.1)
+   power at TT                     at most 65.0 mW on the sustained workload, at 1.25 GHz
    layers                          signals on M1 to M7, M8 and M9 for power
-   outline                         3:2, 54% starting utilization, frozen with the RTL
+   outline                         3:2, 54% starting utilization, frozen with the RTL at
+                                   238.140 x 159.570 um; pins and their order as release
+                                   1.2.1's LEF
    placed cells                    at most 100,000
    spare cells                     1% to 2% of the placed cells, on the frozen outline
    ==============================  ========================================================
@@ -942,7 +952,7 @@ shift through every chain.
 The reference model implements section 2 bit for bit and comes before the RTL.
 The self-checking testbench is written from this specification and the
 Pallene-RVS Interface by an engineer other than the RTL's author. It runs in the
-simulator with clock periods of 0.889 ns (clk_core) and 5.0 ns (clk_apb), and
+simulator with clock periods of 0.800 ns (clk_core) and 5.0 ns (clk_apb), and
 every run has a watchdog, ends with BENCH PASS and checks every output word
 against the model. AXI4-Stream protocol assertions watch the three ingress ports
 and the egress port in every run. There are at most 12 runs, which together take
@@ -1001,7 +1011,8 @@ also runs +test=random_start from eight further random starts, in Verilator
 and in the four-state simulator, and +test=xcheck from an unknown start.
 
 The sign-off command runs the testbench on the RTL and on the netlists and
-appends +period_ns=0.889.
+appends the grade's period, +period_ns=0.8 at 1.25 GHz and +period_ns=0.889
+at 1.125 GHz, so each grade's workload run gives that grade's activity.
 
 The clock gates have a testbench of their own, beside the top-level testbench.
 It drives four frames, two commits and egress back-pressure, and counts the
@@ -1048,21 +1059,25 @@ made after the freeze are listed in the table below.
    existing pairing (section 8)       pairing that exists in 36.5% of the cycles,
                                       and pred_key_q alone spent 1.9 mW on edges
                                       without new data (run R10)
-   TIE flag in egress bit 62 and ID   Release 1.2.1's change of function, by the
-   0x52560002, as a patch of a copy   ECO of section 16; the frozen RTL builds the base
-   of the sources (section 16)        layout of run R18
+   TIE flag in egress bit 62 and ID   Release 1.2.1's change of function, built by
+   0x52560002 (section 16)            the ECO of the Release 1.2.1 Record and part
+                                      of the sources from release 1.3 on
+   Three groups of lane weight        The project's fanout check failed on run R27
+   copies instead of two              at 800 ps: 12 of the lanes'
+   (``config_weight_middle_q``,       ``config_weight_low_q`` bits drove 17 or 18
+   section 17.3)                      sinks after routing, against 16
    =================================  ==============================================
 
-16. Release 1.2.1 by metal-only ECO
-===================================
+16. Tie flag
+============
 
-Release 1.2.1 adds the TIE flag of section 2.5 in egress bit 62 and reads the
-ID register as 0x52560002. The frozen RTL and the layout flow stay as they
-were, so that the flow rebuilds the base layout of run R18 byte for byte. The
-change is a patch of the RTL, the reference model, the testbench and its
-directed file, kept with the sources and applied by make to a copy. A layout
-stage then builds the change from the base's spare cells (section 9.4) on the
-base's routed database.
+Release 1.2.1 added the TIE flag of section 2.5 in egress bit 62 and reads
+the ID register as 0x52560002. Release 1.2.1 built it by a metal-only ECO from
+the spare cells of the base layout of run R18 (Release 1.2.1 Record). From
+release 1.3 on, the change is part of the RTL, the reference model, the
+testbench and its directed file, and the flow builds it with the rest. The
+base-and-ECO build of release 1.2.1, and every earlier release, are rebuilt
+from their own commits.
 
 Rank 1's window test is known only in the cycle of its velocity step, after
 rank 0's word has been formed, so rank 0's word cannot carry the flag when it
@@ -1076,25 +1091,140 @@ it is offered with the skid register's bit 62. The form changes when the port
 shows a rank 0 word (Pallene-RVS Interface, section 4), not what it shows. The
 queue writes, their cycles and the credits are those of release 1.1.
 
-Release 1.2 built the change in four other forms (Release 1.2 Record). Its
-release form fed the queue from a 63-bit copy of the word register, which took
-64 of the 72 spare flops, most of them far from the target solver, and left 82
-pins over the slew limit at sign-off. The form above needs one spare flop and
-33 gates, 16 of them the XOR2 and XNOR2 of the score compare (Release 1.2.1
-Record).
+With TREADY held at 1, a pixel's rank 0 word is transferred on the egress
+port 44 cycles after its bank read and its rank 1 word 45 cycles after it, the
+same for every pixel. Release 1.1 transferred them after 40 and 44 cycles.
+The latency testbench measures both figures on a frame that leaves with
+TREADY at 1, and fails if they differ between pixels or if rank 1's transfer
+does not follow rank 0's by exactly one cycle.
 
-The ECO stage takes the gates of the change from a synthesis of the patched
-RTL restricted to the spare masters. It finds the changed endpoints by random
-simulation of the base's routed netlist against the new netlist, and cuts each
-new function at nets that are proved equal to base nets. A register of the
-new netlist whose name differs from a base register's only in the suffix of
-its mapped cell (such as $_DFF_P_ for $_SDFF_PP0_) is taken as that register,
-and a changed output is mended at the input of its port buffer, since a port
-keeps its net. Each gate takes the
-nearest free spare of its master to the mean of its loads and of the driver of
-its most critical input. The stage rewires the spares' inputs off their tie
-cells and the changed pins, routes only the nets whose pins changed, and fails
-if any base cell is added, removed, moved or resized. The sign-off command's
-frozen check then holds the ECO layout to the base's cells and places, clock
-tree, ports, pins and outline, and to unchanged M8 and M9.
+17. Speed grade of 1.25 GHz
+===========================
 
+17.1 Grades
+-----------
+
+One layout is signed off at two speed grades. Both keep the function, the
+outline (238.140 x 159.570 um), the pins and their order, so that either grade
+takes the same place on the chip. The grades differ in the core period and the
+stream budgets, which stay at 65% and 45% of the period.
+
+.. table:: Table 28. Speed grades
+
+   ==========================  ================  ================
+   Figure                      1.125 GHz         1.25 GHz
+   ==========================  ================  ================
+   clk_core period at SS       889 ps            800 ps
+   ingress port delay          578 ps            520 ps
+   egress port delay           400 ps            360 ps
+   pixel rate at 16 cycles     70.3 Mpixels/s    78.1 Mpixels/s
+   throughput limit            64 Mpixels/s      78.0 Mpixels/s
+   power at TT                 65.0 mW at most   65.0 mW at most
+   lane stage spread           133 ps            120 ps
+   ==========================  ================  ================
+
+The functional constraints take the grade from ``SDC_GRADE`` (1125 or 1250),
+and each grade has its own sign-off configuration. The layout is built for
+the faster grade. The bound on the paths between clk_apb and clk_core, and
+on the reset pins, is one core period of the grade (889 or 800 ps), and 800 ps
+in shift mode. The clock structure, modes, shift-mode constraints, APB
+budgets, uncertainty, derates and hold margins are the same for both grades.
+The scan ports keep their 400 ps budget in functional mode, which is 50% of
+the period at 1.25 GHz.
+
+17.2 Trial at 800 ps
+--------------------
+
+Before any change, the RTL of release 1.2.1 was synthesized, placed and routed
+at 800 ps (run R27). Synthesis estimated the clock missed by 78 ps, on a path
+from the multiply stage to the predicted slope-C key. The table below groups
+the setup endpoints within 50 ps of failing by path class, after global
+placement with ideal clocks and no repair, after the placement repair, and on
+the routed layout as sign-off extracts and times it, at SS in functional mode
+with scan flops, clock gates, 5% derate and the uncertainty in.
+
+.. table:: Table 29. Setup endpoints below +50 ps at 800 ps, run R27
+
+   ===============================  ======================  ======================  ======================
+   Path class                       Global placement        Placement repair        Routed, sign-off
+                                    (failing, worst ps)     (below +50, worst ps)   (below +50, worst ps)
+   ===============================  ======================  ======================  ======================
+   lane multiply and predict        1,118, -121.3           1,183, +16.4            377, +23.2
+   24-way minimum and its index     920, -308.8             1,025, +17.9            225, +35.0
+   broadcast and its fanout         115, -143.3             98, +19.7               9, +41.3
+   ingress pin to first flop and    0                       0                       210, +21.9
+   TREADY outputs
+   egress TVALID and TDATA          0                       0                       0, +154.3
+   SRAM access                      0                       0                       0, +177.5
+   APB and configuration            0                       0                       0, +173.4
+   selector, solver and control     22, -86.0               23, +25.9               4, +28.1
+   ===============================  ======================  ======================  ======================
+
+Ideal clocks hide the ports' budgets, which count from the tree's mean
+arrival, so the ingress class shows only on the routed layout. No endpoint
+failed after the placement repair or at sign-off. Setup at SS was +21.9 ps in
+func and +603 ps in shift, and hold +16.0 ps at SS and +9.2 ps at FF in both
+modes. The five lane stages lay within 19 ps of each other (674 to 693 ps).
+The one target missed was the flop fanout: 12 of the lanes' weight copies
+(``config_weight_low_q``) drove 17 or 18 sinks after routing, against 16.
+
+17.3 Plan
+---------
+
+The pipeline keeps its cut of section 8 and its read-to-score latency of 9
+cycles. Every lane stage met 800 ps after the placement repair with 16 ps or
+more to spare with ideal clocks, and kept +23.2 ps at sign-off on the routed
+layout with the tree in, so the decision rests on the routed figure. A deeper
+cut would add a register rank across
+the four lanes (about 1,100 flops for each stage split) and power, for paths
+that the repair already meets. The floorplan, the macros, the regions and the
+spare groups of section 9 stay as they are.
+
+The RTL changes where the placed or routed reports show a need, and only
+there. The weight copies of each lane's weight products are split from two
+groups into three: rows 0 and 1, rows 2 and 3, and the high rows, each loaded
+from its own first copy. Each copy bit then feeds two rows instead of four.
+The change adds 8 x 8 flops and 8 first-copy flops in each lane, and keeps the
+function, so the final netlist is still proved equal to the RTL.
+
+The clock tree keeps the structure of section 10. Its targets at SS are a
+skew of at most 40 ps among the registers, an insertion delay of at most
+320 ps from the pin, and the port registers within 30 ps of the tree's mean
+arrival. The macros keep their 60 ps early clock.
+
+At 800 ps the usable logic per register-to-register stage is
+
+   (800 - 27 - 24 - 8) / 1.05 - 73 = 633 ps
+
+with 8 ps of clock variation between launch and capture. A stage whose launch
+and capture registers lie the tree's whole 40 ps of skew apart keeps
+
+   (800 - 27 - 24 - 40) / 1.05 - 73 = 602 ps,
+
+so the lane stages' logic is held to 600 ps. The stage balance check reads a
+stage's delay with the clock-to-Q and the derate in, where 600 ps of logic
+shows as (600 + 73) x 1.05 = 707 ps, and run R27's stages read 674 to 693 ps.
+The port and memory paths have the
+budgets below. The port rows leave out the clock variation, because the
+skew of the port registers counts in the port figures (section 12).
+
+.. table:: Table 30. Path budgets at 800 ps
+
+   ============================  ====================================  ==========  ===========
+   Path                          Period less delays                    Left (ps)   Derated (ps)
+   ============================  ====================================  ==========  ===========
+   ingress pin to first flop     800 - 520 - 27 uncertainty - 24       229         218
+                                 setup
+   ingress flop to TREADY pin    800 - 520 - 27 - 73 clock-to-Q        180         171
+   egress TREADY pin to load     800 - 360 - 27 - 24                   389         370
+   enables (buffer tree)
+   egress flop to pin            800 - 360 - 27 - 73                   340         324
+   SRAM read to load register    800 + 60 early clock - 27 - 24 - 8    561         534
+                                 - 240 access with 10% derate
+   ============================  ====================================  ==========  ===========
+
+Hold keeps the margin of section 12: at least 6 ps at SS and FF in both
+modes, after sign-off extraction. Power at TT scales with the clock for the
+logic and the macros' Liberty power, and the macro estimates stay at 3.5 mW
+and 2 mW. Release 1.2.1 drew 44.9 mW at 1.125 GHz, 23.0 mW of it the macro
+estimates, so about 47 mW is expected at 1.25 GHz, against 65.0 mW.

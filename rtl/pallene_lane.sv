@@ -56,11 +56,13 @@ module pallene_lane #(
   //
   // K_B copy 0 serves the low rows, copy 1 the first three high rows,
   // copy 2 the other two and copy 3 the unfolding. Each weight product has
-  // its own W copies for its low and high rows, loaded from two first
-  // copies.
+  // its own W copies for rows 0 and 1, rows 2 and 3, and the high rows,
+  // loaded from three first copies. One copy for all four low rows drove 18
+  // sinks once mapped for 800 ps.
   logic [3:0][17:0] config_k_b_q;
-  logic [1:0][7:0]  config_weight_q;
+  logic [2:0][7:0]  config_weight_q;
   logic [7:0][7:0]  config_weight_low_q;
+  logic [7:0][7:0]  config_weight_middle_q;
   logic [7:0][7:0]  config_weight_high_q;
   logic             config_clk;
 
@@ -76,10 +78,11 @@ module pallene_lane #(
     for (int copy = 0; copy < 4; copy++) begin
       config_k_b_q[copy] <= cfg_k_b;
     end
-    config_weight_q <= {2{cfg_weight}};
+    config_weight_q <= {3{cfg_weight}};
     for (int k = 0; k < 8; k++) begin
-      config_weight_low_q[k]  <= config_weight_q[0];
-      config_weight_high_q[k] <= config_weight_q[1];
+      config_weight_low_q[k]    <= config_weight_q[0];
+      config_weight_middle_q[k] <= config_weight_q[1];
+      config_weight_high_q[k]   <= config_weight_q[2];
     end
   end
 
@@ -386,9 +389,13 @@ module pallene_lane #(
         weight_multiple[k][j] = '0;
         for (int column = 0; column < 9; column++) begin
           if (weight_one[k][j][column / 5] && column < 8) begin
-            weight_multiple[k][j][column] = (j < 4) ? config_weight_low_q[k][column] : config_weight_high_q[k][column];
+            weight_multiple[k][j][column] = (j < 2) ? config_weight_low_q[k][column]
+                                          : (j < 4) ? config_weight_middle_q[k][column]
+                                          : config_weight_high_q[k][column];
           end else if (weight_two[k][j][column / 5] && column > 0) begin
-            weight_multiple[k][j][column] = (j < 4) ? config_weight_low_q[k][column-1] : config_weight_high_q[k][column-1];
+            weight_multiple[k][j][column] = (j < 2) ? config_weight_low_q[k][column-1]
+                                          : (j < 4) ? config_weight_middle_q[k][column-1]
+                                          : config_weight_high_q[k][column-1];
           end
         end
 

@@ -12,6 +12,8 @@ import sys
 # First match wins. Each rule names the class and the patterns of the
 # endpoint or the startpoint that put a path in it.
 CLASSES = [
+    ("scan",      "scan inputs and scan data pins in function",
+     {"start": ["scan_in*"], "end": ["*/SI", "scan_out*"]}),
     ("ingress",   "ingress pins to first flops, and TREADY outputs",
      {"start": ["s_axis_*"], "end": ["s_axis_*"]}),
     ("egress",    "egress TVALID and TDATA, and TREADY in",
@@ -55,7 +57,7 @@ def read_setup(path, check):
     with handle:
         for number, line in enumerate(handle, 1):
             words = line.rstrip("\n").split("\t")
-            if words[0] != "slack" or words[1] != "max" or words[2] != check:
+            if words[0] != "slack" or words[1] != "max" or words[2] not in (check, f"output {check}"):
                 continue
             if len(words) != 7:
                 raise TableError(f"{path}:{number}: unparsed slack line")

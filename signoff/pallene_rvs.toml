@@ -5,7 +5,8 @@
 
 include = ["signoff/pallene_rvs.limits.toml", "signoff/pallene_rvs_power.toml",
            "signoff/pallene_rvs_common.toml"]
-design  = "design.json"
+# design.json with clk_core at 889 ps, written by make design-1125
+design  = "build/design_1125.json"
 
 # ------------------------------------------------------------------
 # Build products
