@@ -193,7 +193,7 @@ SIM_FILES = $(RTL_FILES) \
 xcheck: $(SIM_FILES)
 	@mkdir -p $(SIM_DIR)
 	@echo "xcheck: four-state run, log in $(SIM_DIR)/xcheck.log"
-	@poppy sim --threads 4 --top pallene_rvs_tb $(SIM_FILES) +test=xcheck +period_ns=0.889 \
+	@poppy sim --threads 4 --top pallene_rvs_tb $(SIM_FILES) +test=xcheck +period_ns=0.800 \
 	  > $(SIM_DIR)/xcheck.log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $(SIM_DIR)/xcheck.log \
 	   || [ "$$(grep -v '^[[:space:]]*$$' $(SIM_DIR)/xcheck.log | tail -n 1)" != "BENCH PASS" ]; then \
@@ -213,7 +213,7 @@ xcheck-case: $(SIM_FILES) tests/cases/random_start_unreset_flag.sed
 	  && { echo "xcheck-case: the planted fault changed nothing"; exit 1; } || true
 	@poppy sim --threads 4 --top pallene_rvs_tb \
 	  $(patsubst rtl/pallene_frame_ctrl.sv,$(XCHECK_CASE_DIR)/pallene_frame_ctrl.sv,$(SIM_FILES)) \
-	  +test=xcheck +period_ns=0.889 > $(XCHECK_CASE_DIR)/xcheck.log 2>&1; status=$$?; \
+	  +test=xcheck +period_ns=0.800 > $(XCHECK_CASE_DIR)/xcheck.log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ] && ! grep -q "BENCH FAIL" $(XCHECK_CASE_DIR)/xcheck.log; then \
 	  tail -n 5 $(XCHECK_CASE_DIR)/xcheck.log; echo "xcheck-case: the unreset flag passed the four-state run"; exit 1; \
 	fi
@@ -228,7 +228,7 @@ RANDOM_START_SIM_SEEDS ?= 1 2 3 4 5 6 7 8
 random-start-sim: $(SIM_FILES)
 	@mkdir -p $(SIM_DIR)
 	@for seed in $(RANDOM_START_SIM_SEEDS); do \
-	  poppy sim --threads 4 --top pallene_rvs_tb $(SIM_FILES) +test=random_start +seed=$$seed +period_ns=0.889 \
+	  poppy sim --threads 4 --top pallene_rvs_tb $(SIM_FILES) +test=random_start +seed=$$seed +period_ns=0.800 \
 	    --two-state=random:$$seed --two-state-module pallene_rvs > $(SIM_DIR)/random_start_$$seed.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $(SIM_DIR)/random_start_$$seed.log \
