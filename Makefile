@@ -145,6 +145,17 @@ route:        $(RESULTS)/8_route.odb
 eco:          $(RESULTS)/9_eco.odb
 
 # ------------------------------------------------------------------
+# Frozen pins
+# ------------------------------------------------------------------
+
+# flow/pins.tcl holds release 1.2.1's signal pins, written from the hand-off
+# LEF that lef-reference builds from that release's commit.
+.PHONY: pin-table
+pin-table: build/reference/release_1_2_1/pallene_rvs.lef scripts/pin_table.py
+	python3 scripts/pin_table.py --lef $< \
+	  --source "the hand-off LEF of release 1.2.1 (commit 0cbf586, make lef-reference)" --out flow/pins.tcl
+
+# ------------------------------------------------------------------
 # Path classes
 # ------------------------------------------------------------------
 
@@ -240,12 +251,15 @@ gds: $(FINAL_GDS)
 # ------------------------------------------------------------------
 
 # One layout, judged at both speed grades side by side, then the proof of
-# the final netlist and the project's own checks. Between layouts,
-# signoff-slack times the layout alone in a few minutes.
+# the final netlist, the project's own checks, the hand-off views and the
+# pins against release 1.2.1's LEF. Between layouts, signoff-slack times the
+# layout alone in a few minutes. The two whole runs take about 12 GB each,
+# so nothing else heavy may run beside them.
 .PHONY: signoff signoff-slack
 SIGNOFF_ARGS    ?=
 SIGNOFF_GRADES  := pallene_rvs pallene_rvs_1250
 SIGNOFF_LOGS    := build/signoff/logs
+SIGNOFF_JOBS    := 7
 
 # design.json gives the 1.25 GHz grade's period, at which the testbench runs
 # and the workload is timed; the 1.125 GHz grade's copy differs only there.
@@ -265,7 +279,7 @@ signoff: $(FINAL_GDS) $(SYNTH_NETLIST) $(GRADE_DESIGN)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	for grade in $(SIGNOFF_GRADES); do \
-	  signoff run signoff/$$grade.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$grade.log 2>&1 & \
+	  signoff run signoff/$$grade.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$grade.log 2>&1 & \
 	done; \
 	for grade in $(SIGNOFF_GRADES); do wait -n || status=1; done; \
 	for grade in $(SIGNOFF_GRADES); do \
@@ -274,13 +288,16 @@ signoff: $(FINAL_GDS) $(SYNTH_NETLIST) $(GRADE_DESIGN)
 	done; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory -k checks rtl-faults || status=1; \
+	$(MAKE) --no-print-directory -k handoff test-handoff lef-compare lef-compare-case || status=1; \
 	exit $$status
 
+# Run one grade after the other: two side by side, at six timing sessions
+# each, ran out of memory.
 signoff-slack: $(FINAL_GDS) $(SYNTH_NETLIST) $(GRADE_DESIGN)
 	@for grade in $(SIGNOFF_GRADES); do \
-	  signoff run signoff/$$grade.toml --only slack,electrical --out build/signoff/slack_$$grade \
-	    > build/signoff/slack_$$grade.log 2>&1 & \
-	done; wait; \
+	  signoff run signoff/$$grade.toml -j $(SIGNOFF_JOBS) --only slack,electrical --out build/signoff/slack_$$grade \
+	    > build/signoff/slack_$$grade.log 2>&1; \
+	done; \
 	for grade in $(SIGNOFF_GRADES); do echo "$$grade: $$(tail -n 1 build/signoff/slack_$$grade.log)"; done
 
 

@@ -129,6 +129,30 @@ set cells_setup [llength [$block getInsts]]
 if {$needs_hold} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin {*}$hold_options
 }
+
+# Hold repair leaves the setup margin on every path through a buffer that it
+# places, so at 800 ps it can give up on a few endpoints (RSZ-0064). Each of
+# those whose own setup slack at SS can take a buffer gets one ahead of its
+# pin.
+if {$needs_hold} {
+  set hold_pins {}
+  foreach corner {ss ff} {
+    foreach path [find_timing_paths -path_delay min -scene $corner -group_path_count 10000 \
+                    -slack_max [expr {$eco_hold_margin - 0.001}]] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin slack_max] >= $eco_hold_buffer_setup && [lsearch -exact $hold_pins $pin] < 0} {
+        lappend hold_pins $pin
+      }
+    }
+  }
+  set hold_index 0
+  foreach pin $hold_pins {
+    insert_buffer -buffer_cell $eco_hold_buffer -load_pins [list $pin] \
+      -buffer_name eco_hold_$hold_index -net_name eco_hold_net_$hold_index
+    incr hold_index
+  }
+  puts "eco $mode: $hold_index hold buffers ahead of endpoints that repair left below $eco_hold_margin ps"
+}
 set cells_after [llength [$block getInsts]]
 
 # ------------------------------------------------------------------

@@ -9,34 +9,36 @@ load_stage 3_pdn
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
-set die   [$block getDieArea]
 set core  [$block getCoreArea]
-set die_width  [expr {double([$die dx]) / $dbu}]
-set die_height [expr {double([$die dy]) / $dbu}]
 
 # ------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------
 
-# ingress on the west edge, A to the north, then B and C
-set band [expr {$die_height / 3.0}]
-foreach slope {a b c} index {2 1 0} {
-  set low  [format %.3f [expr {$index * $band + 1.0}]]
-  set high [format %.3f [expr {($index + 1) * $band - 1.0}]]
-  set_io_pin_constraint -pin_names [get_ports s_axis_${slope}_*] -region left:$low-$high
+# The pins keep release 1.2.1's places, so that either speed grade drops into
+# the same place on the chip. Release 1.2.1 placed them by edge, with ingress
+# on the west edge (A to the north, then B and C) and egress on the east edge.
+# The clocks sit near the middle of the south edge, with reset, APB and test
+# around them.
+source [file join [file dirname [info script]] pins.tcl]
+
+set placed_pins {}
+foreach pin $frozen_pins {
+  lassign $pin name layer x y width height
+  if {[get_ports $name] eq ""} {
+    error "place_global: pin $name of the frozen outline is no port of the netlist"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  lappend placed_pins $name
 }
 
-set_io_pin_constraint -pin_names [get_ports m_axis_*] -region right:*
-
-# clocks near the middle of the south edge, the rest of its ports around them
-set middle [expr {$die_width / 2.0}]
-set_io_pin_constraint -pin_names [get_ports {clk_core clk_apb}] \
-  -region bottom:[format %.3f [expr {$middle - 8.0}]]-[format %.3f [expr {$middle + 8.0}]]
-set_io_pin_constraint \
-  -pin_names [get_ports {rst_core_n rst_apb_n apb_* scan_en test_mode scan_in* scan_out*}] \
-  -region bottom:*
-
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -corner_avoidance 2.0
+# every signal port has a frozen place; the supply ports join the grid
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name ni $placed_pins && $name ni {VDD VSS}} {
+    error "place_global: port $name has no place in the frozen outline"
+  }
+}
 
 # ------------------------------------------------------------------
 # Global placement

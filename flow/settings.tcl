@@ -216,3 +216,5 @@ set cut_resistances    {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8
 # hold at FF up to 3.4 ps below the ECO's own extraction (run R17), so the
 # ECO aims 6 ps above 6.
 set eco_hold_margin    12        ;# ps, at SS and FF on extracted parasitics
+set eco_hold_buffer    BUFx2_ASAP7_75t_R
+set eco_hold_buffer_setup 40     ;# ps of setup slack at SS that an endpoint needs to take one
