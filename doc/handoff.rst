@@ -6,33 +6,38 @@ Pallene-RVS Hand-off Views
 ========
 
 The block is handed to chip integration as the views below. ``make handoff``
-writes them into build/handoff from the release layout (final.def,
-final.gds and final.v of the functional ECO on the base), and reads each back before the
-target passes (section 6). The layout files are taken as they stand, and the
-target never rebuilds them. The timing models and the constraints are written
-for the func and shift modes, each at SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
-The sizes and figures below are those of run R25 (section 7), whose views
-were written from the layout of release 1.2.1 and read back.
+writes them into build/handoff from the routed layout (final.def, final.gds
+and final.v of the layout flow), and reads each back before the target passes
+(section 6). The layout files are taken as they stand, and the target never
+rebuilds them. One layout serves both speed grades, 1.25 GHz and 1.125 GHz.
+The timing models and the constraints are written for func mode at each grade
+(func_1250 and func_1125) and for shift mode, each at SS (0.63 V, 100 C) and
+FF (0.77 V, 0 C). The sizes and figures below are those of the views written
+from the layout of run R29 and read back (section 7).
 
 .. table:: Table 1. Hand-off views
 
-   ==========================  ====================================================  ========
-   File                        Content                                               Size
-   ==========================  ====================================================  ========
-   pallene_rvs.gds             routed layout, SRAM macros as empty cells             119 MB
-   pallene_rvs.lef             abstract, 238.140 x 159.570 um, 420 signal pins,      70 kB
-                               VDD and VSS on M8 and M9
-   pallene_rvs.v               netlist of the logic and the seven SRAM macros        9.6 MB
-   pallene_rvs.spef            parasitics extracted from the routed DEF              111 MB
-   pallene_rvs_func_ss.lib     timing model, func mode, SS                           1.1 MB
-   pallene_rvs_func_ff.lib     timing model, func mode, FF                           1.1 MB
-   pallene_rvs_shift_ss.lib    timing model, shift mode, SS                          1.1 MB
-   pallene_rvs_shift_ff.lib    timing model, shift mode, FF                          1.1 MB
-   pallene_rvs_func_ss.sdc     func constraints, budgets resolved at SS              138 kB
-   pallene_rvs_func_ff.sdc     func constraints, budgets resolved at FF              138 kB
-   pallene_rvs_shift_ss.sdc    shift constraints, budgets resolved at SS             137 kB
-   pallene_rvs_shift_ff.sdc    shift constraints, budgets resolved at FF             137 kB
-   ==========================  ====================================================  ========
+   ============================  =====================================================  ========
+   File                          Content                                                Size
+   ============================  =====================================================  ========
+   pallene_rvs.gds               routed layout, SRAM macros as empty cells              122 MB
+   pallene_rvs.lef               abstract, 238.140 x 159.570 um, 420 signal pins,       70 kB
+                                 VDD and VSS on M8 and M9
+   pallene_rvs.v                 netlist of the logic and the seven SRAM macros         9.8 MB
+   pallene_rvs.spef              parasitics extracted from the routed DEF               114 MB
+   pallene_rvs_func_1250_ss.lib  timing model, func mode at 1.25 GHz, SS                1.1 MB
+   pallene_rvs_func_1250_ff.lib  timing model, func mode at 1.25 GHz, FF                1.1 MB
+   pallene_rvs_func_1125_ss.lib  timing model, func mode at 1.125 GHz, SS               1.1 MB
+   pallene_rvs_func_1125_ff.lib  timing model, func mode at 1.125 GHz, FF               1.1 MB
+   pallene_rvs_shift_ss.lib      timing model, shift mode, SS                           1.1 MB
+   pallene_rvs_shift_ff.lib      timing model, shift mode, FF                           1.1 MB
+   pallene_rvs_func_1250_ss.sdc  func constraints at 1.25 GHz, budgets resolved at SS   138 kB
+   pallene_rvs_func_1250_ff.sdc  func constraints at 1.25 GHz, budgets resolved at FF   138 kB
+   pallene_rvs_func_1125_ss.sdc  func constraints at 1.125 GHz, budgets resolved at SS  138 kB
+   pallene_rvs_func_1125_ff.sdc  func constraints at 1.125 GHz, budgets resolved at FF  138 kB
+   pallene_rvs_shift_ss.sdc      shift constraints, budgets resolved at SS              137 kB
+   pallene_rvs_shift_ff.sdc      shift constraints, budgets resolved at FF              137 kB
+   ============================  =====================================================  ========
 
 Each view is made as given below. Every session runs with 4 threads.
 
@@ -49,8 +54,10 @@ Each view is made as given below. Every session runs with 4 threads.
                  cut resistances on the routed DEF
    Liberty       write_timing_model in one session a mode and corner, with only that
                  corner's libraries loaded, on the SPEF and the view constraints of the mode
+                 (for func mode with SDC_GRADE set to the mode's grade)
    SDC           write_sdc of the source constraints timed on the SPEF at the corner, with
-                 each port budget turned into a plain delay
+                 each port budget turned into a plain delay (for func mode with SDC_GRADE
+                 set to the mode's grade)
    ============  ===========================================================================
 
 2. GDS
@@ -92,10 +99,19 @@ applies the view constraints of its mode, which are the source constraints
 without the set_driving_cell lines. The model writer would otherwise count the
 input driver into every arc, the clock pins included.
 
-The func models hold scan_en and test_mode at 0. The shift models hold both at 1
-and the reset pins at 1, with both clocks at 100 MHz. At the pins the shift
-models give the same figures as the functional ones to within 0.1 ps, because the
-scan flops keep their data checks with scan_en at 1.
+The func models hold scan_en and test_mode at 0. The functional constraints take
+the grade from SDC_GRADE, which sets the clk_core period and the stream budgets
+(800 ps with 520 ps at ingress and 360 ps at egress at 1.25 GHz, 889 ps with 578
+and 400 ps at 1.125 GHz). Every step of a func mode, from writing its views to
+reading them back, runs with SDC_GRADE set to the mode's own grade, whatever
+grade the environment gives. No arc of a model depends on the clock period or
+the port budgets, so the func_1250 and func_1125 models are equal but for their
+library names. The two grades differ in their constraints.
+
+The shift models hold scan_en, test_mode and the reset pins at 1, with both
+clocks at 100 MHz. At the pins the shift models give the same figures as the
+functional ones to within 0.1 ps, because the scan flops keep their data checks
+with scan_en at 1.
 
 4.2 Derates
 -----------
@@ -113,8 +129,9 @@ flop and passes no SRAM macro, so the SRAM derate only enters the check arcs.
 -----------
 
 Every arc includes the block's own clock tree, so the figures are referred to the
-clock at the block's pin. They are taken from the models of run R25 with an
-ideal input edge and 10 fF on each output. The clock-to-output ranges are given
+clock at the block's pin. They are taken from the func_1250 models written from
+the layout of run R29, with an ideal input edge and 10 fF on each output, and
+hold for the func_1125 models as well. The clock-to-output ranges are given
 below, early to late.
 
 .. table:: Table 4. Clock-to-output, in ps
@@ -122,30 +139,30 @@ below, early to late.
    ===============  ========  =============  =============
    Outputs          Clock     SS             FF
    ===============  ========  =============  =============
-   s_axis_x_tready  clk_core  380.3 - 439.4  211.6 - 235.8
-   m_axis_tvalid    clk_core  497.2 - 578.6  261.7 - 299.1
-   m_axis_tdata     clk_core  429.8 - 565.9  231.8 - 293.1
-   m_axis_tlast     clk_core  503.3 - 539.6  263.4 - 278.8
-   apb_prdata       clk_apb   340.0 - 420.4  182.7 - 218.1
-   apb_pready       clk_apb   341.8 - 365.9  182.3 - 191.9
-   apb_pslverr      clk_apb   353.8 - 381.8  189.8 - 201.7
-   scan_out         both      413.3 - 550.9  216.7 - 310.0
-   all 120          both      340.0 - 578.6  182.3 - 310.0
+   s_axis_x_tready  clk_core  370.0 - 438.7  209.4 - 232.7
+   m_axis_tvalid    clk_core  467.2 - 526.2  252.2 - 273.7
+   m_axis_tdata     clk_core  404.3 - 526.6  229.2 - 278.7
+   m_axis_tlast     clk_core  469.4 - 505.6  253.4 - 267.0
+   apb_prdata       clk_apb   360.1 - 430.4  195.3 - 224.3
+   apb_pready       clk_apb   418.7 - 437.9  215.2 - 224.9
+   apb_pslverr      clk_apb   370.2 - 397.9  199.5 - 210.4
+   scan_out         both      418.6 - 527.0  239.2 - 300.3
+   all 120          both      360.1 - 527.0  195.3 - 300.3
    ===============  ========  =============  =============
 
-Setup and hold at the pins in run R25 are given below as ranges over each group.
-A negative setup means that the input may arrive after the clock edge at the
-pin, and a negative hold that it may change before that edge.
+Setup and hold at the pins are given below as ranges over each group. A negative
+setup means that the input may arrive after the clock edge at the pin, and a
+negative hold that it may change before that edge.
 
 .. table:: Table 5. Setup and hold at the pins, in ps
 
    =============  ========  ===============  =============  ==============  =============
    Inputs         Clock     Setup SS         Hold SS        Setup FF        Hold FF
    =============  ========  ===============  =============  ==============  =============
-   s_axis_x_*     clk_core  -124.8 to -72.6  165.1 - 212.4  -82.3 to -61.4  116.0 - 131.6
-   m_axis_tready  clk_core  -11.2            206.8          -24.6           121.0
-   apb_*          clk_apb   18.2 - 518.8     39.5 - 132.6   -6.4 to 233.0   42.1 - 86.7
-   scan_in        both      -138.1 to 0.5    87.4 - 224.5   -84.3 to -20.8  68.7 - 131.2
+   s_axis_x_*     clk_core  -135.6 to -78.1  172.0 - 228.6  -83.5 to -65.5  118.2 - 134.8
+   m_axis_tready  clk_core  -39.6            195.6          -36.8           122.4
+   apb_*          clk_apb   -7.1 to 556.4    29.4 - 160.3   -16.4 to 237.5  34.9 - 99.4
+   scan_in        both      -142.0 to 2.2    95.6 - 227.3   -88.5 to -22.7  71.8 - 131.2
    =============  ========  ===============  =============  ==============  =============
 
 Of the 294 data inputs, 265 have checks. The 29 without are bits that the design
@@ -157,17 +174,17 @@ and the test pins are held by case analysis.
 The clock tree arcs of the models give the earliest and latest clock arrival at
 any sink, the SRAM macros included. The mean over the registers alone is the
 latency that the chip balances to. All are taken without derate, and are given
-below for run R25.
+below.
 
 .. table:: Table 6. Clock latency at the pins, in ps
 
    ========  ======  =============  =============  ===============
    Clock     Corner  All sinks      Register mean  Register spread
    ========  ======  =============  =============  ===============
-   clk_core  SS      212.4 - 318.4  287.3          36.0
-   clk_core  FF      120.2 - 180.5  163.5          25.0
-   clk_apb   SS      188.7 - 208.2  199.0          10.2
-   clk_apb   FF      109.1 - 121.8  115.6          6.6
+   clk_core  SS      215.1 - 324.6  288.1          40.3
+   clk_core  FF      123.6 - 185.9  163.1          34.2
+   clk_apb   SS      213.2 - 236.6  224.9          13.5
+   clk_apb   FF      121.4 - 138.4  128.4          11.2
    ========  ======  =============  =============  ===============
 
 Each SRAM macro is clocked through its own clock gate, and its clock pin is
@@ -179,28 +196,29 @@ macros in func mode are given below, early to late and without derate.
    ===================================  ===============  ===============
    SRAM macro                           SS               FF
    ===================================  ===============  ===============
-   g_slope[0].g_bank[0].u_bank.u_macro  212.38 - 224.34  120.20 - 125.89
-   g_slope[0].g_bank[1].u_bank.u_macro  235.18 - 249.28  130.35 - 137.17
-   g_slope[1].g_bank[0].u_bank.u_macro  241.67 - 257.14  134.67 - 142.25
-   g_slope[1].g_bank[1].u_bank.u_macro  231.91 - 247.10  127.82 - 135.16
-   g_slope[2].g_bank[0].u_bank.u_macro  231.68 - 246.97  130.74 - 138.26
-   g_slope[2].g_bank[1].u_bank.u_macro  235.93 - 251.30  131.48 - 138.51
-   u_egress.u_queue.u_macro             218.59 - 230.75  126.47 - 132.27
+   g_slope[0].g_bank[0].u_bank.u_macro  226.47 - 240.97  127.49 - 133.98
+   g_slope[0].g_bank[1].u_bank.u_macro  231.15 - 249.03  128.67 - 136.40
+   g_slope[1].g_bank[0].u_bank.u_macro  235.15 - 253.52  132.09 - 140.17
+   g_slope[1].g_bank[1].u_bank.u_macro  239.32 - 256.71  133.97 - 141.69
+   g_slope[2].g_bank[0].u_bank.u_macro  222.94 - 236.91  126.23 - 132.72
+   g_slope[2].g_bank[1].u_bank.u_macro  220.20 - 233.78  123.60 - 129.73
+   u_egress.u_queue.u_macro             215.06 - 227.77  127.71 - 133.60
    ===================================  ===============  ===============
 
-In run R25 the minimum period of clk_core is 855.4 ps at SS and 507.3 ps at FF,
-with the derates and without the uncertainty.
+The minimum period of clk_core in the models of both grades is 791.7 ps at SS
+and 478.1 ps at FF, with the derates and without the uncertainty. At SS it lies
+8.3 ps below the period of the 1.25 GHz grade.
 
 5. Parasitics and constraints
 =============================
 
-The kit has one set of extraction rules, so one SPEF serves both corners. It is
-extracted from the routed DEF in OpenROAD, with the kit's rules and each cut's
-resistance set in the technology (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2
-on V6 and V7, 6.3 on V8 and V9), as the layout flow and the sign-off command
-set them. In run R25 it equals the sign-off command's SPEF of the same layout
-byte for byte, but for its date. Nets that the SPEF leaves out are single-pin
-outputs of adder cells.
+The kit has one set of extraction rules, so one SPEF serves both corners and
+both grades. It is extracted from the routed DEF in OpenROAD, with the kit's
+rules and each cut's resistance set in the technology (17.2 ohm on V1 to V3,
+11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9), as the layout flow and
+the sign-off command set them. For the layout of run R29 it equals the sign-off
+command's SPEF of the same layout byte for byte, but for its date. Nets that the
+SPEF leaves out are single-pin outputs of adder cells.
 
 The source constraints give each port budget against a register near the mean
 clock arrival of its tree. For the hand-off, each budget is written as a plain
@@ -208,33 +226,52 @@ delay at the port: the reference register's clock arrival at the corner is added
 to an input delay and taken off an output delay. The late arrival serves an
 input's maximum and an output's minimum, the early one the other two. The
 arrival includes the source constraints' BUFx2_ASAP7_75t_R driver at the clock
-pin and the derates, and the SDC keeps that driver. The reference registers and
-their arrivals in run R25 are given below.
+pin and the derates, and the SDC keeps that driver. The reference registers
+depend on the clock tree alone, so both grades share them. They are given below
+with their arrivals.
 
 .. table:: Table 8. Reference registers of the port budgets
 
-   ========  ======  ==================================  =================
-   Clock     Corner  Register                            Early - late (ps)
-   ========  ======  ==================================  =================
-   clk_apb   SS      u_apb_regs.transfer_q[95]           194.25 - 227.96
-   clk_core  SS      u_broadcast.g_lane[2].b_mag_1_q[5]  280.12 - 330.00
-   clk_apb   FF      u_apb_regs.transfer_q[52]           111.59 - 130.44
-   clk_core  FF      g_lane[0].u_lane.pred_key_q[28]     157.83 - 185.21
-   ========  ======  ==================================  =================
+   ========  ======  ===================================  =================
+   Clock     Corner  Register                             Early - late (ps)
+   ========  ======  ===================================  =================
+   clk_apb   SS      u_apb_regs.g_visible[10].value_q[8]  220.27 - 260.33
+   clk_core  SS      g_lane[2].u_lane.copy_c_bin_q[27]    280.01 - 331.83
+   clk_apb   FF      u_apb_regs.transfer_q[123]           125.01 - 146.29
+   clk_core  FF      g_lane[2].u_lane.copy_c_bin_q[6]     157.62 - 184.67
+   ========  ======  ===================================  =================
 
-For example, the ingress inputs carry 907.997 ps (578 + 329.997) as their
-maximum input delay at SS. Plain delays lose the reconvergence credit between
-the reference and the capturing register, so a port path's slack can only fall,
-in run R25 by 25.5 ps at most at SS and 14.5 ps at FF. The worst slacks of the
-block are unchanged.
+For example, the ingress inputs carry 851.826 ps (520 + 331.826) as their
+maximum input delay at SS in the 1.25 GHz constraints, and 909.826 ps
+(578 + 331.826) in the 1.125 GHz ones. Plain delays lose the reconvergence
+credit between the reference and the capturing register, so a port path's slack
+can only fall, by 28.6 ps at most at SS and 17.1 ps at FF in every mode. The
+worst slacks of the block are unchanged. They are given below for the written
+constraints on the hand-off SPEF, with the clock uncertainty.
+
+.. table:: Table 9. Worst slack of the written constraints, in ps
+
+   =========  ======  ===========  ==========
+   Mode       Corner  Setup        Hold
+   =========  ======  ===========  ==========
+   func_1250  SS      +6.92        +10.85
+   func_1250  FF      +134.42      +9.91
+   func_1125  SS      +37.92       +10.85
+   func_1125  FF      +165.42      +9.91
+   shift      SS      +607.63      +10.85
+   shift      FF      +712.29      +9.91
+   =========  ======  ===========  ==========
 
 6. Checks
 =========
 
-Each view is read back as listed below, and ``make test-handoff`` shows each
-check failing on a bad view, with its own message.
+Each view is read back as listed below, the Liberty and SDC checks in each of
+the three modes at both corners, and ``make test-handoff`` shows each check
+failing on a bad view, with its own message. The bad models and constraints are
+made from the func_1250 views at SS, and the model labelled fast is checked
+against the func_1250 views at FF.
 
-.. table:: Table 9. Read-back checks
+.. table:: Table 10. Read-back checks
 
    =======  ============================================================  ============================================
    View     Check                                                         Bad views that must fail
@@ -262,19 +299,19 @@ check failing on a bad view, with its own message.
    =======  ============================================================  ============================================
 
 The figures that a check compares against are taken in the session that wrote
-the view. Within 1% means within 1% or 1 ps, whichever is larger. In run R25
-the models met the layout within 0.69 ps (clock-to-output) and 0.13 ps (setup
-and hold).
+the view. Within 1% means within 1% or 1 ps, whichever is larger. For the
+layout of run R29 the models of every mode met the layout within 0.80 ps
+(clock-to-output) and 0.14 ps (setup and hold) at SS, and within 0.53 ps and
+0.09 ps at FF.
 
 7. Runs
 =======
 
-The views of release 1.2.1 were built by ``make handoff`` in run R25, at
-commit 2485eee, from an ECO layout equal byte for byte to the one that run R24
-signed off (the DEF's SHA-256 sum begins cdc7c0b0be44), and read back by their
-checks. ``make test-handoff`` then ran on them. The runs are given below.
+The views of both grades were built by ``make handoff`` from the layout of run
+R29, one layout for both grades, and read back by their checks. ``make
+test-handoff`` then ran on them. The hand-off runs are given below.
 
-.. table:: Table 10. Hand-off runs
+.. table:: Table 11. Hand-off runs
 
    ====  ==========================  ======================================================
    Run   Layout                      Result
@@ -288,18 +325,26 @@ checks. ``make test-handoff`` then ran on them. The runs are given below.
    R25   commit 2485eee, the ECO     all 12 views built, the GDS, LEF, netlist, 4 Liberty
          layout of release 1.2.1     and 4 SDC checks passed, all 19 bad views failed,
          (run R24)                   each with its own message
+   R29   the layout of run R29, one  all 16 views built, the GDS, LEF, netlist, 6 Liberty
+         layout for both grades      and 6 SDC checks passed, all 19 bad views failed,
+                                     each with its own message
    ====  ==========================  ======================================================
 
-In run R25, timed on the hand-off SPEF in func mode, the source constraints
-and the written SDC both give a worst setup slack of +33.60 ps at SS and a
-worst hold slack of +9.26 ps at FF, against sign-off's +33.55 ps and +9.29 ps
-on the same layout. Up to release 1.2 the views read setup at SS about 5 ps
-below sign-off (+28.8 ps against +33.8 ps in run R21). One path timed on both
-extractions, stage by stage (``make handoff-path``), showed two causes. The
-hand-off SPEF had no via resistance, because the script set it with
+For the layout of run R29, timed on the hand-off SPEF, the source constraints
+and the written SDC both give a worst setup slack of +6.92 ps at SS at 1.25 GHz
+and a worst hold slack of +9.91 ps at FF. The sign-off command's slack check
+of the same layout at 1.25 GHz gives +6.86 ps and +9.92 ps.
+
+In run R25, at the one grade of that time (889 ps), the hand-off SPEF gave a
+worst setup slack of +33.60 ps at SS and a worst hold slack of +9.26 ps at FF,
+against sign-off's +33.55 ps and +9.29 ps on the same layout. Up to release
+1.2 the views read setup at SS about 5 ps below sign-off (+28.8 ps against
++33.8 ps in run R21). One path timed on both extractions, stage by stage
+(``make handoff-path``, at 1.25 GHz unless PATH_GRADE names 1125), showed two
+causes. The hand-off SPEF had no via resistance, because the script set it with
 set_layer_rc, which the extractor does not read, and it was extracted by the
 layout tool, whose extractor wrote 9% more capacitance over all nets than
 OpenROAD's with the same rules and cut resistances. Both were mended
 (commit 2485eee). On the path from g_lane[3].u_lane.pred_key_q[89] to
-red_key_q[23], the worst of the hand-off SPEF, the two SPEFs now give the same
-slack, +33.60 ps, at every stage.
+red_key_q[23], the worst of the hand-off SPEF in run R25, the two SPEFs gave
+the same slack, +33.60 ps, at every stage.

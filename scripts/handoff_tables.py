@@ -40,6 +40,43 @@ def model_rows(checks, mode, corner):
     return rows
 
 
+def latency_rows(checks, mode, corner):
+    """Clock -> latency words, and SRAM macro -> (early, late), from a mode's latency file."""
+    clocks, srams = {}, {}
+    for line in read_text(checks / f"latency_{mode}_{corner}.txt").splitlines():
+        words = line.split()
+        if len(words) == 7 and words[0] in ("clk_core", "clk_apb"):
+            clocks[words[0]] = words
+        elif len(words) == 3 and "u_macro" in words[0]:
+            srams[words[0]] = (float(words[1]), float(words[2]))
+    if sorted(clocks) != ["clk_apb", "clk_core"] or len(srams) != 7:
+        fail(f"latency_{mode}_{corner}.txt does not give both clocks and all 7 SRAM macros")
+    return clocks, srams
+
+
+def apart(checks, mode, other):
+    """Largest difference between two modes' figures, over both corners."""
+    gap, count = 0.0, 0
+    for corner in ("ss", "ff"):
+        first, second = model_rows(checks, mode, corner), model_rows(checks, other, corner)
+        if first.keys() != second.keys():
+            fail(f"liberty_{mode}_{corner}.txt and liberty_{other}_{corner}.txt name other ports")
+        for port, (kind, late, early) in first.items():
+            if second[port][0] != kind:
+                fail(f"{port} is {kind} in {mode} and {second[port][0]} in {other}")
+            gap = max(gap, abs(late - second[port][1]), abs(early - second[port][2]))
+            count += 1
+        clocks, srams = latency_rows(checks, mode, corner)
+        other_clocks, other_srams = latency_rows(checks, other, corner)
+        for clock, words in clocks.items():
+            gap = max([gap] + [abs(float(a) - float(b)) for a, b in zip(words[2:], other_clocks[clock][2:])])
+        for name, arrivals in srams.items():
+            if name not in other_srams:
+                fail(f"{name} is missing from latency_{other}_{corner}.txt")
+            gap = max([gap] + [abs(a - b) for a, b in zip(arrivals, other_srams[name])])
+    return gap, count
+
+
 def span(values, separator=" - "):
     low, high = min(values), max(values)
     if low == high:
@@ -63,8 +100,16 @@ def main():
     checks = views / "checks"
     out = []
 
-    # clock-to-output, from the func models
-    models = {corner: model_rows(checks, "func", corner) for corner in ("ss", "ff")}
+    # func modes, the fastest grade first
+    grades = sorted((int(path.name.split("_")[2]) for path in checks.glob("liberty_func_*_ss.txt")), reverse=True)
+    if not grades:
+        fail(f"no func models in {checks}")
+    modes = [f"func_{grade}" for grade in grades]
+    fastest = modes[0]
+    out += [f"grades {', '.join(str(grade) for grade in grades)}; pin figures of {fastest}", ""]
+
+    # clock-to-output
+    models = {corner: model_rows(checks, fastest, corner) for corner in ("ss", "ff")}
     rows = []
     for label, pattern in OUTPUT_GROUPS:
         cells = [label]
@@ -96,72 +141,81 @@ def main():
             table(["Inputs", "Setup SS", "Hold SS", "Setup FF", "Hold FF"], rows), ""]
 
     # clock latency and SRAM clock pins
-    latency = {}
-    sram = {}
-    for corner in ("ss", "ff"):
-        text = read_text(checks / f"latency_func_{corner}.txt").splitlines()
-        for line in text:
-            words = line.split()
-            if len(words) == 7 and words[0] in ("clk_core", "clk_apb"):
-                latency[(words[0], corner)] = words
-            elif len(words) == 3 and "u_macro" in words[0]:
-                sram.setdefault(words[0], {})[corner] = f"{float(words[1]):.2f} - {float(words[2]):.2f}"
+    latency = {corner: latency_rows(checks, fastest, corner) for corner in ("ss", "ff")}
     rows = []
     for clock in ("clk_core", "clk_apb"):
         for corner in ("ss", "ff"):
-            if (clock, corner) not in latency:
-                fail(f"no latency of {clock} at {corner}")
-            words = latency[(clock, corner)]
+            words = latency[corner][0][clock]
             rows.append([clock, corner.upper(), f"{float(words[2]):.1f} - {float(words[3]):.1f}",
                          f"{float(words[5]):.1f}", f"{float(words[6]):.1f}"])
     out += ["Clock latency at the pins, in ps", "",
             table(["Clock", "Corner", "All sinks", "Register mean", "Register spread"], rows), ""]
-    if len(sram) != 7 or any(len(corners) != 2 for corners in sram.values()):
-        fail("the latency files do not give all 7 SRAM macros at both corners")
-    rows = [[name, corners["ss"], corners["ff"]] for name, corners in sorted(sram.items())]
+    rows = [[name] + [f"{latency[corner][1][name][0]:.2f} - {latency[corner][1][name][1]:.2f}"
+                      for corner in ("ss", "ff")]
+            for name in sorted(latency["ss"][1])]
     out += ["SRAM clock pin latency in func mode, in ps", "", table(["SRAM macro", "SS", "FF"], rows), ""]
 
-    # minimum period of clk_core in the func models
-    periods = []
-    for corner in ("ss", "ff"):
-        text = read_text(views / f"pallene_rvs_func_{corner}.lib")
-        found = re.findall(r'related_pin : "clk_core";\s*timing_type : minimum_period;\s*'
-                           r'rise_constraint\(scalar\) \{\s*values\("([\d.]+)"\)', text)
-        if len(found) != 1:
-            fail(f"{len(found)} minimum periods of clk_core in pallene_rvs_func_{corner}.lib")
-        periods.append(float(found[0]))
-    out += [f"minimum period of clk_core: {periods[0]:.1f} ps at SS, {periods[1]:.1f} ps at FF", ""]
+    # the other modes' pin figures against the fastest grade's
+    for mode in modes[1:] + ["shift"]:
+        gap, count = apart(checks, fastest, mode)
+        out.append(f"{mode} models against {fastest}'s: {gap:.2f} ps apart at most over {count} arcs and the latencies")
+    out.append("")
 
-    # reference registers and the port slack that plain delays give up
+    # minimum period of clk_core
     rows = []
-    for corner in ("ss", "ff"):
-        for line in read_text(checks / f"sdc_source_func_{corner}.txt").splitlines():
-            words = line.split()
-            if words and words[0] == "reference":
-                clock = "clk_apb" if words[1].startswith("u_apb_regs.") else "clk_core"
-                register = re.sub(r"\$_\w+/CLK$", "", words[1])
-                rows.append([clock, corner.upper(), register, f"{float(words[2]):.2f} - {float(words[3]):.2f}"])
-    out += ["Reference registers of the port budgets", "",
-            table(["Clock", "Corner", "Register", "Early - late (ps)"], rows), ""]
-    for corner in ("ss", "ff"):
-        match = re.search(r"at most ([\d.]+) ps below the source", read_text(checks / f"sdc_func_{corner}.log"))
-        if not match:
-            fail(f"no port slack figure in sdc_func_{corner}.log")
-        out.append(f"port slack below the source constraints at {corner.upper()}: at most {match.group(1)} ps")
-
-    # models against the layout
-    outputs, inputs = [], []
-    for mode in ("func", "shift"):
+    for mode, grade in zip(modes, grades):
+        cells = [str(grade)]
         for corner in ("ss", "ff"):
+            text = read_text(views / f"pallene_rvs_{mode}_{corner}.lib")
+            found = re.findall(r'related_pin : "clk_core";\s*timing_type : minimum_period;\s*'
+                               r'rise_constraint\(scalar\) \{\s*values\("([\d.]+)"\)', text)
+            if len(found) != 1:
+                fail(f"{len(found)} minimum periods of clk_core in pallene_rvs_{mode}_{corner}.lib")
+            cells.append(f"{float(found[0]):.1f}")
+        sdc = read_text(views / f"pallene_rvs_{mode}_ss.sdc")
+        period = re.search(r"create_clock -name clk_core -period ([\d.]+)", sdc)
+        if not period:
+            fail(f"no clk_core period in pallene_rvs_{mode}_ss.sdc")
+        rows.append([cells[0], f"{float(period.group(1)):.1f}"] + cells[1:])
+    out += ["Minimum period of clk_core in the func models, in ps", "",
+            table(["Grade", "Period", "SS", "FF"], rows), ""]
+
+    # reference registers, with the grades that share them
+    references = {}
+    for mode, grade in zip(modes, grades):
+        for corner in ("ss", "ff"):
+            for line in read_text(checks / f"sdc_source_{mode}_{corner}.txt").splitlines():
+                words = line.split()
+                if words and words[0] == "reference":
+                    clock = "clk_apb" if words[1].startswith("u_apb_regs.") else "clk_core"
+                    register = re.sub(r"\$_\w+/CLK$", "", words[1])
+                    key = (clock, corner.upper(), register, f"{float(words[2]):.2f} - {float(words[3]):.2f}")
+                    references.setdefault(key, []).append(str(grade))
+    rows = [list(key) + [", ".join(found)] for key, found in references.items()]
+    out += ["Reference registers of the port budgets", "",
+            table(["Clock", "Corner", "Register", "Early - late (ps)", "Grades"], rows), ""]
+
+    # written constraints against the source, and the models against the layout
+    rows = []
+    for mode in modes + ["shift"]:
+        for corner in ("ss", "ff"):
+            text = read_text(checks / f"sdc_{mode}_{corner}.log")
+            setup = re.search(r"worst setup slack ([-\d.]+) ps, ([-\d.]+) from the source", text)
+            hold = re.search(r"worst hold slack ([-\d.]+) ps, ([-\d.]+) from the source", text)
+            loss = re.search(r"at most ([\d.]+) ps below the source", text)
+            if not setup or not hold or not loss:
+                fail(f"no slack figures in sdc_{mode}_{corner}.log")
             text = read_text(checks / f"liberty_{mode}_{corner}.log")
-            first = re.search(r"outputs against the layout, ([\d.]+) ps apart", text)
-            second = re.search(r"inputs with checks against the layout, ([\d.]+) ps apart", text)
-            if not first or not second:
+            outputs = re.search(r"outputs against the layout, ([\d.]+) ps apart", text)
+            inputs = re.search(r"inputs with checks against the layout, ([\d.]+) ps apart", text)
+            if not outputs or not inputs:
                 fail(f"no comparison figures in liberty_{mode}_{corner}.log")
-            outputs.append(float(first.group(1)))
-            inputs.append(float(second.group(1)))
-    out.append(f"models against the layout: {max(outputs):.2f} ps (clock-to-output), {max(inputs):.2f} ps "
-               "(setup and hold)")
+            rows.append([mode, corner.upper(), f"{float(setup.group(1)):+.2f} ({float(setup.group(2)):+.2f})",
+                         f"{float(hold.group(1)):+.2f} ({float(hold.group(2)):+.2f})", loss.group(1),
+                         outputs.group(1), inputs.group(1)])
+    out += ["Views against the source constraints and the layout", "",
+            table(["Mode", "Corner", "Setup SDC (source)", "Hold SDC (source)", "Port slack given up",
+                   "Clock-to-output", "Setup and hold"], rows)]
     print("\n".join(out))
 
 

@@ -2,5 +2,5 @@
 # handoff_slow_as_fast.sed
 # Slow timing model relabelled as the fast corner
 # ------------------------------------------------------------------
-s/library (pallene_rvs_func_ss)/library (pallene_rvs_func_ff)/
+s/library (\(pallene_rvs_.*\)_ss)/library (\1_ff)/
 s/nom_temperature : 100.0;/nom_temperature : 0.0;/
