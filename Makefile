@@ -334,12 +334,17 @@ ci-signoff:
 ci-equiv: ci-flow
 	$(MAKE) --no-print-directory equiv-synth EQUIV_NETLIST=$(CI_NETLIST)
 
-# the early run of each grade's configuration on the placed design
+# the early run of each grade's configuration on the placed design, side by
+# side, each with half of the cores
 ci-early: ci-flow $(GRADE_DESIGN)
+	@mkdir -p build/signoff
 	@status=0; \
 	for grade in $(SIGNOFF_GRADES); do \
-	  signoff run signoff/$$grade.toml --early $(PLACED_DEF) --out build/signoff/ci_early_$$grade || status=1; \
+	  signoff run signoff/$$grade.toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/ci_early_$$grade \
+	    > build/signoff/ci_early_$$grade.log 2>&1 & \
 	done; \
+	for grade in $(SIGNOFF_GRADES); do wait -n || status=1; done; \
+	for grade in $(SIGNOFF_GRADES); do grep -v '^ *note' build/signoff/ci_early_$$grade.log; done; \
 	exit $$status
 
 CI_TARGETS += ci-signoff ci-flow ci-equiv test-equiv ci-early xcheck xcheck-case random-start random-start-case \
