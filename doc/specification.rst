@@ -715,15 +715,16 @@ register centroid.
 ---------------
 
 The scan chains are stitched after the first global placement. The block has
-13,504 scan flops in the chains below, the 72 spare flops among them. The 36
-synchronizer flops are left out.
+13,793 scan flops in the chains below, the 72 spare flops among them (run R30,
+with the weight copies of section 17.3). The 36 synchronizer flops are left
+out.
 
 .. table:: Table 20. Scan chains
 
    ======  ========  ================
    Chains  Clock     Flops per chain
    ======  ========  ================
-   0-15    clk_core  815 or 816
+   0-15    clk_core  833 or 834
    16      clk_apb   462
    ======  ========  ================
 
@@ -782,14 +783,14 @@ group for every 250 registers in the lane and broadcast datapath and for every
    =================================  =========  ======  ================
    Region (registers)                 Registers  Groups  Spacing (um)
    =================================  =========  ======  ================
-   lane 0                             1,776      8       27.0
-   lane 1                             1,760      8       26.7
-   lane 2                             1,765      8       26.5
-   lane 3                             1,760      8       21.4
-   broadcast                          1,827      8       32.0
-   selector, solver and egress        1,157      8       18.5
-   ingress, loader and frame control  2,702      19      20.4
-   APB and configuration              721        5       38.5
+   lane 0                             1,848      8       24.4
+   lane 1                             1,832      8       24.6
+   lane 2                             1,837      8       22.8
+   lane 3                             1,832      8       25.5
+   broadcast                          1,827      8       32.4
+   selector, solver and egress        1,158      8       19.6
+   ingress, loader and frame control  2,702      19      21.0
+   APB and configuration              721        5       45.3
    total                                         72
    =================================  =========  ======  ================
 
@@ -799,7 +800,8 @@ region's registers by name, clusters them into the region's group count, and
 places each group at a cluster's centre, where the region's logic actually
 lies. The spacing is the mean distance from a group to the nearest other group
 of its region. Detailed placement then legalizes the groups with the rest. The
-spare flops join the scan chains, which now hold 13,504 flops (section 9.3).
+spare flops join the scan chains, which hold 13,793 flops (section 9.3). The
+registers and spacings above are those of run R30.
 
 10. Clocking
 ============
@@ -1186,6 +1188,14 @@ groups into three: rows 0 and 1, rows 2 and 3, and the high rows, each loaded
 from its own first copy. Each copy bit then feeds two rows instead of four.
 The change adds 8 x 8 flops and 8 first-copy flops in each lane, and keeps the
 function, so the final netlist is still proved equal to the RTL.
+
+The pins keep release 1.2.1's places, layers and sizes. Placed for the new
+netlist, 340 of the 420 signal pins moved along their edges (run R28), so the
+floorplan now places each signal pin from a table written from release
+1.2.1's LEF. Hold repair keeps 20 ps of setup on every path that a hold buffer
+touches, which at 800 ps can leave a few endpoints below the ECO stage's
+margin. The ECO stage then puts one buffer ahead of each such endpoint whose
+own setup slack at SS is 40 ps or more.
 
 The clock tree keeps the structure of section 10. Its targets at SS are a
 skew of at most 40 ps among the registers, an insertion delay of at most

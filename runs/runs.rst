@@ -37,6 +37,11 @@ FF. A dash marks a figure that the run did not produce.
    R24   29df8d2  ECO, whole sign-off      +33.6       0       +9.3         0         0      74,956   --      Release 1.2.1
    R25   2485eee  hand-off views           +33.6       0       +9.3         --        --     74,956   --      Release 1.2.1
    R26   29df8d2  release bars on R24      +33.6       0       +9.3         0         0      74,956   --      Release 1.2.1
+   R27   7692bec  800 ps trial, slack      +21.9       0       +9.2         0         0      --       53.87%  Release 1.3
+   R28   91eaec0  800 ps, slack (1.25)     +13.9       0       +9.3         0         0      --       --      Release 1.3
+   R29   46b865c  800 ps, slack (1.25)     +6.9        0       +9.9         0         0      --       --      Release 1.3
+   R30   46b865c  800 ps, slack, checks    +7.9        0       +9.9         0         0      --       53.69%  Release 1.3
+   R31   46b865c  ECO setup margin, slack  +5.9        0       +9.9         0         0      --       --      Release 1.3
    ====  =======  ======================  ==========  ======  ===========  ========  =====  =======  ======  ===================
 
 R02's slack is the synthesis estimate and its cells exclude macros. R01 is the
@@ -59,4 +64,12 @@ ECO layout with the sign-off command's slack and electrical checks, R24 the
 whole ``make signoff`` of a clean checkout, R25 the hand-off views on R24's
 layout, and R26 the sign-off command's release run on R24's build. The ECO
 rows give the ECO stage's own extracted slack where the sign-off figure is
-not stated.
+not stated. R27 to R31 are the 1.25 GHz grade's layouts, with the sign-off
+command's slack and electrical checks at 800 ps (``--only``), so their slack
+is the 1.25 GHz grade's. R27 is release 1.2.1's RTL, R28 adds the weight
+copies, R29 holds the pins to release 1.2.1's places, R30 adds the ECO's hold
+buffers at the endpoints that hold repair left, and R31 tried a 10 ps setup
+margin in the ECO stage, which was not kept. R28 to R31 were built from
+working copies. R28's content was committed as 91eaec0, R29's as 46b865c
+without the ECO stage's hold buffers, and R31's is 46b865c with the setup
+margin, which was not committed. R30's layout equals R32's byte for byte.
