@@ -140,3 +140,38 @@ flop's 7 ps hold time), which takes four or five buffers, and those cost
 about 150 ps at SS out of the 229 ps that the 520 ps budget leaves. A shorter
 tree to the ingress registers would cut both sides' derate, but the tree's
 structure is release 1.2.1's, and the grade's target of 0 ps is met.
+
+5. Whole sign-off
+=================
+
+Run R32 checked out commit 48aa02b into an empty folder beside the locked
+limits, with an empty build folder, and ran ``make signoff
+SIGNOFF_ARGS=--record``. make exited 0 after 119 minutes. The layout equals
+R30's byte for byte. Both configurations ran side by side on 7 cores each::
+
+   SIGNOFF PASS pallene_rvs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: power_mw=45.812 period_ns=0.889 setup_slack_ns=0.038864 hold_slack_ns=0.009918 pixel_rate_mpixels_per_s=70.312
+   SIGNOFF PASS pallene_rvs_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: power_mw=48.104 period_ns=0.8 setup_slack_ns=0.007864 hold_slack_ns=0.009918 pixel_rate_mpixels_per_s=78.125
+
+Every project step that followed passed, among them::
+
+   Verdict: EQUIVALENT (exit 0)            (final netlist against the RTL)
+   PASS flop fanout: worst 15 sinks at g_lane[1].u_lane.pred_mismatch_q[52]$_DFF_P_, 0 of 9176 flops over 16
+   PASS stage balance: spread 64.5 ps from score to predict (limit 120.00 ps, 15% of 800 ps)
+   PASS read-to-score latency: 9 cycles for every pixel (limit 14)
+   PASS egress latency: rank 0 44 cycles, rank 1 45 cycles from the bank read, every pixel with TREADY held at 1 (64)
+   PASS scan shift: 17 chains, 13793 flops, each pattern out after exactly its chain's length
+   PASS SLVT share 25.15% (19426 of 77243 cells, limit 35%)
+   PASS utilization 53.69% (target 54%, window 53.0 to 55.0%)
+   PASS lef pins: 422 pins, outline 238.14 x 159.57, equal to the reference
+
+The 16 hand-off views were built and read back, and the 19 bad views and the
+moved-pin LEF failed their checks. The six planted RTL faults of the tie flag
+and the egress stage each failed the directed run with their own first error.
+runs/signoff.csv holds the figures that R32 recorded for both names. The
+clock tree's skew among registers was 40.5 ps at SS (``clock_skew_ns``),
+0.5 ps over the plan's target of 40 ps, with an insertion of 306 ps and the
+port registers within 25.2 ps of the mean. The release bars
+(``--release``) were started on R32's build after the run. Their result is
+not recorded here.
