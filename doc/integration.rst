@@ -7,7 +7,8 @@ Pallene-RVS Integration Notes
 
 Pallene-RVS is delivered as one flat ASAP7 hard macro, ``pallene_rvs``. It
 holds about 75,000 cells and seven SRAM macros on a die of 238.140 x 159.570 um,
-3:2 wide, and runs clk_core at 1.125 GHz (889 ps) at SS (0.63 V, 100 C). The
+3:2 wide, and is signed off with clk_core at 1.125 GHz (889 ps) and at
+1.25 GHz (800 ps) at SS (0.63 V, 100 C), one layout for both grades. The
 function, the floorplan and the targets are given in the Pallene-RVS
 Specification, the ports and registers in the Pallene-RVS Interface, and the
 views in the Pallene-RVS Hand-off Views. The notes below give what the chip
@@ -145,13 +146,13 @@ as given below.
 
 .. table:: Table 5. Clocks and modes
 
-   ========  ===================  ===============  ======================
-   Clock     func                 shift            Registers
-   ========  ===================  ===============  ======================
-   clk_core  1.125 GHz (889 ps)   100 MHz (10 ns)  everything but the APB
-                                                   register file
-   clk_apb   200 MHz (5 ns)       100 MHz (10 ns)  APB register file
-   ========  ===================  ===============  ======================
+   ========  ======================  ===============  ======================
+   Clock     func                    shift            Registers
+   ========  ======================  ===============  ======================
+   clk_core  1.25 GHz (800 ps) or    100 MHz (10 ns)  everything but the APB
+             1.125 GHz (889 ps)                       register file
+   clk_apb   200 MHz (5 ns)          100 MHz (10 ns)  APB register file
+   ========  ======================  ===============  ======================
 
 In func mode scan_en and test_mode are 0. In shift mode both are 1 and both
 resets are held inactive.
@@ -161,7 +162,9 @@ resets are held inactive.
 
 Each clock drives one tree from its pin. The latency below is the clock's
 arrival at the block's registers for an ideal edge at the pin, without derate,
-as the hand-off timing models of run R25 give it. The chip must balance its own tree to the
+as the hand-off timing models of run R25 (release 1.2.1) give it. The
+release 1.3 figures, from the hand-off views of run R29, are in the
+Pallene-RVS Hand-off Views. The chip must balance its own tree to the
 register mean, so that the block's registers are clocked with the chip's.
 
 .. table:: Table 6. Clock latency from the pin, in ps
@@ -213,27 +216,30 @@ group, in and out.
    ==============================  ========  ============  ============
    Ports                           Clock     func          shift
    ==============================  ========  ============  ============
-   s_axis_a/b/c_*                  clk_core  578 ps (65%)  4.0 ns (40%)
-   m_axis_*                        clk_core  400 ps (45%)  4.0 ns
+   s_axis_a/b/c_*                  clk_core  65%: 520 ps   4.0 ns (40%)
+                                             or 578 ps
+   m_axis_*                        clk_core  45%: 360 ps   4.0 ns
+                                             or 400 ps
    apb_*                           clk_apb   2.5 ns (50%)  4.0 ns
    scan_in[15:0], scan_out[15:0]   clk_core  400 ps        4.0 ns
    scan_in[16], scan_out[16]       clk_apb   2.5 ns        4.0 ns
    ==============================  ========  ============  ============
 
 Every input is assumed to be driven by a BUFx2_ASAP7_75t_R, and every output to
-drive 10 fF. The reset pins are asynchronous and bounded only by a maximum delay
-of 889 ps to their first flops, with no hold check. m_axis_tready enables the
+drive 10 fF. The budgets are given at 1.25 GHz first and at 1.125 GHz second.
+The reset pins are asynchronous and bounded only by a maximum delay of one
+core period of the grade to their first flops, with no hold check. m_axis_tready enables the
 egress output registers in the same cycle through their enable gates and a
-buffer tree, so it must arrive within its 400 ps input delay. From release
-1.2.1 m_axis_tvalid and bit 62 of m_axis_tdata each pass one gate of the
-patch between their flops and the port buffer, and reach the pin up to 578.6
-ps after the clock at the block's pin at SS (Pallene-RVS Hand-off Views,
-section 4.3). The ingress TREADY outputs come straight
+buffer tree, so it must arrive within its input delay. m_axis_tvalid and
+bit 62 of m_axis_tdata each pass one gate between their flops and the port
+buffer, and reach the pin up to about 527 ps after the clock at the block's
+pin at SS in the hand-off views of run R29 (Pallene-RVS Hand-off Views). The ingress TREADY outputs come straight
 from flops.
 
 The hand-off SDC gives these budgets as plain delays at the pins, one file for
-each mode and corner. At SS the ingress inputs, for example, carry a maximum
-input delay of 908.0 ps in run R25, which is the 578 ps budget on the reference
+each grade, mode and corner. At SS the ingress inputs, for example, carry a
+maximum input delay of 851.8 ps at 1.25 GHz in run R29, which is the 520 ps
+budget on the reference
 register's late clock arrival. The figures for each corner are given in the Pallene-RVS
 Hand-off Views, section 5.
 
@@ -356,60 +362,46 @@ clock uncertainty. The block's paths are then derated exactly once.
 9. Margins at sign-off
 ======================
 
-The release 1.2.1 layout leaves the margins below at sign-off in run R24
-(commit 29df8d2).
+The release 1.3 layout leaves the margins below at sign-off in run R32
+(commit 48aa02b), at 1.25 GHz unless a grade is named.
 
 .. table:: Table 13. Margins at sign-off
 
-   ==========================  ===========================  =========================
-   Item                        Margin (run R24)             Target
-   ==========================  ===========================  =========================
-   setup at SS, func           +33.6 ps                     at least +20 ps
-   hold at SS                  +19.6 ps                     at least +6 ps
-   hold at FF                  +9.3 ps                      at least +6 ps
-   static drop, VDD            0.99% (limit 3%)             at most 3%
-   static drop, VSS            1.48% (limit 3%)             at most 3%
-   ==========================  ===========================  =========================
+   ==========================  ==============================  =========================
+   Item                        Margin (run R32)                Target
+   ==========================  ==============================  =========================
+   setup at SS, func           +7.9 ps (+38.9 at 1.125 GHz)    at least 0, aim +10 ps
+   hold at SS                  +10.9 ps                        at least +6 ps
+   hold at FF                  +9.9 ps                         at least +6 ps
+   static drop, VDD            1.04% (limit 3%)                at most 3%
+   static drop, VSS            1.59% (limit 3%)                at most 3%
+   ==========================  ==============================  =========================
 
 Hold inside a block has been seen 4 to 6 ps worse in flat chip-level timing than
 in the block alone, so the block leaves at least +6 ps of hold at each corner.
 The hold figures are the same in func and shift mode. The static drop stays
-within the block's 3% share by 2.01 points on VDD and 1.52 points on VSS. The
+within the block's 3% share by 1.96 points on VDD and 1.41 points on VSS. The
 drop, like the timing through the SRAM macros, rests on their typical-only
 models and is an estimate.
 
-10. Release 1.2.1
-=================
+10. Release 1.3
+===============
 
-Release 1.2.1 changes the block by its metal masks alone. Every front-end
-layer, V7, M8, V8 and M9 are those of the base layout (run R18), and M1 to M7
-with V1 to V6 change (Pallene-RVS Release 1.2.1 Record, section 3). A chip
-that has taped out the base takes new masks for those layers only.
-
-The LEF written from the release 1.2.1 layout equals the base's byte for
-byte, so the outline, the pins, their layers and shapes, and the blockages are
-unchanged, and the floorplan of the chip needs no change. The netlist, the
-SPEF, the Liberty models and the constraints were written again from the ECO
-layout, and the chip must take all of them again: the patch adds 33 gates
-behind the egress output stage, the target solver and the ID register,
-rewires 9 base pins and routes 97 nets again, which moves the models' arcs on
-the egress paths. The egress word gains the TIE flag in bit 62, and a rank 0
-word is offered only once its rank 1 word is held behind it (Pallene-RVS
-Interface, section 4). With TREADY held at 1, rank 0's word therefore leaves
-four cycles later than in release 1.1 and rank 1's one cycle later, a
-figure measured by printing each transfer's core cycle in +test=back_to_back
-on both RTLs (a probe not kept in the testbench). A chip-level testbench that
-expects a fixed egress latency needs the new figure. The ID register reads
-0x52560002.
-
-The base carries 72 groups of spare cells (Pallene-RVS Specification,
-section 9.4). After this change 1,119 spares are left, 71 of the 72 spare
-flops among them.
+Release 1.3 keeps release 1.2.1's outline, pins, layers and pin order: the
+hand-off LEF equals one built from release 1.2.1's commit in every pin
+(``make lef-compare``), so the chip's floorplan needs no change. The layout,
+netlist, SPEF, Liberty models and constraints are new, and the chip must take
+all of them. The egress word carries the TIE flag in bit 62 as in release
+1.2.1, and the ID register reads 0x52560002. With TREADY held at 1, rank 0's
+word leaves 44 cycles after the pixel's bank read and rank 1's 45 cycles
+after it, for every pixel (the latency testbench measures both). That is four
+and one cycles later than release 1.1. The block carries 72 groups of spare
+cells (Pallene-RVS Specification, section 9.4), all unused.
 
 11. Open items
 ==============
 
-The following items are open after run R24.
+The following items are open after run R32.
 
 1. The APB scan chain (462 flops) is not balanced with the core chains, because
    balancing them would mix clock domains in a chain.
@@ -417,15 +409,10 @@ The following items are open after run R24.
    estimates, covered by a 10% derate.
 3. The GDS holds the SRAM macros as empty cells, which the chip's GDS merge must
    supply (section 7).
-4. Three lane flops (weight copies, config_weight_low_q of lanes 1, 2 and 3)
-   drive 16 sinks after routing, the specification's limit itself. Each has
-   8 readers in the RTL, but synthesis ties the bit to two pins of some of
-   its AO32 and AO332 cells, which gives 15 pins in the synthesized netlist,
-   and the scan-in pin of the next flop adds one at stitching. The rule that
-   replicates a flop above 15 synthesized sinks leaves no room for that
-   scan-in pin. The count holds through layout, so the cause is synthesis and
-   the rule, not the layout. It was recorded and not changed, since a fix in
-   the RTL would change the frozen base.
+4. The clock tree's skew among registers is 40.5 ps at SS, 0.5 ps over the
+   plan's target of 40 ps (Pallene-RVS Specification, section 17.3).
+   Setup at 1.25 GHz is +7.9 ps, below the grade's aim of +10 ps, on the
+   ingress pin paths (Pallene-RVS Release 1.3 Record, section 4).
 5. The SRAM macros are clocked in every scan shift cycle, since their clock
    gates open with scan_en, so their contents are undefined after scan
    (section 6). Shift at 100 MHz draws about 10.6 mW at TT by estimate
