@@ -2,12 +2,12 @@
 Pallene-RVS Specification
 =========================
 
-Release 1.2.1. The block of this release is the base layout of run R18
-(commit 204e2c4), which carries spare cells, with the change of function of
-section 16 built from those spares by a metal-only ECO and signed off in run
-R24 (commit 29df8d2). Release 1.2 built the same change in another form (run
-R20, commit c856ef8) and was not signed off. Release 1.1 was the layout of run
-R15 (commit 04040e4) and release 1.0 the layout of run R10 (commit 04732d0).
+Release 1.3. One layout, run R32 (commit 48aa02b), is signed off at two
+speed grades, 1.125 GHz and 1.25 GHz (section 17), with release 1.2.1's
+function, outline and pins. Release 1.2.1 was the base layout of run R18 with
+the change of section 16 built by a metal-only ECO and signed off in run R24
+(commit 29df8d2). Release 1.1 was the layout of run R15 (commit 04040e4) and
+release 1.0 the layout of run R10 (commit 04732d0).
 
 1. Design
 =========
@@ -17,7 +17,8 @@ receives the FFT peaks of three chirp slopes (A, B and C), tests each pairing of
 a slope-A peak with a slope-B peak against the slope-C peaks, keeps the two best
 pairings and reports their range and velocity. It serves the 64 receive channels
 of the chip. The block is one flat ASAP7 hard macro, ``pallene_rvs``, of about
-75,000 placed cells and seven SRAM macros, closed at 1.125 GHz (889 ps) at SS.
+77,000 placed cells and seven SRAM macros, closed at 1.125 GHz (889 ps) and
+1.25 GHz (800 ps) at SS.
 
 Data flows from west to east. Each of the three ingress ports packs a pixel's
 peaks into one 256-bit word of its slope's current bank. When all three slopes

@@ -1,5 +1,7 @@
 # Pallene-RVS
 
+Release 1.3.
+
 Pallene-RVS is the three-slope range-velocity solver of a coherent lidar SoC.
 For each pixel it takes the FFT peaks of three chirp slopes on three 64-bit
 AXI4-Stream ports, tests every pairing of a slope-A peak with a slope-B peak
