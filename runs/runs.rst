@@ -42,6 +42,8 @@ FF. A dash marks a figure that the run did not produce.
    R29   46b865c  800 ps, slack (1.25)     +6.9        0       +9.9         0         0      --       --      Release 1.3
    R30   46b865c  800 ps, slack, checks    +7.9        0       +9.9         0         0      --       53.69%  Release 1.3
    R31   46b865c  ECO setup margin, slack  +5.9        0       +9.9         0         0      --       --      Release 1.3
+   R32   48aa02b  whole sign-off, clean    +7.9        0       +9.9         0         0      77,243   53.69%  Release 1.3
+   R33   48aa02b  release bars on R32      +7.9        0       +9.9         0         0      77,243   53.69%  Release 1.3
    ====  =======  ======================  ==========  ======  ===========  ========  =====  =======  ======  ===================
 
 R02's slack is the synthesis estimate and its cells exclude macros. R01 is the
@@ -73,3 +75,6 @@ margin in the ECO stage, which was not kept. R28 to R31 were built from
 working copies. R28's content was committed as 91eaec0, R29's as 46b865c
 without the ECO stage's hold buffers, and R31's is 46b865c with the setup
 margin, which was not committed. R30's layout equals R32's byte for byte.
+R32 is the whole ``make signoff`` of a clean checkout at both grades, and R33
+the sign-off command's release runs on R32's build. R32 and R33 give the
+1.25 GHz slack; at 1.125 GHz setup was +38.9 ps.

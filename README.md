@@ -28,9 +28,10 @@ every project step passed (equivalence of the final netlist, layout checks,
 latency, clock gates, scan shift, random starts, the six planted RTL faults,
 the 16 hand-off views read back with 19 bad views failing, and the pins
 against a LEF built from release 1.2.1's commit 0cbf586). make exited 0 after
-119 minutes. signoff/pending is empty. The release bars (`--release`) were
-started on R32's build and are recorded in
-[runs/release_1_3.rst](runs/release_1_3.rst) only if they finished.
+119 minutes. signoff/pending is empty. Run R33 then ran the release bars
+(`--release`) on R32's build: **SIGNOFF PASS** at 1.25 GHz (29 passed, the
+record check and mutants at 96.7% of all and 90.0% of control among them).
+The 1.125 GHz release run had not ended when this README was committed.
 
 The TIE flag is now part of the sources, so the flow builds the whole block
 from its RTL. Release 1.2.1 (commit 0cbf586) and earlier are rebuilt from
@@ -48,9 +49,9 @@ Open items and weaknesses:
   section 4).
 - The clock skew among registers is 40.5 ps at SS, 0.5 ps over the plan's
   target of 40 ps (specification, section 17.3); no limit binds it.
-- Control mutants at a release were 90.0% in release 1.2.1 (survivors caught
-  only by the clock-gate testbench, which the sign-off command's design check
-  refuses to count); the whole run R32 gave 100% and 100%.
+- Mutants at a release: 96.7% of all and 90.0% of control (R33), on target.
+  The three survivors change only clocking and are caught by the clock-gate
+  testbench, which the sign-off command's design check refuses to count.
 - Power, static drop and timing through the SRAMs rest on typical-only models
   and are estimates. The GDS holds the SRAMs as empty cells.
 - The SRAM macros are clocked and may be written in scan shift, so their
@@ -72,7 +73,7 @@ grades, beside release 1.2.1 (run R24, commit 29df8d2, at 1.125 GHz).
 
 | Target | Specification | 1.25 GHz (R32) | 1.125 GHz (R32) | Release 1.2.1 (R24) |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS, release bars | **SIGNOFF PASS** (28 passed) | **SIGNOFF PASS** (28 passed) | SIGNOFF PASS, release bars passed |
+| Sign-off command | SIGNOFF PASS, release bars | **SIGNOFF PASS** (28 passed); release bars **passed** (R33, 29 passed) | **SIGNOFF PASS** (28 passed); release run not ended at commit | SIGNOFF PASS, release bars passed |
 | Setup at SS, func | at least 0 (aim +10 at 1.25 GHz) | **+7.9 ps** | +38.9 ps | +33.6 ps |
 | Setup at SS, shift | at least 0 | +607.6 ps | +607.6 ps | +705.5 ps |
 | Hold at SS and FF, both modes | at least +6 ps | +10.9 ps (SS), +9.9 ps (FF) | same | +19.6, +9.3 ps |
@@ -88,7 +89,7 @@ grades, beside release 1.2.1 (run R24, commit 29df8d2, at 1.125 GHz).
 | Scan | 17 chains, shift through all | 17 chains, 13,793 flops shifted | same | 13,504 flops |
 | DRC, LVS, routing | clean | 0 markers, LVS pass, 0 router violations | same | same |
 | Coverage | at least 99.76% lines, 99.17% branches | 99.76%, 99.18% | same | 99.76%, 99.17% |
-| Mutants | at a release at least 96.7% and 90.0% control | whole run 100% and 100% | same | 96.7%, 90.0% at release |
+| Mutants | at a release at least 96.7% and 90.0% control | 96.7% and 90.0% at release (R33; survivors 6, 98, 101); whole run 100%, 100% | whole run 100%, 100% | 96.7%, 90.0% at release |
 | Equivalence | final netlist proved against the RTL | EQUIVALENT | same netlist | EQUIVALENT |
 | Spare cells | 1% to 2% of placed cells | 1,152 spares, 72 tie cells (1.6% of 77,243) | same | 1.6% of 74,956 |
 | Outline | 238.140 x 159.570 um | same, 53.69% starting utilization | same | same, 53.99% |
