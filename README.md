@@ -29,9 +29,9 @@ latency, clock gates, scan shift, random starts, the six planted RTL faults,
 the 16 hand-off views read back with 19 bad views failing, and the pins
 against a LEF built from release 1.2.1's commit 0cbf586). make exited 0 after
 119 minutes. signoff/pending is empty. Run R33 then ran the release bars
-(`--release`) on R32's build: **SIGNOFF PASS** at 1.25 GHz (29 passed, the
-record check and mutants at 96.7% of all and 90.0% of control among them).
-The 1.125 GHz release run had not ended when this README was committed.
+(`--release`) on R32's build: **SIGNOFF PASS** at both grades (29 passed
+each, the record check and mutants at 96.7% of all and 90.0% of control
+among them).
 
 The TIE flag is now part of the sources, so the flow builds the whole block
 from its RTL. Release 1.2.1 (commit 0cbf586) and earlier are rebuilt from
@@ -73,7 +73,7 @@ grades, beside release 1.2.1 (run R24, commit 29df8d2, at 1.125 GHz).
 
 | Target | Specification | 1.25 GHz (R32) | 1.125 GHz (R32) | Release 1.2.1 (R24) |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS, release bars | **SIGNOFF PASS** (28 passed); release bars **passed** (R33, 29 passed) | **SIGNOFF PASS** (28 passed); release run not ended at commit | SIGNOFF PASS, release bars passed |
+| Sign-off command | SIGNOFF PASS, release bars | **SIGNOFF PASS** (28 passed); release bars **passed** (R33, 29 passed) | **SIGNOFF PASS** (28 passed); release bars **passed** (R33, 29 passed) | SIGNOFF PASS, release bars passed |
 | Setup at SS, func | at least 0 (aim +10 at 1.25 GHz) | **+7.9 ps** | +38.9 ps | +33.6 ps |
 | Setup at SS, shift | at least 0 | +607.6 ps | +607.6 ps | +705.5 ps |
 | Hold at SS and FF, both modes | at least +6 ps | +10.9 ps (SS), +9.9 ps (FF) | same | +19.6, +9.3 ps |
