@@ -251,9 +251,11 @@ proc group_loads {loads limit} {
     [group_loads [lrange $sorted $split end] $limit]]
 }
 
-# Buffers and inverters that placement put on the enable are taken out
-# first, and every pin below them is joined to the port net again.
-proc enable_loads {net inverted} {
+# Buffers that placement put on the enable are taken out first, and every
+# pin below them is joined to the port net again. An inverter is a load of
+# its own: it drives the SRAM wrappers' hold terms, which need the enable
+# inverted.
+proc enable_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -261,15 +263,13 @@ proc enable_loads {net inverted} {
     }
     set inst   [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)} $master -> kind]} {
+    if {[string match BUF* $master]} {
       set below [[$inst findITerm Y] getNet]
       odb::dbInst_destroy $inst
       if {$below ne "NULL"} {
-        lappend loads {*}[enable_loads $below [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+        lappend loads {*}[enable_loads $below]
         odb::dbNet_destroy $below
       }
-    } elseif {$inverted} {
-      error "scan_stitch: [$inst getName] takes the scan enable inverted"
     } else {
       lappend loads $iterm
     }
@@ -279,7 +279,7 @@ proc enable_loads {net inverted} {
 
 set enable_net [$block findNet scan_en]
 set buffer     [$db findMaster $scan_buffer]
-set sinks      [enable_loads $enable_net 0]
+set sinks      [enable_loads $enable_net]
 foreach iterm $sinks {
   if {[$iterm getNet] ne $enable_net} {
     $iterm disconnect

@@ -20,6 +20,15 @@ module pallene_sram_bank (
 
   assign access = write_enable | read_enable;
 
+  // Scan shift loads random values into the access registers, so the macro
+  // is deselected and unwritten while scan_en is high. The gate still opens
+  // in shift and keeps the macro's clock pin timed in every mode.
+  logic select;
+  logic write;
+
+  assign select = access & ~scan_en;
+  assign write  = write_enable & ~scan_en;
+
   // The macro holds nothing that a reset must clear, so only an access
   // opens its gate. Scan shift opens it too.
   pallene_clock_gate u_gate (
@@ -33,8 +42,8 @@ module pallene_sram_bank (
   // Frame control never reads and writes one bank in the same cycle.
   fakeram7_64x256 u_macro (
     .clk     (macro_clk),
-    .ce_in   (access),
-    .we_in   (write_enable),
+    .ce_in   (select),
+    .we_in   (write),
     .addr_in (write_enable ? write_address : read_address),
     .wd_in   (write_data),
     .rd_out  (read_data)
