@@ -224,6 +224,114 @@ dict for {name entry} $hung {
 close $sram_report
 
 # ------------------------------------------------------------------
+# Ingress registers ahead of the tree
+# ------------------------------------------------------------------
+
+# The ingress budgets count from the mean arrival, and every ingress input
+# needs hold buffers at FF, which cost about 2.5 times their FF delay at SS.
+# Clocking the ingress registers ahead of the mean takes those buffers back
+# for more than the setup time that the earlier capture gives away. Each
+# slope's input gate is moved to a tap on an earlier tree net, chosen as the
+# SRAM taps are, so that its registers lead the mean by the aim.
+proc gate_sinks {gate} {
+  set sinks {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue] > 0} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [sta::db_to_sta_pin $iterm]
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[get_property $pin is_register_clock]} {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+
+set register_pins {}
+foreach pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+  if {![get_property [$pin instance] is_macro]} {
+    lappend register_pins $pin
+  }
+}
+
+set ingress_gates [lsort [lmap inst [$block getInsts] {
+  if {![regexp $ingress_gate_pattern [string map {\\ ""} [$inst getName]]]} continue
+  set inst
+}]]
+if {[llength $ingress_gates] != 3} {
+  error "cts: [llength $ingress_gates] ingress input gates match $ingress_gate_pattern, not 3"
+}
+
+set tree_nets  [ungated_clock_nets [[$block findBTerm clk_core] getNet] ss]
+set tree_mean  [channel_mean $register_pins ss]
+set ingress_moves {}
+foreach gate $ingress_gates {
+  set sinks      [gate_sinks $gate]
+  set gate_clock [$gate findITerm CLK]
+  set aim        [expr {$tree_mean - $ingress_clock_lead}]
+  set shift      [expr {[channel_mean $sinks ss] - $aim}]
+  set target     [expr {[mean_arrival [sta::db_to_sta_pin $gate_clock] ss] - $shift}]
+  set old_net    [[$gate_clock getNet] getName]
+
+  lassign [iterm_point $gate_clock] gate_x gate_y
+  set candidates {}
+  dict for {net_name entry} $tree_nets {
+    lassign $entry arrival point
+    set tap_delay [expr {$target - $arrival}]
+    if {$net_name ne $old_net && $tap_delay >= $ingress_tap_delay_min && $tap_delay <= $ingress_tap_delay_max} {
+      set distance [expr {abs([lindex $point 0] - $gate_x) + abs([lindex $point 1] - $gate_y)}]
+      lappend candidates [list $distance $net_name {*}$point]
+    }
+  }
+  if {[llength $candidates] == 0} {
+    error "cts: no tree net clocks [$gate getName] $shift ps earlier"
+  }
+  set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {$ingress_tap_tries - 1}]]
+
+  lassign [lindex $candidates 0] distance net_name tap_x tap_y
+  $gate_clock disconnect
+  $gate_clock connect [$block findNet $net_name]
+  set tap [insert_buffer -buffer_cell $ingress_tap_buffer -load_pins [list [sta::db_to_sta_pin $gate_clock]] \
+    -location [list $tap_x $tap_y] -buffer_name ingress_tap -net_name ingress_tap]
+  set tap [sta::sta_to_db_inst $tap]
+
+  set best       ""
+  set best_error ""
+  foreach candidate $candidates {
+    move_tap $tap {*}[lrange $candidate 1 3]
+    estimate_parasitics -placement
+    set error [expr {abs([channel_mean $sinks ss] - $aim)}]
+    if {$best eq "" || $error < $best_error} {
+      set best       $candidate
+      set best_error $error
+    }
+  }
+  move_tap $tap {*}[lrange $best 1 3]
+  lappend sram_clock_buffers [get_cells [$tap getName]]
+  dict set ingress_moves [$gate getName] [list $sinks $old_net [lindex $best 1]]
+}
+set_dont_touch $sram_clock_buffers
+estimate_parasitics -placement
+
+set tree_mean  [channel_mean $register_pins ss]
+set tree_mean_ff [channel_mean $register_pins ff]
+set port_report [open $reports/cts_ingress_clocks.rpt w]
+puts $port_report [format "%-36s %9s %9s %9s  %s" gate registers lead_ss_ps lead_ff_ps "net, was"]
+dict for {name entry} $ingress_moves {
+  lassign $entry sinks old_net net_name
+  puts $port_report [format "%-36s %9d %9.1f %9.1f  %s, %s" [string map {\\ ""} $name] [llength $sinks] \
+    [expr {$tree_mean - [channel_mean $sinks ss]}] [expr {$tree_mean_ff - [channel_mean $sinks ff]}] $net_name $old_net]
+}
+close $port_report
+
+# ------------------------------------------------------------------
 # Constraints behind the tree
 # ------------------------------------------------------------------
 
