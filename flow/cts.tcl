@@ -231,8 +231,10 @@ close $sram_report
 # needs hold buffers at FF, which cost about 2.5 times their FF delay at SS.
 # Clocking the ingress registers ahead of the mean takes those buffers back
 # for more than the setup time that the earlier capture gives away. Each
-# slope's input gate is moved to a tap on an earlier tree net, chosen as the
-# SRAM taps are, so that its registers lead the mean by the aim.
+# slope's input gate clock pin is moved up its own branch of the tree, to the level
+# at which its registers lead the mean nearest the aim. The branch's
+# buffers stand near the gate, so the move takes out buffer delay, which
+# scales with the corner as the hold buffers do, and adds little wire.
 proc gate_sinks {gate} {
   set sinks {}
   set queue [list [[$gate findITerm GCLK] getNet]]
@@ -269,53 +271,41 @@ if {[llength $ingress_gates] != 3} {
   error "cts: [llength $ingress_gates] ingress input gates match $ingress_gate_pattern, not 3"
 }
 
-set tree_nets  [ungated_clock_nets [[$block findBTerm clk_core] getNet] ss]
 set tree_mean  [channel_mean $register_pins ss]
 set ingress_moves {}
 foreach gate $ingress_gates {
   set sinks      [gate_sinks $gate]
   set gate_clock [$gate findITerm CLK]
   set aim        [expr {$tree_mean - $ingress_clock_lead}]
-  set shift      [expr {[channel_mean $sinks ss] - $aim}]
-  set target     [expr {[mean_arrival [sta::db_to_sta_pin $gate_clock] ss] - $shift}]
-  set old_net    [[$gate_clock getNet] getName]
+  set old_net    [$gate_clock getNet]
 
-  lassign [iterm_point $gate_clock] gate_x gate_y
-  set candidates {}
-  dict for {net_name entry} $tree_nets {
-    lassign $entry arrival point
-    set tap_delay [expr {$target - $arrival}]
-    if {$net_name ne $old_net && $tap_delay >= $ingress_tap_delay_min && $tap_delay <= $ingress_tap_delay_max} {
-      set distance [expr {abs([lindex $point 0] - $gate_x) + abs([lindex $point 1] - $gate_y)}]
-      lappend candidates [list $distance $net_name {*}$point]
+  # the tree nets above the gate's own, up to the root
+  set levels [list $old_net]
+  set net    $old_net
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
     }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend levels $net
   }
-  if {[llength $candidates] == 0} {
-    error "cts: no tree net clocks [$gate getName] $shift ps earlier"
-  }
-  set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {$ingress_tap_tries - 1}]]
-
-  lassign [lindex $candidates 0] distance net_name tap_x tap_y
-  $gate_clock disconnect
-  $gate_clock connect [$block findNet $net_name]
-  set tap [insert_buffer -buffer_cell $ingress_tap_buffer -load_pins [list [sta::db_to_sta_pin $gate_clock]] \
-    -location [list $tap_x $tap_y] -buffer_name ingress_tap -net_name ingress_tap]
-  set tap [sta::sta_to_db_inst $tap]
 
   set best       ""
   set best_error ""
-  foreach candidate $candidates {
-    move_tap $tap {*}[lrange $candidate 1 3]
+  foreach net $levels {
+    $gate_clock disconnect
+    $gate_clock connect $net
     estimate_parasitics -placement
     set error [expr {abs([channel_mean $sinks ss] - $aim)}]
     if {$best eq "" || $error < $best_error} {
-      set best       $candidate
+      set best       $net
       set best_error $error
     }
   }
-  move_tap $tap {*}[lrange $best 1 3]
-  lappend sram_clock_buffers [get_cells [$tap getName]]
-  dict set ingress_moves [$gate getName] [list $sinks $old_net [lindex $best 1]]
+  $gate_clock disconnect
+  $gate_clock connect $best
+  dict set ingress_moves [$gate getName] [list $sinks [$old_net getName] [$best getName]]
 }
 set_dont_touch $sram_clock_buffers
 estimate_parasitics -placement

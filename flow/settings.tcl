@@ -182,10 +182,6 @@ set sram_tap_delay_max 200
 set sram_tap_tries     16
 set ingress_gate_pattern {^g_slope\[[0-9]\]\.u_ingress\.u_input_gate\.u_cell$}
 set ingress_clock_lead  20       ;# ps at SS, ingress registers ahead of the tree's mean arrival
-set ingress_tap_buffer  BUFx12f_ASAP7_75t_R
-set ingress_tap_delay_min 15     ;# ps, tap to gate clock pin, range of the nets tried
-set ingress_tap_delay_max 80
-set ingress_tap_tries   12
 set cts_setup_margin   10        ;# ps kept in hand for routing
 set hold_margin        5         ;# ps, at SS and FF
 
