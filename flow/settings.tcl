@@ -180,8 +180,6 @@ set sram_gate_offset   1.5       ;# um, SRAM clock gate beyond its pin buffer
 set sram_tap_delay_min 80        ;# ps, tap to SRAM pin through its clock gate, range of the nets tried
 set sram_tap_delay_max 200
 set sram_tap_tries     16
-set ingress_gate_pattern {^g_slope\[[0-9]\]\.u_ingress\.u_input_gate\.u_cell$}
-set ingress_clock_lead  20       ;# ps at SS, ingress registers ahead of the tree's mean arrival
 set cts_setup_margin   10        ;# ps kept in hand for routing
 set hold_margin        5         ;# ps, at SS and FF
 
