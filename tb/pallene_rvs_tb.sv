@@ -576,6 +576,127 @@ module pallene_rvs_tb;
   endfunction
 
   // ================================================================
+  // Macro access counts
+  // ================================================================
+
+  localparam int BANK_WORDS  = 64;
+  localparam int QUEUE_WORDS = 128;
+
+  // counts and results at the last core cycle in reset
+  int unsigned mark_edges  [$];
+  int unsigned mark_reads  [$];
+  int unsigned mark_writes [$];
+  int          mark_frames = 0;
+  int          mark_words  = 0;
+  bit          marked      = 0;
+
+  function automatic void mark_accesses();
+    mark_edges  = fakeram7_access_pkg::edges;
+    mark_reads  = fakeram7_access_pkg::reads;
+    mark_writes = fakeram7_access_pkg::writes;
+    mark_frames = frames_checked;
+    mark_words  = words_checked;
+    marked      = 1;
+  endfunction
+
+  // Counts since the last core reset, once every beat is taken and every
+  // granted frame is out. A granted frame reads each of its three banks once
+  // per pixel, and a closed frame has written its bank 64 times, padding
+  // included. A frame still open has written one word per pixel. The queue
+  // takes and gives each result word once, and a macro's clock passes only
+  // the edges of its accesses.
+  function automatic void check_accesses();
+    int          banks;
+    int          queues;
+    int          frames;
+    int          words;
+    int          held;
+    int          open_pixels;
+    longint      bank_reads;
+    longint      bank_writes;
+    longint      expected_writes;
+    int          residues [$];
+    int          open_counts [$];
+
+    if (!marked || fakeram7_access_pkg::names.size() != mark_edges.size()) begin
+      fail("macro access counts: no core reset with every macro model counting");
+      return;
+    end
+    frames      = frames_checked - mark_frames;
+    words       = words_checked - mark_words;
+    banks       = 0;
+    queues      = 0;
+    bank_reads  = 0;
+    bank_writes = 0;
+    for (int m = 0; m < fakeram7_access_pkg::names.size(); m++) begin
+      int unsigned edges;
+      int unsigned reads;
+      int unsigned writes;
+      string       name;
+      name   = fakeram7_access_pkg::names[m];
+      edges  = fakeram7_access_pkg::edges[m] - mark_edges[m];
+      reads  = fakeram7_access_pkg::reads[m] - mark_reads[m];
+      writes = fakeram7_access_pkg::writes[m] - mark_writes[m];
+      if (edges != reads + writes) begin
+        fail($sformatf("%s: %0d clock edges for %0d reads and %0d writes", name, edges, reads, writes));
+      end
+      if (fakeram7_access_pkg::depths[m] == BANK_WORDS) begin
+        banks++;
+        bank_reads  += reads;
+        bank_writes += writes;
+        if (reads % BANK_WORDS != 0) begin
+          fail($sformatf("%s: %0d reads, not whole frames of %0d pixels", name, reads, BANK_WORDS));
+        end
+        residues.push_back(writes % BANK_WORDS);
+      end else if (fakeram7_access_pkg::depths[m] == QUEUE_WORDS) begin
+        queues++;
+        if (writes != words || reads != words) begin
+          fail($sformatf("%s: %0d writes and %0d reads for %0d result words", name, writes, reads, words));
+        end
+      end
+    end
+    if (banks != 2 * SLOPES || queues != 1) begin
+      fail($sformatf("macro access counts: %0d bank and %0d queue models, expected %0d and 1",
+                     banks, queues, 2 * SLOPES));
+      return;
+    end
+
+    // Frames held or discarded were written but never read.
+    held        = discarded_frames;
+    open_pixels = 0;
+    for (int s = 0; s < SLOPES; s++) begin
+      held += closed_count[s];
+      open_counts.push_back(slope_frame_open[s] ? slope_pixel[s] : 0);
+      open_pixels += open_counts[s];
+    end
+    expected_writes = longint'(BANK_WORDS) * (SLOPES * frames + held) + open_pixels;
+    if (bank_reads != longint'(SLOPES) * BANK_WORDS * frames) begin
+      fail($sformatf("banks: %0d reads for %0d frames solved since the core reset, expected %0d",
+                     bank_reads, frames, SLOPES * BANK_WORDS * frames));
+    end
+    if (bank_writes != expected_writes) begin
+      fail($sformatf("banks: %0d writes for %0d frames solved, %0d held or discarded and %0d open pixels, expected %0d",
+                     bank_writes, frames, held, open_pixels, expected_writes));
+    end
+
+    // each open frame's pixels lie in one bank, every other bank holds whole frames
+    for (int s = 0; s < SLOPES; s++) begin
+      open_counts.push_back(0);
+    end
+    residues.sort();
+    open_counts.sort();
+    for (int b = 0; b < 2 * SLOPES; b++) begin
+      if (residues[b] != open_counts[b]) begin
+        fail($sformatf("banks: writes past whole frames %0d %0d %0d %0d %0d %0d, expected %0d %0d %0d %0d %0d %0d",
+                       residues[0], residues[1], residues[2], residues[3], residues[4], residues[5],
+                       open_counts[0], open_counts[1], open_counts[2], open_counts[3], open_counts[4],
+                       open_counts[5]));
+        break;
+      end
+    end
+  endfunction
+
+  // ================================================================
   // Core port monitor
   // ================================================================
 
@@ -648,6 +769,7 @@ module pallene_rvs_tb;
       if (core_low_edges == 4) begin
         flush_core();
       end
+      mark_accesses();
       core_reset_seen = 1;
     end
 
@@ -1111,6 +1233,7 @@ module pallene_rvs_tb;
       end
     end
     wait_core(64);
+    check_accesses();
   endtask
 
   task automatic flags_step();
