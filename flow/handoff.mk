@@ -389,3 +389,86 @@ lef-compare-case: $(LEF_REFERENCE) scripts/lef_pins_compare.py tests/cases/hando
 	@echo "lef-compare-case: the moved pin fails as it should:"
 	@grep -v "^FAIL" $(HANDOFF_CHECKS)/lef_compare_pin_moved.log
 	@grep "^FAIL" $(HANDOFF_CHECKS)/lef_compare_pin_moved.log
+
+# ------------------------------------------------------------------
+# Tables of the documents
+# ------------------------------------------------------------------
+
+# The Hand-off Views and the Integration Notes carry tables that the
+# script writes into their generated blocks, from the views in HANDOFF_DIR
+# and the sign-off runs in SIGNOFF_DIR of the same layout. RUN_NAME names
+# the run that built them, and the documents name it.
+RUN_NAME       ?=
+SIGNOFF_DIR    ?= build/signoff
+SIGNOFF_NAMES  ?= 1250:pallene_rvs_1250 1125:pallene_rvs
+TABLES_DIR     ?= $(HANDOFF_CHECKS)/tables
+TABLES_DOCS    := doc/handoff.rst doc/integration.rst
+TABLES_SESSION := flow/handoff/tables.tcl flow/handoff/load.tcl
+TABLES_RUN      = sta -no_init -no_splash -threads 3 -exit
+TABLES_ARGS     = --views $(HANDOFF_DIR) --signoff $(SIGNOFF_DIR) $(addprefix --signoff-name ,$(SIGNOFF_NAMES)) \
+                  --layout-def $(HANDOFF_LAYOUT_DEF) --run $(RUN_NAME)
+
+# One timing session a mode and corner, one after the other, on the
+# hand-off netlist, SPEF and constraints. A session runs again when its
+# views or its script are newer than its figures. The views are no make
+# prerequisites, so that their own rules never rebuild them on the way.
+.PHONY: handoff-sessions
+handoff-sessions:
+	@mkdir -p $(TABLES_DIR)
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  figures=$(abspath $(TABLES_DIR))/$${mode}_$${corner}.txt; \
+	  for input in $(abspath $(HANDOFF_NETLIST) $(HANDOFF_SPEF)) \
+	               $(abspath $(HANDOFF_DIR))/pallene_rvs_$${mode}_$${corner}.sdc $(TABLES_SESSION); do \
+	    [ -f $$input ] || { echo "handoff-tables: missing $$input"; exit 1; }; \
+	    [ -f $$figures ] && [ ! $$input -nt $$figures ] || rm -f $$figures; \
+	  done; \
+	  [ -f $$figures ] && continue; \
+	  echo "handoff-tables: session $$mode $$corner"; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) TABLES_MODE=$$mode TABLES_CORNER=$$corner \
+	    TABLES_FIGURES=$$figures $(TABLES_RUN) flow/handoff/tables.tcl > $${figures%.txt}.log 2>&1 \
+	    || { grep -v "^Warning" $${figures%.txt}.log | tail -n 20; \
+	         echo "handoff-tables: session $$mode $$corner failed, see $${figures%.txt}.log"; exit 1; }; \
+	done; done
+
+.PHONY: handoff-tables
+handoff-tables:
+	@[ -n "$(RUN_NAME)" ] || { echo "handoff-tables: give RUN_NAME, the run that built the views"; exit 1; }
+	@$(MAKE) --no-print-directory handoff-sessions
+	python3 scripts/handoff_tables.py $(TABLES_ARGS) --sessions $(TABLES_DIR) $(addprefix --doc ,$(TABLES_DOCS))
+
+# The script must pass on a copy of the sessions, and then fail on a copy
+# without clk_apb's registers, on one with a register left without a clock
+# (as shift mode left the gated registers before the ICG condition was
+# dropped) and on a sign-off folder without reports. No run writes the
+# documents.
+TABLES_BAD := $(TABLES_DIR)/bad
+
+# $(call tables_must_fail,log,arguments,message,fault)
+define tables_must_fail
+	@python3 scripts/handoff_tables.py $(2) > $(TABLES_BAD)/$(1).log 2>&1 \
+	  && { echo "test-handoff-tables: $(4) passed"; exit 1; } || true
+	@grep -q "$(3)" $(TABLES_BAD)/$(1).log \
+	  || { cat $(TABLES_BAD)/$(1).log; echo "test-handoff-tables: $(4) failed without '$(3)'"; exit 1; }
+	@echo "test-handoff-tables: $(4) fails with '$$(grep -o "FAIL.*" $(TABLES_BAD)/$(1).log)'"
+endef
+
+.PHONY: test-handoff-tables
+test-handoff-tables: tests/cases/handoff_tables_no_apb.sed tests/cases/handoff_tables_unclocked.sed
+	@[ -n "$(RUN_NAME)" ] || { echo "test-handoff-tables: give RUN_NAME, the run that built the views"; exit 1; }
+	@$(MAKE) --no-print-directory handoff-sessions
+	@rm -rf $(TABLES_BAD)
+	@mkdir -p $(TABLES_BAD)/sessions $(TABLES_BAD)/no_apb $(TABLES_BAD)/unclocked $(TABLES_BAD)/signoff
+	cp $(TABLES_DIR)/*.txt $(TABLES_BAD)/sessions/
+	cp $(TABLES_DIR)/*.txt $(TABLES_BAD)/no_apb/
+	cp $(TABLES_DIR)/*.txt $(TABLES_BAD)/unclocked/
+	sed -f tests/cases/handoff_tables_no_apb.sed $(TABLES_DIR)/func_1125_ff.txt > $(TABLES_BAD)/no_apb/func_1125_ff.txt
+	sed -f tests/cases/handoff_tables_unclocked.sed $(TABLES_DIR)/shift_ss.txt > $(TABLES_BAD)/unclocked/shift_ss.txt
+	@python3 scripts/handoff_tables.py $(TABLES_ARGS) --sessions $(TABLES_BAD)/sessions > $(TABLES_BAD)/good.log 2>&1 \
+	  || { tail -n 5 $(TABLES_BAD)/good.log; echo "test-handoff-tables: the copied sessions failed"; exit 1; }
+	@echo "test-handoff-tables: the copied sessions pass"
+	$(call tables_must_fail,no_apb,$(TABLES_ARGS) --sessions $(TABLES_BAD)/no_apb,$\
+	  no register sink of clk_apb,the session without clk_apb's registers)
+	$(call tables_must_fail,unclocked,$(TABLES_ARGS) --sessions $(TABLES_BAD)/unclocked,$\
+	  registers of clk_core get no clock,the session with a register without a clock)
+	$(call tables_must_fail,no_signoff,$(TABLES_ARGS) --sessions $(TABLES_BAD)/sessions --signoff $(TABLES_BAD)/signoff,$\
+	  missing .*report.json,the sign-off folder without reports)
