@@ -125,7 +125,7 @@ LATENCY_SOURCES := rtl/pallene_pkg.sv $(filter-out rtl/pallene_pkg.sv,$(sort $(w
                    tests/latency/latency_events_pkg.sv tests/latency/latency_bank_probe.sv \
                    tests/latency/latency_lane_probe.sv tests/latency/tb_latency.sv
 
-.PHONY: check-latency check-scan check-scan-case
+.PHONY: check-latency check-scan check-scan-case check-scan-macro-case
 
 check-latency:
 	@mkdir -p $(LATENCY_DIR)
@@ -137,18 +137,25 @@ check-latency:
 	  || { tail -n 5 $(LATENCY_DIR)/run.log; echo "FAIL latency: the testbench stopped"; exit 1; }
 	@python3 scripts/check_latency.py --table $(LATENCY_DIR)/latency.txt --lanes $(CHECK_LANES)
 
-# $(call scan_shift,folder,netlist,setup options): chain table and cell
-# views from the netlist, then the shift testbench on it
-define scan_shift
+# $(call scan_build,folder,netlist,setup options,simulator options): chain
+# table, SRAM instances and cell views from the netlist, then the shift
+# testbench built on it
+define scan_build
 	@mkdir -p $(1)
 	@rm -f $(1)/run.log
 	@python3 scripts/scan_setup.py --netlist $(2) $(CHECK_LEF_ARGS) --models $(CHECK_PLATFORM)/verilog/stdcell \
 	  --macro-model tb/models/fakeram7_64x256.sv --macro-model tb/models/fakeram7_128x64.sv $(3) --out $(1)
-	@cd $(1) && $(CHECK_VERILATOR) --top-module tb_scan --timescale 1ns/1ps --x-assign unique --x-initial unique \
+	@cd $(1) && $(CHECK_VERILATOR) $(4) --top-module tb_scan --timescale 1ns/1ps --x-assign unique --x-initial unique \
 	  -I. -f models.f netlist.v $(CURDIR)/tests/scan/tb_scan.sv --Mdir obj > build.log 2>&1 \
 	  || { tail -n 20 build.log; echo "FAIL scan shift: the testbench does not build"; exit 1; }
+endef
+
+# $(call scan_shift,folder,netlist,setup options): the shift testbench built
+# and run; every chain must shift its length and every SRAM word must hold
+define scan_shift
+	$(call scan_build,$(1),$(2),$(3),)
 	@cd $(1) && ./obj/Vtb_scan +verilator+rand+reset+2 > run.log 2>&1; status=$$?; \
-	  grep -E '^(chain|PASS|FAIL)' run.log; \
+	  grep -E '^(chain|macro|PASS|FAIL)' run.log; \
 	  [ $$status -eq 0 ] && grep -q '^PASS scan shift' run.log
 endef
 
@@ -157,6 +164,68 @@ check-scan:
 
 check-scan-case:
 	$(call scan_shift,$(CHECK_DIR)/scan_case,$(CURDIR)/tests/cases/checks/scan_stuck_enable.v,)
+
+# The planted fault ties one bank's chip and write enables high in a copy
+# of the final netlist, so that the shift writes that macro.
+SCAN_MACRO_CASE     := scan_macro_unheld
+SCAN_MACRO_CASE_DIR := $(CHECK_DIR)/scan_macro_case
+SCAN_MACRO_NETLIST  ?= $(CHECK_NETLIST)
+
+check-scan-macro-case:
+	@mkdir -p $(SCAN_MACRO_CASE_DIR)
+	@sed -f tests/cases/$(SCAN_MACRO_CASE).sed $(SCAN_MACRO_NETLIST) > $(SCAN_MACRO_CASE_DIR)/$(SCAN_MACRO_CASE).v
+	@if cmp -s $(SCAN_MACRO_NETLIST) $(SCAN_MACRO_CASE_DIR)/$(SCAN_MACRO_CASE).v; then \
+	  echo "check-scan-macro-case: $(SCAN_MACRO_CASE) changed nothing in $(SCAN_MACRO_NETLIST)"; exit 1; \
+	fi
+	$(call scan_shift,$(SCAN_MACRO_CASE_DIR),$(SCAN_MACRO_CASE_DIR)/$(SCAN_MACRO_CASE).v,--chain-report $(CHECK_CHAIN_REPORT))
+
+# ------------------------------------------------------------------
+# Shift power
+# ------------------------------------------------------------------
+
+# An estimate: the activity of the shift testbench's whole run, every
+# cycle of it in shift, is read into the timing tool with the TT views,
+# both clocks at 10 ns and the layout's parasitics. An empty
+# SHIFT_POWER_SPEF estimates the wires from placement. The figures are
+# reported whether or not the shift leaves the SRAM contents unchanged.
+# The simulator leaves out of its trace every name that begins with an
+# underscore, most cells of the netlist among them, unless told otherwise.
+SHIFT_POWER_NAME    ?= current
+SHIFT_POWER_DIR      = $(CHECK_DIR)/shift_power/$(SHIFT_POWER_NAME)
+SHIFT_POWER_NETLIST ?= $(CHECK_NETLIST)
+SHIFT_POWER_DEF     ?= $(CHECK_ROUTED_DEF)
+SHIFT_POWER_SPEF    ?= $(CHECK_ROUTED_SPEF)
+SHIFT_POWER_CHAINS  ?= $(CHECK_CHAIN_REPORT)
+
+SHIFT_POWER_LIBS := $(foreach flavour,LVT RVT SLVT, \
+                      $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_TT_nldm_220123.lib \
+                      $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(flavour)_TT_nldm_220122.lib.gz \
+                      $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(flavour)_TT_nldm_211120.lib.gz \
+                      $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(flavour)_TT_nldm_211120.lib.gz \
+                      $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(flavour)_TT_nldm_211120.lib.gz) \
+                    $(CHECK_PLATFORM)/lib/NLDM/fakeram7_64x256.lib \
+                    $(CHECK_PLATFORM)/lib/NLDM/fakeram7_128x64.lib
+
+.PHONY: shift-power
+
+# The activity is kept until the netlist or the testbench changes, and is
+# renamed into place only once the run has ended.
+$(SHIFT_POWER_DIR)/activity.saif: $(SHIFT_POWER_NETLIST) tests/scan/tb_scan.sv scripts/scan_setup.py
+	$(call scan_build,$(SHIFT_POWER_DIR),$(SHIFT_POWER_NETLIST),--chain-report $(SHIFT_POWER_CHAINS),--trace-saif --trace-underscore)
+	@cd $(SHIFT_POWER_DIR) && rm -f shift.saif $(@F) \
+	  && ./obj/Vtb_scan +verilator+rand+reset+2 +activity=shift.saif > run.log 2>&1; \
+	  grep -Eq '^(PASS|FAIL) scan shift' run.log && [ -s shift.saif ] && mv shift.saif $(@F) \
+	  || { tail -n 5 run.log; echo "FAIL shift power: the shift left no activity in $(SHIFT_POWER_DIR)"; exit 1; }
+
+shift-power: $(SHIFT_POWER_DIR)/activity.saif
+	@grep -E '^(macro|PASS|FAIL)' $(SHIFT_POWER_DIR)/run.log
+	@POWER_LIBS="$(SHIFT_POWER_LIBS)" POWER_LEFS="$(CHECK_LEFS)" POWER_DEF=$(SHIFT_POWER_DEF) \
+	  POWER_SPEF="$(SHIFT_POWER_SPEF)" POWER_RC=$(CHECK_PLATFORM)/setRC.tcl \
+	  POWER_ACTIVITY=$< POWER_SCOPE=tb_scan/dut POWER_TABLE=$(SHIFT_POWER_DIR)/power.txt \
+	  openroad -exit -no_init -threads $(CHECK_THREADS) scripts/shift_power.tcl > $(SHIFT_POWER_DIR)/power.log 2>&1 \
+	  || { tail -n 20 $(SHIFT_POWER_DIR)/power.log; rm -f $(SHIFT_POWER_DIR)/power.txt; \
+	       echo "FAIL shift power: the power run failed, see $(SHIFT_POWER_DIR)/power.log"; exit 1; }
+	@cat $(SHIFT_POWER_DIR)/power.txt
 
 # ------------------------------------------------------------------
 # Clock gates
@@ -269,7 +338,7 @@ check-bench-bad:
 	@echo "check-bench-bad: the testbench fails as it should: $$(grep -m 1 'directed case tag 3 pixel 0 rank 0' $(BENCH_BAD_DIR)/run.log)"
 
 checks: check-utilization check-floorplan check-floorplan-routed check-slvt check-fanout \
-        check-stage-balance check-latency check-clock-gates check-scan
+        check-stage-balance check-latency check-clock-gates check-scan selftest-scan_macro_unheld
 
 # ------------------------------------------------------------------
 # Seen to fail
@@ -340,7 +409,7 @@ SELFTEST_CASES   := bench_bad clock_gate_bank_stuck clock_gate_queue_stuck clock
                     stage_balance latency missing_input
 SELFTEST_TARGETS := $(addprefix selftest-,$(SELFTEST_CASES))
 
-.PHONY: check-selftest $(SELFTEST_TARGETS)
+.PHONY: check-selftest $(SELFTEST_TARGETS) selftest-scan_macro_unheld
 check-selftest:
 	@mkdir -p $(CHECK_DIR)/selftest
 	@rm -f $(CHECK_DIR)/selftest/*.log
@@ -386,6 +455,13 @@ selftest-scan:
 	$(call expect_fail,scan,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-case,\
 	  '^chain  5 .* [1-9][0-9]* wrong' '^FAIL scan shift: 1 of 17 chains')
 
+# It needs the final netlist, so it runs with the checks after a layout
+# rather than in check-selftest.
+selftest-scan_macro_unheld:
+	$(call expect_fail,scan_macro_unheld,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  check-scan-macro-case,'^macro [0-9]+ +g_slope\[1\]\.g_bank\[0\]\.u_bank\.u_macro +fakeram7_64x256 +64 words. [1-9][0-9]* changed' \
+	  '^FAIL scan shift: 1 of 7 SRAM macros changed in shift: g_slope\[1\]\.g_bank\[0\]\.u_bank\.u_macro \([0-9]+ words\)$$')
+
 selftest-missing_input:
 	$(call expect_fail,missing_input,python3 scripts/check_slvt.py --def $(CASES)/no_such.def \
 	  $(CHECK_LEF_ARGS),'^FAIL SLVT share cannot be measured: missing file')
@@ -427,16 +503,17 @@ selftest-bench_bad:
 CI_TARGETS += check-utilization check-floorplan check-clock-gates check-selftest
 
 # ------------------------------------------------------------------
-# Planted faults of the tie flag and egress stage
+# Planted faults of the tie flag, egress stage and bank reads
 # ------------------------------------------------------------------
 
 # Each fault of the tie compare must make the testbench's directed run fail
-# on a tie bit, and each fault of the egress output stage with the error
-# that its check prints.
+# on a tie bit, each fault of the egress output stage with the error that
+# its check prints, and a bank read outside its pixels on the access count
+# that the SRAM models keep.
 RTL_FAULT_DIR   := $(CHECK_DIR)/faults
 FAULT_TIE_ERROR := tie 0\), expected .* tie 1\)|tie 1\), expected .* tie 0\)
 RTL_FAULTS      := tie_compare_bit_dropped tie_compare_bit_inverted egress_flag_from_output \
-                   egress_offered_early egress_offered_alone egress_load_without_offer
+                   egress_offered_early egress_offered_alone egress_load_without_offer bank_read_every_cycle
 FAULT_BENCH     := $(sort $(wildcard tb/models/*.sv)) model/pallene_model_pkg.sv tb/pallene_tb_pkg.sv \
                    tb/pallene_rvs_tb.sv
 
@@ -446,6 +523,7 @@ fault_file_egress_flag_from_output    := pallene_egress.sv
 fault_file_egress_offered_early       := pallene_egress.sv
 fault_file_egress_offered_alone       := pallene_egress.sv
 fault_file_egress_load_without_offer  := pallene_egress.sv
+fault_file_bank_read_every_cycle      := pallene_rvs.sv
 
 fault_error_tie_compare_bit_dropped   := $(FAULT_TIE_ERROR)
 fault_error_tie_compare_bit_inverted  := $(FAULT_TIE_ERROR)
@@ -453,6 +531,7 @@ fault_error_egress_flag_from_output   := $(FAULT_TIE_ERROR)
 fault_error_egress_offered_early      := egress word transferred twice
 fault_error_egress_offered_alone      := no rank 1 word offered in the cycle after a rank 0 transfer
 fault_error_egress_load_without_offer := rank 0: got .* rank 1 valid
+fault_error_bank_read_every_cycle     := reads, not whole frames of 64 pixels
 
 # $(call fault_directed,folder,design files,first error): the testbench's
 # directed run on the files, which must print BENCH FAIL with a first error

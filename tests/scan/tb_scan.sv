@@ -8,6 +8,7 @@
 module tb_scan;
 
   `include "chains.svh"
+  `include "macros.svh"
 
   localparam real PERIOD_NS  = 10.0;
   localparam real APB_PHASE  = 3.0;
@@ -88,9 +89,10 @@ module tb_scan;
 
   // Bit j is on scan_in at rising edge j, and scan_out shows bit j - length + 1
   // after rising edge j, so each falling edge first samples, then drives.
-  task automatic shift_chain(input int chain);
+  // Every chain shifts for as long as the longest, so that the whole shift
+  // carries fresh data into every chain.
+  task automatic shift_chain(input int chain, input int total);
     int          length = CHAIN_LENGTH[chain];
-    int          total  = length + EXTRA_BITS;
     bit          sent [];
     bit          seen [];
     logic [31:0] state  = 32'h1234_5678 ^ (32'(chain) * 32'h9E37_79B9);
@@ -144,21 +146,73 @@ module tb_scan;
   endtask
 
   // ------------------------------------------------------------------
+  // SRAM contents
+  // ------------------------------------------------------------------
+
+  int changed [MACRO_SLOTS];
+
+  function automatic logic [MACRO_BITS-1:0] word_pattern(input int macro, input int word);
+    logic [MACRO_BITS-1:0] value;
+    logic [31:0]           mixed;
+    for (int slice = 0; slice < MACRO_BITS / 32; slice++) begin
+      mixed = (32'(macro + 1) * 32'h9E37_79B9) ^ (32'(word) * 32'h85EB_CA6B) ^ (32'(slice) * 32'hC2B2_AE35);
+      value[slice * 32 +: 32] = mixed ^ (mixed >> 15);
+    end
+    return value & ((MACRO_BITS'(1) << MACRO_WIDTH[macro]) - 1);
+  endfunction
+
+  task automatic preload_macros();
+    for (int macro = 0; macro < MACRO_COUNT; macro++) begin
+      for (int word = 0; word < MACRO_DEPTH[macro]; word++) begin
+        macro_write(macro, word, word_pattern(macro, word));
+      end
+    end
+  endtask
+
+  task automatic compare_macros();
+    for (int macro = 0; macro < MACRO_COUNT; macro++) begin
+      for (int word = 0; word < MACRO_DEPTH[macro]; word++) begin
+        if (macro_read(macro, word) !== word_pattern(macro, word)) begin
+          changed[macro]++;
+        end
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Run
   // ------------------------------------------------------------------
 
   initial begin
-    int flops  = 0;
-    int failed = 0;
+    int    flops   = 0;
+    int    failed  = 0;
+    int    longest = 0;
+    int    words   = 0;
+    int    altered = 0;
+    string list    = "";
+    string activity;
 
+    // activity for the shift power estimate, from time 0, since the
+    // simulator counts a trace's time from 0 whenever it starts
+    if ($value$plusargs("activity=%s", activity)) begin
+      $dumpfile(activity);
+      $dumpvars(0, dut);
+    end
+
+    preload_macros();
     repeat (4) @(negedge clk_core);
+
+    for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+      longest = CHAIN_LENGTH[chain] > longest ? CHAIN_LENGTH[chain] : longest;
+    end
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
       fork
         automatic int index = chain;
-        shift_chain(index);
+        shift_chain(index, longest + EXTRA_BITS);
       join_none
     end
     wait fork;
+    compare_macros();
 
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
       $display("chain %2d  length %4d  %s  %0d bits compared, %0d wrong", chain, CHAIN_LENGTH[chain],
@@ -168,12 +222,30 @@ module tb_scan;
         failed++;
       end
     end
+
+    for (int macro = 0; macro < MACRO_COUNT; macro++) begin
+      $display("macro %0d  %-36s  %-16s  %4d words, %0d changed", macro, MACRO_NAME[macro], MACRO_MASTER[macro],
+               MACRO_DEPTH[macro], changed[macro]);
+      words += MACRO_DEPTH[macro];
+      if (changed[macro] != 0) begin
+        list = {list, altered == 0 ? "" : ", ", $sformatf("%s (%0d words)", MACRO_NAME[macro], changed[macro])};
+        altered++;
+      end
+    end
+
     if (failed != 0) begin
       $display("FAIL scan shift: %0d of %0d chains do not shift their length", failed, CHAIN_COUNT);
+    end
+    if (MACRO_COUNT == 0) begin
+      $display("FAIL scan shift: no SRAM macro in the netlist");
+    end else if (altered != 0) begin
+      $display("FAIL scan shift: %0d of %0d SRAM macros changed in shift: %s", altered, MACRO_COUNT, list);
+    end
+    if (failed != 0 || MACRO_COUNT == 0 || altered != 0) begin
       $fatal(1);
     end
-    $display("PASS scan shift: %0d chains, %0d flops, each pattern out after exactly its chain's length",
-             CHAIN_COUNT, flops);
+    $display("PASS scan shift: %0d chains, %0d flops, each pattern out after exactly its chain's length, %0d %s",
+             CHAIN_COUNT, flops, MACRO_COUNT, $sformatf("SRAM macros with all %0d words unchanged", words));
     $finish;
   end
 
