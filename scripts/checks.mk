@@ -508,12 +508,14 @@ CI_TARGETS += check-utilization check-floorplan check-clock-gates check-selftest
 
 # Each fault of the tie compare must make the testbench's directed run fail
 # on a tie bit, each fault of the egress output stage with the error that
-# its check prints, and a bank read outside its pixels on the access count
-# that the SRAM models keep.
+# its check prints, a bank read outside its pixels on the access count that
+# the SRAM models keep, and a lane gate opened without a pairing on the edge
+# counts that the clock-gate model keeps.
 RTL_FAULT_DIR   := $(CHECK_DIR)/faults
 FAULT_TIE_ERROR := tie 0\), expected .* tie 1\)|tie 1\), expected .* tie 0\)
 RTL_FAULTS      := tie_compare_bit_dropped tie_compare_bit_inverted egress_flag_from_output \
-                   egress_offered_early egress_offered_alone egress_load_without_offer bank_read_every_cycle
+                   egress_offered_early egress_offered_alone egress_load_without_offer bank_read_every_cycle \
+                   lane_multiply_gate_open
 FAULT_BENCH     := $(sort $(wildcard tb/models/*.sv)) model/pallene_model_pkg.sv tb/pallene_tb_pkg.sv \
                    tb/pallene_rvs_tb.sv
 
@@ -524,6 +526,7 @@ fault_file_egress_offered_early       := pallene_egress.sv
 fault_file_egress_offered_alone       := pallene_egress.sv
 fault_file_egress_load_without_offer  := pallene_egress.sv
 fault_file_bank_read_every_cycle      := pallene_rvs.sv
+fault_file_lane_multiply_gate_open    := pallene_lane.sv
 
 fault_error_tie_compare_bit_dropped   := $(FAULT_TIE_ERROR)
 fault_error_tie_compare_bit_inverted  := $(FAULT_TIE_ERROR)
@@ -532,6 +535,7 @@ fault_error_egress_offered_early      := egress word transferred twice
 fault_error_egress_offered_alone      := no rank 1 word offered in the cycle after a rank 0 transfer
 fault_error_egress_load_without_offer := rank 0: got .* rank 1 valid
 fault_error_bank_read_every_cycle     := reads, not whole frames of 64 pixels
+fault_error_lane_multiply_gate_open   := the predict gate passed [0-9]+ edges since the core reset, the multiply gate
 
 # $(call fault_directed,folder,design files,first error): the testbench's
 # directed run on the files, which must print BENCH FAIL with a first error

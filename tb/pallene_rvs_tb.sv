@@ -590,7 +590,12 @@ module pallene_rvs_tb;
   int          mark_words  = 0;
   bit          marked      = 0;
 
+  int unsigned mark_gate_edges [$];
+
   function automatic void mark_accesses();
+`ifdef ICG_EDGE_COUNT
+    mark_gate_edges = icg_edge_pkg::edges;
+`endif
     mark_edges  = fakeram7_access_pkg::edges;
     mark_reads  = fakeram7_access_pkg::reads;
     mark_writes = fakeram7_access_pkg::writes;
@@ -694,6 +699,108 @@ module pallene_rvs_tb;
         break;
       end
     end
+  endfunction
+
+  // ================================================================
+  // Lane gate edge counts
+  // ================================================================
+
+  // A lane's five operand stages load once for each existing pairing that
+  // passes through the lane (specification, section 8), and their gates
+  // share one reset term, so once the pipeline is empty every one of them
+  // has passed the same number of edges since the last core reset. The gate
+  // models count them. The check runs only where the project's clock-gate
+  // model is compiled ahead of the testbench, which defines ICG_EDGE_COUNT,
+  // and where every gate of a lane is that model. The sign-off command models
+  // the kit's cells from their Liberty views, and the layout swaps the gates
+  // for other clock-gate cells, so there the log says once that the check
+  // did not run.
+  localparam int    GATE_LANES  = 16;
+  localparam int    GATE_STAGES = 5;
+  localparam string GATE_STAGE_NAMES [GATE_STAGES] = '{"multiply", "predict", "reduce", "select", "score"};
+
+  int gate_index [GATE_LANES][GATE_STAGES];
+  bit gates_found     = 0;
+  int gate_lanes      = 0;
+  bit gates_unchecked = 0;
+
+  function automatic bit name_has(input string name, input string part);
+    for (int at = 0; at + part.len() <= name.len(); at++) begin
+      if (name.substr(at, at + part.len() - 1) == part) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+`ifdef ICG_EDGE_COUNT
+  function automatic void find_gates();
+    for (int l = 0; l < GATE_LANES; l++) begin
+      for (int g = 0; g < GATE_STAGES; g++) begin
+        gate_index[l][g] = -1;
+        for (int i = 0; i < icg_edge_pkg::names.size(); i++) begin
+          if (name_has(icg_edge_pkg::names[i], $sformatf("g_lane[%0d].u_lane.u_%s_gate.", l, GATE_STAGE_NAMES[g]))) begin
+            gate_index[l][g] = i;
+          end
+        end
+      end
+    end
+    gates_found = 1;
+  endfunction
+
+`endif
+
+  function automatic void check_gate_edges();
+`ifdef ICG_EDGE_COUNT
+    int checked;
+    int partial;
+    if (!gates_found) begin
+      find_gates();
+    end
+    if (!marked || icg_edge_pkg::names.size() != mark_gate_edges.size()) begin
+      fail("lane gate edges: no core reset with every gate model counting");
+      return;
+    end
+    checked = 0;
+    partial = 0;
+    for (int l = 0; l < GATE_LANES; l++) begin
+      int found;
+      found = 0;
+      for (int g = 0; g < GATE_STAGES; g++) begin
+        found += (gate_index[l][g] >= 0);
+      end
+      if (found == GATE_STAGES) begin
+        int unsigned first;
+        checked++;
+        first = icg_edge_pkg::edges[gate_index[l][0]] - mark_gate_edges[gate_index[l][0]];
+        for (int g = 1; g < GATE_STAGES; g++) begin
+          int unsigned count;
+          count = icg_edge_pkg::edges[gate_index[l][g]] - mark_gate_edges[gate_index[l][g]];
+          if (count != first) begin
+            fail($sformatf("lane %0d: the %s gate passed %0d edges since the core reset, the %s gate %0d",
+                           l, GATE_STAGE_NAMES[g], count, GATE_STAGE_NAMES[0], first));
+          end
+        end
+      end else if (found != 0) begin
+        partial++;
+      end
+    end
+    if ((checked == 0 || partial != 0) && !gates_unchecked) begin
+      if (checked == 0 && partial == 0) begin
+        $display("NOTE lane gate edges not checked: no lane gate is the counting model");
+      end else begin
+        $display("NOTE lane gate edges not checked in %0d lanes: their gates are not all the counting model",
+                 partial);
+      end
+      gates_unchecked = 1;
+    end
+    gate_lanes = checked;
+`else
+    if (!gates_unchecked) begin
+      $display("NOTE lane gate edges not checked: the clock-gate cells are not the counting model");
+      gates_unchecked = 1;
+    end
+`endif
   endfunction
 
   // ================================================================
@@ -1234,6 +1341,7 @@ module pallene_rvs_tb;
     end
     wait_core(64);
     check_accesses();
+    check_gate_edges();
   endtask
 
   task automatic flags_step();
