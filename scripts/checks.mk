@@ -209,9 +209,11 @@ SHIFT_POWER_LIBS := $(foreach flavour,LVT RVT SLVT, \
 .PHONY: shift-power
 
 # The activity is kept until the netlist or the testbench changes, and is
-# renamed into place only once the run has ended.
+# renamed into place only once the run has ended. The traced build is
+# compiled without optimization: optimized, one of its files took over an
+# hour to compile, and the shift is short.
 $(SHIFT_POWER_DIR)/activity.saif: $(SHIFT_POWER_NETLIST) tests/scan/tb_scan.sv scripts/scan_setup.py
-	$(call scan_build,$(SHIFT_POWER_DIR),$(SHIFT_POWER_NETLIST),--chain-report $(SHIFT_POWER_CHAINS),--trace-saif --trace-underscore)
+	$(call scan_build,$(SHIFT_POWER_DIR),$(SHIFT_POWER_NETLIST),--chain-report $(SHIFT_POWER_CHAINS),--trace-saif --trace-underscore -MAKEFLAGS OPT_FAST=-O0)
 	@cd $(SHIFT_POWER_DIR) && rm -f shift.saif $(@F) \
 	  && ./obj/Vtb_scan +verilator+rand+reset+2 +activity=shift.saif > run.log 2>&1; \
 	  grep -Eq '^(PASS|FAIL) scan shift' run.log && [ -s shift.saif ] && mv shift.saif $(@F) \

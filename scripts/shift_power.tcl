@@ -94,17 +94,32 @@ proc bus_energies {path} {
   if {![regexp {capacitive_load_unit\s*\(\s*1\s*,\s*pf\s*\)} $text] || ![regexp {voltage_unit\s*:\s*"1V"} $text]} {
     error "shift_power: $path does not give energy in pJ"
   }
+  # Each group runs from its bus( or pin( header to the next one; Tcl's
+  # regular expressions take one greediness for a whole expression, so the
+  # groups are cut by index rather than by a lazy match.
+  set starts [regexp -all -inline -indices {(?:bus|pin)\(\w+\)} $text]
+  lappend starts [list [string length $text] [string length $text]]
   set energies {}
-  foreach {match bus body} [regexp -all -inline {bus\((\w+)\)(.*?)(?=\m(?:bus|pin)\(|$)} $text] {
-    if {![regexp {internal_power} $body]} {
+  for {set i 0} {$i < [llength $starts] - 1} {incr i} {
+    set from   [lindex $starts $i 0]
+    set header [string range $text $from [lindex $starts $i 1]]
+    set body   [string range $text $from [expr {[lindex $starts [expr {$i + 1}] 0] - 1}]]
+    if {![regexp {^bus\((\w+)\)} $header -> bus]} {
+      continue
+    }
+    set at [string first internal_power $body]
+    if {$at < 0} {
       continue
     }
     set values [lsort -unique -real [regexp -all -inline {\d+\.\d+} \
-      [join [regexp -all -inline {values\s*\([^)]*\)} $body]]]]
+      [join [regexp -all -inline {values\s*\([^)]*\)} [string range $body $at end]]]]]
     if {[llength $values] != 1} {
       error "shift_power: bus $bus of $path has energies $values"
     }
     dict set energies $bus [expr {[lindex $values 0] * 1e-12}]
+  }
+  if {[dict size $energies] == 0} {
+    error "shift_power: $path gives no bus an internal energy"
   }
   return $energies
 }
