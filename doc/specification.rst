@@ -2,12 +2,14 @@
 Pallene-RVS Specification
 =========================
 
-Release 1.3. One layout, run R32 (commit 48aa02b), is signed off at two
-speed grades, 1.125 GHz and 1.25 GHz (section 17), with release 1.2.1's
-function, outline and pins. Release 1.2.1 was the base layout of run R18 with
-the change of section 16 built by a metal-only ECO and signed off in run R24
-(commit 29df8d2). Release 1.1 was the layout of run R15 (commit 04040e4) and
-release 1.0 the layout of run R10 (commit 04732d0).
+Release 1.3.1. One layout, run R37 (commit 3776180), is signed off at two
+speed grades, 1.125 GHz and 1.25 GHz (section 17), with release 1.3's
+function, outline and pins; its SRAM wrappers hold the macros in scan shift
+(section 4.1). Release 1.3 was the layout of run R32 (commit 48aa02b).
+Release 1.2.1 was the base layout of run R18 with the change of section 16
+built by a metal-only ECO and signed off in run R24 (commit 29df8d2). Release
+1.1 was the layout of run R15 (commit 04040e4) and release 1.0 the layout of
+run R10 (commit 04732d0).
 
 1. Design
 =========
@@ -17,7 +19,7 @@ receives the FFT peaks of three chirp slopes (A, B and C), tests each pairing of
 a slope-A peak with a slope-B peak against the slope-C peaks, keeps the two best
 pairings and reports their range and velocity. It serves the 64 receive channels
 of the chip. The block is one flat ASAP7 hard macro, ``pallene_rvs``, of about
-77,000 placed cells and seven SRAM macros, closed at 1.125 GHz (889 ps) and
+79,000 placed cells and seven SRAM macros, closed at 1.125 GHz (889 ps) and
 1.25 GHz (800 ps) at SS.
 
 Data flows from west to east. Each of the three ingress ports packs a pixel's
@@ -298,38 +300,64 @@ macro's access enable (a read or a write). Its reset term is tied low, because
 a macro holds nothing that a reset must clear. The configuration copies in the
 broadcast and the lanes are clocked in the three cycles after a commit load
 and during a core reset, and hold otherwise. The operand registers of the
-broadcast and the lane stages load only for a pairing that exists (section 8). In shift mode every gate is
-open, the macro gates included, so the macros are clocked in every shift
-cycle and may be written with the values that the chains shift past their
-inputs. With test_mode = 1 and scan_en = 0 (capture) the gates follow their
-functional enables, so a capture cycle is a real access of any macro whose
-enable the shifted state decodes as set: a write of shifted data, or a read of
-undefined contents into the loader or egress registers, which the pattern
-generator must take as unknown.
+broadcast and the lane stages load only for a pairing that exists (section 8).
 
-The shift power was estimated with the layout tool's power report on the
-release 1.1 layout (run R15), TT libraries, both clocks at 100 MHz, scan_en and
-test_mode at 1 and a toggle rate of 0.5 per cycle on every net. The estimate
-rests on the macros' typical-only views.
+In shift mode every gate is open, the macro gates included, so every macro's
+clock pin sees every shift edge and stays timed in every mode. The wrapper
+holds the macro deselected and unwritten while scan_en is 1: the macro's chip
+enable is the access enable and the write enable is the wrapper's write
+enable, each ANDed with scan_en inverted. The chains shift random values
+through the wrappers' access registers, which before release 1.3.1 read and
+wrote all seven macros at random on the shift edges. A macro now keeps every
+word through the whole shift, and its read data output keeps its last value.
+The hold sits on the enables rather than on the clock gate, so that the gate
+keeps its single test enable on scan_en and the macros' clock pins are timed
+in shift like every register's. The scan testbench preloads every word of
+every macro, shifts every chain, and checks every word (section 14).
+
+With test_mode = 1 and scan_en = 0 (capture) the gates and the enables follow
+their functional values, so a macro works as in function: a capture cycle is
+a real access of any macro whose enable the shifted state decodes as set, a
+write of shifted data, or a read of the macro's contents into the loader or
+egress registers. The pattern generator must take such a read as unknown
+unless it loads the macros itself.
+
+The shift power is estimated from the scan testbench's own activity. The
+testbench shifts every chain on the final netlist, with the cells' Verilog
+models and the project's macro models, and writes the activity of every net
+as SAIF. The timing tool reads it with the TT Liberty views, the routed
+layout's parasitics and both clocks at 100 MHz (10 ns), scan_en and
+test_mode at 1, and reports power by group. The report charges a macro's
+internal power at its scalar pins only, so the Liberty energy of each address
+and data bit's toggles is added by the generator from each bit's activity.
+The estimate rests on the macros' typical-only views. The figures come from
+``make shift-power``, on release 1.3's layout rebuilt from its commit
+017833e (run R39) and on release 1.3.1's layout (run R37).
 
 .. table:: Table 9. Power in scan shift at 100 MHz, TT (estimate)
 
-   ===============================  =========  =============================================
-   Part                             mW         Source
-   ===============================  =========  =============================================
-   flops                            3.32       power report
-   clock tree and gates             0.97       power report
-   combinational logic              3.40       power report, 0.5 toggles per cycle
-   SRAM macros, 7                   2.91       power report (clock pin and enables)
-   total                            10.60
-   SRAM address and data pins       about 1.1  Liberty pin energy that the report leaves out
-   ===============================  =========  =============================================
+   ===============================  ===========  ==========
+   Part                             Before (mW)  After (mW)
+   ===============================  ===========  ==========
+   flops                            3.23         3.22
+   clock tree and gates             1.09         0.99
+   combinational logic              3.07         3.04
+   SRAM macros, 7                   2.79         2.79
+   SRAM address and data pins       0.98         0.98
+   total                            11.16        11.01
+   ===============================  ===========  ==========
 
-Each macro's clock pin costs 2.69 pJ per cycle in its Liberty view whether or
-not it is accessed, 0.27 mW at 100 MHz, and with random shift data a bank is
-enabled in 7/16 of the cycles and the queue in about 3/4. Where the
-specification's macro estimates are taken as energy per access at 1.125 GHz
-instead, the seven macros draw 0.95 mW in shift.
+Both runs annotate every pin of the netlist from the shift (9.67 us of
+activity, all 17 chains shifted for as long as the longest). The estimate
+barely moves, because the macros' Liberty views charge 2.69 pJ at the clock
+pin on every edge whether or not the macro is selected, and the address and
+data pins still toggle with the shifted registers; only the chip and write
+enables stop toggling. The other rows differ with the two layouts (R39 was
+laid out at 6 threads from release 1.3's netlist). What
+the views do not state is the energy of an access to the array. In release
+1.3's run, shift rewrote 59 to 64 of each bank's 64 words and 126 of the
+queue's 128; release 1.3.1's shift selects no macro, so that energy is zero
+in shift. Leakage at TT is 1.1 mW of each total.
 
 4.2 Resets
 ----------
@@ -506,9 +534,15 @@ written twice per pixel by the target solver, which has the port whenever it
 writes, and is read into a two-word output skid buffer in the other cycles.
 
 A macro's clock passes its gate only in the cycles in which the macro is read
-or written. The access counts are given below for a frame of 64 pixels. A
-frame that closes early is padded to 64 words, and each padding word is a
-write.
+or written, and in scan shift, where the macro is held deselected and
+unwritten (section 4.1). The access counts are given below for a frame of 64
+pixels. A frame that closes early is padded to 64 words, and each padding word
+is a write. Counted from a core reset, a bank is written once for each pixel
+of a frame that it takes and once for each padding word, so 64 times for each
+closed frame, and read once for each pixel of a frame granted from it. A
+discarded frame is written but never read. The queue writes and reads each
+result word exactly once. In function every clock edge that passes a macro's
+gate is a read or a write.
 
 .. table:: Table 14. Access counts per frame
 
@@ -520,7 +554,10 @@ write.
    ===============  ======  =====  ==============================================
 
 The macros sit behind wrappers, and the project keeps simulation models of
-both, written from their Liberty pins.
+both, written from their Liberty pins. The models count each macro's clock
+edges, reads and writes, which the testbench compares with these counts
+(section 14). In capture (test_mode = 1, scan_en = 0) a macro works as in
+function.
 
 8. Pipeline
 ===========
@@ -716,7 +753,7 @@ register centroid.
 ---------------
 
 The scan chains are stitched after the first global placement. The block has
-13,793 scan flops in the chains below, the 72 spare flops among them (run R30,
+13,793 scan flops in the chains below, the 72 spare flops among them (run R37,
 with the weight copies of section 17.3). The 36 synchronizer flops are left
 out.
 
@@ -784,25 +821,25 @@ group for every 250 registers in the lane and broadcast datapath and for every
    =================================  =========  ======  ================
    Region (registers)                 Registers  Groups  Spacing (um)
    =================================  =========  ======  ================
-   lane 0                             1,848      8       24.4
-   lane 1                             1,832      8       24.6
-   lane 2                             1,837      8       22.8
-   lane 3                             1,832      8       25.5
-   broadcast                          1,827      8       32.4
-   selector, solver and egress        1,158      8       19.6
-   ingress, loader and frame control  2,702      19      21.0
-   APB and configuration              721        5       45.3
+   lane 0                             1,848      8       23.2
+   lane 1                             1,832      8       24.7
+   lane 2                             1,837      8       24.8
+   lane 3                             1,832      8       23.8
+   broadcast                          1,827      8       35.0
+   selector, solver and egress        1,158      8       20.6
+   ingress, loader and frame control  2,702      19      20.2
+   APB and configuration              721        5       32.7
    total                                         72
    =================================  =========  ======  ================
 
-The 72 groups hold 1,152 spare cells and 72 tie cells, 1.6% of the 74,415
-placed cells of the base layout. A flow step after global placement finds each
+The 72 groups hold 1,152 spare cells and 72 tie cells, 1.55% of the 79,034
+placed cells of release 1.3.1's layout (run R37). A flow step after global placement finds each
 region's registers by name, clusters them into the region's group count, and
 places each group at a cluster's centre, where the region's logic actually
 lies. The spacing is the mean distance from a group to the nearest other group
 of its region. Detailed placement then legalizes the groups with the rest. The
 spare flops join the scan chains, which hold 13,793 flops (section 9.3). The
-registers and spacings above are those of run R30.
+registers and spacings above are those of run R37.
 
 10. Clocking
 ============
@@ -1017,6 +1054,34 @@ The sign-off command runs the testbench on the RTL and on the netlists and
 appends the grade's period, +period_ns=0.8 at 1.25 GHz and +period_ns=0.889
 at 1.125 GHz, so each grade's workload run gives that grade's activity.
 
+The SRAM models count each macro's clock edges, reads and writes. At the end
+of every quiet step of every run the testbench checks the counts since the
+last core reset against section 7: every edge of a macro is a read or a
+write, each bank's reads are whole frames of 64 pixels, the bank reads are
+3 x 64 for each frame solved, the bank writes are the pixels and padding of
+every frame taken, discarded or still open, and the queue's writes and reads
+equal the result words checked. A bank read enable held at 1 fails it.
+
+The clock-gate model counts the edges that each gate passes. At the same
+quiet points the testbench checks that each lane's five operand gates
+(multiply, predict, reduce, select and score) have passed equal numbers of
+edges since the last core reset, since each existing pairing loads every
+operand stage of its lane once (section 8) and the five gates share one reset
+term. A multiply gate enable whose pairing term is held at 1 fails it. The
+check runs only where the project's clock-gate model is compiled with the
+testbench: in the project's own simulations of the RTL (the planted RTL
+faults, the random starts and the four-state run). The sign-off command
+models the kit's cells from their Liberty views, and the layout swaps the
+gates for other clock-gate cells, so in the sign-off command's runs, its
+mutant runs among them, the testbench prints once that the lane gate edges
+are not checked.
+
+The scan testbench runs on the final netlist with the cells' Verilog models
+and the project's macro models. It preloads every word of every macro, shifts
+every chain for as long as the longest, checks that each pattern leaves after
+exactly its chain's length, and then that every macro word is unchanged. A
+copy of the netlist with one bank's chip and write enables tied to 1 fails it.
+
 The clock gates have a testbench of their own, beside the top-level testbench.
 It drives four frames, two commits and egress back-pressure, and counts the
 rising edges at every clock gate of sections 7 and 8 against the counts given
@@ -1201,7 +1266,11 @@ own setup slack at SS is 40 ps or more.
 The clock tree keeps the structure of section 10. Its targets at SS are a
 skew of at most 40 ps among the registers, an insertion delay of at most
 320 ps from the pin, and the port registers within 30 ps of the tree's mean
-arrival. The macros keep their 60 ps early clock.
+arrival. The macros keep their 60 ps early clock. Release 1.3's layout
+(run R32) read 40.5 ps of skew at SS, 0.5 ps over the target. Release 1.3.1's
+layout (run R37) reads 39.7 ps at SS, with an insertion of 298 ps and the port
+registers within 15.7 ps of the mean, so the target stands and the stage
+budgets below rest on it unchanged.
 
 At 800 ps the usable logic per register-to-register stage is
 

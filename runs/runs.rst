@@ -8,43 +8,49 @@ FF. A dash marks a figure that the run did not produce.
 
 .. table:: Table 1. Runs
 
-   ====  =======  ======================  ==========  ======  ===========  ========  =====  =======  ======  ===================
-   Run   Commit   Stage reached           WNS (ps)    TNS     Hold (ps)    Overflow  DRC    Cells    Util.   Record
-   ====  =======  ======================  ==========  ======  ===========  ========  =====  =======  ======  ===================
-   R01   a7ac84d  lane alone, placed      +74.9       0       --           --        --     12,446   55%     Lane Trial Run
-   R02   3755f3b  synthesis, L = 4, 5, 6  +0.4        --      --           --        --     63,911   --      Lane Count
-   R03   e9f7c88  detailed placement      +23.0       0       --           0         --     66,615   55.2%   First Placement
-   R04   6a3edb4  detailed route          +17.7       0       +5.3         0         0      71,916   --      First Placement
-   R05   9c29915  whole sign-off          +32.0       0       +4.9         0         0      70,929   56.3%   Whole Sign-off
-   R06   8634484  whole sign-off          +29.8       0       +2.7         0         0      69,269   55.9%   Whole Sign-off
-   R07   8634484  grid trial, routed      +34.2       0       +3.4         0         0      --       --      Whole Sign-off
-   R08   20ef7a5  whole sign-off, clean    +30.9       0       +3.5         0         0      71,197   56.1%   Whole Sign-off
-   R09   7f4d066  whole sign-off, clean    +34.0       0       +5.0         0         0      71,056   56.3%   Closure
-   R10   04732d0  whole sign-off, clean    +28.6       0       +7.5         0         0      70,726   55.9%   Closure
-   R11   04732d0  release bars on R10     +28.6       0       +7.5         0         0      70,726   55.9%   Release
-   R12   3b0eb9a  detailed route, power   +24.3       0       +8.7         0         0      70,042   --      Power
-   R13   bfe4a9f  detailed route, power   +31.0       0       +9.1         0         0      --       --      Power
-   R14   47ff2a3  whole sign-off           +27.0       0       +7.4         0         0      72,960   56.6%   Power
-   R15   04040e4  whole sign-off, clean    +27.0       0       +7.4         0         0      72,960   56.6%   Release 1.1
-   R16   04040e4  release bars on R15     +27.0       0       +7.4         0         0      72,960   56.6%   Release 1.1
-   R17   b73e445  whole sign-off, clean    +34.5       0       +5.7         0         0      74,487   --      Release 1.2
-   R18   204e2c4  whole sign-off, clean    +34.1       0       +9.3         0         0      74,956   --      Release 1.2
-   R19   51c3e7a  ECO, whole sign-off      +24.4       0       +11.6        0         0      74,956   --      Release 1.2
-   R20   c856ef8  ECO, whole sign-off      +33.8       0       +9.4         0         0      74,956   --      Release 1.2
-   R21   af84241  ECO, slack and slew      +33.8       0       +9.4         --        --     74,956   --      Release 1.2
-   R22   4134806  ECO, whole sign-off      +33.8       0       +9.4         0         0      74,956   --      Release 1.2
-   R23   f8f704c  ECO, slack and slew      +33.6       0       +9.3         --        --     74,956   --      Release 1.2.1
-   R24   29df8d2  ECO, whole sign-off      +33.6       0       +9.3         0         0      74,956   --      Release 1.2.1
-   R25   2485eee  hand-off views           +33.6       0       +9.3         --        --     74,956   --      Release 1.2.1
-   R26   29df8d2  release bars on R24      +33.6       0       +9.3         0         0      74,956   --      Release 1.2.1
-   R27   7692bec  800 ps trial, slack      +21.9       0       +9.2         0         0      --       53.87%  Release 1.3
-   R28   91eaec0  800 ps, slack (1.25)     +13.9       0       +9.3         0         0      --       --      Release 1.3
-   R29   46b865c  800 ps, slack (1.25)     +6.9        0       +9.9         0         0      --       --      Release 1.3
-   R30   46b865c  800 ps, slack, checks    +7.9        0       +9.9         0         0      --       53.69%  Release 1.3
-   R31   46b865c  ECO setup margin, slack  +5.9        0       +9.9         0         0      --       --      Release 1.3
-   R32   48aa02b  whole sign-off, clean    +7.9        0       +9.9         0         0      77,243   53.69%  Release 1.3
-   R33   48aa02b  release bars on R32      +7.9        0       +9.9         0         0      77,243   53.69%  Release 1.3
-   ====  =======  ======================  ==========  ======  ===========  ========  =====  =======  ======  ===================
+   ===  =======  =======================  ========  ===  =========  ========  ===  ======  ======  ===============
+   Run  Commit   Stage reached            WNS (ps)  TNS  Hold (ps)  Overflow  DRC  Cells   Util.   Record
+   ===  =======  =======================  ========  ===  =========  ========  ===  ======  ======  ===============
+   R01  a7ac84d  lane alone, placed       +74.9     0    --         --        --   12,446  55%     Lane Trial Run
+   R02  3755f3b  synthesis, L = 4, 5, 6   +0.4      --   --         --        --   63,911  --      Lane Count
+   R03  e9f7c88  detailed placement       +23.0     0    --         0         --   66,615  55.2%   First Placement
+   R04  6a3edb4  detailed route           +17.7     0    +5.3       0         0    71,916  --      First Placement
+   R05  9c29915  whole sign-off           +32.0     0    +4.9       0         0    70,929  56.3%   Whole Sign-off
+   R06  8634484  whole sign-off           +29.8     0    +2.7       0         0    69,269  55.9%   Whole Sign-off
+   R07  8634484  grid trial, routed       +34.2     0    +3.4       0         0    --      --      Whole Sign-off
+   R08  20ef7a5  whole sign-off, clean    +30.9     0    +3.5       0         0    71,197  56.1%   Whole Sign-off
+   R09  7f4d066  whole sign-off, clean    +34.0     0    +5.0       0         0    71,056  56.3%   Closure
+   R10  04732d0  whole sign-off, clean    +28.6     0    +7.5       0         0    70,726  55.9%   Closure
+   R11  04732d0  release bars on R10      +28.6     0    +7.5       0         0    70,726  55.9%   Release
+   R12  3b0eb9a  detailed route, power    +24.3     0    +8.7       0         0    70,042  --      Power
+   R13  bfe4a9f  detailed route, power    +31.0     0    +9.1       0         0    --      --      Power
+   R14  47ff2a3  whole sign-off           +27.0     0    +7.4       0         0    72,960  56.6%   Power
+   R15  04040e4  whole sign-off, clean    +27.0     0    +7.4       0         0    72,960  56.6%   Release 1.1
+   R16  04040e4  release bars on R15      +27.0     0    +7.4       0         0    72,960  56.6%   Release 1.1
+   R17  b73e445  whole sign-off, clean    +34.5     0    +5.7       0         0    74,487  --      Release 1.2
+   R18  204e2c4  whole sign-off, clean    +34.1     0    +9.3       0         0    74,956  --      Release 1.2
+   R19  51c3e7a  ECO, whole sign-off      +24.4     0    +11.6      0         0    74,956  --      Release 1.2
+   R20  c856ef8  ECO, whole sign-off      +33.8     0    +9.4       0         0    74,956  --      Release 1.2
+   R21  af84241  ECO, slack and slew      +33.8     0    +9.4       --        --   74,956  --      Release 1.2
+   R22  4134806  ECO, whole sign-off      +33.8     0    +9.4       0         0    74,956  --      Release 1.2
+   R23  f8f704c  ECO, slack and slew      +33.6     0    +9.3       --        --   74,956  --      Release 1.2.1
+   R24  29df8d2  ECO, whole sign-off      +33.6     0    +9.3       0         0    74,956  --      Release 1.2.1
+   R25  2485eee  hand-off views           +33.6     0    +9.3       --        --   74,956  --      Release 1.2.1
+   R26  29df8d2  release bars on R24      +33.6     0    +9.3       0         0    74,956  --      Release 1.2.1
+   R27  7692bec  800 ps trial, slack      +21.9     0    +9.2       0         0    --      53.87%  Release 1.3
+   R28  91eaec0  800 ps, slack (1.25)     +13.9     0    +9.3       0         0    --      --      Release 1.3
+   R29  46b865c  800 ps, slack (1.25)     +6.9      0    +9.9       0         0    --      --      Release 1.3
+   R30  46b865c  800 ps, slack, checks    +7.9      0    +9.9       0         0    --      53.69%  Release 1.3
+   R31  46b865c  ECO setup margin, slack  +5.9      0    +9.9       0         0    --      --      Release 1.3
+   R32  48aa02b  whole sign-off, clean    +7.9      0    +9.9       0         0    77,243  53.69%  Release 1.3
+   R33  48aa02b  release bars on R32      +7.9      0    +9.9       0         0    77,243  53.69%  Release 1.3
+   R34  8a3cf5e  layout L1, slack         +17.6     0    +9.8       0         --   --      --      Release 1.3.1
+   R35  3f7f76d  tap trial, slack         +8.5      0    +9.1       0         --   --      --      Release 1.3.1
+   R36  28200a1  branch trial, slack      +6.8      0    +10.2      0         --   --      --      Release 1.3.1
+   R37  3776180  whole sign-off, clean    +17.6     0    +9.8       0         0    79,034  54.37%  Release 1.3.1
+   R38  3776180  release bars on R37      +17.6     0    +9.8       0         0    79,034  54.37%  Release 1.3.1
+   R39  017833e  1.3 rebuilt, shift pwr   --        --   --         --        --   --      --      Release 1.3.1
+   ===  =======  =======================  ========  ===  =========  ========  ===  ======  ======  ===============
 
 R02's slack is the synthesis estimate and its cells exclude macros. R01 is the
 lane alone in its own floorplan. From R09 on the layout includes the ECO
@@ -78,3 +84,12 @@ margin, which was not committed. R30's layout equals R32's byte for byte.
 R32 is the whole ``make signoff`` of a clean checkout at both grades, and R33
 the sign-off command's release runs on R32's build. R32 and R33 give the
 1.25 GHz slack; at 1.125 GHz setup was +38.9 ps.
+
+R34 is layout L1 of commit 8a3cf5e (the SRAM hold in shift), with the sign-off
+command's slack and electrical checks of both grades (``make
+signoff-slack``); R35 and R36 are the two ingress clock trials on it, judged
+the same way and taken out by commit a77ab29. R37 is the whole ``make
+signoff`` of a clean checkout of commit 3776180, whose layout equals L1's
+flow, and R38 the release runs on R37's build. R39 rebuilt release 1.3's
+layout from its commit 017833e, at 6 layout threads rather than 8, only for
+the shift power estimate before the SRAM hold; it was not signed off.

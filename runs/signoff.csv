@@ -1,31 +1,31 @@
 name,figure,value
 pallene_rvs,bench_cycles_per_pixel,16
-pallene_rvs,cell_area_um2,11612.2
+pallene_rvs,cell_area_um2,11754.5
 pallene_rvs,core_area_um2,37145.6
 pallene_rvs,die_area_um2,38000
 pallene_rvs,excepted_endpoints,928
 pallene_rvs,exceptions,16
-pallene_rvs,hold_slack_ns,0.009918
+pallene_rvs,hold_slack_ns,0.009766
 pallene_rvs,max_delays_ns,1.689
 pallene_rvs,period_ns,0.889
 pallene_rvs,pixel_rate_mpixels_per_s,70.3125
-pallene_rvs,power_mw,45.8123
-pallene_rvs,setup_slack_ns,0.038864
-pallene_rvs,synth_cells,63550
-pallene_rvs,timed_endpoints,58274
-pallene_rvs,wire_length_um,517767
+pallene_rvs,power_mw,45.5098
+pallene_rvs,setup_slack_ns,0.048644
+pallene_rvs,synth_cells,66413
+pallene_rvs,timed_endpoints,58260
+pallene_rvs,wire_length_um,511873
 pallene_rvs_1250,bench_cycles_per_pixel,16
-pallene_rvs_1250,cell_area_um2,11612.2
+pallene_rvs_1250,cell_area_um2,11754.5
 pallene_rvs_1250,core_area_um2,37145.6
 pallene_rvs_1250,die_area_um2,38000
 pallene_rvs_1250,excepted_endpoints,928
 pallene_rvs_1250,exceptions,16
-pallene_rvs_1250,hold_slack_ns,0.009918
+pallene_rvs_1250,hold_slack_ns,0.009766
 pallene_rvs_1250,max_delays_ns,0.8
 pallene_rvs_1250,period_ns,0.8
 pallene_rvs_1250,pixel_rate_mpixels_per_s,78.125
-pallene_rvs_1250,power_mw,48.1044
-pallene_rvs_1250,setup_slack_ns,0.007864
-pallene_rvs_1250,synth_cells,63550
-pallene_rvs_1250,timed_endpoints,58274
-pallene_rvs_1250,wire_length_um,517767
+pallene_rvs_1250,power_mw,47.7752
+pallene_rvs_1250,setup_slack_ns,0.017644
+pallene_rvs_1250,synth_cells,66413
+pallene_rvs_1250,timed_endpoints,58260
+pallene_rvs_1250,wire_length_um,511873
