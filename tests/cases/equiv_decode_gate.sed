@@ -1,10 +1,11 @@
 # ------------------------------------------------------------------
 # equiv_decode_gate.sed
-# Netlist fault: the APB decode's OR5 on paddr[7] becomes an AND5
+# Netlist fault: the APB decode's AND3 on paddr[7] inverted and paddr[6]
+# becomes an OR3
 # ------------------------------------------------------------------
-/^  OR5x1_ASAP7_75t_[A-Z]* [^ ]* ($/ {
+/^  AND3x1_ASAP7_75t_[A-Z]* [^ ]* ($/ {
   :cell
   N
   /\n  );$/!b cell
-  /\.[A-E](apb_paddr\[7\])/ s/^  OR5x1_/  AND5x1_/
+  /\.B(apb_paddr\[6\])/ s/^  AND3x1_/  OR3x1_/
 }
