@@ -255,7 +255,14 @@ without a clock and the sign-off folder without reports each fail.
 8. CI
 =====
 
-``make ci`` is timed by ``.ci/run`` on a clean clone of the release commit,
-with an empty HOME and nothing else running, after the release commit; the
-figure is not in this record yet.
-
+``.ci/run`` ran on a clean clone with an empty HOME and nothing else
+running. On the release commit 6fcb5e4 it failed after 1,309 s: test-equiv's
+netlist fault case (the APB decode's OR5 on paddr[7] made an AND5) changed no
+gate, since synthesis of the current RTL decodes paddr[7] through an inverter
+and AND gates, and ``make signoff`` does not run test-equiv. Commit 0d52ebb
+turns the decode's AND3 on inverted paddr[7] and paddr[6] into an OR3, which
+the proof finds NOT-EQUIVALENT with that gate among the suspects. On 0d52ebb
+``.ci/run`` passed in 1,654 s (27.6 minutes), over the aim of 20 minutes. The
+synthesis netlist was written 17 minutes after the start and the flow,
+equivalence and early runs took the last 10; the cause of the late synthesis
+was not read.

@@ -82,9 +82,15 @@ Open items and weaknesses:
   simulator was not tried on the gate netlist.
 - The layout stages' own extraction reads about 7 to 9 ps of setup below
   sign-off's (tools/README.rst, section 1).
-- `make ci` had not been timed on a quiet machine when this README was
-  written; it runs on the release commit after it lands (aim 20 minutes;
-  release 1.3's 21.6 minutes shared the machine with a layout and a sign-off).
+- `make ci` misses its aim of 20 minutes: on a clean clone of commit
+  0d52ebb with an empty HOME and nothing else running, `.ci/run` passed in
+  1,654 s (27.6 minutes). On the release commit 6fcb5e4 itself it failed
+  after 1,309 s in test-equiv, whose netlist fault case no longer matched a
+  gate of the current netlist; 0d52ebb retargets the case and changes
+  nothing else. In the passing run the synthesis netlist was written 17
+  minutes after the start, and the flow, equivalence and early runs took the
+  last 10; why synthesis came so late (queueing behind the other CI targets
+  at 3 jobs, or its own time) was not read.
 - The block is one flat level, so chip-level hold is covered only by the
   6 ps margin.
 
