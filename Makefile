@@ -17,7 +17,23 @@ include tools/layout.mk
 SDC_GRADE ?= 1250
 export SDC_GRADE
 
-FLOW_DIR       := build/flow
+# LAYOUT selects the outline: the released 3:2 block (pallene_rvs) or the
+# square derivative (pallene_rvs_sq). Each builds in its own folder from the
+# same netlist and scripts.
+LAYOUTS        := pallene_rvs pallene_rvs_sq
+LAYOUT         ?= pallene_rvs
+ifeq ($(filter $(LAYOUT),$(LAYOUTS)),)
+$(error LAYOUT must be one of $(LAYOUTS), not $(LAYOUT))
+endif
+LAYOUT_SUFFIX  := $(patsubst pallene_rvs%,%,$(LAYOUT))
+export LAYOUT
+
+# MACRO_ARRANGEMENT overrides the settings' arrangement of the banks, in a
+# folder of its own, for trials of the square's candidates.
+MACRO_ARRANGEMENT ?=
+export MACRO_ARRANGEMENT
+
+FLOW_DIR       := build/flow$(LAYOUT_SUFFIX)$(if $(MACRO_ARRANGEMENT),_$(MACRO_ARRANGEMENT))
 RESULTS        := $(FLOW_DIR)/results
 FLOW_RESULTS   := $(CURDIR)/$(RESULTS)
 FLOW_REPORTS   := $(CURDIR)/$(FLOW_DIR)/reports
@@ -32,8 +48,8 @@ SYNC_INSTANCES  = $(shell python3 flow/sync_instances.py rtl/*.sv)
 PLACED_DEF     := $(CURDIR)/$(FLOW_DIR)/placed.def
 FINAL_DEF      := $(CURDIR)/$(FLOW_DIR)/final.def
 FINAL_NETLIST  := $(CURDIR)/$(FLOW_DIR)/final.v
-PICTURE        := runs/pallene_rvs_placed.png
-ROUTED_PICTURE := runs/pallene_rvs_routed.png
+PICTURE        := runs/$(LAYOUT)_placed.png
+ROUTED_PICTURE := runs/$(LAYOUT)_routed.png
 PICTURE_WIDTH  := 1000
 SIGNOFF_CONFIG := signoff/pallene_rvs_1250.toml
 
@@ -129,7 +145,13 @@ $(RESULTS)/9_eco.odb: $(call stamps,$(RESULTS)/9_eco_func.odb)
 	$(call run_layout,9_eco,0,eco,ECO_MODE=shift ECO_INPUT=9_eco_func ECO_OUTPUT=9_eco)
 	@cat $(FLOW_REPORTS)/eco_func_actions.rpt $(FLOW_REPORTS)/eco_shift_actions.rpt
 
-.PHONY: floorplan scan_replace pdn place_global spares scan_stitch place_detail place report cts route eco
+# routed wire of the broadcast, loader, lanes and ingress, for comparing
+# macro arrangements
+$(FLOW_REPORTS)/candidate.rpt: $(call stamps,$(RESULTS)/8_route.odb flow/report_candidate.tcl $(FLOW_COMMON))
+	$(call run_layout,report_candidate,0,report_candidate)
+	@cat $@
+
+.PHONY: floorplan scan_replace pdn place_global spares scan_stitch place_detail place report candidate cts route eco
 
 floorplan:    $(RESULTS)/1_floorplan.odb
 scan_replace: $(RESULTS)/2_scan_replace.odb
@@ -139,6 +161,7 @@ spares:       $(RESULTS)/4_spares.odb
 scan_stitch:  $(RESULTS)/5_scan_stitch.odb
 place_detail: $(RESULTS)/6_place_detail.odb
 report:       $(FLOW_REPORTS)/placed_summary.rpt
+candidate:    $(FLOW_REPORTS)/candidate.rpt
 place:        report
 cts:          $(RESULTS)/7_cts.odb
 route:        $(RESULTS)/8_route.odb

@@ -1308,3 +1308,107 @@ modes, after sign-off extraction. Power at TT scales with the clock for the
 logic and the macros' Liberty power, and the macro estimates stay at 3.5 mW
 and 2 mW. Release 1.2.1 drew 44.9 mW at 1.125 GHz, 23.0 mW of it the macro
 estimates, so about 47 mW is expected at 1.25 GHz, against 65.0 mW.
+
+18. Square-outline derivative
+=============================
+
+A second SoC reserves a square slot of the released block's area for the
+solver. The derivative ``pallene_rvs_sq`` is the same synthesized netlist
+(mapped at the 1.25 GHz grade, section 17) laid out again in that slot and
+signed off at 1.125 GHz in modes func and shift, with the limits of the
+1.125 GHz block, a power limit of 65 mW and its own outline. Its function,
+clocks, modes, ports, port budgets and constraints are those of the released
+block. It is laid out and signed off with the top module ``pallene_rvs``, in
+a build folder of its own, so that the testbench, the proofs and the
+sign-off command see the same design. Only its hand-off views take the name
+``pallene_rvs_sq``, so that both footprints can sit in one library.
+
+One set of flow scripts builds both outlines. The make variable ``LAYOUT``
+selects ``pallene_rvs`` (build/flow) or ``pallene_rvs_sq`` (build/flow_sq),
+and every file that a layout writes for sign-off, the bump feed points among
+them, is written per configuration. The released block's netlist, layout
+and pins do not change.
+
+18.1 Outline and grid
+---------------------
+
+The square keeps the released die area within 0.01% on the cell grid.
+
+.. table:: Table 31. Outline of the derivative
+
+   ======================  ====================================  ==========================
+   Item                    Derivative                            Released block
+   ======================  ====================================  ==========================
+   die                     194.940 x 194.940 um                  238.140 x 159.570 um
+   die area                38,001.6 um2                          38,000.0 um2
+   core box                (1.08, 1.08) to (193.86, 193.86) um   (1.08, 1.08) to (237.06, 158.49) um
+   rows                    714 of 0.27 um, 3,570 sites of        583 of 0.27 um, 4,370 sites
+                           0.054 um
+   core area               37,164.1 um2                          37,145.6 um2
+   ======================  ====================================  ==========================
+
+The square gives the banks about 35 um more height and the lanes about 43 um
+less width than the released floorplan. Three bank columns of two at the
+north edge, as in the released block, would leave only 40.8 um east of
+channel C, about 7,400 um2 after the queue, against about 8,100 um2 of lane
+and broadcast registers alone. Every candidate arrangement therefore leaves a
+lane field of at least the released block's 12,800 um2.
+
+18.2 Pins
+---------
+
+Every pin keeps its edge, layer, size and its place in the released order
+along that edge. Its position along the edge is scaled by the ratio of the
+edge lengths (0.8186 on the south edge, 1.2216 on the west and east edges)
+and snapped to the pin layer's 0.048 um track. Pins that would land closer
+than the released edge's smallest spacing (0.096 um) are pushed along the
+edge in order. The ingress pins then span 2.5 to 147.7 um of the west edge,
+A to the north, the egress pins 160.5 to 178.5 um of the east edge, and the
+APB, clock, reset and test pins 1.6 to 193.5 um of the south edge, with
+clk_core at 95.9 um. The table is frozen at the derivative's first routed
+layout and checked against its hand-off LEF.
+
+18.3 Power grid and bumps
+-------------------------
+
+The grid of section 11 is built over the square core as it stands, with the
+same layers, widths, pitches and offsets. The drop analysis tiles the
+released bump lattice (VDD and VSS each on a 50 um pitch, offset 25 um, each
+bump a 16 um square on the M9 straps beneath it) over the whole outline. The
+lattice is centred on the die, with the first VDD bump at (10, 10) um, which
+gives each rail 16 bumps. The released block's phase (first VDD bump at
+25 um) would give VSS only 9 bumps in the square, against 12 in the released
+block.
+
+18.4 Spare cells
+----------------
+
+The spare groups of section 9.4 are placed by the same step, by region and
+at the centres of each region's registers, so the groups follow the lanes
+and banks wherever the arrangement puts them. The target stays at 1 to 2% of
+the placed cells in every region.
+
+18.5 Clock tree plan
+--------------------
+
+The tree keeps the structure of section 10: one tree from clk_core's pin on
+the south edge, the macros clocked 60 ps ahead of their channel registers
+through their clock gates, and the port registers near the tree's mean
+arrival. The clock pin moves from 117.1 um to 95.9 um along the south edge.
+The farthest register then lies about 294 um from the pin (Manhattan),
+against about 280 um in the released block, so the insertion delay is
+planned 10 ps longer. The targets at SS are:
+
+.. table:: Table 32. Clock tree targets of the derivative at SS
+
+   ==========================================  ============  ================
+   Item                                        Derivative    Released block
+   ==========================================  ============  ================
+   skew among the registers                    40 ps         40 ps
+   insertion delay from the pin                330 ps        320 ps
+   port registers from the tree's mean         30 ps         30 ps
+   macro clock lead on the channel registers   60 ps         60 ps
+   ==========================================  ============  ================
+
+The stage budgets of section 17.3 rest on the 40 ps skew and hold at
+1.125 GHz with 89 ps more in every stage.

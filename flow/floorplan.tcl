@@ -140,16 +140,34 @@ set bank_height [expr {double([$bank_cell getHeight]) / $dbu}]
 set queue_width [expr {double([$queue_cell getWidth]) / $dbu}]
 set queue_high  [expr {double([$queue_cell getHeight]) / $dbu}]
 
-# three columns at the north edge, bank 0 above bank 1, pins east
 set column_x [snap_up [expr {$core_llx + $ingress_strip}] $site_width]
 set top_y    [snap_down [expr {$core_ury - $bank_height}] $macro_y_grid]
-foreach slope {a b c} {
-  foreach bank {0 1} {
-    set inst [dict get $banks [list $slope $bank]]
-    set y    [expr {$top_y - $bank * ($bank_height + $bank_gap)}]
-    place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation MY -exact
+switch $macro_arrangement {
+  three_columns_north {
+    # one column a slope at the north edge, bank 0 above bank 1, pins east
+    foreach slope {a b c} {
+      foreach bank {0 1} {
+        set inst [dict get $banks [list $slope $bank]]
+        set y    [expr {$top_y - $bank * ($bank_height + $bank_gap)}]
+        place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation MY -exact
+      }
+      set column_x [snap_up [expr {$column_x + $bank_width + $bank_channel}] $site_width]
+    }
   }
-  set column_x [snap_up [expr {$column_x + $bank_width + $bank_channel}] $site_width]
+  two_columns_west {
+    # one row a slope, A to the north, bank 0 in the west column, pins east
+    foreach bank {0 1} {
+      foreach slope {a b c} row {0 1 2} {
+        set inst [dict get $banks [list $slope $bank]]
+        set y    [snap_down [expr {$top_y - $row * ($bank_height + $bank_gap)}] $macro_y_grid]
+        place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation MY -exact
+      }
+      set column_x [snap_up [expr {$column_x + $bank_width + $bank_channel}] $site_width]
+    }
+  }
+  default {
+    error "floorplan: unknown macro arrangement $macro_arrangement"
+  }
 }
 
 # queue in the north-east corner, pins west

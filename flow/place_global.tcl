@@ -20,7 +20,7 @@ set core  [$block getCoreArea]
 # on the west edge (A to the north, then B and C) and egress on the east edge.
 # The clocks sit near the middle of the south edge, with reset, APB and test
 # around them.
-source [file join [file dirname [info script]] pins.tcl]
+source [file join [file dirname [info script]] $pin_table]
 
 set placed_pins {}
 foreach pin $frozen_pins {

@@ -53,6 +53,17 @@ lappend fast_libs \
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC*}
 
 # ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# pallene_rvs is the released 3:2 block, pallene_rvs_sq the square
+# derivative of the same netlist
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "pallene_rvs"}]
+if {$layout ni {pallene_rvs pallene_rvs_sq}} {
+  error "settings: unknown layout $layout"
+}
+
+# ------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------
 
@@ -62,6 +73,8 @@ set aspect_wide      1.5         ;# core width over height
 set core_margin      1.08        ;# die edge to core, four rows
 set frozen_die_width  238.140    ;# um, outline frozen with the RTL at 54% and 3:2
 set frozen_die_height 159.570
+set macro_arrangement three_columns_north
+set pin_table        pins.tcl
 set bank_master      fakeram7_64x256
 set queue_master     fakeram7_128x64
 set ingress_strip    16.2        ;# west edge to bank column A
@@ -72,6 +85,19 @@ set macro_halo_y     1.08
 set macro_y_grid     0.048       ;# M4 track pitch, keeps macro pins on track
 set tap_master       TAPCELL_ASAP7_75t_R
 set tap_distance     25
+
+# The square keeps the released area in 714 rows. Its banks stand either in
+# two columns of three along the west edge, or in three columns of two at
+# the north edge with the lanes south of them.
+if {$layout eq "pallene_rvs_sq"} {
+  set frozen_die_width  194.940
+  set frozen_die_height 194.940
+  set macro_arrangement two_columns_west
+  set pin_table         pins_sq.tcl
+}
+if {[info exists ::env(MACRO_ARRANGEMENT)] && $::env(MACRO_ARRANGEMENT) ne ""} {
+  set macro_arrangement $::env(MACRO_ARRANGEMENT)
+}
 
 # pins by edge, in microns from the die corner
 set pin_layer_hor    M4
