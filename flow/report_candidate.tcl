@@ -15,8 +15,34 @@ set dbu   [$block getDefUnits]
 # Routed wire by driving unit
 # ------------------------------------------------------------------
 
-# A net is counted with the unit whose register drives it, so the
-# broadcast's copies and the lanes' stages show apart.
+# A register's wire is its output net and every net behind repeaters on it,
+# counted with the unit that holds the register, so the broadcast's copies
+# and the lanes' stages show apart.
+proc net_length {net} {
+  global dbu
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    error "report_candidate: net [$net getName] has no routed wire"
+  }
+  return [expr {double([$wire getLength]) / $dbu}]
+}
+
+proc tree_length {net} {
+  set length [net_length $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set length [expr {$length + [tree_length [$output getNet]]}]
+      }
+    }
+  }
+  return $length
+}
+
 set groups {
   broadcast {^u_broadcast\.}
   loader    {^u_loader\.}
@@ -36,7 +62,7 @@ foreach net [$block getNets] {
       set driver [$iterm getInst]
     }
   }
-  if {$driver eq "" || ![[$driver getMaster] isSequential]} {
+  if {$driver eq "" || [[$driver getMaster] isBlock] || ![[$driver getMaster] isSequential]} {
     continue
   }
   set name [string map {\\ ""} [$driver getName]]
@@ -44,11 +70,7 @@ foreach net [$block getNets] {
     if {![regexp $pattern $name]} {
       continue
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      error "report_candidate: net [$net getName] has no routed wire"
-    }
-    set length [expr {double([$wire getLength]) / $dbu}]
+    set length [tree_length $net]
     if {![dict exists $counts $group]} {
       dict set counts  $group 0
       dict set lengths $group 0.0

@@ -86,13 +86,14 @@ set macro_y_grid     0.048       ;# M4 track pitch, keeps macro pins on track
 set tap_master       TAPCELL_ASAP7_75t_R
 set tap_distance     25
 
-# The square keeps the released area in 714 rows. Its banks stand either in
-# two columns of three along the west edge, or in three columns of two at
-# the north edge with the lanes south of them.
+# The square keeps the released area in 714 rows. Of its two candidates,
+# three columns of two at the north edge with the lanes south of them
+# routed with less congestion and less broadcast wire than two columns of
+# three along the west edge (runs R40 and R41).
 if {$layout eq "pallene_rvs_sq"} {
   set frozen_die_width  194.940
   set frozen_die_height 194.940
-  set macro_arrangement two_columns_west
+  set macro_arrangement three_columns_north
   set pin_table         pins_sq.tcl
 }
 if {[info exists ::env(MACRO_ARRANGEMENT)] && $::env(MACRO_ARRANGEMENT) ne ""} {
