@@ -333,6 +333,9 @@ signoff-slack: $(FINAL_GDS) $(SYNTH_NETLIST) $(GRADE_DESIGN)
 # hand-off views from the routed layout
 include flow/handoff.mk
 
+# released layout against release 1.3.1's checksums and GDS
+include scripts/release_compare.mk
+
 # testbench runs from random start states
 include tests/random_start.mk
 
