@@ -140,37 +140,34 @@ equiv-final:
 # Planted faults of the equivalence check
 # ------------------------------------------------------------------
 
-# The decode gate must end as NOT-EQUIVALENT with the changed gate among the
-# suspects. INCONCLUSIVE (exit 2) fails the test like any other answer, and
-# the budget is cut to 10 minutes, since the fault is decided in about 90 s.
-FAULT_DIR     = build/equiv/fault
-FAULT_BUDGET ?= 600
-DECODE_FAULT  = tests/cases/equiv_decode_gate.sed
-DECODE_DIR    = build/equiv/decode_gate
-COPY_FAULT    = tests/cases/equiv_dropped_copy.sed
+# The register fault puts the data pin of one register that synthesis kept
+# on another net, both named in the case, so that no choice of gates by
+# synthesis can take it away; a name that is gone fails the test. It must
+# end as NOT-EQUIVALENT (exit 1) with that register named in the report.
+# INCONCLUSIVE (exit 2) fails the test like any other answer, and the
+# budget is cut to 10 minutes, since the fault is decided in about 2 minutes.
+FAULT_DIR      = build/equiv/fault
+FAULT_BUDGET  ?= 600
+REGISTER_FAULT = tests/cases/equiv_register_data.txt
+REGISTER_DIR   = build/equiv/register_data
+FAULT_TOOL     = tools/eqcheck/register_fault.py
+COPY_FAULT     = tests/cases/equiv_dropped_copy.sed
 
 .PHONY: test-equiv
-test-equiv: $(SYNTH_NETLIST) $(DECODE_FAULT) $(COPY_FAULT)
+test-equiv: $(SYNTH_NETLIST) $(REGISTER_FAULT) $(FAULT_TOOL) $(COPY_FAULT)
 	@mkdir -p $(FAULT_DIR)
-	sed -f $(DECODE_FAULT) $(SYNTH_NETLIST) > $(FAULT_DIR)/decode_gate.v
-	@diff $(SYNTH_NETLIST) $(FAULT_DIR)/decode_gate.v > $(FAULT_DIR)/decode_gate.diff; \
-	if [ "$$(grep -c '^>' $(FAULT_DIR)/decode_gate.diff)" != 1 ]; then \
-	  echo "test-equiv: the decode fault must change exactly one cell"; exit 1; \
-	fi
-	@rm -f $(DECODE_DIR)/eqcheck.out
+	python3 $(FAULT_TOOL) plant $(REGISTER_FAULT) $(SYNTH_DIR)/registers.tsv $(SYNTH_NETLIST) $(FAULT_DIR)/register_data.v
+	@rm -f $(REGISTER_DIR)/eqcheck.out $(REGISTER_DIR)/report.json
 	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-synth \
-	     EQUIV_NETLIST=$(FAULT_DIR)/decode_gate.v EQUIV_SCAN=0 EQUIV_DIR=$(DECODE_DIR) EQUIV_BUDGET=$(FAULT_BUDGET) \
-	     > $(FAULT_DIR)/decode_gate.log 2>&1; then \
-	  echo "test-equiv: the decode fault passed"; exit 1; \
+	     EQUIV_NETLIST=$(FAULT_DIR)/register_data.v EQUIV_SCAN=0 EQUIV_DIR=$(REGISTER_DIR) \
+	     EQUIV_BUDGET=$(FAULT_BUDGET) > $(FAULT_DIR)/register_data.log 2>&1; then \
+	  echo "test-equiv: the register fault passed"; exit 1; \
 	fi
-	@grep -h "Verdict" $(DECODE_DIR)/eqcheck.out \
-	  || { tail -n 20 $(FAULT_DIR)/decode_gate.log; echo "test-equiv: no verdict on the decode fault"; exit 1; }
-	@grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(DECODE_DIR)/eqcheck.out \
-	  || { echo "test-equiv: the decode fault was not shown unequal"; exit 1; }
-	@gate=$$(sed -n 's/^>  *[A-Za-z0-9_]*  *\([^ ]*\) ($$/\1/p' $(FAULT_DIR)/decode_gate.diff); \
-	grep -q "suspect: $$gate " $(DECODE_DIR)/eqcheck.out \
-	  || { echo "test-equiv: $$gate is not among the suspects"; exit 1; }
-	@echo "test-equiv: the decode fault is NOT-EQUIVALENT, as it must be"
+	@grep -h "Verdict" $(REGISTER_DIR)/eqcheck.out \
+	  || { tail -n 20 $(FAULT_DIR)/register_data.log; echo "test-equiv: no verdict on the register fault"; exit 1; }
+	@python3 $(FAULT_TOOL) named $(REGISTER_FAULT) $(SYNTH_DIR)/registers.tsv $(REGISTER_DIR)/report.json \
+	  $(REGISTER_DIR)/eqcheck.out
+	@echo "test-equiv: the register fault is NOT-EQUIVALENT, as it must be"
 	sed -f $(COPY_FAULT) $(SYNTH_NETLIST) > $(FAULT_DIR)/dropped_copy.v
 	@cmp -s $(SYNTH_NETLIST) $(FAULT_DIR)/dropped_copy.v && { echo "test-equiv: the copy fault changed nothing"; exit 1; } || true
 	@if python3 tools/eqcheck/kept_registers.py $(SYNTH_DIR)/registers.tsv $(FAULT_DIR)/dropped_copy.v; then \
