@@ -352,7 +352,7 @@ CI_NETLIST     := $(RESULTS)/5_scan_stitch.v
 
 # Sign-off of the sources alone, with its own folder so that a layout run's
 # report is kept.
-.PHONY: ci-signoff ci-equiv ci-early
+.PHONY: ci-signoff ci-equiv ci-early ci-flow-sq ci-early-sq
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_SIGNOFF_OUT)
 
@@ -360,31 +360,76 @@ ci-signoff:
 ci-equiv: ci-flow
 	$(MAKE) --no-print-directory equiv-synth EQUIV_NETLIST=$(CI_NETLIST)
 
-# the early run of each grade's configuration on the placed design, side by
-# side, each with half of the cores
-ci-early: ci-flow $(GRADE_DESIGN)
+# An early run holds six single-thread timing sessions, one for each mode
+# and corner, and then a check of about three minutes on each SS session,
+# which starts once all six have ended. At four jobs the six take two
+# rounds, about 70 s more than at six; at three, the two checks also ran
+# one after the other, 8.5 minutes against 5.8.
+CI_EARLY_JOBS := 4
+
+# $(call early_runs,configurations,placed DEF): their early runs side by
+# side, each log shown once all have ended
+define early_runs
 	@mkdir -p build/signoff
-	@status=0; \
-	for grade in $(SIGNOFF_GRADES); do \
-	  signoff run signoff/$$grade.toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/ci_early_$$grade \
-	    > build/signoff/ci_early_$$grade.log 2>&1 & \
+	@status=0; pids=; \
+	for name in $(1); do \
+	  signoff run signoff/$$name.toml -j $(CI_EARLY_JOBS) --early $(2) --out build/signoff/ci_early_$$name \
+	    > build/signoff/ci_early_$$name.log 2>&1 & \
+	  pids="$$pids $$!"; \
 	done; \
-	for grade in $(SIGNOFF_GRADES); do wait -n || status=1; done; \
-	for grade in $(SIGNOFF_GRADES); do grep -v '^ *note' build/signoff/ci_early_$$grade.log; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in $(1); do grep -v '^ *note' build/signoff/ci_early_$$name.log; done; \
 	exit $$status
+endef
 
-CI_TARGETS += ci-signoff ci-flow ci-equiv test-equiv ci-early xcheck xcheck-case random-start random-start-case \
-              random-start-sim
+ci-early: ci-flow $(GRADE_DESIGN)
+	$(call early_runs,$(SIGNOFF_GRADES),$(PLACED_DEF))
 
-# The CI targets run CI_JOBS at a time, in the order that their shared
-# inputs (synthesis, the placed layout, the patched sources) allow.
+# The square derivative is placed from the same synthesis netlist, which is
+# made first so that the two layouts do not both build it.
+SQUARE_LAYOUT     := pallene_rvs_sq
+SQUARE_PLACED_DEF := $(CURDIR)/build/flow_sq/placed.def
+
+ci-flow-sq: $(SYNTH_NETLIST)
+	@$(MAKE) --no-print-directory LAYOUT=$(SQUARE_LAYOUT) ci-flow
+
+ci-early-sq: ci-flow-sq $(GRADE_DESIGN)
+	$(call early_runs,$(SQUARE_LAYOUT),$(SQUARE_PLACED_DEF))
+
+CI_TARGETS += ci-signoff ci-flow ci-flow-sq ci-equiv test-equiv ci-early ci-early-sq xcheck xcheck-case \
+              random-start random-start-case random-start-sim
+
+# make starts the prerequisites of ci-all in one pass, waiting at each for a
+# free job slot, and comes back to a target whose inputs were still being
+# made only in its next pass, so each layout stage waited until every other
+# CI target had started. Synthesis, both placed layouts and the targets
+# that read them therefore run in ci-layouts, which starts first and has job
+# slots of its own. A CI target that reads synthesis or a layout must be
+# listed in CI_LAYOUT_TARGETS.
+CI_LAYOUT_STEPS   := ci-flow ci-flow-sq
+CI_LAYOUT_TARGETS := ci-early ci-early-sq test-equiv ci-equiv check-utilization check-floorplan
+CI_LAYOUT_JOBS    := 3
+
+# The other targets take the remaining slots, longest first, except that
+# the sources' sign-off, at eight jobs, waits behind a random-start run so
+# that it does not start beside the early runs.
+CI_FIRST  := check-selftest random-start ci-signoff random-start-case check-clock-gates
+CI_OTHERS  = $(filter-out $(CI_LAYOUT_STEPS) $(CI_LAYOUT_TARGETS),$(CI_TARGETS))
+CI_ORDER   = $(foreach target,$(CI_FIRST),$(filter $(target),$(CI_OTHERS))) $(filter-out $(CI_FIRST),$(CI_OTHERS))
+
+# ci-layouts holds one of the CI_JOBS slots
 CI_JOBS ?= 3
 
-.PHONY: ci ci-all clean-flow
+.PHONY: ci ci-all ci-layouts clean-flow
 ci:
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-all
 
-ci-all: $(CI_TARGETS)
+ci-all: ci-layouts $(CI_ORDER)
+
+ci-layouts:
+	@$(MAKE) --no-print-directory -j $(CI_LAYOUT_JOBS) $(filter $(CI_LAYOUT_STEPS),$(CI_TARGETS))
+	@$(MAKE) --no-print-directory -j $(CI_LAYOUT_JOBS) \
+	  $(foreach target,$(CI_LAYOUT_TARGETS),$(filter $(target),$(CI_TARGETS)))
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(STAMP_DIR) $(PLACED_DEF) \
