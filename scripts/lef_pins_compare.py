@@ -198,6 +198,37 @@ def read_lef(path, wanted):
     return macro
 
 
+TABLE_ROW = re.compile(r"^\s*\{(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\}\s*$")
+
+
+def read_table(path):
+    """Signal pins of a frozen pin table, each one rectangle from its centre and size."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    pins = {}
+    inside = False
+    for line_number, line in enumerate(lines, 1):
+        if not inside:
+            inside = line.startswith("set frozen_pins {")
+            continue
+        if line.strip() == "}":
+            break
+        match = TABLE_ROW.match(line)
+        if not match:
+            raise LefError(f"line {line_number}: unparsed table row")
+        name, layer = match.group(1), match.group(2)
+        x, y, width, height = (number(value, f"line {line_number}") for value in match.groups()[2:])
+        if name in pins:
+            raise LefError(f"line {line_number}: pin {name} is given twice")
+        rectangle = (x - width / 2, y - height / 2, x + width / 2, y + height / 2)
+        pins[name] = {"direction": None, "use": "SIGNAL", "ports": [[(layer, "RECT", rectangle)]]}
+    else:
+        raise LefError("no closed frozen_pins table")
+    if not pins:
+        raise LefError("the table holds no pin")
+    return {"name": None, "size": None, "origin": None, "pins": pins}
+
+
 # ------------------------------------------------------------------
 # Comparison
 # ------------------------------------------------------------------
@@ -214,9 +245,9 @@ def shape_text(shape):
     return f"{layer} {kind} {' '.join(text(value) for value in values)}"
 
 
-def compare_pin(name, reference, candidate):
+def compare_pin(name, reference, candidate, fields=("direction", "use")):
     lines = []
-    for field in ("direction", "use"):
+    for field in fields:
         if reference[field] != candidate[field]:
             lines.append(f"pin {name} {field.upper()}: {reference[field]} in the reference, {candidate[field]} here")
     if len(reference["ports"]) != len(candidate["ports"]):
@@ -278,20 +309,55 @@ def compare(reference, candidate):
     return lines
 
 
+def compare_table(table, candidate):
+    """Signal pins against a frozen pin table: names, layers and rectangles."""
+    lines = []
+    signal = [name for name, pin in candidate["pins"].items() if pin["use"] not in ("POWER", "GROUND")]
+    for name in table["pins"]:
+        if name not in signal:
+            lines.append(f"pin {name} is missing")
+    for name in signal:
+        if name not in table["pins"]:
+            lines.append(f"pin {name} is not in the reference")
+    for name in table["pins"]:
+        if name in signal:
+            lines.extend(compare_pin(name, table["pins"][name], candidate["pins"][name], fields=()))
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--reference", required=True)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--reference", help="a LEF abstract")
+    source.add_argument("--table", help="a frozen pin table, such as flow/pins.tcl, for the signal pins alone")
     parser.add_argument("--candidate", required=True)
     parser.add_argument("--macro", help="macro to compare, if a file holds several")
     args = parser.parse_args()
 
     macros = {}
-    for role, path in (("reference", args.reference), ("candidate", args.candidate)):
+    reference = args.reference or args.table
+    for role, path in (("reference", reference), ("candidate", args.candidate)):
         try:
-            macros[role] = read_lef(path, args.macro)
+            if role == "reference" and args.table:
+                macros[role] = read_table(path)
+            else:
+                macros[role] = read_lef(path, args.macro)
         except (OSError, UnicodeDecodeError, LefError) as error:
             print(f"FAIL lef pins: the {role} {path} cannot be read: {error}")
             return 1
+
+    if args.table:
+        lines = compare_table(macros["reference"], macros["candidate"])
+        for line in lines:
+            print(line)
+        width, height = (text(value) for value in macros["candidate"]["size"])
+        count = len(macros["reference"]["pins"])
+        if lines:
+            print(f"FAIL lef pins: {len(lines)} difference{'s' if len(lines) > 1 else ''} from the table {args.table} "
+                  f"({count} signal pins; candidate outline {width} x {height})")
+            return 1
+        print(f"PASS lef pins: {count} signal pins, outline {width} x {height}, equal to the table {args.table}")
+        return 0
 
     lines = compare(macros["reference"], macros["candidate"])
     for line in lines:

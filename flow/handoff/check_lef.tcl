@@ -12,9 +12,9 @@ read_lef $::env(CHECK_LEF)
 
 set db     [ord::get_db]
 set block  [ord::get_db_block]
-set master [$db findMaster $top]
+set master [$db findMaster $view_top]
 if {$master eq "NULL"} {
-  error "check_lef: $::env(CHECK_LEF) has no macro $top"
+  error "check_lef: $::env(CHECK_LEF) has no macro $view_top"
 }
 set dbu [[$db getTech] getDbUnitsPerMicron]
 

@@ -9,11 +9,12 @@ set figures_file $::env(CHECK_FIGURES)
 set work         [file dirname $figures_file]
 set clock_ports  {clk_core clk_apb}
 set failures     {}
+set view_top     [expr {[info exists ::env(HANDOFF_NAME)] ? $::env(HANDOFF_NAME) : "pallene_rvs"}]
 
 read_liberty $lib_file
-set cell [lindex [get_lib_cells */pallene_rvs] 0]
+set cell [lindex [get_lib_cells */$view_top] 0]
 if {$cell eq ""} {
-  error "check_liberty: $lib_file has no cell pallene_rvs"
+  error "check_liberty: $lib_file has no cell $view_top"
 }
 
 # ------------------------------------------------------------------
@@ -88,14 +89,14 @@ if {[lsort $lib_clocks] ne [lsort $clock_ports]} {
 
 set bench_file $work/[file rootname [file tail $lib_file]]_bench.v
 set channel [open $bench_file w]
-puts $channel "module pallene_rvs_bench ([join $ports {, }]);"
+puts $channel "module ${view_top}_bench ([join $ports {, }]);"
 puts $channel [join $declarations \n]
-puts $channel "  pallene_rvs block (\n[join $connections ",\n"]);"
+puts $channel "  $view_top block (\n[join $connections ",\n"]);"
 puts $channel "endmodule"
 close $channel
 
 read_verilog $bench_file
-link_design pallene_rvs_bench
+link_design ${view_top}_bench
 
 # figures of the layout, timed in the session that wrote the model
 set channel [open $::env(CHECK_LAYOUT)]

@@ -9,7 +9,7 @@ set failures {}
 
 read_physical_libraries
 read_verilog $::env(CHECK_NETLIST)
-link_design $top
+link_design $view_top
 
 set block     [ord::get_db_block]
 set instances [$block getInsts]
@@ -19,9 +19,9 @@ puts "check_netlist: [llength $instances] instances of [llength $masters] master
 
 # ports against the LEF abstract, read after the link
 read_lef $::env(CHECK_LEF)
-set master [[ord::get_db] findMaster $top]
+set master [[ord::get_db] findMaster $view_top]
 if {$master eq "NULL"} {
-  error "check_netlist: $::env(CHECK_LEF) has no macro $top"
+  error "check_netlist: $::env(CHECK_LEF) has no macro $view_top"
 }
 set lef_pins {}
 foreach mterm [$master getMTerms] {

@@ -25,6 +25,11 @@ if {$sourced} {
   lappend failures "$sourced lines source a script or measure the tree"
 }
 
+set designs [lmap {line design} [regexp -all -inline -line {^current_design\s+(\S+)\s*$} $written] { set design }]
+if {[llength $designs] && $designs ne [list $view_top]} {
+  lappend failures "constraints name the design [join $designs {, }], not $view_top"
+}
+
 # Such constraints are not read at all.
 if {[llength $failures]} {
   foreach failure $failures {
@@ -37,9 +42,20 @@ if {[llength $failures]} {
 # Slacks against the source constraints
 # ------------------------------------------------------------------
 
+# The session knows a derivative's block by the layout's top module, so
+# its constraints are read with the name that was checked above mapped
+# back to it.
+set sdc_file $::env(CHECK_SDC)
+if {$view_top ne $top} {
+  set sdc_file [file join [file dirname $::env(CHECK_SOURCE)] [file rootname [file tail $sdc_file]]_layout.sdc]
+  set channel [open $sdc_file w]
+  puts -nonewline $channel [regsub -all -line "^current_design $view_top\\s*$" $written "current_design $top"]
+  close $channel
+}
+
 load_layout [string toupper $::env(CHECK_CORNER)]
 read_spef $::env(CHECK_SPEF)
-read_sdc $::env(CHECK_SDC)
+read_sdc $sdc_file
 
 set channel [open $::env(CHECK_SOURCE)]
 set source_rows [split [string trim [read $channel]] \n]

@@ -7,6 +7,10 @@ set platform $::env(PLATFORM_DIR)
 set views    $::env(HANDOFF_DIR)
 set top      pallene_rvs
 
+# The checks read the views under the name that they carry, which for a
+# derivative differs from the layout's top module.
+set view_top [expr {[info exists ::env(HANDOFF_NAME)] ? $::env(HANDOFF_NAME) : $top}]
+
 set tech_lef   $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs  [list \
   $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] load.tcl]
 
 set mode    $::env(TABLES_MODE)
 set corner  [string toupper $::env(TABLES_CORNER)]
-set name    ${top}_${mode}_[string tolower $corner]
+set name    ${view_top}_${mode}_[string tolower $corner]
 set figures $::env(TABLES_FIGURES)
 
 # The clock arcs of the kit's ICG cells hold a when condition on ENA and
@@ -33,9 +33,9 @@ foreach lib [corner_libraries $corner] {
   }
   read_liberty $lib
 }
-read_verilog $views/$top.v
-link_design $top
-read_spef $views/$top.spef
+read_verilog $views/$view_top.v
+link_design $view_top
+read_spef $views/$view_top.spef
 
 set channel [open $figures.part w]
 puts $channel "session $mode $corner"
