@@ -5,6 +5,7 @@
 # ------------------------------------------------------------------
 
 import argparse
+import fractions
 import re
 import sys
 
@@ -16,7 +17,6 @@ from layout_reader import CheckError, ORIENT_NAMES
 # Targets
 # ------------------------------------------------------------------
 
-ASPECT          = 1.5
 ASPECT_TOL      = 0.01
 TOP_LAYER       = "M7"
 CORE_CHAINS     = 16
@@ -29,6 +29,11 @@ MACROS = {
     "fakeram7_64x256": {"count": 6, "orient": "MY", "columns": 3},
     "fakeram7_128x64": {"count": 1, "orient": "R0", "quadrant": "north-east"},
 }
+
+# Bank arrangements of the floorplan's settings
+ARRANGEMENTS = ["three_columns_north", "two_columns_west"]
+BANK_MASTER = "fakeram7_64x256"
+SLOPES = "ABC"
 
 # Pin sides, first match wins
 PIN_SIDES = [
@@ -61,13 +66,14 @@ class Items:
 # Outline
 # ------------------------------------------------------------------
 
-def check_outline(items, design):
+def check_outline(items, design, expected):
     x1, y1, x2, y2 = design.die
     aspect = (x2 - x1) / (y2 - y1)
-    error = abs(aspect / ASPECT - 1.0)
+    error = abs(aspect / expected - 1.0)
+    ratio = fractions.Fraction(expected).limit_denominator(10)
     items.report("outline", error <= ASPECT_TOL,
                  f"{(x2 - x1) / design.units:.3f} x {(y2 - y1) / design.units:.3f} um, "
-                 f"aspect {aspect:.4f} ({100 * error:.2f}% from 3:2, limit 1%)")
+                 f"aspect {aspect:.4f} ({100 * error:.2f}% from {ratio.numerator}:{ratio.denominator}, limit 1%)")
 
 
 # ------------------------------------------------------------------
@@ -121,7 +127,7 @@ def keep_out(design, name, footprint, width_x, width_y, core, macro_rects):
     return True, " and ".join(sorted(forms)) or "core edge"
 
 
-def check_macros(items, design, lef, halo_x_um, halo_y_um):
+def check_macros(items, design, lef, halo_x_um, halo_y_um, arrangement):
     core = design.core()
     units = design.units
     grid = lef.grid_um * units
@@ -153,7 +159,9 @@ def check_macros(items, design, lef, halo_x_um, halo_y_um):
     text = []
     for master, expected in MACROS.items():
         placed = [name for name in rects if macros[name]["master"] == master]
-        if "columns" in expected and placed:
+        if master == BANK_MASTER and arrangement == "two_columns_west" and placed:
+            text.append(two_columns_west(placed, rects, core, units, problems))
+        elif "columns" in expected and placed:
             columns = {}
             for name in placed:
                 columns.setdefault(rects[name][0], []).append(name)
@@ -202,6 +210,56 @@ def check_macros(items, design, lef, halo_x_um, halo_y_um):
     items.report("macro keep-outs", not problems,
                  "; ".join(problems) or f"every macro keeps {halo_x_um} um east and west, {halo_y_um} um "
                  f"north and south clear ({', '.join(sorted(forms))})")
+
+
+def bank_slot(name):
+    # slope and bank from the generate indices of the bank wrapper
+    slope = re.search(r"slope\[([0-2])\]", name)
+    bank = re.search(r"bank\[([01])\]", name)
+    if not slope or not bank:
+        raise CheckError(f"no slope and bank index in the name of {name}")
+    return int(slope.group(1)), int(bank.group(1))
+
+
+def two_columns_west(placed, rects, core, units, problems):
+    # Two columns of three in the west half of the core: bank 0 of each
+    # slope in the west column, bank 1 in the east one, one row a slope
+    # with A to the north. Returns the summary; appends what is wrong.
+    slots = {bank_slot(name): name for name in placed}
+    columns = {}
+    for name in placed:
+        columns.setdefault(rects[name][0], []).append(name)
+    sizes = sorted(len(v) for v in columns.values())
+    if len(columns) != 2 or sizes != [3, 3]:
+        problems.append(f"{BANK_MASTER} in {len(columns)} columns {sizes} (expected 2 columns of 3)")
+    column_x = {}
+    for bank in (0, 1):
+        xs = [rects[slots[(slope, bank)]][0] for slope in range(3) if (slope, bank) in slots]
+        if len(xs) != 3:
+            problems.append(f"{3 - len(xs)} of the three bank {bank} macros are missing or unplaced")
+            continue
+        column_x[bank] = max(set(xs), key=xs.count)
+        for slope in range(3):
+            name = slots[(slope, bank)]
+            if rects[name][0] != column_x[bank]:
+                problems.append(f"{name} is out of its column (x {rects[name][0] / units:.3f} um, "
+                                f"bank {bank} column at {column_x[bank] / units:.3f} um)")
+    if len(column_x) == 2 and column_x[0] >= column_x[1]:
+        problems.append("the bank 0 column is not west of the bank 1 column")
+    middle_x = (core[0] + core[2]) / 2
+    for name in sorted(placed):
+        x1, _, x2, _ = rects[name]
+        if (x1 + x2) / 2 >= middle_x:
+            problems.append(f"{name} is not in the west half of the core")
+    rows = []
+    for slope in range(3):
+        ys = {rects[slots[(slope, bank)]][1] for bank in (0, 1) if (slope, bank) in slots}
+        if len(ys) != 1:
+            problems.append(f"the slope {SLOPES[slope]} banks are not in one row")
+        rows.append(max(ys) if ys else None)
+    if None not in rows and not rows[0] > rows[1] > rows[2]:
+        problems.append("the rows are not A, B, C from north to south")
+    return f"{BANK_MASTER} in 2 columns of 3 along the west edge, bank 0 west, rows A, B, C from north"
 
 
 # ------------------------------------------------------------------
@@ -403,13 +461,15 @@ def main():
     parser.add_argument("--sync-pattern", action="append", required=True)
     parser.add_argument("--halo-x-um", type=float, required=True)
     parser.add_argument("--halo-y-um", type=float, required=True)
+    parser.add_argument("--aspect", type=float, required=True, help="die width over height")
+    parser.add_argument("--arrangement", choices=ARRANGEMENTS, required=True)
     parser.add_argument("--routed", action="store_true")
     args = parser.parse_args()
 
     lef, design = layout_reader.read_layout(args.def_path, args.lef, connectivity=True, routing=True)
     items = Items()
-    check_outline(items, design)
-    check_macros(items, design, lef, args.halo_x_um, args.halo_y_um)
+    check_outline(items, design, args.aspect)
+    check_macros(items, design, lef, args.halo_x_um, args.halo_y_um, args.arrangement)
     check_pins(items, design)
     check_layers(items, design, lef, args.settings, args.routed)
     check_chains(items, design, lef, args.sync_pattern)

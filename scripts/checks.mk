@@ -7,17 +7,24 @@
 # Inputs
 # ------------------------------------------------------------------
 
-CHECK_DIR         := build/checks
+# The Makefile's LAYOUT picks the layout and its flow folder before this
+# file is read. Each layout's checks write beside its flow folder:
+# build/checks for build/flow, build/checks_sq for build/flow_sq, and so on
+# for the arrangement trials.
+CHECK_LAYOUT      := $(if $(LAYOUT),$(LAYOUT),pallene_rvs)
+CHECK_DIR         := $(patsubst build/flow%,build/checks%,$(if $(FLOW_DIR),$(FLOW_DIR),build/flow))
 CHECK_THREADS     := 4
 CHECK_PLATFORM    ?= $(FLOW_HOME)/platforms/asap7
 CHECK_RESULTS     ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS),$(CURDIR)/build/flow/results)
+CHECK_REPORTS     ?= $(if $(FLOW_REPORTS),$(FLOW_REPORTS),$(CURDIR)/build/flow/reports)
 
 CHECK_SCAN_DEF    ?= $(CHECK_RESULTS)/2_scan_replace.def
 CHECK_PLACED_DEF  ?= $(if $(PLACED_DEF),$(PLACED_DEF),$(CHECK_RESULTS)/6_place_detail.def)
 CHECK_NETLIST     ?= $(CHECK_RESULTS)/9_eco.v
 CHECK_ROUTED_DEF  ?= $(CHECK_RESULTS)/9_eco.def
 CHECK_ROUTED_SPEF ?= $(CHECK_RESULTS)/9_eco.spef
-CHECK_CHAIN_REPORT ?= $(if $(FLOW_REPORTS),$(FLOW_REPORTS),$(CURDIR)/build/flow/reports)/scan_chains.rpt
+CHECK_CHAIN_REPORT ?= $(CHECK_REPORTS)/scan_chains.rpt
+CHECK_SPARES_REPORT ?= $(CHECK_REPORTS)/spares.rpt
 CHECK_SETTINGS    ?= flow/settings.tcl
 CHECK_SDC         ?= constraints/pallene_rvs_func.sdc
 CHECK_LANES       ?= $(if $(LANES),$(LANES),4)
@@ -25,6 +32,31 @@ CHECK_LANES       ?= $(if $(LANES),$(LANES),4)
 # core period of the faster grade, in ps and ns
 CHECK_PERIOD_PS   := 800
 CHECK_PERIOD_NS   := 0.800
+
+# Plan of each layout: outline aspect, bank arrangement, clock tree targets
+# at SS (skew among the registers, insertion delay, port registers from
+# the mean arrival) and the core period of its fastest grade. The bank
+# arrangements are those that flow/settings.tcl gives each layout.
+pallene_rvs_aspect          := 1.5
+pallene_rvs_arrangement     := three_columns_north
+pallene_rvs_skew_ps         := 40
+pallene_rvs_insertion_ps    := 320
+pallene_rvs_port_ps         := 30
+pallene_rvs_period_ps       := 800
+
+pallene_rvs_sq_aspect       := 1.0
+pallene_rvs_sq_arrangement  := three_columns_north
+pallene_rvs_sq_skew_ps      := 40
+pallene_rvs_sq_insertion_ps := 330
+pallene_rvs_sq_port_ps      := 30
+pallene_rvs_sq_period_ps    := 889
+
+# The Makefile's MACRO_ARRANGEMENT trials are held to the arrangement tried.
+CHECK_ASPECT      := $($(CHECK_LAYOUT)_aspect)
+CHECK_ARRANGEMENT := $(if $(MACRO_ARRANGEMENT),$(MACRO_ARRANGEMENT),$($(CHECK_LAYOUT)_arrangement))
+ifeq ($(CHECK_ASPECT),)
+$(error checks.mk: no plan for layout $(CHECK_LAYOUT))
+endif
 
 CHECK_LEFS := $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
               $(foreach flavour,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -66,14 +98,18 @@ STAGE_PATTERNS  ?= multiply=*u_lane.mul_* predict=*u_lane.pred_* reduce=*u_lane.
 
 SYNC_ARGS       := $(foreach pattern,$(SYNC_PATTERNS),--sync-pattern '$(pattern)')
 FANOUT_ARGS     := $(foreach pattern,$(FANOUT_SCOPE),--scope '$(pattern)')
-FLOORPLAN_ARGS  := $(CHECK_LEF_ARGS) $(SYNC_ARGS) --halo-x-um $(HALO_X_UM) --halo-y-um $(HALO_Y_UM)
+FLOORPLAN_BASE  := $(CHECK_LEF_ARGS) $(SYNC_ARGS) --halo-x-um $(HALO_X_UM) --halo-y-um $(HALO_Y_UM)
+FLOORPLAN_ARGS  := $(FLOORPLAN_BASE) --aspect $(CHECK_ASPECT) --arrangement $(CHECK_ARRANGEMENT)
+
+# $(call layout_plan,layout): a layout's outline and arrangement options
+layout_plan = --aspect $($(1)_aspect) --arrangement $($(1)_arrangement)
 
 # ------------------------------------------------------------------
 # Layout checks
 # ------------------------------------------------------------------
 
 .PHONY: check-utilization check-floorplan check-floorplan-routed check-slvt check-fanout \
-        check-stage-balance checks
+        check-stage-balance check-clock-plan check-spares checks
 
 check-utilization: $(CHECK_SCAN_DEPS)
 	@python3 scripts/check_utilization.py --def $(CHECK_SCAN_DEF) $(CHECK_LEF_ARGS)
@@ -90,6 +126,28 @@ check-slvt:
 check-fanout:
 	@python3 scripts/check_fanout.py --def $(CHECK_ROUTED_DEF) $(CHECK_LEF_ARGS) $(FANOUT_ARGS)
 
+check-spares:
+	@python3 scripts/check_spares.py --def $(CHECK_ROUTED_DEF) $(CHECK_LEF_ARGS) --report $(CHECK_SPARES_REPORT) \
+	  --settings $(CHECK_SETTINGS)
+
+# ------------------------------------------------------------------
+# Clock tree against the plan
+# ------------------------------------------------------------------
+
+# The tree is judged from the layout's whole sign-off run, which must have
+# read the final DEF as it stands. The released layout's two grades time
+# the same tree; its 1.125 GHz run is read.
+CLOCK_PLAN_RUN    ?= $(CHECK_LAYOUT)
+CLOCK_PLAN_REPORT ?= build/signoff/$(CLOCK_PLAN_RUN)/report.json
+CLOCK_PLAN_DEF    ?= $(patsubst $(CURDIR)/%,%,$(if $(FINAL_DEF),$(FINAL_DEF),build/flow/final.def))
+
+# $(call clock_plan_targets,layout)
+clock_plan_targets = --skew-ps $($(1)_skew_ps) --insertion-ps $($(1)_insertion_ps) --port-ps $($(1)_port_ps)
+
+check-clock-plan:
+	@python3 scripts/check_clock_plan.py --report $(CLOCK_PLAN_REPORT) --name $(CLOCK_PLAN_RUN) \
+	  --def $(CLOCK_PLAN_DEF) $(call clock_plan_targets,$(CHECK_LAYOUT))
+
 # ------------------------------------------------------------------
 # Stage balance
 # ------------------------------------------------------------------
@@ -99,6 +157,9 @@ check-fanout:
 STAGE_DEF    ?= $(CHECK_ROUTED_DEF)
 STAGE_SPEF   ?= $(CHECK_ROUTED_SPEF)
 STAGE_CLOCKS ?= propagated
+
+# The spread is held to 15% of the period of the layout's fastest grade.
+STAGE_PERIOD_PS := $($(CHECK_LAYOUT)_period_ps)
 
 check-stage-balance:
 	@mkdir -p $(CHECK_DIR)/stages
@@ -110,7 +171,7 @@ check-stage-balance:
 	  openroad -exit -no_init -threads $(CHECK_THREADS) scripts/stage_timing.tcl > $(CHECK_DIR)/stages/timing.log 2>&1 \
 	  || { tail -n 20 $(CHECK_DIR)/stages/timing.log; rm -f $(CHECK_DIR)/stages/stages.txt; \
 	       echo "FAIL stage balance: the timing run failed, see $(CHECK_DIR)/stages/timing.log"; exit 1; }
-	@python3 scripts/check_stage_balance.py --table $(CHECK_DIR)/stages/stages.txt --period-ps $(CHECK_PERIOD_PS)
+	@python3 scripts/check_stage_balance.py --table $(CHECK_DIR)/stages/stages.txt --period-ps $(STAGE_PERIOD_PS)
 
 # ------------------------------------------------------------------
 # Simulations
@@ -339,8 +400,19 @@ check-bench-bad:
 	       echo "check-bench-bad: the testbench did not fail on the wrong word of $(BENCH_BAD_CASES)"; exit 1; }
 	@echo "check-bench-bad: the testbench fails as it should: $$(grep -m 1 'directed case tag 3 pixel 0 rank 0' $(BENCH_BAD_DIR)/run.log)"
 
+# Checks of a layout read its files (placed and routed DEF, parasitics,
+# final netlist, chain and spares reports, sign-off run) and run once for
+# each layout, as does the Makefile's equiv-final on the final netlist. The
+# latency and clock-gate simulations, the four-state and random-start runs,
+# rtl-faults and check-selftest read only the RTL, the shared synthesized
+# netlist or fixed cases, so one run, beside the released layout's checks,
+# serves both layouts.
+CHECKS_RTL := check-latency check-clock-gates
+
 checks: check-utilization check-floorplan check-floorplan-routed check-slvt check-fanout \
-        check-stage-balance check-latency check-clock-gates check-scan selftest-scan_macro_unheld
+        check-stage-balance $(if $(filter pallene_rvs,$(CHECK_LAYOUT)),$(CHECKS_RTL)) check-scan \
+        selftest-scan_macro_unheld check-clock-plan check-spares
+	@$(if $(filter pallene_rvs,$(CHECK_LAYOUT)),:,echo "checks: $(CHECKS_RTL) read only the RTL and run with the released layout's checks")
 
 # ------------------------------------------------------------------
 # Seen to fail
@@ -377,6 +449,27 @@ FLOORPLAN_FAULTS := '^  \[fail\] outline' \
                     '\[fail\] scan chains.*not on clk_core' \
                     '^FAIL floorplan and scan targets: 9 of 9'
 
+# The square's cases are the good case made square, with its banks in three
+# columns at the north edge or in two at the west, and with bank B0 moved
+# out of its column.
+FLOORPLAN_SQUARE_FAULTS := '\[fail\] macro arrangement: fakeram7_64x256 in 4 columns \[1, 1, 2, 2\]' \
+                           '^FAIL floorplan and scan targets: 1 of 9 items \(macro arrangement\)'
+FLOORPLAN_WEST_FAULTS   := '\[fail\] macro arrangement.*g_slope\[1\]\.g_bank\[0\]\.u_bank\.u_macro is out of its column' \
+                           '^FAIL floorplan and scan targets: 1 of 9 items \(macro arrangement\)'
+SQUARE_CASES            := $(CASES)/floorplan_square.sed
+WEST_CASES              := $(SQUARE_CASES) $(CASES)/floorplan_square_two_columns.sed
+WEST_PLAN               := --aspect $(pallene_rvs_sq_aspect) --arrangement two_columns_west
+
+CLOCK_PLAN_CASE := python3 scripts/check_clock_plan.py --name pallene_rvs --def $(CASES)/floorplan_good.def
+CLOCK_PLAN_FAULTS := '^  \[fail\] skew: 40.5 ps' '^  \[fail\] insertion delay: 335.2 ps' \
+                     '^  \[fail\] port register skew: 31.2 ps' '^FAIL clock plan: 3 of 3 figures over'
+CLOCK_PLAN_SQUARE_FAULT := 'insertion delay: 335.2 ps \(at most 330 ps'
+
+SPARES_FAULTS := '\[fail\] groups by region: lane0 has 2 groups for 6 registers \(expected 3\)' \
+                 '\[fail\] registers by region: lane0 has 6 registers in the report, 5 in the DEF' \
+                 '\[fail\] group contents: spare_apb_01 lacks spare_apb_01_INVx2_0' \
+                 '\[fail\] share of placed cells: 11 of 20 cells, 55.00%' '^FAIL spares: 4 of 4 items'
+
 # Each stuck enable must fail its own rows, with the expected count of the
 # good traffic.
 CLOCK_GATES_BANK_FAULTS  := '^FAIL clock gates: bank A0 gives [0-9]+ edges, expected 256, [0-9]+ of them outside an access' \
@@ -407,8 +500,8 @@ CLOCK_GATES_STAGE_FAULTS := '^FAIL clock gates: lane 0 reduce gives [0-9]+ edges
 SELFTEST_JOBS    ?= 6
 SELFTEST_THREADS := 1
 SELFTEST_CASES   := bench_bad clock_gate_bank_stuck clock_gate_queue_stuck clock_gate_copy_stuck clock_gate_lane_stuck \
-                    stage_active_unreset scan floorplan_good floorplan utilization slvt fanout \
-                    stage_balance latency missing_input
+                    stage_active_unreset scan floorplan_good floorplan floorplan_square_good floorplan_square \
+                    floorplan_west_good floorplan_west utilization slvt fanout stage_balance latency clock_plan spares missing_input
 SELFTEST_TARGETS := $(addprefix selftest-,$(SELFTEST_CASES))
 
 .PHONY: check-selftest $(SELFTEST_TARGETS) selftest-scan_macro_unheld
@@ -419,16 +512,59 @@ check-selftest:
 	  CHECK_THREADS=$(SELFTEST_THREADS) $(SELFTEST_TARGETS)
 	@echo "check-selftest: every check fails on its bad input"
 
+# The floorplan cases are held to each layout's plan whatever LAYOUT is.
 selftest-floorplan_good:
 	@mkdir -p $(CHECK_DIR)/selftest
 	@python3 scripts/check_floorplan.py --def $(CASES)/floorplan_good.def \
-	  --settings $(CASES)/floorplan_settings.tcl $(FLOORPLAN_ARGS) > $(CHECK_DIR)/selftest/floorplan_good.log 2>&1 \
+	  --settings $(CASES)/floorplan_settings.tcl $(FLOORPLAN_BASE) $(call layout_plan,pallene_rvs) \
+	  > $(CHECK_DIR)/selftest/floorplan_good.log 2>&1 \
 	  || { cat $(CHECK_DIR)/selftest/floorplan_good.log; echo "check-selftest: the good floorplan case fails"; exit 1; }
 	@echo "check-selftest: the good floorplan case passes"
 
 selftest-floorplan:
 	$(call expect_fail,floorplan,python3 scripts/check_floorplan.py --def $(CASES)/floorplan_faults.def \
-	  --settings $(CASES)/floorplan_settings_faults.tcl $(FLOORPLAN_ARGS),$(FLOORPLAN_FAULTS))
+	  --settings $(CASES)/floorplan_settings_faults.tcl $(FLOORPLAN_BASE) $(call layout_plan,pallene_rvs),$(FLOORPLAN_FAULTS))
+
+# $(call square_case,DEF written,scripts): the good case through each script
+# in turn, each of which must change it
+define square_case
+	@mkdir -p $(CHECK_DIR)/selftest
+	@cp $(CASES)/floorplan_good.def $(1)
+	@for script in $(2); do \
+	  sed -f $$script $(1) > $(1).next; \
+	  if cmp -s $(1) $(1).next; then echo "check-selftest: $$script changed nothing"; exit 1; fi; \
+	  mv $(1).next $(1); \
+	done
+endef
+
+# $(call square_good,name,scripts,plan options)
+define square_good
+	$(call square_case,$(CHECK_DIR)/selftest/$(1).def,$(2))
+	@python3 scripts/check_floorplan.py --def $(CHECK_DIR)/selftest/$(1).def \
+	  --settings $(CASES)/floorplan_settings.tcl $(FLOORPLAN_BASE) $(3) > $(CHECK_DIR)/selftest/$(1).log 2>&1 \
+	  || { cat $(CHECK_DIR)/selftest/$(1).log; echo "check-selftest: the $(1) case fails"; exit 1; }
+	@echo "check-selftest: the $(1) case passes"
+endef
+
+selftest-floorplan_square_good:
+	$(call square_good,floorplan_square_good,$(SQUARE_CASES),$(call layout_plan,pallene_rvs_sq))
+
+selftest-floorplan_square:
+	$(call square_case,$(CHECK_DIR)/selftest/floorplan_square_bank_moved.def,\
+	  $(SQUARE_CASES) $(CASES)/floorplan_square_bank_moved.sed)
+	$(call expect_fail,floorplan_square,python3 scripts/check_floorplan.py \
+	  --def $(CHECK_DIR)/selftest/floorplan_square_bank_moved.def --settings $(CASES)/floorplan_settings.tcl \
+	  $(FLOORPLAN_BASE) $(call layout_plan,pallene_rvs_sq),$(FLOORPLAN_SQUARE_FAULTS))
+
+selftest-floorplan_west_good:
+	$(call square_good,floorplan_west_good,$(WEST_CASES),$(WEST_PLAN))
+
+selftest-floorplan_west:
+	$(call square_case,$(CHECK_DIR)/selftest/floorplan_west_bank_moved.def,\
+	  $(WEST_CASES) $(CASES)/floorplan_square_bank_moved.sed)
+	$(call expect_fail,floorplan_west,python3 scripts/check_floorplan.py \
+	  --def $(CHECK_DIR)/selftest/floorplan_west_bank_moved.def --settings $(CASES)/floorplan_settings.tcl \
+	  $(FLOORPLAN_BASE) $(WEST_PLAN),$(FLOORPLAN_WEST_FAULTS))
 
 selftest-utilization:
 	$(call expect_fail,utilization,python3 scripts/check_utilization.py --def $(CASES)/utilization_low.def \
@@ -463,6 +599,20 @@ selftest-scan_macro_unheld:
 	$(call expect_fail,scan_macro_unheld,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	  check-scan-macro-case,'^macro [0-9]+ +g_slope\[1\]\.g_bank\[0\]\.u_bank\.u_macro +fakeram7_64x256 +64 words. [1-9][0-9]* changed' \
 	  '^FAIL scan shift: 1 of 7 SRAM macros changed in shift: g_slope\[1\]\.g_bank\[0\]\.u_bank\.u_macro \([0-9]+ words\)$$')
+
+# The figures over the plan fail against either layout's targets, and a
+# report of an earlier layout cannot judge at all.
+selftest-clock_plan:
+	$(call expect_fail,clock_plan,$(CLOCK_PLAN_CASE) --report $(CASES)/clock_plan_over.json \
+	  $(call clock_plan_targets,pallene_rvs),$(CLOCK_PLAN_FAULTS))
+	$(call expect_fail,clock_plan_square,$(CLOCK_PLAN_CASE) --report $(CASES)/clock_plan_over.json \
+	  $(call clock_plan_targets,pallene_rvs_sq),$(CLOCK_PLAN_FAULTS) $(CLOCK_PLAN_SQUARE_FAULT))
+	$(call expect_fail,clock_plan_stale,$(CLOCK_PLAN_CASE) --report $(CASES)/clock_plan_stale.json \
+	  $(call clock_plan_targets,pallene_rvs),'^FAIL clock plan cannot be judged: .* is of an earlier $(CASES)/floorplan_good.def')
+
+selftest-spares:
+	$(call expect_fail,spares,python3 scripts/check_spares.py --def $(CASES)/spares_short.def $(CHECK_LEF_ARGS) \
+	  --report $(CASES)/spares_short.rpt --settings $(CASES)/spares_settings.tcl,$(SPARES_FAULTS))
 
 selftest-missing_input:
 	$(call expect_fail,missing_input,python3 scripts/check_slvt.py --def $(CASES)/no_such.def \
