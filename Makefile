@@ -44,7 +44,7 @@ NETLIST        := $(CURDIR)/$(SYNTH_NETLIST)
 SDC_FILE       := constraints/pallene_rvs_func.sdc
 FLOW_SDC       := $(CURDIR)/$(SDC_FILE)
 FLOW_SDC_SHIFT := $(CURDIR)/constraints/pallene_rvs_shift.sdc
-SYNC_INSTANCES  = $(shell python3 flow/sync_instances.py rtl/*.sv)
+SYNC_INSTANCES := $(shell python3 flow/sync_instances.py rtl/*.sv)
 PLACED_DEF     := $(CURDIR)/$(FLOW_DIR)/placed.def
 FINAL_DEF      := $(CURDIR)/$(FLOW_DIR)/final.def
 FINAL_NETLIST  := $(CURDIR)/$(FLOW_DIR)/final.v
@@ -273,12 +273,13 @@ gds: $(FINAL_GDS)
 # Sign-off
 # ------------------------------------------------------------------
 
-# One layout, judged at both speed grades side by side, then the proof of
-# the final netlist, the project's own checks, the hand-off views and the
-# pins against release 1.2.1's LEF. Between layouts, signoff-slack times the
-# layout alone in a few minutes. The two whole runs take about 12 GB each,
-# so nothing else heavy may run beside them.
-.PHONY: signoff signoff-slack
+# Both layouts build side by side from one synthesis. The released layout
+# is judged at both speed grades and the square derivative at 1.125 GHz.
+# A whole run takes about 18 GB, so the three run in two batches: the
+# released grades side by side, then the derivative beside the released
+# layout's own checks and the rebuild of release 1.3.1's GDS. Between
+# layouts, signoff-slack times the released layout alone in a few minutes.
+.PHONY: signoff signoff-slack signoff-batch layout-pallene_rvs layout-pallene_rvs_sq bumps
 SIGNOFF_ARGS    ?=
 SIGNOFF_GRADES  := pallene_rvs pallene_rvs_1250
 SIGNOFF_LOGS    := build/signoff/logs
@@ -296,22 +297,49 @@ $(GRADE_DESIGN): design.json scripts/grade_design.py
 design-1125: $(GRADE_DESIGN)
 
 # The bump feed points follow the routed grid's M9 straps, so they are
-# written again from the routed DEF before each whole run.
-signoff: $(FINAL_GDS) $(SYNTH_NETLIST) $(GRADE_DESIGN)
-	python3 scripts/bump_sources.py $(FINAL_DEF) signoff/pallene_rvs_power.toml
+# written again from each layout's routed DEF before its whole run. The
+# square's bump lattice is centred on its outline.
+BUMP_FIRST_pallene_rvs    := 25
+BUMP_FIRST_pallene_rvs_sq := 10
+
+bumps: $(FINAL_GDS)
+	python3 scripts/bump_sources.py $(FINAL_DEF) signoff/$(LAYOUT)_power.toml --first-bump $(BUMP_FIRST_$(LAYOUT))
+
+layout-pallene_rvs layout-pallene_rvs_sq: layout-%: $(SYNTH_NETLIST)
+	@$(MAKE) --no-print-directory LAYOUT=$* gds bumps
+
+# whole runs of SIGNOFF_CONFIGS side by side
+signoff-batch: $(GRADE_DESIGN)
 	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; pids=; \
+	for name in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$name.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in $(SIGNOFF_CONFIGS); do \
+	  echo "signoff: $$name: $$(tail -n 1 $(SIGNOFF_LOGS)/$$name.log)"; \
+	  tail -n 1 $(SIGNOFF_LOGS)/$$name.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	exit $$status
+
+SQUARE_CHECK_ARGS := LAYOUT=pallene_rvs_sq EQUIV_FINAL=build/flow_sq/final.v EQUIV_DIR=build/equiv/final_sq
+
+signoff: $(SYNTH_NETLIST) $(GRADE_DESIGN)
+	@$(MAKE) --no-print-directory -j 2 layout-pallene_rvs layout-pallene_rvs_sq
 	@status=0; \
-	for grade in $(SIGNOFF_GRADES); do \
-	  signoff run signoff/$$grade.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$grade.log 2>&1 & \
-	done; \
-	for grade in $(SIGNOFF_GRADES); do wait -n || status=1; done; \
-	for grade in $(SIGNOFF_GRADES); do \
-	  echo "signoff: $$grade: $$(tail -n 1 $(SIGNOFF_LOGS)/$$grade.log)"; \
-	  tail -n 1 $(SIGNOFF_LOGS)/$$grade.log | grep -q '^SIGNOFF PASS' || status=1; \
-	done; \
-	$(MAKE) --no-print-directory equiv-final || status=1; \
+	$(MAKE) --no-print-directory signoff-batch SIGNOFF_CONFIGS="$(SIGNOFF_GRADES)" || status=1; \
+	$(MAKE) --no-print-directory signoff-batch SIGNOFF_CONFIGS=pallene_rvs_sq > $(SIGNOFF_LOGS)/square_batch.log 2>&1 & \
+	square=$$!; \
+	$(MAKE) --no-print-directory -k release-compare release-compare-case equiv-final || status=1; \
 	$(MAKE) --no-print-directory -k checks rtl-faults || status=1; \
+	$(MAKE) --no-print-directory -k release-xor release-xor-case || status=1; \
+	wait $$square || status=1; \
+	cat $(SIGNOFF_LOGS)/square_batch.log; \
+	$(MAKE) --no-print-directory -k $(SQUARE_CHECK_ARGS) equiv-final checks || status=1; \
 	$(MAKE) --no-print-directory -k handoff test-handoff lef-compare lef-compare-case || status=1; \
+	$(MAKE) --no-print-directory -k LAYOUT=pallene_rvs_sq handoff test-handoff lef-compare lef-compare-case \
+	  || status=1; \
 	exit $$status
 
 # Run one grade after the other: two side by side, at six timing sessions
@@ -341,7 +369,7 @@ include tests/random_start.mk
 
 # The simulations from unknown and random starts run with the project's
 # checks after a whole sign-off run.
-checks: xcheck random-start random-start-sim
+checks: $(if $(LAYOUT_SUFFIX),,xcheck random-start random-start-sim)
 
 # ------------------------------------------------------------------
 # Continuous integration

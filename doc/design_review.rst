@@ -12,7 +12,10 @@ review of the revised architecture. DR-17 comes from a failing testbench run. DR
 while the clock gates of release 1.1 were designed and tested, DR-21 to DR-23 while release 1.2's change was built, and
 DR-24 and DR-25 while release 1.2.1's form of it was designed, none by a separate review. DR-26 to DR-32 come
 from a review of the 1.25 GHz grade's plan (specification, section 17), made against the requirements,
-the grade's limits and the plan alone before the RTL changed. The table below gives each failing case,
+the grade's limits and the plan alone before the RTL changed. DV-1 to DV-5
+come from a review of the square derivative's plan (specification, section
+18) against the requirements and that plan, and DV-6 to DV-8 are the
+derivative's own risks, found while its floorplan was laid out. The table below gives each failing case,
 its severity, the fix taken and the test or run that covers it. Testbench runs are named by their plusargs.
 
 .. list-table:: Table 1. Review findings
@@ -316,6 +319,86 @@ its severity, the fix taken and the test or run that covers it. Testbench runs a
      - Reworded. The scan ports keep 400 ps (50% of 800 ps), and the power
        limit is 65.0 mW at both grades.
      - the sign-off command's port budget checks in both configurations
+
+   * - DV-1
+     - The testbench instantiates ``pallene_rvs`` and the design's top is
+       ``pallene_rvs``, so a final netlist and GDS named ``pallene_rvs_sq``
+       leave the gate-level bench, the proof of the final netlist and the
+       GDS merge without their top.
+     - high
+     - The derivative is laid out and signed off as ``pallene_rvs`` in its
+       own build folder. Only its hand-off views are renamed, and a check
+       shows each equal to the signed-off view apart from the name.
+     - the hand-off rename check on the derivative's 12 views, with a
+       renamed view that differs in one pin failing
+   * - DV-2
+     - The GDS holds its write time, no checksum of run R37's DEF, netlist
+       or SPEF was kept, and build/ is never kept, so a rebuild of the
+       released layout on the new scripts has nothing to compare with.
+     - high
+     - The SHA-256 of release 1.3.1's final DEF, netlist and SPEF are
+       committed. The released layout must rebuild to them, and its GDS
+       must XOR clean against release 1.3.1's GDS rebuilt from its commit.
+     - make release-compare and release-xor in make signoff, with a DEF
+       with one cell moved and a GDS with one shape moved failing
+   * - DV-3
+     - SDC_GRADE selects the synthesis period and reaches prerequisites, so
+       a derivative built at 1125 could decide the shared netlist's grade,
+       and the bump feed points were written to one file, so the square's
+       layout would give the released configurations feed points above
+       their 159.57 um die.
+     - high
+     - One synthesis at SDC_GRADE=1250 serves both layouts, which are both
+       built at 1250. Every file that a layout writes for sign-off is
+       written per configuration (signoff/pallene_rvs_power.toml and
+       signoff/pallene_rvs_sq_power.toml).
+     - make signoff building both layouts in one run, with the released
+       layout's checksums matching
+   * - DV-4
+     - East of channel C the square leaves 40.8 x 192.8 um, about
+       7,400 um2 after the queue, against about 8,100 um2 of lane and
+       broadcast registers before any logic.
+     - medium
+     - Every candidate leaves at least the released block's 12,800 um2 of
+       lane field. Two columns of three along the west edge and three
+       columns of two with the lanes south of the banks were laid out and
+       compared.
+     - runs R40 and R41, with wire length, congestion, worst paths and
+       fanout recorded
+   * - DV-5
+     - The hand-off builds func views at both grades, but the derivative is
+       signed off only at 889 ps, so its func_1250 views would give chip
+       integration an 800 ps period that no run checked.
+     - medium
+     - The derivative hands off 12 views: GDS, LEF, netlist, SPEF, and
+       Liberty and SDC for func at 1.125 GHz and shift at SS and FF.
+     - test-handoff on the derivative's views, with its own bad views
+   * - DV-6
+     - Scaled by 0.8186 along the south edge, pins that stood 0.096 um
+       apart would land on the same or the next M5 track.
+     - low
+     - Pins closer than the released edge's smallest spacing are pushed
+       along the edge in order, and the table is frozen at the first
+       routed layout.
+     - the derivative's pin check against its frozen table, with a moved
+       pin failing
+   * - DV-7
+     - The clock pin moves 21 um west and the square is 35 um taller, so
+       the tree's insertion delay grows beyond the released plan of
+       320 ps.
+     - low
+     - The derivative's plan allows 330 ps of insertion and keeps 40 ps of
+       skew and 30 ps at the port registers (specification, section
+       18.5).
+     - the project's clock plan check on the derivative's sign-off run
+   * - DV-8
+     - With two columns of three, each 12 um channel serves three banks
+       of three slopes, and global routing crowded both channels at the
+       banks' pin faces (399 cells over the adjusted capacity in run R40,
+       most at x = 60 to 70 um and 90 to 100 um).
+     - low
+     - The chosen arrangement keeps one channel a slope.
+     - run R41 (13 cells over) and the derivative's routed layout
 
 2. Figures that hold
 ====================
