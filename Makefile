@@ -276,9 +276,11 @@ gds: $(FINAL_GDS)
 # Both layouts build side by side from one synthesis. The released layout
 # is judged at both speed grades and the square derivative at 1.125 GHz.
 # A whole run takes about 18 GB, so the three run in two batches: the
-# released grades side by side, then the derivative beside the released
-# layout's own checks and the rebuild of release 1.3.1's GDS. Between
-# layouts, signoff-slack times the released layout alone in a few minutes.
+# released grades side by side, beside the released layout's checksums,
+# proof and the rebuild of release 1.3.1's GDS for the XOR; then the
+# derivative beside the released layout's checks and hand-off. The
+# derivative's proof, checks and hand-off follow. Between layouts,
+# signoff-slack times the released layout alone in a few minutes.
 .PHONY: signoff signoff-slack signoff-batch layout-pallene_rvs layout-pallene_rvs_sq bumps
 SIGNOFF_ARGS    ?=
 SIGNOFF_GRADES  := pallene_rvs pallene_rvs_1250
@@ -325,21 +327,28 @@ signoff-batch: $(GRADE_DESIGN)
 
 SQUARE_CHECK_ARGS := LAYOUT=pallene_rvs_sq EQUIV_FINAL=build/flow_sq/final.v EQUIV_DIR=build/equiv/final_sq
 
+# $(call background,name,make arguments): a sub-make in the background, its
+# log kept under SIGNOFF_LOGS and its process id in the shell variable name
+background = $(MAKE) --no-print-directory -k $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 & $(1)=$$!
+
+# $(call finish,name): wait for a background sub-make and show its log
+finish = wait $$$(1) || status=1; echo "signoff: $(1):"; cat $(SIGNOFF_LOGS)/$(1).log
+
 signoff: $(SYNTH_NETLIST) $(GRADE_DESIGN)
 	@$(MAKE) --no-print-directory -j 2 layout-pallene_rvs layout-pallene_rvs_sq
+	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
+	$(call background,released_views,release-compare release-compare-case equiv-final release-xor release-xor-case); \
 	$(MAKE) --no-print-directory signoff-batch SIGNOFF_CONFIGS="$(SIGNOFF_GRADES)" || status=1; \
-	$(MAKE) --no-print-directory signoff-batch SIGNOFF_CONFIGS=pallene_rvs_sq > $(SIGNOFF_LOGS)/square_batch.log 2>&1 & \
-	square=$$!; \
-	$(MAKE) --no-print-directory -k release-compare release-compare-case equiv-final || status=1; \
+	$(call background,square_run,signoff-batch SIGNOFF_CONFIGS=pallene_rvs_sq); \
+	$(call background,released_handoff,handoff test-handoff lef-compare lef-compare-case); \
 	$(MAKE) --no-print-directory -k checks rtl-faults || status=1; \
-	$(MAKE) --no-print-directory -k release-xor release-xor-case || status=1; \
-	wait $$square || status=1; \
-	cat $(SIGNOFF_LOGS)/square_batch.log; \
+	$(call finish,released_views); \
+	$(call finish,released_handoff); \
+	$(call finish,square_run); \
+	$(call background,square_handoff,LAYOUT=pallene_rvs_sq handoff test-handoff lef-compare lef-compare-case); \
 	$(MAKE) --no-print-directory -k $(SQUARE_CHECK_ARGS) equiv-final checks || status=1; \
-	$(MAKE) --no-print-directory -k handoff test-handoff lef-compare lef-compare-case || status=1; \
-	$(MAKE) --no-print-directory -k LAYOUT=pallene_rvs_sq handoff test-handoff lef-compare lef-compare-case \
-	  || status=1; \
+	$(call finish,square_handoff); \
 	exit $$status
 
 # Run one grade after the other: two side by side, at six timing sessions
