@@ -1412,3 +1412,42 @@ planned 10 ps longer. The targets at SS are:
 
 The stage budgets of section 17.3 rest on the 40 ps skew and hold at
 1.125 GHz with 89 ps more in every stage.
+
+18.6 Macro arrangement
+----------------------
+
+Two arrangements of the banks were laid out from the same netlist, pins and
+scripts to the ECO stage at 800 ps, and compared on global routes (runs R40
+and R41). Each leaves a lane field larger than the released block's.
+
+.. table:: Table 33. Candidate arrangements of the derivative
+
+   ==================================  ===============================  ===============================
+   Item                                Two columns of three, west       Three columns of two, north
+                                       (R40)                            (R41)
+   ==================================  ===============================  ===============================
+   banks                               one row a slope, A to the        one column a slope, bank 0
+                                       north, bank 0 in the west        above bank 1, at the north
+                                       column                           edge, as in the released block
+   lane field                          about 16,200 um2 east of the     about 18,800 um2 south of the
+                                       columns, after the queue         banks, and 3,500 um2 east of
+                                                                        channel C after the queue
+   broadcast wire (through repeaters)  29,877 um, longest 228.6 um      25,836 um, longest 190.1 um
+   lane wire                           96,317 um                        93,549 um
+   loader wire                         28,044 um                        33,967 um
+   ingress wire                        73,014 um                        56,348 um
+   cells over adjusted capacity        399                              13
+   worst setup on global routes        +7.5 ps, lane 2 reduce stage     +14.7 ps, lane 0 reduce stage
+   hold at FF on global routes         +1.4 ps                          +10.0 ps
+   worst lane or broadcast fanout      14 sinks                         14 sinks
+   ==================================  ===============================  ===============================
+
+With two columns of three, each 12 um channel serves three banks of three
+slopes, and global routing crowded both channels at the banks' pin faces.
+The arrangement of three columns of two keeps one channel a slope, as in the
+released block, and its lanes lie in one field south of the banks. It has
+the shorter broadcast and lane wire, the better worst path and far less
+congestion, and was chosen. Its columns stand at x = 17.28, 62.53 and
+107.78 um with the banks against the north edge, and the queue is in the
+north-east corner with its pins facing west. Both candidates' placed
+pictures are in the release 1.4 record.

@@ -50,6 +50,9 @@ FF. A dash marks a figure that the run did not produce.
    R37  3776180  whole sign-off, clean    +17.6     0    +9.8       0         0    79,034  54.37%  Release 1.3.1
    R38  3776180  release bars on R37      +17.6     0    +9.8       0         0    79,034  54.37%  Release 1.3.1
    R39  017833e  1.3 rebuilt, shift pwr   --        --   --         --        --   --      --      Release 1.3.1
+   R40  e61e116  square, two columns      +7.5      0    +1.4       0         --   77,429  --      Release 1.4
+   R41  e61e116  square, three columns    +14.7     0    +10.0      0         --   77,493  --      Release 1.4
+   R42  5a0852b  square, whole sign-off   +54.0     0    +9.6       0         0    78,246  54.34%  Release 1.4
    ===  =======  =======================  ========  ===  =========  ========  ===  ======  ======  ===============
 
 R02's slack is the synthesis estimate and its cells exclude macros. R01 is the
@@ -93,3 +96,12 @@ signoff`` of a clean checkout of commit 3776180, whose layout equals L1's
 flow, and R38 the release runs on R37's build. R39 rebuilt release 1.3's
 layout from its commit 017833e, at 6 layout threads rather than 8, only for
 the shift power estimate before the SRAM hold; it was not signed off.
+
+R40 and R41 are the square derivative's two candidate arrangements, laid
+out to the ECO stage at the flow of commit e61e116 (layout built at
+800 ps). Their rows give the layout flow's own figures on global routes at
+800 ps, with no sign-off run. R42 is the whole sign-off run of the chosen
+arrangement (pallene_rvs_sq at 1.125 GHz) on the layout of commit 5a0852b,
+which equals R41's byte for byte; it passed every check but the record, as
+the derivative had no recorded row yet. R43 is the whole ``make signoff`` of
+release 1.4.

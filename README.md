@@ -18,6 +18,20 @@ west half, the queue in the north-east corner, the lanes to the east.
 
 ## Status
 
+Release 1.3.1 below is the signed-off release. Release 1.4, which adds the
+square-outline derivative `pallene_rvs_sq` (194.94 x 194.94 um, the same
+netlist at 1.125 GHz; specification, section 18), is not yet signed off. Its
+layout of commit 5a0852b passed every check of a whole sign-off run (R42)
+but the record, because the derivative had no recorded figures yet: setup
++54.0 ps (func, SS), +594.3 ps (shift), hold +13.8 ps (SS) and +9.6 ps (FF),
+skew 30.5 ps, static drop 1.60%, power 45.7 mW at TT (an estimate). Its
+project checks passed on that layout, and its 12 hand-off views read back.
+The clean `make signoff` of all three configurations is the next step
+([runs/release_1_4.rst](runs/release_1_4.rst)).
+
+![Routed layout of the square derivative, run R42](runs/pallene_rvs_sq_routed.png)
+
+
 Release 1.3.1 is a maintenance release of release 1.3's block, with the same
 outline, pins and function (ID 0x52560002), signed off at two speed grades,
 1.125 GHz (889 ps) and 1.25 GHz (800 ps) at SS. Run R37, a clean checkout of
