@@ -493,8 +493,8 @@ lef-compare-case: $(LEF_CASE_SOURCE) $(LEF_COMPARE_SOURCE) scripts/lef_pins_comp
 # The Hand-off Views and the Integration Notes carry tables that the
 # script writes into their generated blocks, from the views in HANDOFF_DIR
 # and the sign-off runs in SIGNOFF_DIR of the same layout. RUN_NAME names
-# the run that built them, and the documents name it. No document carries
-# the derivative's blocks yet, so they are written to TABLES_DIR/blocks.rst.
+# the run that built them, and the documents name it. The derivative has
+# documents of its own; a layout without any writes TABLES_DIR/blocks.rst.
 RUN_NAME       ?=
 SIGNOFF_DIR    ?= build/signoff
 SIGNOFF_NAMES_pallene_rvs    := 1250:pallene_rvs_1250 1125:pallene_rvs
@@ -502,6 +502,7 @@ SIGNOFF_NAMES_pallene_rvs_sq := 1125:pallene_rvs_sq
 SIGNOFF_NAMES  ?= $(SIGNOFF_NAMES_$(HANDOFF_NAME))
 TABLES_DIR     ?= $(HANDOFF_CHECKS)/tables
 TABLES_DOCS_pallene_rvs := doc/handoff.rst doc/integration.rst
+TABLES_DOCS_pallene_rvs_sq := doc/handoff_sq.rst doc/integration_sq.rst
 TABLES_DOCS    := $(TABLES_DOCS_$(HANDOFF_NAME))
 TABLES_OUTPUT  := $(if $(TABLES_DOCS),$(addprefix --doc ,$(TABLES_DOCS)),--blocks $(TABLES_DIR)/blocks.rst)
 TABLES_SESSION := flow/handoff/tables.tcl flow/handoff/load.tcl
