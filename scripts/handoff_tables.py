@@ -446,7 +446,9 @@ def views_block(context):
     grade_text = " and ".join(grade_label(grade) for grade in grades)
     text = [f".. |handoff_run| replace:: {run}", "",
             paragraph(f"The sizes and figures in this document are those of the views that run {run} wrote from "
-                      f"its layout, one layout for {grade_text}, and read back (section 7)."), "",
+                      f"its layout, "
+                      + (f"one layout for {grade_text}" if len(grades) > 1 else f"signed off at {grade_text}")
+                      + ", and read back (section 7)."), "",
             table("Table 1. Hand-off views", ["File", "Content", "Size"], rows)]
     return "\n".join(text)
 
@@ -542,7 +544,8 @@ def pins_block(context):
         fail("the models of the grades give other minimum periods of clk_core")
     slowest_gap = min(1e6 / grade for grade in context["grades"]) - next(iter(periods["ss"]))
     text += ["", paragraph(
-        f"The minimum period of clk_core in the models of every grade is {next(iter(periods['ss'])):.1f} ps at SS "
+        f"The minimum period of clk_core in the models{' of every grade' if len(context['grades']) > 1 else ''} "
+        f"is {next(iter(periods['ss'])):.1f} ps at SS "
         f"and {next(iter(periods['ff'])):.1f} ps at FF, with the derates and without the uncertainty. At SS it "
         f"lies {slowest_gap:.1f} ps below the period of the {grade_label(max(context['grades']))} grade.")]
     return "\n".join(text)
@@ -727,7 +730,8 @@ def budgets_block(context):
         "The budgets count from the mean clock arrival at the registers. The registers on the port paths are "
         "clocked as given below, midway between early and late and with the driver and the derates of the "
         "constraints, as the port budgets count them. They are the endpoints of the paths from the group's inputs "
-        "and the startpoints of the paths to its outputs in func mode, equal at every grade."), "",
+        "and the startpoints of the paths to its outputs in func mode"
+        + (", equal at every grade." if len(context["grades"]) > 1 else ".")), "",
         table("Table 9. Clock arrival at the port registers, in ps",
               ["Ports", "Clock", "Corner", "Registers", "Arrival", "Register mean", "Offset from the mean"], rows), "",
         paragraph(
@@ -809,7 +813,8 @@ def runs_block(context):
 def integration_latency_block(context):
     text = [latency_tables(context, "Table 6", "Table 7", for_views=False), "",
             paragraph("The clock arrival at the port registers, as the port budgets count it, is given in the "
-                      "Pallene-RVS Hand-off Views, section 5.")]
+                      + ("Pallene-RVS Hand-off Views" if context["top"] == TOP
+                         else "Pallene-RVS Square Derivative Hand-off Views") + ", section 5.")]
     return "\n".join(text)
 
 
@@ -837,7 +842,7 @@ def margins_block(context):
         rows.append([f"static drop, {rail}"] + [f"{signoff[grade]['drop'][rail][0]:.2f}%" for grade in grades]
                     + [f"at most {next(iter(limit)):g}%"])
     grade_text = "both grades" if len(grades) == 2 else " and ".join(grade_label(grade) for grade in grades)
-    text = [paragraph(f"The release layout leaves the margins below at sign-off in run {run}, at {grade_text}."), "",
+    text = [paragraph(f"The layout leaves the margins below at sign-off in run {run}, at {grade_text}."), "",
             table("Table 13. Margins at sign-off", ["Item"] + columns + ["Target"], rows), ""]
 
     # worst path of each mode, corner and check
