@@ -53,6 +53,9 @@ FF. A dash marks a figure that the run did not produce.
    R40  e61e116  square, two columns      +7.5      0    +1.4       0         --   77,429  --      Release 1.4
    R41  e61e116  square, three columns    +14.7     0    +10.0      0         --   77,493  --      Release 1.4
    R42  5a0852b  square, whole sign-off   +54.0     0    +9.6       0         0    78,246  54.34%  Release 1.4
+   R43  2f45032  whole sign-off, clean    +17.6     0    +9.8       0         0    79,034  54.37%  Release 1.4
+   R43  2f45032  square, same run         +54.0     0    +9.6       0         0    78,246  54.34%  Release 1.4
+   R44  2f45032  release bars on R43      +17.6     0    +9.8       0         0    79,034  54.37%  Release 1.4
    ===  =======  =======================  ========  ===  =========  ========  ===  ======  ======  ===============
 
 R02's slack is the synthesis estimate and its cells exclude macros. R01 is the
@@ -104,4 +107,7 @@ out to the ECO stage at the flow of commit e61e116 (layout built at
 arrangement (pallene_rvs_sq at 1.125 GHz) on the layout of commit 5a0852b,
 which equals R41's byte for byte; it passed every check but the record, as
 the derivative had no recorded row yet. R43 is the whole ``make signoff`` of
-release 1.4.
+release 1.4 from a clean checkout of commit 2f45032: both layouts and all
+three configurations, the released layout's slack at 1.25 GHz in its first
+row and the square's at 1.125 GHz in its second. R44 is the sign-off
+command's release runs of the three configurations on R43's build.

@@ -29,3 +29,18 @@ pallene_rvs_1250,setup_slack_ns,0.017644
 pallene_rvs_1250,synth_cells,66413
 pallene_rvs_1250,timed_endpoints,58260
 pallene_rvs_1250,wire_length_um,511873
+pallene_rvs_sq,bench_cycles_per_pixel,16
+pallene_rvs_sq,cell_area_um2,11654.5
+pallene_rvs_sq,core_area_um2,37164.1
+pallene_rvs_sq,die_area_um2,38001.6
+pallene_rvs_sq,excepted_endpoints,928
+pallene_rvs_sq,exceptions,16
+pallene_rvs_sq,hold_slack_ns,0.009573
+pallene_rvs_sq,max_delays_ns,1.689
+pallene_rvs_sq,period_ns,0.889
+pallene_rvs_sq,pixel_rate_mpixels_per_s,70.3125
+pallene_rvs_sq,power_mw,45.7377
+pallene_rvs_sq,setup_slack_ns,0.05395
+pallene_rvs_sq,synth_cells,66413
+pallene_rvs_sq,timed_endpoints,58260
+pallene_rvs_sq,wire_length_um,519664

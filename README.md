@@ -26,8 +26,12 @@ but the record, because the derivative had no recorded figures yet: setup
 +54.0 ps (func, SS), +594.3 ps (shift), hold +13.8 ps (SS) and +9.6 ps (FF),
 skew 30.5 ps, static drop 1.60%, power 45.7 mW at TT (an estimate). Its
 project checks passed on that layout, and its 12 hand-off views read back.
-The clean `make signoff` of all three configurations is the next step
-([runs/release_1_4.rst](runs/release_1_4.rst)).
+Run R43, the clean `make signoff SIGNOFF_ARGS=--record` of commit 2f45032,
+gave SIGNOFF PASS for all three configurations (`pallene_rvs`,
+`pallene_rvs_1250` and `pallene_rvs_sq`, 28 passed each), and the released
+layout rebuilt to release 1.3.1's checksums with its GDS XOR clean; its
+remaining project steps and the release bars were still running when this
+was written ([runs/release_1_4.rst](runs/release_1_4.rst)).
 
 ![Routed layout of the square derivative, run R42](runs/pallene_rvs_sq_routed.png)
 
