@@ -2,10 +2,12 @@
 Pallene-RVS Specification
 =========================
 
-Release 1.3.1. One layout, run R37 (commit 3776180), is signed off at two
-speed grades, 1.125 GHz and 1.25 GHz (section 17), with release 1.3's
-function, outline and pins; its SRAM wrappers hold the macros in scan shift
-(section 4.1). Release 1.3 was the layout of run R32 (commit 48aa02b).
+Release 1.4. The released layout, rebuilt in run R43 (commit 2f45032) byte
+for byte equal to release 1.3.1's, is signed off at two speed grades,
+1.125 GHz and 1.25 GHz (section 17), and the square-outline derivative
+``pallene_rvs_sq`` of the same netlist at 1.125 GHz (section 18). Release
+1.3.1 was run R37 (commit 3776180), with release 1.3's function, outline and
+pins; its SRAM wrappers hold the macros in scan shift (section 4.1). Release 1.3 was the layout of run R32 (commit 48aa02b).
 Release 1.2.1 was the base layout of run R18 with the change of section 16
 built by a metal-only ECO and signed off in run R24 (commit 29df8d2). Release
 1.1 was the layout of run R15 (commit 04040e4) and release 1.0 the layout of

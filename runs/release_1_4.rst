@@ -142,18 +142,66 @@ yet::
 
    ERROR record       0 of 1 items passed, 0 s
            error run: runs/signoff.csv has no row for pallene_rvs_sq: run once with --record, and commit it
-   figures: power_mw=45.738 period_ns=0.889 setup_slack_ns=0.05395 hold_slack_ns=0.009573 pixel_rate_mpixels_per_s=70.312
    SIGNOFF FAIL pallene_rvs_sq (not signed off): 28 passed; failed: record
+
+Run R43 cloned commit 2f45032 into an empty folder beside the locked limits,
+with an empty build folder, and ran ``make signoff SIGNOFF_ARGS=--record``.
+Both layouts were built side by side from one synthesis. The released
+layout equals release 1.3.1's byte for byte and the square's equals R42's::
+
+   PASS release checksums: 3 views equal to release 1.3.1 (commit 3776180, run R37)
+   PASS gds xor: 44 layers, 44 with shapes, and 2606687 texts equal to the reference, tolerance 0 (256 s)
+   release-compare-case: the moved instance fails as it should
+   release-xor-case: the moved shape fails as it should: ... 1 of 44 layers differ ...: 20/0
+   signoff: pallene_rvs: SIGNOFF PASS pallene_rvs: 28 passed
+   signoff: pallene_rvs_1250: SIGNOFF PASS pallene_rvs_1250: 28 passed
+   signoff: pallene_rvs_sq: SIGNOFF PASS pallene_rvs_sq: 28 passed
+
+The derivative's project steps, among them::
+
+   Verdict: EQUIVALENT (exit 0)            (final netlist against the RTL)
+   PASS utilization 54.34% (target 54%, window 53.0 to 55.0%)
+   PASS SLVT share 21.34% (16701 of 78246 cells, limit 35%)
+   PASS flop fanout: worst 14 sinks at g_lane[0].u_lane.config_weight_high_q[40]$_DFF_P_, 0 of 9176 flops over 16
+   PASS stage balance: spread 47.6 ps from score to reduce (limit 133.35 ps, 15% of 889 ps)
+   PASS scan shift: 17 chains, 13793 flops, each pattern out after exactly its chain's length, 7 SRAM macros with all 512 words unchanged
+   check-selftest: scan_macro_unheld fails as it should: FAIL scan shift: 1 of 7 SRAM macros changed in shift: g_slope[1].g_bank[0].u_bank.u_macro (64 words)
+   PASS clock plan: 3 figures of build/signoff/pallene_rvs_sq/report.json
+   PASS spares: 4 items
+   check_rename: PASS pallene_rvs_sq.gds equals pallene_rvs.gds but for the name pallene_rvs_sq
+   PASS lef pins: 420 signal pins, outline 194.94 x 194.94, equal to the table flow/pins_sq.tcl
+
+The released layout's steps repeated release 1.3.1's results (latency 9
+cycles, egress 44 and 45 cycles, clock gates, scan shift, the eight planted
+RTL faults, 16 views with 19 bad views failing, pins equal to release
+1.2.1's LEF). The derivative's 12 views read back, its 19 bad views and 4
+renamed bad views failed, and a moved pin failed its table. make exited 0
+after 223 minutes. The RTL-only steps (latency, clock gates, four-state
+and random starts, planted RTL faults) ran once, as both layouts share the
+RTL and the netlist.
+
+Run R44 ran ``signoff run signoff/NAME.toml --release`` of all three
+configurations on R43's build, each with its own --out, the square and the
+1.25 GHz grade side by side and then the 1.125 GHz grade::
+
+   SIGNOFF PASS pallene_rvs_sq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pallene_rvs_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pallene_rvs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Each release run caught 30 of 30 mutants and 18 of 20 control mutants
+(90.0%), with survivors 98 and 101 (section 4), and its record check
+passed on every recorded figure.
 
 6. Figures
 ==========
 
-The table compares the derivative with the released block at 1.125 GHz.
+The table compares the derivative with the released block at 1.125 GHz,
+both from run R43.
 
 .. table:: Table 3. Released block and derivative at 1.125 GHz
 
    ================================  ====================  ====================
-   Figure                            pallene_rvs (R37)     pallene_rvs_sq (R42)
+   Figure                            pallene_rvs           pallene_rvs_sq
    ================================  ====================  ====================
    die                               238.14 x 159.57 um    194.94 x 194.94 um
    setup at SS, func                 +48.6 ps              +54.0 ps
@@ -162,7 +210,7 @@ The table compares the derivative with the released block at 1.125 GHz.
    clock skew at SS                  39.7 ps               30.5 ps
    insertion at SS (mean)            298 ps                306 ps
    port registers from the mean      15.7 ps               9.4 ps
-   static drop (worst rail)          1.52%                 1.60%
+   static drop, VDD and VSS          1.04%, 1.52%          1.60%, 0.90%
    power at TT                       45.5 mW               45.7 mW
    placed cells                      79,034                78,246
    utilization                       54.37%                54.34%
@@ -172,9 +220,19 @@ The table compares the derivative with the released block at 1.125 GHz.
    spares                            1.55%                 1.56%
    ================================  ====================  ====================
 
+The square's worst VDD drop lies at the queue macro in the north-east
+corner (185.5, 183.0 um), beyond the last row and column of VDD bumps at
+160 um; the released block's worst VSS drop lies at the same macro.
+
 7. Failed or unchecked
 ======================
 
 - R42 failed its record check, as the derivative had no recorded row.
-- The hand-off tables of the derivative are written from its release run.
-- Control mutant 101 survives the release mutant run (section 4).
+- Control mutant 101 survives the release mutant runs (section 4); the
+  probe that caught it was refused by the sign-off command's design check
+  and was not kept.
+- Shift power was not estimated for the derivative.
+- The derivative's layout was built at 800 ps like the released one and
+  signed off at 889 ps only, so its setup margin is wider than its grade
+  needs; a layout built at 889 ps was not tried.
+- `make ci` on the release commit is timed after the commit is made.

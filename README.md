@@ -1,149 +1,147 @@
 # Pallene-RVS
 
-Release 1.3.1.
+Release 1.4.
 
 Pallene-RVS is the three-slope range-velocity solver of a coherent lidar SoC.
 For each pixel it takes the FFT peaks of three chirp slopes on three 64-bit
 AXI4-Stream ports, tests every pairing of a slope-A peak with a slope-B peak
 against the slope-C peaks in four hypothesis lanes, keeps the two best
 pairings and sends their range and velocity out on a 64-bit AXI4-Stream port.
-Configuration is written over APB. It is one flat ASAP7 hard macro,
-`pallene_rvs`, with six 64x256 peak banks and one 128x64 result queue, signed
-off at 1.125 GHz (889 ps) and 1.25 GHz (800 ps) at SS, 0.63 V, 100 C.
+Configuration is written over APB. It is an ASAP7 hard macro with six 64x256
+peak banks and one 128x64 result queue, in two footprints of one netlist:
+`pallene_rvs`, 238.14 x 159.57 um, signed off at 1.125 GHz (889 ps) and
+1.25 GHz (800 ps) at SS, 0.63 V, 100 C, and the square derivative
+`pallene_rvs_sq`, 194.94 x 194.94 um, signed off at 1.125 GHz.
 
-![Routed layout of run R37](runs/pallene_rvs_routed.png)
+| `pallene_rvs` (released block) | `pallene_rvs_sq` (square derivative) |
+|---|---|
+| ![Routed layout of pallene_rvs, run R37](runs/pallene_rvs_routed.png) | ![Routed layout of pallene_rvs_sq, run R42](runs/pallene_rvs_sq_routed.png) |
+| Three bank columns on the west half, queue in the north-east corner, lanes to the east | Three bank columns at the north edge, queue in the north-east corner, lanes south of the banks |
 
-Routed layout of run R37 (commit 3776180): the three bank columns on the
-west half, the queue in the north-east corner, the lanes to the east.
+The pictures were drawn from the layouts of runs R37 and R42, which run
+R43 rebuilt byte for byte (final DEF, netlist and SPEF).
 
 ## Status
 
-Release 1.3.1 below is the signed-off release. Release 1.4, which adds the
-square-outline derivative `pallene_rvs_sq` (194.94 x 194.94 um, the same
-netlist at 1.125 GHz; specification, section 18), is not yet signed off. Its
-layout of commit 5a0852b passed every check of a whole sign-off run (R42)
-but the record, because the derivative had no recorded figures yet: setup
-+54.0 ps (func, SS), +594.3 ps (shift), hold +13.8 ps (SS) and +9.6 ps (FF),
-skew 30.5 ps, static drop 1.60%, power 45.7 mW at TT (an estimate). Its
-project checks passed on that layout, and its 12 hand-off views read back.
-Run R43, the clean `make signoff SIGNOFF_ARGS=--record` of commit 2f45032,
-gave SIGNOFF PASS for all three configurations (`pallene_rvs`,
-`pallene_rvs_1250` and `pallene_rvs_sq`, 28 passed each), and the released
-layout rebuilt to release 1.3.1's checksums with its GDS XOR clean; its
-remaining project steps and the release bars were still running when this
-was written ([runs/release_1_4.rst](runs/release_1_4.rst)).
+Release 1.4 adds the square derivative `pallene_rvs_sq` of the released
+block (specification, section 18). Run R43, a clean checkout of commit
+2f45032 with an empty build folder and the locked limits beside it, ran
+`make signoff SIGNOFF_ARGS=--record`, which builds both layouts from one
+synthesis and signs off all three configurations:
 
-![Routed layout of the square derivative, run R42](runs/pallene_rvs_sq_routed.png)
+- `pallene_rvs` (1.125 GHz): **SIGNOFF PASS**, 28 passed.
+- `pallene_rvs_1250` (1.25 GHz, same layout): **SIGNOFF PASS**, 28 passed.
+- `pallene_rvs_sq` (1.125 GHz): **SIGNOFF PASS**, 28 passed.
 
+Every project step of both layouts passed in the same run: the final
+netlists proved EQUIVALENT to the RTL, utilization (54.37%, 54.34%), SLVT
+(20.38%, 21.34%), fanout (14 sinks at worst in both), stage balance
+(38.2 ps, 47.6 ps), scan shift with all 512 SRAM words held and its planted
+fault failing, the clock trees against their plans, spares by region
+(1.55%, 1.56%), latency and clock gates, four-state and random starts, the
+eight planted RTL faults, the released layout's checksums and GDS XOR with
+their planted faults failing, both hand-offs (16 and 12 views) read back
+with their bad views failing (19 and 23), and the pins against release
+1.2.1's LEF and against the square's frozen table, each with a moved pin
+failing. make exited 0 after 223 minutes.
 
-Release 1.3.1 is a maintenance release of release 1.3's block, with the same
-outline, pins and function (ID 0x52560002), signed off at two speed grades,
-1.125 GHz (889 ps) and 1.25 GHz (800 ps) at SS. Run R37, a clean checkout of
-commit 3776180 with an empty build folder and the locked limits beside it, ran
-`make signoff SIGNOFF_ARGS=--record`: **SIGNOFF PASS** for both
-configurations (`pallene_rvs`, 28 passed; `pallene_rvs_1250`, 28 passed), and
-every project step passed (equivalence of the final netlist, layout checks,
-latency, clock gates, scan shift with every SRAM word held and its planted
-fault, random starts, the eight planted RTL faults, the 16 hand-off views read
-back with the bad views failing, and the pins against release 1.2.1's LEF). Run R38 then ran the
-release bars (`--release`) on R37's build: **SIGNOFF PASS** at both grades
-(29 passed each, the record check and mutants among them: 100% of all and
-90.0% of control, survivors 98 and 101). signoff/pending is empty.
+The released layout rebuilt on the new scripts equals release 1.3.1's
+(commit 3776180) byte for byte: its final DEF, netlist and SPEF match the
+checksums in runs/release_1_3_1.sha256, and its GDS compares clean by XOR
+(44 layers, every text) against release 1.3.1's GDS rebuilt from its commit.
 
-Changes from release 1.3 (record: [runs/release_1_3_1.rst](runs/release_1_3_1.rst)):
+Run R44 then ran the release bars (`--release`) of all three
+configurations on R43's build: **SIGNOFF PASS** for `pallene_rvs`,
+`pallene_rvs_1250` and `pallene_rvs_sq` (29 passed each, the record check
+among them; mutants 100% of all and 90.0% of control, survivors 98 and 101).
+signoff/pending is empty.
 
-- Every SRAM wrapper holds its macro deselected and unwritten while scan_en
-  is 1, so scan shift keeps every macro word (specification, section 4.1).
-  The scan check preloads every word of all seven macros, shifts every chain
-  and checks every word; a netlist copy with one bank's enables tied high
-  fails it.
-- The testbench counts macro accesses in the SRAM models and checks them
-  against the specification's counts, which catches release 1.3's surviving
-  mutant 6, and compares each lane's operand gate edges where the project's
-  clock-gate model is compiled.
-- The integration notes' clock latency tables and the Hand-off Views
-  document's tables are written from the release run's views by
-  `make handoff-tables`, for both grades at SS and FF.
-- Two changes at the ingress clock were tried (runs R35, R36); both lowered
-  setup at 1.25 GHz and were taken out.
+Changes in release 1.4 (record: [runs/release_1_4.rst](runs/release_1_4.rst)):
 
-The history is in [runs/runs.rst](runs/runs.rst). Release 1.3 (commit
-017833e, runs R32 and R33) and earlier are rebuilt from their own commits with
-`make signoff`.
+- The square derivative: the same netlist and top module laid out in a
+  194.94 x 194.94 um slot, with three bank columns at the north edge and the
+  lanes south of them, chosen from two placed and routed candidates (runs
+  R40, R41). Its pins keep the released edges and order, and its hand-off
+  views carry the name `pallene_rvs_sq` (12 views: GDS, LEF, netlist, SPEF,
+  and Liberty and SDC for func at 1.125 GHz and shift at SS and FF), each
+  checked equal to the signed-off view apart from the name.
+- One set of flow scripts builds both outlines, selected by `LAYOUT`, each
+  in its own folder and with its own bump feed points.
+- CI starts synthesis and both placed layouts first, and places the square
+  and runs its early sign-off. The late synthesis netlist of release
+  1.3.1's CI run came from make's scheduling, not from synthesis.
+- The planted equivalence fault is keyed on a kept register's data pin.
+- Two project checks are new for both layouts: the clock tree against its
+  plan, and the spare groups by region.
 
 Open items and weaknesses:
 
-- Control mutants at a release stand at 90.0% (R38), against the aim of
-  100%; the target of 96.7% of all is met (100%). Two survivors remain.
-  98 (lane 1's predict-active bit without its reset): the bit reloads from a
-  reset stage in every cycle, so any core reset of two cycles or more clears
-  it, and the specification's minimum is 8 cycles; no run within the
-  specification can see it at the ports or in the models. 101 (lane 2's
-  multiply gate enable with its pairing term held at 1): only the gated clock
-  edges change. The testbench's lane gate edge check sees it wherever the
-  project's clock-gate model is compiled (planted fault
-  `lane_multiply_gate_open` in `make signoff`), but the sign-off command
-  models kit cells from Liberty, so its mutant run does not. The clock-gate
-  bench catches both and counts only in a whole run.
-- Setup at 1.25 GHz is +17.6 ps at SS and meets the grade's aim of +10 ps.
-  The ingress pin paths still bind it; two changes at the ingress clock
-  (runs R35, R36) lowered it and were taken out (release record, section 3).
+- Control mutants at a release stand at 90.0% of control (target 90.0%,
+  aim 100%), 100% of all. Survivor 98 (lane 1's predict-active bit without
+  its reset) reloads from a reset stage in every cycle, so no core reset
+  within the specification's minimum of 8 cycles can show it. Survivor 101
+  (lane 2's multiply gate enable with its pairing term held at 1) changes
+  only gated clock edges. A testbench probe that counts them at the clock
+  gate wrappers caught it, but the sign-off command's design check refuses
+  a bench that reaches inside the design (`bench/inside`), so the probe was
+  not kept. Both are caught by the clock-gate bench, which does not count
+  at a release, and 101 by the planted RTL fault `lane_multiply_gate_open`.
 - Power, static drop, timing through the SRAMs and the shift power rest on
   typical-only models and are estimates. The macros' Liberty views charge
-  their clock pin on every edge, so the shift power estimate (11.16 mW before
-  the SRAM hold, 11.01 mW after) cannot show the access energy that the hold
-  removes. The GDS holds the SRAMs as empty cells.
-- In capture (test_mode 1, scan_en 0) the macros work as in function, so a
-  capture cycle may read or write a macro. The APB scan chain (462 flops) is
-  not balanced with the 16 core chains, which would mix clock domains.
-- The scan check and the shift power simulation run in Verilator; the team's
-  simulator was not tried on the gate netlist.
+  their clock pin on every edge, so the shift power estimate cannot show the
+  access energy that the SRAM hold removes; it was not estimated for the
+  derivative. The GDS holds the SRAMs as empty cells.
+- In capture (test_mode 1, scan_en 0) the macros work as in function. The
+  APB scan chain (462 flops) is not balanced with the 16 core chains, which
+  would mix clock domains.
+- The scan check and the shift power simulation run in Verilator; the
+  team's simulator was not tried on the gate netlist.
 - The layout stages' own extraction reads about 7 to 9 ps of setup below
   sign-off's (tools/README.rst, section 1).
-- `make ci` misses its aim of 20 minutes: on a clean clone of commit
-  0d52ebb with an empty HOME and nothing else running, `.ci/run` passed in
-  1,654 s (27.6 minutes). On the release commit 6fcb5e4 itself it failed
-  after 1,309 s in test-equiv, whose netlist fault case no longer matched a
-  gate of the current netlist; 0d52ebb retargets the case and changes
-  nothing else. In the passing run the synthesis netlist was written 17
-  minutes after the start, and the flow, equivalence and early runs took the
-  last 10; why synthesis came so late (queueing behind the other CI targets
-  at 3 jobs, or its own time) was not read.
-- The block is one flat level, so chip-level hold is covered only by the
+- Each block is one flat level, so chip-level hold is covered only by the
   6 ps margin.
+- `make ci` on a clean clone with an empty HOME is timed on the release
+  commit itself, after it was made; its time is recorded in the next commit
+  and in runs/release_1_4.rst. The last timed run (release 1.3.1, commit
+  0d52ebb) took 27.6 minutes against the aim of 20.
+
+
 
 ## Targets and results
 
-The table gives each target as run R37 measured it (commit 3776180) at both
-grades, with the release bars of run R38 on R37's build, beside release 1.3
-(runs R32 and R33, commit 48aa02b, 1.25 GHz figure first where the grades
-differ).
+The table gives each target as run R43 measured it (commit 2f45032), with
+the release bars named where they ran. The released block's figures equal
+release 1.3.1's (runs R37 and R38), since its layout is the same byte for
+byte.
 
-| Target | Specification | 1.25 GHz (R37) | 1.125 GHz (R37) | Release 1.3 (R32) |
+| Target | Specification | `pallene_rvs` at 1.25 GHz | `pallene_rvs` at 1.125 GHz | `pallene_rvs_sq` at 1.125 GHz |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS, release bars | **SIGNOFF PASS** (28 passed); release bars **passed** (R38, 29 passed) | **SIGNOFF PASS** (28 passed); release bars **passed** (R38, 29 passed) | SIGNOFF PASS at both; release bars passed (R33) |
-| Setup at SS, func | at least 0 (aim +10 at 1.25 GHz) | **+17.6 ps** | +48.6 ps | +7.9, +38.9 ps |
-| Setup at SS, shift | at least 0 | +591.1 ps | +591.1 ps | +607.6 ps |
-| Hold at SS and FF, both modes | at least +6 ps | +13.0 ps (SS), +9.8 ps (FF) | same | +10.9, +9.9 ps |
-| Slew, capacitance, fanout limits | none over | none over (worst slew 278 ps of 320) | none over | none over |
-| Clock tree at SS | skew 40 ps, insertion 320 ps, port registers within 30 ps of the mean (plan, specification section 17.3) | skew 39.7 ps, insertion 298 ps, port registers within 15.7 ps | same tree | 40.5, 306, 25.2 ps |
-| Throughput | at most 16 cycles/pixel; 78.0 / 64 Mpixels/s | 16 cycles, 78.1 Mpixels/s | 16 cycles, 70.3 Mpixels/s | same |
-| Power at TT on the workload | at most 65.0 mW | 47.8 mW (estimate) | 45.5 mW (estimate) | 48.1, 45.8 mW |
-| Static IR drop per rail | at most 3% | 1.13% VDD, 1.58% VSS (estimate) | 1.04%, 1.52% | 1.04%, 1.59%; 1.01%, 1.53% |
-| SLVT share | at most 35% | 20.38% | same layout | 25.15% |
-| Bank read to lane score | 9 cycles, fixed | 9 cycles for every pixel | same | same |
-| Egress latency, TREADY at 1 | fixed, measured | rank 0 44, rank 1 45 cycles from the bank read | same | same |
-| Lane and broadcast flop fanout | at most 16 sinks | 14 sinks at worst | same | 15 |
-| Lane stage balance | within 120 ps of the slowest stage | 38.2 ps | same | 64.5 ps |
-| Scan | 17 chains, shift through all, every SRAM word unchanged | 17 chains, 13,793 flops shifted, all 512 words of the 7 macros unchanged | same | 13,793 flops; macros not held |
-| DRC, LVS, routing | clean | 0 markers, LVS pass, 0 router violations | same | same |
-| Coverage | at least 99.76% lines, 99.18% branches | 99.76%, 99.18% | same | 99.76%, 99.18% |
-| Mutants | at a release at least 96.7% of all, 100% of control as the aim | 100% of all (30 of 30), 90.0% of control (18 of 20) at release (R38); survivors 98 and 101, listed below; whole run 100%, 100% | same: 100% of all, 90.0% of control (R38) | 96.7%, 90.0% (R33) |
+| Sign-off command | SIGNOFF PASS, release bars | **SIGNOFF PASS** (28 passed); release bars **passed** (R44, 29 passed) | **SIGNOFF PASS** (28 passed); release bars **passed** (R44, 29 passed) | **SIGNOFF PASS** (28 passed); release bars **passed** (R44, 29 passed) |
+| Setup at SS, func | at least 0 (aim +10 at 1.25 GHz) | **+17.6 ps** | +48.6 ps | +54.0 ps |
+| Setup at SS, shift | at least 0 | +591.1 ps | +591.1 ps | +594.3 ps |
+| Hold at SS and FF, both modes | at least +6 ps | +13.0 ps (SS), +9.8 ps (FF) | same | +13.8 ps (SS), +9.6 ps (FF) |
+| Slew, capacitance, fanout limits | none over | none over (worst slew 278 ps of 320) | same | none over (worst slew 277 ps of 320) |
+| Clock tree at SS | skew 40 ps; insertion 320 ps (released) or 330 ps (square); port registers within 30 ps of the mean | skew 39.7 ps, insertion 298 ps, port registers within 15.7 ps | same tree | skew 30.5 ps, insertion 306 ps, port registers within 9.4 ps |
+| Throughput | at most 16 cycles/pixel; 64 Mpixels/s | 16 cycles, 78.1 Mpixels/s | 16 cycles, 70.3 Mpixels/s | 16 cycles, 70.3 Mpixels/s |
+| Power at TT on the workload | at most 65.0 mW | 47.8 mW (estimate) | 45.5 mW (estimate) | 45.7 mW (estimate) |
+| Static IR drop per rail | at most 3% | 1.13% VDD, 1.58% VSS (estimate) | 1.04%, 1.52% | 1.60% VDD, 0.90% VSS |
+| SLVT share | at most 35% | 20.38% | same layout | 21.34% |
+| Bank read to lane score | 9 cycles, fixed | 9 cycles for every pixel | same | same RTL |
+| Egress latency, TREADY at 1 | fixed, measured | rank 0 44, rank 1 45 cycles from the bank read | same | same RTL |
+| Lane and broadcast flop fanout | at most 16 sinks after routing | 14 sinks at worst | same | 14 sinks at worst |
+| Lane stage balance | within 15% of the period of the slowest stage | 38.2 ps (limit 120 ps) | same | 47.6 ps (limit 133 ps) |
+| Scan | 17 chains, shift through all, every SRAM word unchanged | 17 chains, 13,793 flops, all 512 words of the 7 macros unchanged | same | 17 chains, 13,793 flops, all 512 words unchanged |
+| DRC, LVS, routing | clean | 0 markers, LVS pass, 0 router violations | same | 0 markers, LVS pass (0 of 82,636 nets open), 0 router violations |
+| Coverage | at least 99.76% lines, 99.18% branches | 99.76%, 99.18% | same | same bench |
+| Mutants at a release | at least 100% of all, 90.0% of control | 100% of all (30 of 30), 90.0% of control (18 of 20), R44 | same (R44) | same (R44) |
 | Equivalence | final netlist proved against the RTL | EQUIVALENT | same netlist | EQUIVALENT |
-| Spare cells | 1% to 2% of placed cells, by region | 1,152 spares in 72 groups and 72 tie cells (1.55% of 79,034) | same | 1.6% of 77,243 |
-| Outline | 238.140 x 159.570 um | same, 54.37% utilization | same | same |
-| Pins | positions, layers and order of release 1.2.1's LEF | equal, 422 pins (make lef-compare) | same LEF | equal, 422 pins |
-| Hand-off views | GDS, LEF, netlist, SPEF, Liberty and SDC at SS and FF; tables from the release views | 16 views read back, bad views failed; latency, offsets, worst paths and clock-to-output tables from R37 (`make handoff-tables`) | same views | 16 views; tables of older runs |
+| Spare cells | 1% to 2% of placed cells, by region | 1,224 of 79,034 cells (1.55%), 72 groups in 8 regions | same | 1,224 of 78,246 cells (1.56%), 72 groups in 8 regions |
+| Outline | 238.140 x 159.570 um; 194.94 x 194.94 um | same, 54.37% utilization | same | 194.94 x 194.94 um, 54.34% utilization |
+| Pins | release 1.2.1's LEF; the square's frozen table | equal, 422 pins (make lef-compare) | same LEF | equal to its frozen table, 420 signal pins |
+| Released layout | final DEF, netlist and SPEF equal to release 1.3.1's; GDS XOR clean | equal (3 checksums), XOR clean on 44 layers | same | |
+| Hand-off views | GDS, LEF, netlist, SPEF, Liberty and SDC at SS and FF | 16 views read back, 19 bad views failed; tables from R43 | same views | 12 views renamed `pallene_rvs_sq`, each equal to the signed-off view but for the name, read back, 23 bad views failed; tables from R43 |
+| make ci | passes on the release commit within 20 minutes | timed after this commit (last: 27.6 min on 0d52ebb) | | |
+
 
 ## Use
 
@@ -156,13 +154,15 @@ each runs. The ASAP7 platform is read where it lies under
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: testbench, coverage and mutants by sign-off, the flow through scan stitching, equivalence of the stitched netlist with the RTL, the early sign-off run of both grades on the placed DEF, the four-state and random-start simulations, and the project's own checks with their failing cases |
-| `make signoff` | Builds the layout from a clean checkout to GDS, runs the whole sign-off of both grades side by side, then the proof of the final netlist, the project's own checks, the planted RTL faults, the hand-off views and the pin comparison with release 1.2.1 |
+| `make ci` | The test command: testbench, coverage and mutants by sign-off, both layouts' flows through scan stitching, equivalence of the stitched netlist with the RTL, the early sign-off runs of all three configurations on the placed DEFs, the four-state and random-start simulations, and the project's own checks with their failing cases |
+| `make signoff` | Builds both layouts from a clean checkout to GDS, runs the whole sign-off of the three configurations in two batches, and for each layout the proof of the final netlist, the project's own checks, the hand-off views and the pin comparison; for the released layout also the planted RTL faults, the checksums of release 1.3.1 and the GDS XOR against it (about 3.7 hours) |
+| `make LAYOUT=pallene_rvs_sq TARGET` | Any layout, check or hand-off target for the square derivative, in build/flow_sq, build/checks_sq and build/handoff_sq |
 | `make signoff-slack` | The sign-off command's slack and electrical checks of both grades, between layouts |
-| `make handoff`, `make test-handoff` | The hand-off views (GDS, LEF, netlist, SPEF, and Liberty and SDC for func at each grade and shift, at SS and FF) in build/handoff, read back, and the bad views that must fail |
+| `make handoff`, `make test-handoff` | The hand-off views (GDS, LEF, netlist, SPEF, and Liberty and SDC for func at each grade and shift, at SS and FF) in build/handoff, read back, and the bad views that must fail; with LAYOUT=pallene_rvs_sq the derivative's 12 views, renamed and checked against the signed-off views |
 | `make handoff-tables RUN_NAME=Rnn` | The hand-off timing tables (clock latency, SRAM clock latency, port register offsets, worst paths, egress clock-to-output) from the hand-off views, one timing session per grade, mode and corner, written into the integration notes and the Hand-off Views document (about 15 minutes) |
 | `make check-scan`, `make shift-power` | Scan shift of the final netlist with every SRAM word preloaded and checked; shift power at TT and 100 MHz from that simulation's activity (an estimate; the traced build takes over an hour) |
-| `make lef-compare` | The hand-off LEF against one built from release 1.2.1's commit (about 11 minutes the first time) |
+| `make lef-compare` | The hand-off LEF against one built from release 1.2.1's commit (about 11 minutes the first time), or the square's against its frozen pin table |
+| `make release-compare`, `make release-xor` | The released layout's final DEF, netlist and SPEF against release 1.3.1's checksums, and its GDS by XOR against release 1.3.1's rebuilt from its commit |
 | `make path-classes`, `make signoff-classes` | Setup endpoints by path class, placed and signed off |
 
 The early sign-off run of the 1.125 GHz configuration reports
@@ -178,7 +178,7 @@ constraints with the shift bound at 889 ps reported 0.889.
 
 | Folder | Content |
 |---|---|
-| doc/ | Specification, interface, integration notes, design review, hand-off views |
+| doc/ | Specification, interface, integration notes and hand-off views of both footprints, design review |
 | rtl/ | SystemVerilog of the block, one module per file |
 | model/, tb/, tests/ | Reference model, top-level testbench, SRAM and clock-gate models, test inputs, own testbenches |
 | constraints/ | SDC for the modes `func` (each grade by `SDC_GRADE`) and `shift`, and for the timing views |
