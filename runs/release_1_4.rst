@@ -235,4 +235,9 @@ corner (185.5, 183.0 um), beyond the last row and column of VDD bumps at
 - The derivative's layout was built at 800 ps like the released one and
   signed off at 889 ps only, so its setup margin is wider than its grade
   needs; a layout built at 889 ps was not tried.
-- `make ci` on the release commit is timed after the commit is made.
+- Nothing else failed. ``.ci/run`` on a clean clone of the release commit
+  9040d6a, with an empty HOME and nothing else running, passed in 968 s
+  (16.1 minutes; release 1.3.1's took 1,654 s). Its test-equiv ended
+  NOT-EQUIVALENT (exit 1) on the register fault, and the early runs of the
+  three configurations each ended SIGNOFF PARTIAL with 5 passed and the rest
+  not run, as an early run does.

@@ -54,7 +54,9 @@ Run R44 then ran the release bars (`--release`) of all three
 configurations on R43's build: **SIGNOFF PASS** for `pallene_rvs`,
 `pallene_rvs_1250` and `pallene_rvs_sq` (29 passed each, the record check
 among them; mutants 100% of all and 90.0% of control, survivors 98 and 101).
-signoff/pending is empty.
+signoff/pending is empty. `.ci/run` on a clean clone of the release
+commit 9040d6a, with an empty HOME and nothing else running, passed in
+968 s (16.1 minutes), within the aim of 20.
 
 Changes in release 1.4 (record: [runs/release_1_4.rst](runs/release_1_4.rst)):
 
@@ -100,10 +102,6 @@ Open items and weaknesses:
   sign-off's (tools/README.rst, section 1).
 - Each block is one flat level, so chip-level hold is covered only by the
   6 ps margin.
-- `make ci` on a clean clone with an empty HOME is timed on the release
-  commit itself, after it was made; its time is recorded in the next commit
-  and in runs/release_1_4.rst. The last timed run (release 1.3.1, commit
-  0d52ebb) took 27.6 minutes against the aim of 20.
 
 
 
@@ -140,7 +138,7 @@ byte.
 | Pins | release 1.2.1's LEF; the square's frozen table | equal, 422 pins (make lef-compare) | same LEF | equal to its frozen table, 420 signal pins |
 | Released layout | final DEF, netlist and SPEF equal to release 1.3.1's; GDS XOR clean | equal (3 checksums), XOR clean on 44 layers | same | |
 | Hand-off views | GDS, LEF, netlist, SPEF, Liberty and SDC at SS and FF | 16 views read back, 19 bad views failed; tables from R43 | same views | 12 views renamed `pallene_rvs_sq`, each equal to the signed-off view but for the name, read back, 23 bad views failed; tables from R43 |
-| make ci | passes on the release commit within 20 minutes | timed after this commit (last: 27.6 min on 0d52ebb) | | |
+| make ci | passes on the release commit within 20 minutes | **passed in 968 s (16.1 min)** on the release commit 9040d6a, clean clone, empty HOME, nothing else running; release 1.3.1's took 27.6 min | | |
 
 
 ## Use
