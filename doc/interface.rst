@@ -104,7 +104,8 @@ Each slope follows the rules below.
    open.
 5. While no frame is open (after a core reset, or after a bank has closed at its
    64th pixel), beats are accepted and dropped until a pixel whose first beat
-   has TUSER. Any dropped beat sets DROPPED.
+   has TUSER. Any dropped beat sets DROPPED. A dropped pixel sets no
+   PEAK_OVERFLOW.
 6. A frame start while the open frame has 1 to 63 pixels closes that frame
    early. The missing pixels are written as zero-peak words, one per cycle, the
    bank closes with its tag, SHORT_FRAME is set, and the new frame opens as in
@@ -162,7 +163,8 @@ The port follows the AXI4-Stream master rules. Once TVALID is high it stays
 high, with TDATA and TLAST unchanged, until a transfer. The only exception is a
 core reset, which drops TVALID without a transfer. TREADY acts on the output
 registers in the same cycle, so a word is transferred in every cycle in which
-TVALID and TREADY are both high. The sink may hold TREADY low for any time. No
+TVALID and TREADY are both high. With TREADY at 1, a backlog leaves at up to
+one pixel every four cycles. The sink may hold TREADY low for any time. No
 result is lost, because the loader admits a pixel only when the queue has room
 for its results. The banks then fill and the ingress ports stop taking beats.
 
@@ -224,7 +226,8 @@ A write with COMMIT = 1 while STATUS.BUSY = 0 starts a commit. With CLEAR_FLAGS
 = 1 as well, the load in the core also clears the core's sticky flags.
 CLEAR_FLAGS without COMMIT has no effect. STATUS.BUSY is 1 while the commit
 handshake is open, and STATUS.CORE_ENABLE is the ENABLE that the core is using,
-synchronized to clk_apb.
+synchronized to clk_apb. When BUSY reads 0 after a commit, CORE_ENABLE shows
+the committed ENABLE, unless a core reset came between.
 
 FLAGS is a synchronized copy of the core's sticky flags. A flag is set by the
 event below and is cleared by a core reset or by a commit with CLEAR_FLAGS. The
@@ -322,7 +325,8 @@ register or memory, or states that their order is free.
    Ingress beat in the first cycle after a      Taken once TREADY = 1, and dropped unless it
    core reset                                   is a pixel's first beat with TUSER. A beat
                                                 offered across the reset is taken in the same
-                                                way.
+                                                way. The first beat taken after a core reset
+                                                starts a pixel.
    Egress after a core reset                    TVALID stays 0 until the first word of a frame
                                                 solved after the reset, which is transferred
                                                 in its first valid cycle if TREADY is 1.

@@ -493,7 +493,9 @@ for good. For example, if slope A misses the frame start of frame 5, it fills
 its next bank with frame 6 while B and C fill frame 5. Rule 2 discards B5 and
 C5, and the next frame is solved as A6, B6 and C6. The same rule realigns the
 slopes after a spurious frame start or a core reset that leaves them in
-different frames. A frame held back by ENABLE = 0 keeps its banks, so a slope
+different frames. Tags realign slopes up to 7 frames apart. At 8 frames apart
+every round discards all three banks, and slopes a multiple of 16 frames apart
+are paired without TAG_MISMATCH. A frame held back by ENABLE = 0 keeps its banks, so a slope
 whose two banks are FULL stops taking beats at its next frame start.
 
 7. Memories
@@ -904,8 +906,8 @@ modes, after sign-off extraction. The layout repairs hold to 5 ps after the
 clock tree and to 10 ps on global routes. Detailed routing then takes up to
 6 ps of it at FF, mostly on scan paths from one flop's output to the next
 flop's scan input. An ECO stage on the routed database therefore times the
-extracted layout at SS and FF in both modes and repairs hold to 9 ps, since
-sign-off has read up to 1.6 ps less than the layout's own extraction.
+extracted layout at SS and FF in both modes and repairs hold to 12 ps, since
+sign-off has read up to 3.4 ps less than the layout's own extraction.
 
 The skew of the port registers against the clock's mean arrival also comes out
 of the port figures. With about 30 ps of skew, the ingress input path keeps
