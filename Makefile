@@ -378,7 +378,7 @@ include tests/random_start.mk
 
 # The simulations from unknown and random starts run with the project's
 # checks after a whole sign-off run.
-checks: $(if $(LAYOUT_SUFFIX),,xcheck random-start random-start-sim)
+checks: $(if $(LAYOUT_SUFFIX),,xcheck random-start random-start-core-first random-start-sim)
 
 # ------------------------------------------------------------------
 # Continuous integration

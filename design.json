@@ -63,7 +63,7 @@
       "+test=backpressure",
       "+test=commit",
       "+test=apb_reset_commit +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=resets,reset_edge +verilator+rand+reset+2 +verilator+seed+2",
       "+test=framing",
       "+test=one_beat",
       "+test=random +seed=1",

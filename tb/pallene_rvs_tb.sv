@@ -181,6 +181,7 @@ module pallene_rvs_tb;
   bit     source_taken   [SLOPES];
   int     source_rate    [SLOPES];
   bit     source_hold    [SLOPES];
+  bit     source_flood   = 0;
   int     accepted_beats [SLOPES];
   bit     source_pending [SLOPES];
   beat_t  source_held    [SLOPES];
@@ -302,8 +303,17 @@ module pallene_rvs_tb;
       end else if (source_await[s] == 1 && source_ready[s] === 1'b1) begin
         source_await[s] = 0;
       end
-      if (!source_valid[s] && !source_hold[s] && source_await[s] == 0 && beat_count[s] > 0
-          && chance(source_rate[s])) begin
+      // A flooding slope offers a filler beat in every cycle. It is used
+      // only with the core pin low, where no beat reaches the model.
+      if (!source_valid[s] && source_flood) begin
+        source_data[s][31:0]  = random_word();
+        source_data[s][63:32] = random_word();
+        source_keep[s]        = 8'hFF;
+        source_user[s]        = 1'b0;
+        source_last[s]        = 1'b1;
+        source_valid[s]       = 1'b1;
+      end else if (!source_valid[s] && !source_hold[s] && source_await[s] == 0 && beat_count[s] > 0
+                   && chance(source_rate[s])) begin
         {source_user[s], source_last[s], source_keep[s], source_data[s]} = beat_store[s][beat_head[s]];
         beat_head[s]  = (beat_head[s] + 1) % BEAT_DEPTH;
         beat_count[s]--;
@@ -826,6 +836,17 @@ module pallene_rvs_tb;
   // cycles in which an offered beat waits out of reset
   longint ingress_waits = 0;
 
+  // Handshakes from the third edge after a reset pin falls are looked for
+  // only while edge_watch is set, since at power-up the ports are still
+  // unknown at that edge.
+  bit edge_watch        = 0;
+  int edge_core_offers  = 0;
+  int edge_apb_accesses = 0;
+
+  // egress watched while the solver must be off
+  bit egress_quiet      = 0;
+  bit egress_offered    = 0;
+
   // Drops the configurations that no frame can use any more, between
   // frames and with no commit open.
   function automatic void compact_configs();
@@ -862,6 +883,22 @@ module pallene_rvs_tb;
       core_low_edges = 0;
     end
     in_reset = !rst_core_n && core_low_edges >= 4;
+
+    // no beat taken from the third edge after the fall
+    if (edge_watch && !rst_core_n && core_low_edges >= 3) begin
+      if (core_low_edges == 3 && source_valid[0] && source_valid[1] && source_valid[2]) begin
+        edge_core_offers++;
+      end
+      if ({source_ready[0], source_ready[1], source_ready[2]} !== 3'b000) begin
+        fail($sformatf("TREADY %b%b%b (A, B, C) at core edge %0d after rst_core_n fell, with TVALID %b%b%b",
+                       source_ready[0], source_ready[1], source_ready[2], core_low_edges,
+                       source_valid[0], source_valid[1], source_valid[2]));
+      end
+    end
+    if (egress_quiet && !egress_offered && m_axis_tvalid === 1'b1) begin
+      egress_offered = 1;
+      fail($sformatf("egress word offered before the first commit after the core reset: %s", describe(m_axis_tdata)));
+    end
 
     // ports in reset
     if (in_reset) begin
@@ -1002,6 +1039,25 @@ module pallene_rvs_tb;
       apb_high_edges++;
       apb_low_edges = 0;
     end
+
+    // no transfer ends from the third edge after the fall
+    if (edge_watch && !rst_apb_n && apb_low_edges >= 3) begin
+      if (apb_low_edges == 3 && apb_psel === 1'b1 && apb_penable === 1'b1) begin
+        edge_apb_accesses++;
+      end
+      if (apb_pready !== 1'b0) begin
+        string transfer;
+        transfer = "";
+        if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pwrite === 1'b1) begin
+          transfer = $sformatf(", so the write to %h ends with pslverr %b", apb_paddr, apb_pslverr);
+        end else if (apb_psel === 1'b1 && apb_penable === 1'b1) begin
+          transfer = $sformatf(", so the read of %h ends with pslverr %b", apb_paddr, apb_pslverr);
+        end
+        fail($sformatf("apb_pready %b at clk_apb edge %0d after rst_apb_n fell%s", apb_pready, apb_low_edges,
+                       transfer));
+      end
+    end
+
     if (!rst_apb_n && apb_low_edges >= 4) begin
       apb_reset_seen = 1;
       if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'd0) begin
@@ -1289,6 +1345,7 @@ module pallene_rvs_tb;
   task automatic start_up_step();
     rst_core_n = 1'b0;
     rst_apb_n  = 1'b0;
+    apb_reset_model();
     configs.delete();
     configs.push_back('0);
     reset_framing();
@@ -2038,7 +2095,8 @@ module pallene_rvs_tb;
   endtask
 
   task automatic run_resets();
-    config_t cfg;
+    config_t     cfg;
+    logic [31:0] status;
     start_up();
     commit_config(random_config());
     for (int f = 0; f < 5; f++) begin
@@ -2109,19 +2167,23 @@ module pallene_rvs_tb;
     wait_quiet();
     check_flags();
 
-    // a commit held by a backlog is loaded after a core reset
+    // A commit held by a backlog and still open when the core leaves reset
+    // is acknowledged without a load, so the core keeps reset values.
     sink_mode = SINK_STOP;
     for (int f = 15; f < 18; f++) begin
       push_frames(4'(f), 0, 0, 8);
     end
     wait_core(3000);
-    write_config(random_config());
+    cfg        = random_config();
+    cfg.enable = 1'b1;
+    write_config(cfg);
     commit();
     wait_core(200);
     core_reset();
     sink_mode = SINK_READY;
-    wait_commit_done();
-    check_core_enable(configs[configs.size() - 1].enable);
+    wait_commit_free(status);
+    check_core_enable(0);
+    commit_config(random_config());
     wait_quiet();
     check_flags();
 
@@ -2362,6 +2424,216 @@ module pallene_rvs_tb;
     end
   endtask
 
+  // ================================================================
+  // Reset edges
+  // ================================================================
+
+  localparam int  EDGE_TRIALS   = 8;
+  localparam real APB_PERIOD_NS = 5.0;
+
+  // a time after a rising edge within the trial's eighth of the period,
+  // on the 1 ps grid and never on an edge
+  function automatic real edge_phase(input int trial, input real period);
+    real phase;
+    phase = period * (real'(trial % EDGE_TRIALS) + real'(random_range(1, 999)) / 1000.0) / real'(EDGE_TRIALS);
+    phase = $floor(phase * 1000.0 + 0.5) / 1000.0;
+    if (phase < 0.001) begin
+      phase = 0.001;
+    end
+    if (phase > period - 0.001) begin
+      phase = period - 0.001;
+    end
+    return phase;
+  endfunction
+
+  // A core reset while one frame is solved and the next is taken in, with
+  // every slope offering a beat in every cycle while the pin is low. The
+  // pin falls phase_ns after an edge at which all three slopes hand over a
+  // beat. The offers are withdrawn one cycle before the pin rises, because
+  // an offer still up at the rise would have to stay until its transfer.
+  task automatic core_edge_trial(input real phase_ns, input int cycles, input logic [3:0] tag);
+    int     offers;
+    longint deadline;
+
+    frames_after_reset(tag, 1);
+    deadline = core_cycle + 4000;
+    while (solved_tags.size() == 0) begin
+      @(posedge clk_core);
+      if (core_cycle > deadline) begin
+        fail($sformatf("reset edge: frame tag %0d is not granted", tag));
+        finish_run();
+      end
+    end
+    frames_after_reset(4'(tag + 1), 1);
+    wait_core(random_range(20, 120));
+    deadline = core_cycle + 1000;
+    do begin
+      @(posedge clk_core);
+      if (core_cycle > deadline) begin
+        fail("reset edge: the three slopes never hand over beats in one cycle");
+        finish_run();
+      end
+    end while (!(source_valid[0] && source_ready[0] === 1'b1 && source_valid[1] && source_ready[1] === 1'b1
+                 && source_valid[2] && source_ready[2] === 1'b1));
+
+    // fall between two edges, offers in every cycle
+    offers = edge_core_offers;
+    #(phase_ns);
+    $display("reset edge: rst_core_n falls %0.3f ns after an edge, core cycle %0d, held %0d cycles",
+             phase_ns, core_cycle, cycles);
+    rst_core_n = 1'b0;
+    for (int s = 0; s < SLOPES; s++) begin
+      beat_head[s]  = 0;
+      beat_count[s] = 0;
+    end
+    source_flood = 1;
+    #(cycles * period_ns);
+
+    // offers withdrawn, then the rise
+    @(negedge clk_core);
+    source_flood = 0;
+    for (int s = 0; s < SLOPES; s++) begin
+      flush_source(s);
+      source_await[s] = 2;
+      ready_watch[s]  = 1;
+    end
+    @(negedge clk_core);
+    rst_core_n   = 1'b1;
+    egress_watch = 1;
+    if (edge_core_offers == offers) begin
+      fail("reset edge: a slope offered no beat at the third core edge");
+    end
+
+    // a new frame in the first cycle of TREADY = 1, solved once committed
+    frames_after_reset(4'(tag + 2), 1);
+    check_core_enable(0);
+    commit_config(random_config());
+    wait_quiet();
+    check_first_access($sformatf("core reset %0.3f ns after an edge", phase_ns));
+    check_flags();
+  endtask
+
+  // An APB reset in mid-traffic with an access in flight at each of the
+  // first three clk_apb edges after the fall. A register write has its
+  // setup phase at the edge before the fall, and an access of the given
+  // kind follows back to back (0: COMMIT write, 1: register write, 2:
+  // STATUS read), so its access phase meets the third edge. That access is
+  // held open across the reset, and must then end with PSLVERR = 1 and no
+  // effect.
+  task automatic apb_edge_trial(input real phase_ns, input int kind, input int cycles, input logic [3:0] tag);
+    int          accesses;
+    bit          held;
+    logic [31:0] data;
+    logic [31:0] status;
+
+    frames_after_reset(tag, 2);
+    wait_pixel(frames_checked, random_range(4, 30));
+    write_config(random_config());
+    accesses = edge_apb_accesses;
+
+    // first setup phase
+    @(negedge clk_apb);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b1;
+    apb_paddr   = ADDR_K_0;
+    apb_pwdata  = random_word();
+    apb_pstrb   = 4'hF;
+    fork
+      begin
+        @(posedge clk_apb);
+        #(phase_ns);
+        $display("reset edge: rst_apb_n falls %0.3f ns after an edge, core cycle %0d, kind %0d, held %0d cycles",
+                 phase_ns, core_cycle, kind, cycles);
+        rst_apb_n = 1'b0;
+        apb_reset_model();
+        #(cycles * APB_PERIOD_NS);
+        @(negedge clk_apb);
+        rst_apb_n = 1'b1;
+      end
+      begin
+        for (int a = 0; a < 2; a++) begin
+          if (a == 1) begin
+            @(negedge clk_apb);
+            apb_penable = 1'b0;
+            apb_pwrite  = kind != 2;
+            apb_paddr   = (kind == 0) ? ADDR_COMMIT : (kind == 1) ? ADDR_K_A : ADDR_STATUS;
+            apb_pwdata  = (kind == 0) ? 32'h1 : random_word();
+            apb_pstrb   = (kind == 2) ? 4'h0 : 4'hF;
+          end
+          @(negedge clk_apb);
+          apb_penable = 1'b1;
+          held        = 0;
+          do begin
+            @(posedge clk_apb);
+            if (apb_pready !== 1'b1) begin
+              held = 1;
+            end
+          end while (apb_pready !== 1'b1);
+          if (held && !rst_apb_n) begin
+            fail("reset edge: the access held by the APB reset ended before the pin rose");
+          end
+          if (held && apb_pslverr !== 1'b1) begin
+            fail($sformatf("reset edge: the access to %h held across the APB reset ended with pslverr %b",
+                           apb_paddr, apb_pslverr));
+          end
+          if (a == 1 && !held) begin
+            fail("reset edge: the access at the third clk_apb edge was not held by the APB reset");
+          end
+        end
+        @(negedge clk_apb);
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+      end
+    join
+    if (edge_apb_accesses == accesses) begin
+      fail("reset edge: no APB access phase at the third clk_apb edge");
+    end
+
+    // The held access had no effect: a COMMIT loaded nothing, so the core
+    // keeps its set, and a register write left the reset value.
+    check_core_enable(1);
+    apb_read(ADDR_K_A, data);
+    if (data !== 32'd0) begin
+      fail($sformatf("reset edge: K_A reads %h after the APB reset and a held access, expected 0", data));
+    end
+    if (kind == 0) begin
+      commit();
+      wait_commit_free(status);
+      if (status[1] !== 1'b0) begin
+        fail("a COMMIT after the APB reset committed the reset values, but CORE_ENABLE is 1");
+      end
+    end
+    commit_config(random_config());
+    wait_quiet();
+    check_flags();
+  endtask
+
+  // core and APB trials in turn, each pin falling in another eighth of its
+  // clock's period
+  task automatic reset_edge_trials();
+    logic [3:0] tag;
+    sink_mode = SINK_READY;
+    for (int s = 0; s < SLOPES; s++) begin
+      source_rate[s] = 100;
+    end
+    commit_config(random_config());
+    edge_watch = 1;
+    tag        = 4'd0;
+    for (int trial = 0; trial < EDGE_TRIALS; trial++) begin
+      core_edge_trial(edge_phase(trial, period_ns), random_range(8, 10), tag);
+      apb_edge_trial(edge_phase(trial, APB_PERIOD_NS), (trial % 2 == 0) ? 0 : (trial % 4 == 1) ? 1 : 2,
+                     random_range(8, 10), 4'(tag + 3));
+      tag = 4'(tag + 5);
+    end
+    edge_watch = 0;
+  endtask
+
+  task automatic run_reset_edge();
+    start_up();
+    reset_edge_trials();
+  endtask
+
   // A random start is the simulator's: every flop of the block and every
   // memory word start from their own draws. The first resets come at their
   // minimum lengths, with the pins low from time 0 as the seed's order puts
@@ -2369,6 +2641,12 @@ module pallene_rvs_tb;
   // core pin rising first; 3: both, the APB pin rising first. Only in order
   // 0 may the core load the drawn transfer set, since the request that it
   // finds after its reset is still the drawn one.
+  //
+  // Order 4 is chosen only by +start_order=4. Both pins are high from time
+  // 0, the core pin alone falls at about 3 ns, and the APB pin falls only
+  // 200 to 1000 core cycles after the core's release, long after its
+  // 31-cycle wait, with no APB access before it. The core must still hold
+  // ENABLE = 0 and solve no frame until the first commit.
   int start_order = 2;
 
   task automatic run_random_start();
@@ -2379,12 +2657,12 @@ module pallene_rvs_tb;
     configs.push_back('0);
     reset_framing();
     fork
-      if (start_order != 1) begin
+      if (start_order != 1 && start_order != 4) begin
         wait (core_low_edges == ((start_order == 3) ? 56 : 8));
         @(negedge clk_core);
         rst_core_n = 1'b1;
       end
-      if (start_order != 0) begin
+      if (start_order != 0 && start_order != 4) begin
         wait (apb_low_edges == 8);
         @(negedge clk_apb);
         rst_apb_n = 1'b1;
@@ -2399,12 +2677,20 @@ module pallene_rvs_tb;
         wait_core(20);
         core_reset(8);
       end
+      4: begin
+        #2.0;
+        core_reset(8);
+        egress_offered = 0;
+        egress_quiet   = 1;
+        wait_core(random_range(200, 1000));
+        apb_reset_pulse(8);
+      end
       default: begin
       end
     endcase
 
     // registers and status as reset, the first read in the first cycle
-    if (start_order == 0 || start_order == 2) begin
+    if (start_order == 0 || start_order == 2 || start_order == 4) begin
       first_read(ADDR_ID, ID_VALUE);
     end
     wait_pready();
@@ -2418,10 +2704,28 @@ module pallene_rvs_tb;
     end
     check_flags();
 
+    // frames without a commit stay in their banks
+    if (start_order == 4) begin
+      longint deadline;
+      push_frames(4'd0, 2, 0, 2);
+      deadline = core_cycle + 4000;
+      while (!sources_idle() && core_cycle < deadline) begin
+        @(posedge clk_core);
+      end
+      wait_core(2000);
+      egress_quiet = 0;
+      if (!sources_idle()) begin
+        fail("random start in order 4: the slopes did not take a frame each before the first commit");
+      end
+      commit_config(random_config());
+      wait_quiet();
+      check_flags();
+    end
+
     // a frame cut by a core reset, then an APB reset
     commit_config(random_config());
     push_frames(4'd1, 1, 0, 8);
-    wait_pixel(0, 30);
+    wait_pixel(frames_checked, 30);
     core_reset();
     apb_reset_pulse();
     wait_pready();
@@ -2654,6 +2958,8 @@ module pallene_rvs_tb;
 
   initial begin
     int unsigned seed;
+    string       tests [$];
+    int          first;
 
     $timeformat(-9, 3, " ns", 0);
     seed = 1;
@@ -2663,33 +2969,50 @@ module pallene_rvs_tb;
       test_name = "directed";
     end
 
+    // a comma-separated list runs its tests in turn
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+
     // the random start picks which pins are low from time 0
     rst_core_n = 1'b0;
     rst_apb_n  = 1'b0;
     if (test_name == "random_start" || test_name == "xcheck") begin
       start_order = random_range(0, 3);
-      rst_core_n  = start_order == 1;
-      rst_apb_n   = start_order == 0;
+      void'($value$plusargs("start_order=%d", start_order));
+      rst_core_n  = start_order == 1 || start_order == 4;
+      rst_apb_n   = start_order == 0 || start_order == 4;
     end
     $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
     #1;
 
-    case (test_name)
-      "directed":         run_directed();
-      "back_to_back":     run_back_to_back();
-      "workload":         run_workload();
-      "backpressure":     run_backpressure();
-      "commit":           run_commit();
-      "apb_reset_commit": run_apb_reset_commit();
-      "resets":           run_resets();
-      "framing":          run_framing();
-      "one_beat":         run_one_beat();
-      "random":           run_random();
-      "registers":        run_registers();
-      "random_start":     run_random_start();
-      "xcheck":           run_random_start();
-      default:            fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[t]) begin
+      if (tests.size() > 1 && (tests[t] == "random_start" || tests[t] == "xcheck")) begin
+        fail($sformatf("test %s sets the pins from time 0 and runs only alone", tests[t]));
+        break;
+      end
+      case (tests[t])
+        "directed":         run_directed();
+        "back_to_back":     run_back_to_back();
+        "workload":         run_workload();
+        "backpressure":     run_backpressure();
+        "commit":           run_commit();
+        "apb_reset_commit": run_apb_reset_commit();
+        "resets":           run_resets();
+        "framing":          run_framing();
+        "one_beat":         run_one_beat();
+        "random":           run_random();
+        "registers":        run_registers();
+        "random_start":     run_random_start();
+        "xcheck":           run_random_start();
+        "reset_edge":       run_reset_edge();
+        default:            fail($sformatf("unknown test %s", tests[t]));
+      endcase
+    end
     finish_run();
   end
 

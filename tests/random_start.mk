@@ -10,6 +10,14 @@
 RANDOM_START_DIR   ?= build/bench_reset/random_start
 RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8
 RANDOM_START_CASE  := tests/cases/random_start_unreset_flag.sed
+RANDOM_START_RUN   := tests/random_start_seed.sh
+
+# In the core-first order few drawn states let a core load before the
+# first commit (13 of these 1,000 seeds on a core that does), so that
+# order runs from 1,000 seeds, four at a time.
+CORE_FIRST_DIR     := $(RANDOM_START_DIR)/core_first
+CORE_FIRST_SEEDS   ?= $(shell seq 1 1000)
+CORE_FIRST_JOBS    ?= 4
 
 RANDOM_START_RTL   := rtl/pallene_pkg.sv $(filter-out rtl/pallene_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RANDOM_START_BENCH := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_64x256.sv tb/models/fakeram7_128x64.sv \
@@ -24,31 +32,25 @@ RANDOM_START_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint 
 # Runs
 # ------------------------------------------------------------------
 
-# $(call random_start_runs,folder,rtl files): the bench built in the
-# folder, then one +test=random_start run a seed, each seed also picking
-# the order of the first resets; prints PASS or FAIL for each seed
-define random_start_runs
+# $(call random_start_build,folder,rtl files): the bench built in the folder
+define random_start_build
 	@mkdir -p $(1)
 	@rm -f $(1)/run_*.log
 	@$(RANDOM_START_VERILATOR) $(addprefix $(CURDIR)/,$(2) $(RANDOM_START_BENCH)) --Mdir $(1)/obj \
 	  > $(1)/build.log 2>&1 \
 	  || { tail -n 20 $(1)/build.log; echo "FAIL random start: the testbench does not build"; exit 1; }
-	@for seed in $(RANDOM_START_SEEDS); do \
-	  $(1)/obj/Vpallene_rvs_tb +test=random_start +seed=$$seed +verilator+rand+reset+2 +verilator+seed+$$seed \
-	    +period_ns=0.889 > $(1)/run_$$seed.log 2>&1; \
-	  status=$$?; \
-	  last=$$(grep -v '^-' $(1)/run_$$seed.log | grep -v '^$$' | tail -n 1); \
-	  order=$$(grep -o 'in order [0-3]' $(1)/run_$$seed.log | head -n 1); \
-	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1)/run_$$seed.log; then \
-	    echo "seed $$seed, first resets $$order: PASS"; \
-	  else \
-	    echo "seed $$seed, first resets $$order: FAIL, $$(grep -m 1 '^ERROR' $(1)/run_$$seed.log)"; \
-	  fi; \
-	done > $(1)/summary.txt
+endef
+
+# $(call random_start_runs,folder,rtl files): the bench built in the
+# folder, then one +test=random_start run a seed, each seed also picking
+# the order of the first resets; prints PASS or FAIL for each seed
+define random_start_runs
+	$(call random_start_build,$(1),$(2))
+	@for seed in $(RANDOM_START_SEEDS); do sh $(RANDOM_START_RUN) $(1) $$seed; done > $(1)/summary.txt
 	@cat $(1)/summary.txt
 endef
 
-.PHONY: random-start random-start-case
+.PHONY: random-start random-start-case random-start-core-first
 
 random-start:
 	$(call random_start_runs,$(RANDOM_START_DIR)/design,$(RANDOM_START_RTL))
@@ -68,3 +70,20 @@ random-start-case:
 	@grep -q 'FAIL, .*FLAGS' $(RANDOM_START_DIR)/case/summary.txt \
 	  || { echo "random-start-case: no seed failed on the flag without its reset"; exit 1; }
 	@echo "random-start-case: the random start fails as it should on $$(grep -c FAIL $(RANDOM_START_DIR)/case/summary.txt) of $(words $(RANDOM_START_SEEDS)) seeds"
+
+# The core reset alone comes first and the APB reset only long after the
+# core's 31-cycle wait (+start_order=4), so the core meets the drawn
+# request of an APB domain that has not been reset. Every seed must still
+# show CORE_ENABLE = 0 and no egress word before the first commit. A seed
+# without its line in the summary fails the run.
+random-start-core-first:
+	$(call random_start_build,$(CORE_FIRST_DIR),$(RANDOM_START_RTL))
+	@printf '%s\n' $(CORE_FIRST_SEEDS) \
+	  | xargs -P $(CORE_FIRST_JOBS) -I {} sh $(RANDOM_START_RUN) $(CORE_FIRST_DIR) {} +start_order=4 \
+	  | sort -n -k 2,2 > $(CORE_FIRST_DIR)/summary.txt
+	@cat $(CORE_FIRST_DIR)/summary.txt
+	@test $$(grep -c '^seed ' $(CORE_FIRST_DIR)/summary.txt) -eq $(words $(CORE_FIRST_SEEDS)) \
+	  || { echo "FAIL random start, core reset first: $$(grep -c '^seed ' $(CORE_FIRST_DIR)/summary.txt) of $(words $(CORE_FIRST_SEEDS)) seeds reported"; exit 1; }
+	@grep -q FAIL $(CORE_FIRST_DIR)/summary.txt \
+	  && { echo "FAIL random start, core reset first: $$(grep -c FAIL $(CORE_FIRST_DIR)/summary.txt) of $(words $(CORE_FIRST_SEEDS)) seeds"; exit 1; } \
+	  || echo "PASS random start, core reset first: $(words $(CORE_FIRST_SEEDS)) seeds"
