@@ -15,7 +15,9 @@ from a review of the 1.25 GHz grade's plan (specification, section 17), made aga
 the grade's limits and the plan alone before the RTL changed. DV-1 to DV-5
 come from a review of the square derivative's plan (specification, section
 18) against the requirements and that plan, and DV-6 to DV-8 are the
-derivative's own risks, found while its floorplan was laid out. The table below gives each failing case,
+derivative's own risks, found while its floorplan was laid out. DR-33 to DR-36 come from a
+review of release 1.4.1's change (the reset edge of the ready outputs and the commit load after a
+core reset), made against the requirements, the changed plan and the RTL. The table below gives each failing case,
 its severity, the fix taken and the test or run that covers it. Testbench runs are named by their plusargs.
 
 .. list-table:: Table 1. Review findings
@@ -339,8 +341,9 @@ its severity, the fix taken and the test or run that covers it. Testbench runs a
      - The SHA-256 of release 1.3.1's final DEF, netlist and SPEF are
        committed. The released layout must rebuild to them, and its GDS
        must XOR clean against release 1.3.1's GDS rebuilt from its commit.
-     - make release-compare and release-xor in make signoff, with a DEF
-       with one cell moved and a GDS with one shape moved failing
+     - make release-compare and release-xor at commit d25a366 (release
+       1.4), with a DEF with one cell moved and a GDS with one shape moved
+       failing. Release 1.4.1 changes the layout, so they run no later.
    * - DV-3
      - SDC_GRADE selects the synthesis period and reaches prerequisites, so
        a derivative built at 1125 could decide the shared netlist's grade,
@@ -399,6 +402,42 @@ its severity, the fix taken and the test or run that covers it. Testbench runs a
      - low
      - The chosen arrangement keeps one channel a slope.
      - run R41 (13 cells over) and the derivative's routed layout
+   * - DR-33
+     - With PREADY already 0 at the edge at which an APB reset acts, the
+       master holds that access through the reset. Its setup phase came
+       before the reset, and the reset cleared the error flag, so a COMMIT
+       write completed after the reset with PSLVERR = 0, and the transfer set
+       was rewritten during the reset. The core then loaded the reset values.
+     - high
+     - The error flag resets to 1 and PSLVERR is gated by PREADY's flop, so
+       a held access ends with PSLVERR = 1 and writes nothing.
+     - +test=reset_edge (a held COMMIT write, register write and STATUS read
+       in every APB trial)
+   * - DR-34
+     - A first synchronizer stage that resolves late moves the edge at which
+       the reset first acts from the third to the fourth, so "from the third
+       edge" is wrong in that case.
+     - low
+     - The specification, section 4.2, and the integration notes count from
+       the edge at which the reset first acts, the third or the fourth.
+     - the documents; the simulation has no metastability
+   * - DR-35
+     - The core reset synchronizer's second stage drives the three TREADY
+       gates, so placement puts it at the west edge, about 210 um from the
+       first stage near the reset pin. The stage-to-stage path then takes
+       about 270 ps at SS, and the time left to settle a metastable first
+       stage falls from about 630 ps to about 460 ps.
+     - low
+     - None. 460 ps is many times the settling time constant of an ASAP7
+       flop.
+     - the layout's timing of the first to second stage
+   * - DR-36
+     - Documents still said that TREADY came straight from a flop and that
+       the shift models held scan_en at 1.
+     - low
+     - The integration notes, the specification's path budgets and the
+       Hand-off Views describe the gate and the free scan_en.
+     - the documents
 
 2. Figures that hold
 ====================

@@ -34,7 +34,7 @@ while its valid signal is low.
    s_axis_x_tuser      in   1      clk_core             frame start, read on a pixel's first beat
    s_axis_x_tlast      in   1      clk_core             last beat of a pixel
    s_axis_x_tvalid     in   1      clk_core             beat valid
-   s_axis_x_tready     out  1      clk_core  0          beat accepted, driven from a flop
+   s_axis_x_tready     out  1      clk_core  0          beat accepted, from flops
    m_axis_tdata        out  64     clk_core  undefined  result word (Table 3)
    m_axis_tlast        out  1      clk_core  undefined  last word of a pixel (rank 1)
    m_axis_tvalid       out  1      clk_core  0          result word valid
@@ -175,7 +175,8 @@ for its results. The banks then fill and the ingress ports stop taking beats.
 -------------
 
 The APB slave has no wait states. PREADY is 1 whenever the APB domain is out of
-reset and 0 while it is in reset. A transfer completes in its access phase
+reset and 0 while it is in reset. An access held by PREADY = 0 across an APB
+reset ends after the reset with PSLVERR = 1 and no effect. A transfer completes in its access phase
 (psel = 1, penable = 1), where a write takes effect and PRDATA and PSLVERR are
 valid. The rules below apply.
 
@@ -305,8 +306,9 @@ register or memory, or states that their order is free.
    Core reset alone during an open commit       The core ends with reset values or the whole
                                                 committed set (Pallene-RVS Specification,
                                                 section 5). A request still 1 after the reset
-                                                is loaded 31 clk_core cycles after the
-                                                internal reset ends.
+                                                is acknowledged without a load 31 clk_core
+                                                cycles after the internal reset ends. BUSY
+                                                then falls with CORE_ENABLE = 0.
    APB reset alone during an open commit        The core ends with its old set or the whole
                                                 committed set, never a mix (Pallene-RVS
                                                 Specification, section 5).
@@ -316,7 +318,9 @@ register or memory, or states that their order is free.
                                                 release is free, also at the minimum lengths
                                                 with the core pin rising first, because the
                                                 APB side has cleared the request before the
-                                                core's 31 cycles have passed.
+                                                core's 31 cycles have passed. A commit
+                                                written before the core leaves reset is
+                                                acknowledged without a load.
    APB access in the first cycle after an APB   Completed as usual. Its setup phase may take
    reset                                        the first cycle with PREADY = 1, and FLAGS
                                                 and STATUS then already show the core's

@@ -381,8 +381,14 @@ its side of the handshake within a few clk_core cycles, long before the APB
 side leaves reset. A commit write in the first access after an APB reset
 therefore finds the handshake idle.
 
-From the third rising edge after the pin falls until the pin rises, the ports
-of the domain in reset accept nothing. Their values are given below.
+The internal reset first acts at the third rising edge after the pin falls,
+or at the fourth when the first synchronizer stage resolves late. From that
+edge, that edge included, until the pin rises, the ports of the domain in reset
+accept nothing. TREADY and PREADY are each the AND of the port's own flop and
+the inverted second synchronizer stage, so they are already 0 at that edge. The
+values below hold from the edge after it. An APB access whose access phase is
+held by PREADY = 0 ends after the reset with PSLVERR = 1 and no effect, because
+its setup phase came before the reset.
 
 .. table:: Table 10. Ports while a domain is in reset
 
@@ -449,16 +455,18 @@ An APB reset alone clears req. The core then either has loaded the whole
 committed set (its ack was given, or is given in the two or three cycles before
 it sees req fall) or keeps its old set. It never holds a mix of the two.
 
-A core reset alone resets the shadows and ack. A commit whose req is still 1
-when the core leaves reset is loaded after the reset, but not in the first 31
-clk_core cycles. The wait outlasts the three clk_apb edges in which an APB
-reset that overlaps the core reset clears req, and the two clk_core edges of
-the request synchronizer (at most 17 ns), so that a commit cancelled by that
-APB reset is never loaded. A commit that the APB side
-had already seen acknowledged is not repeated, and the core keeps reset values.
-Either way the core holds the reset values or one whole committed set, and
-software reads STATUS.CORE_ENABLE after a core reset and commits again when it
-is 0.
+A core reset alone resets the shadows and ack. Until the APB side's first
+reset, req holds its power-up value, which the core cannot tell from a commit.
+After its reset the core therefore loads only a req that rises after it has
+seen req = 0. A req that is already 1 when the core leaves reset is answered
+with ack = 1 after 31 clk_core cycles, without a load, so the handshake ends
+idle and the core keeps reset values. This takes a commit that was open at the
+core reset, or written during it, and a req left at 1 from power-up. The wait
+outlasts the three clk_apb edges in which an APB reset that overlaps the core
+reset clears req, and the two clk_core edges of the request synchronizer (at
+most 17 ns), so that a commit written after that APB reset is loaded. The core
+holds the reset values or one whole committed set, and software reads
+STATUS.CORE_ENABLE after a core reset and commits again when it is 0.
 
 The status flags are sticky levels in the core. Each bit crosses to the APB
 domain through a two-stage synchronizer of its own.
@@ -891,6 +899,7 @@ have the budgets below.
    ingress pin to first flop     889 - 578 - 27 uncertainty - 24       260         248
                                  setup
    ingress flop to TREADY pin    889 - 578 - 27 - 73 clock-to-Q        211         201
+                                 (one AND gate from release 1.4.1)
    egress TREADY pin to load     889 - 400 - 27 - 24                   438         417
    enables (buffer tree)
    egress flop to pin            889 - 400 - 27 - 73                   389         370
@@ -1035,6 +1044,11 @@ under 40 s. They are listed below.
                            and of each sticky flag's crossing; an ingress beat, the first
                            egress word, an APB read and a COMMIT write in the first cycle
                            after each reset
+   +test=reset_edge        each pin falling in each eighth of its clock's period with every
+                           slope offering a beat in every cycle, or with an APB access at the
+                           third edge: no transfer at or after the edge at which the reset
+                           acts, and the held APB access ending with PSLVERR = 1 and no
+                           effect; run together with +test=resets
    +test=framing           early, missing and extra frame starts and nine or more peaks on
                            each slope, realignment by tags within one frame, and a core reset
                            with the slopes in different frames
@@ -1053,6 +1067,10 @@ The runs of +test=resets, +test=registers, +test=apb_reset_commit and
 (Verilator's +verilator+rand+reset+2 with a seed of their own). The project
 also runs +test=random_start from eight further random starts, in Verilator
 and in the four-state simulator, and +test=xcheck from an unknown start.
+make random-start-core-first runs +test=random_start from 1,000 random starts
+with the core reset alone first and the APB reset only after the core's wait
+(+start_order=4), and fails on any CORE_ENABLE = 1 or egress word before the
+first commit.
 
 The sign-off command runs the testbench on the RTL and on the netlists and
 appends the grade's period, +period_ns=0.8 at 1.25 GHz and +period_ns=0.889
@@ -1117,6 +1135,14 @@ made after the freeze are listed in the table below.
    Wait of 31 clk_core cycles before  +test=resets failed with both resets at their
    a commit load after a core reset   minimum lengths over the commit handshake
    (``settle_q``, section 5)          (design review DR-17)
+   TREADY and PREADY gated by the     +test=reset_edge failed in every trial: a
+   second reset synchronizer stage,   beat and an APB write were taken at the third
+   and the APB error flag reset to    edge after the pin fell, at which the internal
+   1 (section 4.2)                    reset cleared the logic behind them
+   No commit load before the core     make random-start-core-first failed on 13 of
+   has seen req = 0 after its reset   1,000 random starts: the core loaded a
+   (``armed_q``, section 5)           transfer set that no COMMIT write had made,
+                                      and CORE_ENABLE read 1
    Clock gate of each SRAM macro      Power Record, section 2: every macro's clock
    (section 7)                        pin was charged 3.03 mW on every edge, while
                                       the banks were accessed in 5.6% of the cycles
@@ -1300,6 +1326,7 @@ skew of the port registers counts in the port figures (section 12).
    ingress pin to first flop     800 - 520 - 27 uncertainty - 24       229         218
                                  setup
    ingress flop to TREADY pin    800 - 520 - 27 - 73 clock-to-Q        180         171
+                                 (one AND gate from release 1.4.1)
    egress TREADY pin to load     800 - 360 - 27 - 24                   389         370
    enables (buffer tree)
    egress flop to pin            800 - 360 - 27 - 73                   340         324

@@ -6,6 +6,7 @@
 module pallene_apb_regs (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_port,
   input  logic        scan_en,
 
   input  logic [11:0] paddr,
@@ -180,10 +181,13 @@ module pallene_apb_regs (
     .gated_clk (response_clk)
   );
 
+  // The error flag resets to 1. An access held open across a reset then
+  // completes with PSLVERR after it and writes nothing, since its setup
+  // phase came before the reset.
   always_ff @(posedge response_clk) begin
     if (rst) begin
       read_data_q <= 32'd0;
-      error_q     <= 1'b0;
+      error_q     <= 1'b1;
     end else begin
       read_data_q <= pwrite ? 32'd0 : read_value;
       error_q     <= ~mapped | (pwrite & (index == COMMIT_INDEX) & busy);
@@ -199,8 +203,9 @@ module pallene_apb_regs (
   end
 
   assign prdata  = read_data_q;
-  assign pslverr = error_q;
-  assign pready  = ready_q;
+  assign pslverr = error_q & ready_q;
+  // PREADY is already low at the edge at which rst clears the registers.
+  assign pready  = ready_q & ~rst_port;
 
   // ------------------------------------------------------------------
   // Commit

@@ -77,15 +77,33 @@ module pallene_config_sync (
     end
   end
 
+  // Until the APB side's first reset, the request flop holds its power-up
+  // value. So the core loads only a request that rose after it has seen the
+  // request low since its own reset. A request already high then is
+  // acknowledged without a load.
+  logic armed_q;
+  logic answer;
+  logic discard;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed_q <= 1'b0;
+    end else if (~request_sync) begin
+      armed_q <= 1'b1;
+    end
+  end
+
   assign pending = request_sync & ~ack_q;
-  assign load    = pending & idle & (settle_q == 5'd0);
+  assign answer  = pending & (settle_q == 5'd0);
+  assign load    = answer & armed_q & idle;
+  assign discard = answer & ~armed_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ack_q  <= 1'b0;
       load_q <= '0;
     end else begin
-      if (load) begin
+      if (load | discard) begin
         ack_q <= 1'b1;
       end else if (~request_sync) begin
         ack_q <= 1'b0;

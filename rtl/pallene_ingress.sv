@@ -6,6 +6,7 @@
 module pallene_ingress (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_port,
   input  logic         scan_en,
 
   input  logic [63:0]  s_tdata,
@@ -36,7 +37,8 @@ module pallene_ingress (
 
   // The port flops take the pins with no logic in front of them. A beat in
   // them is valid while it has been neither taken nor moved to the skid.
-  // TREADY has a flop of its own, which drives the pin alone.
+  // TREADY has a flop of its own. It is gated by the synchronized reset pin,
+  // so that it is already low at the edge at which rst clears this stage.
   logic        ready_q;
   logic        port_ready_q;
   logic        input_clk;
@@ -63,7 +65,7 @@ module pallene_ingress (
     input_valid_q <= s_tvalid;
   end
 
-  assign s_tready = port_ready_q;
+  assign s_tready = port_ready_q & ~rst_port;
 
   // ------------------------------------------------------------------
   // Skid register

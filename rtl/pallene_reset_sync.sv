@@ -7,7 +7,8 @@ module pallene_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_ports
 );
 
   logic first_q;
@@ -23,5 +24,10 @@ module pallene_reset_sync (
 
   // test bypass
   assign rst = (test_mode & ~rst_n) | second_q;
+
+  // The ready outputs fall with the synchronized pin, ahead of the edge at
+  // which rst first clears the logic behind them, so no transfer is taken
+  // at that edge. Without the bypass, no path runs from the pin to a port.
+  assign rst_ports = second_q;
 
 endmodule

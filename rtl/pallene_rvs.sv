@@ -59,19 +59,23 @@ module pallene_rvs #(
 
   logic rst_core;
   logic rst_apb;
+  logic rst_core_ports;
+  logic rst_apb_ports;
 
   pallene_reset_sync u_core_reset (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
     .test_mode (test_mode),
-    .rst       (rst_core)
+    .rst       (rst_core),
+    .rst_ports (rst_core_ports)
   );
 
   pallene_reset_sync u_apb_reset (
     .clk       (clk_apb),
     .rst_n     (rst_apb_n),
     .test_mode (test_mode),
-    .rst       (rst_apb)
+    .rst       (rst_apb),
+    .rst_ports (rst_apb_ports)
   );
 
   // The chains are stitched after placement and drive these pins then.
@@ -123,6 +127,7 @@ module pallene_rvs #(
   pallene_apb_regs u_apb_regs (
     .clk                  (clk_apb),
     .rst                  (rst_apb),
+    .rst_port             (rst_apb_ports),
     .scan_en              (scan_en),
     .paddr                (apb_paddr),
     .psel                 (apb_psel),
@@ -234,6 +239,7 @@ module pallene_rvs #(
     pallene_ingress u_ingress (
       .clk          (clk_core),
       .rst          (rst_core),
+      .rst_port     (rst_core_ports),
       .scan_en      (scan_en),
       .s_tdata      (in_tdata[s]),
       .s_tkeep      (in_tkeep[s]),
