@@ -61,16 +61,10 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILE) tools/layout.mk
 # wall time and peak memory of each step, where the timer is installed
 TIMER = $(if $(wildcard /usr/bin/time),/usr/bin/time -f "%e s %M kB" -o $(FLOW_LOGS)/$(1).time,)
 
-# With scan_en and test_mode left free, the bound between the clocks also
-# times test_mode from its 2,500 ps APB input delay into core registers
-# (-2 ns), which would steer placement. The steps therefore run in func
-# mode until the constraints exempt the test pins there.
-FREE_TEST_PINS ?= 0
-
 define run_layout
 	@mkdir -p $(RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
 	@echo "layout: $(1)"
-	@SDC_FREE_TEST_PINS=$(2) $(4) $(call TIMER,$(1)) $(LAYOUT_RUN) flow/$(3).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
+	@$(3) $(call TIMER,$(1)) $(LAYOUT_RUN) flow/$(2).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
 	  || { tail -n 25 $(FLOW_LOGS)/$(1).log; echo "layout: $(1) failed, see $(FLOW_LOGS)/$(1).log"; exit 1; }
 	@if [ -f $(FLOW_LOGS)/$(1).time ]; then echo "layout: $(1) took $$(cat $(FLOW_LOGS)/$(1).time)"; fi
 endef
@@ -106,49 +100,49 @@ $(STAMP_DIR)/build/%.sha256: build/%
 # ------------------------------------------------------------------
 
 $(RESULTS)/1_floorplan.odb: $(call stamps,$(SYNTH_NETLIST) flow/floorplan.tcl flow/sync_instances.py $(FLOW_COMMON))
-	$(call run_layout,1_floorplan,$(FREE_TEST_PINS),floorplan)
+	$(call run_layout,1_floorplan,floorplan)
 
 $(RESULTS)/2_scan_replace.odb: $(call stamps,$(RESULTS)/1_floorplan.odb flow/scan_replace.tcl $(FLOW_COMMON))
-	$(call run_layout,2_scan_replace,$(FREE_TEST_PINS),scan_replace)
+	$(call run_layout,2_scan_replace,scan_replace)
 
 $(RESULTS)/3_pdn.odb: $(call stamps,$(RESULTS)/2_scan_replace.odb flow/pdn.tcl $(FLOW_COMMON))
-	$(call run_layout,3_pdn,$(FREE_TEST_PINS),pdn)
+	$(call run_layout,3_pdn,pdn)
 
 $(RESULTS)/4_place_global.odb: $(call stamps,$(RESULTS)/3_pdn.odb flow/place_global.tcl $(FLOW_COMMON))
-	$(call run_layout,4_place_global,$(FREE_TEST_PINS),place_global)
+	$(call run_layout,4_place_global,place_global)
 
 $(RESULTS)/4_spares.odb: $(call stamps,$(RESULTS)/4_place_global.odb flow/spares.tcl $(FLOW_COMMON))
-	$(call run_layout,4_spares,$(FREE_TEST_PINS),spares)
+	$(call run_layout,4_spares,spares)
 
 $(RESULTS)/5_scan_stitch.odb: $(call stamps,$(RESULTS)/4_spares.odb flow/scan_stitch.tcl $(FLOW_COMMON))
-	$(call run_layout,5_scan_stitch,$(FREE_TEST_PINS),scan_stitch)
+	$(call run_layout,5_scan_stitch,scan_stitch)
 
 $(RESULTS)/6_place_detail.odb: $(call stamps,$(RESULTS)/5_scan_stitch.odb flow/place_detail.tcl $(FLOW_COMMON))
-	$(call run_layout,6_place_detail,$(FREE_TEST_PINS),place_detail)
+	$(call run_layout,6_place_detail,place_detail)
 
 $(FLOW_REPORTS)/placed_summary.rpt: $(call stamps,$(RESULTS)/6_place_detail.odb flow/report_placed.tcl $(FLOW_COMMON))
-	$(call run_layout,report_placed,0,report_placed)
+	$(call run_layout,report_placed,report_placed)
 	@cat $@
 
 $(RESULTS)/7_cts.odb: $(call stamps,$(RESULTS)/6_place_detail.odb flow/cts.tcl $(FLOW_COMMON))
-	$(call run_layout,7_cts,$(FREE_TEST_PINS),cts)
+	$(call run_layout,7_cts,cts)
 
 $(RESULTS)/8_route.odb: $(call stamps,$(RESULTS)/7_cts.odb flow/route.tcl $(FLOW_COMMON))
-	$(call run_layout,8_route,$(FREE_TEST_PINS),route)
+	$(call run_layout,8_route,route)
 
 # The ECO repairs the routed layout on extracted parasitics, first in func
 # mode and then in shift mode, and writes the final views.
 $(RESULTS)/9_eco_func.odb: $(call stamps,$(RESULTS)/8_route.odb flow/eco.tcl constraints/pallene_rvs_shift.sdc $(FLOW_COMMON))
-	$(call run_layout,9_eco_func,0,eco,ECO_MODE=func ECO_INPUT=8_route ECO_OUTPUT=9_eco_func)
+	$(call run_layout,9_eco_func,eco,ECO_MODE=func ECO_INPUT=8_route ECO_OUTPUT=9_eco_func)
 
 $(RESULTS)/9_eco.odb: $(call stamps,$(RESULTS)/9_eco_func.odb)
-	$(call run_layout,9_eco,0,eco,ECO_MODE=shift ECO_INPUT=9_eco_func ECO_OUTPUT=9_eco)
+	$(call run_layout,9_eco,eco,ECO_MODE=shift ECO_INPUT=9_eco_func ECO_OUTPUT=9_eco)
 	@cat $(FLOW_REPORTS)/eco_func_actions.rpt $(FLOW_REPORTS)/eco_shift_actions.rpt
 
 # routed wire of the broadcast, loader, lanes and ingress, for comparing
 # macro arrangements
 $(FLOW_REPORTS)/candidate.rpt: $(call stamps,$(RESULTS)/8_route.odb flow/report_candidate.tcl $(FLOW_COMMON))
-	$(call run_layout,report_candidate,0,report_candidate)
+	$(call run_layout,report_candidate,report_candidate)
 	@cat $@
 
 .PHONY: floorplan scan_replace pdn place_global spares scan_stitch place_detail place report candidate cts route eco
@@ -190,7 +184,7 @@ ENDPOINT_STAGES   := 5_scan_stitch 6_place_detail
 CLASS_TABLE       ?= build/signoff/slack_pallene_rvs_1250/timing/func/SS/sta.tsv
 
 $(FLOW_REPORTS)/endpoints_%.tsv: $(RESULTS)/%.odb flow/report_endpoints.tcl
-	$(call run_layout,endpoints_$*,0,report_endpoints,ENDPOINT_STAGE=$* ENDPOINT_BOUND_PS=$(ENDPOINT_BOUND_PS) \
+	$(call run_layout,endpoints_$*,report_endpoints,ENDPOINT_STAGE=$* ENDPOINT_BOUND_PS=$(ENDPOINT_BOUND_PS) \
 	  ENDPOINT_TABLE=$@)
 
 .PHONY: path-classes signoff-classes
@@ -276,9 +270,8 @@ gds: $(FINAL_GDS)
 # Both layouts build side by side from one synthesis. The released layout
 # is judged at both speed grades and the square derivative at 1.125 GHz.
 # A whole run takes about 18 GB, so the three run in two batches: the
-# released grades side by side, beside the released layout's checksums,
-# proof and the rebuild of release 1.3.1's GDS for the XOR; then the
-# derivative beside the released layout's checks and hand-off. The
+# released grades side by side, beside the released layout's proof; then
+# the derivative beside the released layout's checks and hand-off. The
 # derivative's proof, checks and hand-off follow. Between layouts,
 # signoff-slack times the released layout alone in a few minutes.
 .PHONY: signoff signoff-slack signoff-batch layout-pallene_rvs layout-pallene_rvs_sq bumps
@@ -338,7 +331,7 @@ signoff: $(SYNTH_NETLIST) $(GRADE_DESIGN)
 	@$(MAKE) --no-print-directory -j 2 layout-pallene_rvs layout-pallene_rvs_sq
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(call background,released_views,release-compare release-compare-case equiv-final release-xor release-xor-case); \
+	$(call background,released_views,equiv-final); \
 	$(MAKE) --no-print-directory signoff-batch SIGNOFF_CONFIGS="$(SIGNOFF_GRADES)" || status=1; \
 	$(call background,square_run,signoff-batch SIGNOFF_CONFIGS=pallene_rvs_sq); \
 	$(call background,released_handoff,handoff test-handoff lef-compare lef-compare-case); \
@@ -354,6 +347,7 @@ signoff: $(SYNTH_NETLIST) $(GRADE_DESIGN)
 # Run one grade after the other: two side by side, at six timing sessions
 # each, ran out of memory.
 signoff-slack: $(FINAL_GDS) $(SYNTH_NETLIST) $(GRADE_DESIGN)
+	@mkdir -p build/signoff
 	@for grade in $(SIGNOFF_GRADES); do \
 	  signoff run signoff/$$grade.toml -j $(SIGNOFF_JOBS) --only slack,electrical --out build/signoff/slack_$$grade \
 	    > build/signoff/slack_$$grade.log 2>&1; \
@@ -369,9 +363,6 @@ signoff-slack: $(FINAL_GDS) $(SYNTH_NETLIST) $(GRADE_DESIGN)
 
 # hand-off views from the routed layout
 include flow/handoff.mk
-
-# released layout against release 1.3.1's checksums and GDS
-include scripts/release_compare.mk
 
 # testbench runs from random start states
 include tests/random_start.mk

@@ -46,12 +46,10 @@ set_clock_uncertainty -hold  8  [get_clocks {clk_core clk_apb}]
 # ------------------------------------------------------------------
 
 # Functional mode holds the scan muxes on data and the reset synchronizers in
-# use. The layout flow sets SDC_FREE_TEST_PINS=1 to leave both pins free, so
-# that shift paths get hold repair as well.
-if {![info exists ::env(SDC_FREE_TEST_PINS)] || $::env(SDC_FREE_TEST_PINS) != 1} {
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
-}
+# use. Shift mode times scan_en, and the shift step of the layout's repair
+# mends its paths.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # ------------------------------------------------------------------
 # Boundary
@@ -64,10 +62,13 @@ set_load         10                                 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The SRAM macros have a typical view only, so their delays carry 10%.
+# The SRAM macros have a typical view only, so their delays and their setup
+# and hold requirements carry 10%.
 set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64}]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late  1.10 $sram_cells
+set_timing_derate -cell_check -early 1.10 $sram_cells
+set_timing_derate -cell_check -late  1.10 $sram_cells
 
 # ------------------------------------------------------------------
 # Port budgets, from the mean clock arrival
@@ -122,8 +123,8 @@ set_input_delay  {*}$apb_outside  -min 0    $apb_scan_input
 set_output_delay {*}$apb_outside  -max 2500 $apb_scan_output
 set_output_delay {*}$apb_outside  -min 0    $apb_scan_output
 
-# Both test pins reach registers of both clocks. They are timed only where the
-# layout flow leaves them free.
+# Both test pins reach registers of both clocks. The case analysis above holds
+# them here, so these budgets bound no path in this mode.
 set test_inputs [get_ports {scan_en test_mode}]
 
 set_input_delay {*}$core_outside -max 400  $test_inputs

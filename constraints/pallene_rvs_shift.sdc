@@ -20,9 +20,10 @@ set_clock_uncertainty -hold  8  [get_clocks {clk_core clk_apb}]
 # Mode
 # ------------------------------------------------------------------
 
-# Shift mode selects the scan inputs of every flop, opens every clock gate
-# and bypasses the reset synchronizers.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode bypasses the reset synchronizers. scan_en is left free and timed
+# on its tester budget below, because it must settle between the last shift
+# edge and the capture edge at every scan mux, clock gate and SRAM select.
+# Both inputs of each scan mux are then timed.
 set_case_analysis 1 [get_ports test_mode]
 
 # Both resets are held inactive while the chains shift, so the bypassed pins
@@ -41,10 +42,13 @@ set_load         10                                 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The SRAM macros have a typical view only, so their delays carry 10%.
+# The SRAM macros have a typical view only, so their delays and their setup
+# and hold requirements carry 10%.
 set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64}]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late  1.10 $sram_cells
+set_timing_derate -cell_check -early 1.10 $sram_cells
+set_timing_derate -cell_check -late  1.10 $sram_cells
 
 # ------------------------------------------------------------------
 # Port budgets, from the mean clock arrival
@@ -90,6 +94,20 @@ set_input_delay  {*}$apb_outside  -max 4000 $apb_scan_input
 set_input_delay  {*}$apb_outside  -min 0    $apb_scan_input
 set_output_delay {*}$apb_outside  -max 4000 $apb_scan_output
 set_output_delay {*}$apb_outside  -min 0    $apb_scan_output
+
+# scan enable, into registers of both clocks
+set scan_enable [get_ports scan_en]
+
+set_input_delay {*}$core_outside -max 4000 $scan_enable
+set_input_delay {*}$core_outside -min 0    $scan_enable
+set_input_delay {*}$apb_outside  -max 4000 $scan_enable -add_delay
+set_input_delay {*}$apb_outside  -min 0    $scan_enable -add_delay
+
+# Each register is timed from scan_en against its own clock. The same pin
+# edge launched on the other clock would fall under the crossing bound below,
+# so those paths are cut.
+set_false_path -from [get_clocks clk_apb]  -through $scan_enable -to [get_clocks clk_core]
+set_false_path -from [get_clocks clk_core] -through $scan_enable -to [get_clocks clk_apb]
 
 # ------------------------------------------------------------------
 # Crossings between clk_core and clk_apb

@@ -59,8 +59,9 @@ taken from the routed layout of run R15.
 
 There are 228 pins on the west edge, 67 on the east edge and 125 on the south
 edge. The clock pins lie near the x position of the register centroid. Every port
-register sits within 10 um of its pin, every output is driven from a flop, and no
-path runs from an input to an output without a register.
+register sits within 10 um of its pin, and every output is driven from a flop,
+TREADY and PREADY through an AND gate with the second stage of the domain's
+reset synchronizer, and PSLVERR through an AND gate with PREADY's flop. No path runs from an input to an output without a register.
 
 3. Supplies
 ===========
@@ -154,8 +155,13 @@ as given below.
    clk_apb   200 MHz (5 ns)          100 MHz (10 ns)  APB register file
    ========  ======================  ===============  ======================
 
-In func mode scan_en and test_mode are 0. In shift mode both are 1 and both
-resets are held inactive.
+In func mode scan_en and test_mode are 0. In shift mode test_mode is 1, both
+resets are held inactive, and scan_en is timed on the tester's budget of
+Table 8 against both clocks, since it must settle at every scan flop, clock
+gate and SRAM select between the last shift edge and the capture edge.
+test_mode is a static pin. It is held by case analysis in both modes, so no
+path from it is timed, and it must be set before the first test clock edge and
+held through the test.
 
 4.2 Latency
 -----------
@@ -228,6 +234,7 @@ group, in and out.
    apb_*                           clk_apb   2.5 ns (50%)  4.0 ns
    scan_in[15:0], scan_out[15:0]   clk_core  400 ps        4.0 ns
    scan_in[16], scan_out[16]       clk_apb   2.5 ns        4.0 ns
+   scan_en                         both      held at 0     4.0 ns
    ==============================  ========  ============  ============
 
 Every input is assumed to be driven by a BUFx2_ASAP7_75t_R, and every output to
@@ -239,7 +246,12 @@ buffer tree, so it must arrive within its input delay. m_axis_tvalid and
 bit 62 of m_axis_tdata each pass one gate between their flops and the port
 buffer, and reach the pin up to about 543 ps after the clock at the block's
 pin at SS in the hand-off views of run R37 (Pallene-RVS Hand-off Views,
-section 4.3). The ingress TREADY outputs come straight from flops.
+section 4.3). The ingress TREADY outputs each pass one AND gate, whose other
+input is the core reset synchronizer's second stage.
+
+In shift mode scan_en reaches 13,930 scan flop, clock gate and SRAM
+select pins. In sign-off run R45 its worst setup slack is +4,070.9
+ps at SS and its worst hold slack +16.1 ps at FF, on its 4.0 ns budget.
 
 The hand-off SDC gives these budgets as plain delays at the pins, one file for
 each grade, mode and corner. At SS the ingress inputs, for example, carry as
@@ -266,9 +278,12 @@ given below.
 The sequence runs as follows.
 
 1. The chip asserts either reset at any time. From the third rising edge of the
-   domain's clock after the pin falls, the domain's ports accept nothing:
-   s_axis_x_tready and m_axis_tvalid are 0 in the core domain, apb_pready,
-   apb_pslverr and apb_prdata are 0 in the APB domain.
+   domain's clock after the pin falls (the fourth if the synchronizer's first
+   stage resolves late), that edge included, the domain's ports accept nothing.
+   s_axis_x_tready and apb_pready are already 0 at that edge, and an APB access
+   held open across the reset ends after it with PSLVERR = 1 and no effect.
+   After it, m_axis_tvalid is 0 in the core domain, and apb_pslverr and
+   apb_prdata are 0 in the APB domain.
 2. The pin is held low for at least the time in Table 9, with the clocks named
    there running.
 3. The chip releases the pin. The internal reset follows within 3 rising edges of

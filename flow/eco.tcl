@@ -117,10 +117,13 @@ global_route -start_incremental
 # pins are freed while the limits are repaired, as on global routes.
 set cells_before [llength [$block getInsts]]
 if {$needs_limit} {
-  set test_pins [get_ports {scan_en test_mode}]
-  unset_case_analysis $test_pins
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design
-  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] $test_pins
+  if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports test_mode]
+  } else {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+  }
 }
 if {$needs_setup} {
   repair_timing -setup -setup_margin 0

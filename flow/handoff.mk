@@ -76,7 +76,7 @@ define handoff_run
 	@mkdir -p $(HANDOFF_WRITTEN) $(HANDOFF_LOGS)
 	@echo "handoff: $(1)"
 	@PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_WRITTEN) \
-	  HANDOFF_DEF=$(abspath $(HANDOFF_LAYOUT_DEF)) SDC_FREE_TEST_PINS=0 $(3) \
+	  HANDOFF_DEF=$(abspath $(HANDOFF_LAYOUT_DEF)) $(3) \
 	  $(if $(4),$(4),$(PNR_RUN)) flow/handoff/$(2).tcl > $(HANDOFF_LOGS)/$(1).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_LOGS)/$(1).log; echo "handoff: $(1) failed, see $(HANDOFF_LOGS)/$(1).log"; exit 1; }
 endef
@@ -312,7 +312,7 @@ test-handoff: $(HANDOFF_OK) $(HANDOFF_CASES) $(HANDOFF_RENAMED_TEST)
 	sed -f tests/cases/handoff_loose_input.sed $(HANDOFF_FUNC_SS).sdc > $(HANDOFF_BAD)/loose_input.sdc
 	sed -f tests/cases/handoff_tight_input.sed $(HANDOFF_FUNC_SS).sdc > $(HANDOFF_BAD)/tight_input.sdc
 	@echo "test-handoff: model from the source constraints, with their driving cell"
-	@$(HANDOFF_CASE_ENV) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_BAD) SDC_FREE_TEST_PINS=0 HANDOFF_MODE=$(HANDOFF_CASE_MODE) \
+	@$(HANDOFF_CASE_ENV) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_BAD) HANDOFF_MODE=$(HANDOFF_CASE_MODE) \
 	  HANDOFF_CORNER=ss \
 	  HANDOFF_SPEF=$(CURDIR)/$(WRITTEN_SPEF) HANDOFF_SDC=$(CURDIR)/$(HANDOFF_SOURCE_SDC_func) \
 	  HANDOFF_FIGURES=$(CURDIR)/$(HANDOFF_BAD)/driven_layout.txt HANDOFF_SESSION=$(CURDIR)/$(HANDOFF_BAD)/driven.txt \

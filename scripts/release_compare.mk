@@ -3,6 +3,10 @@
 # Released layout against release 1.3.1
 # ------------------------------------------------------------------
 
+# The Makefile of release 1.4 (commit d25a366) includes this file, and its
+# layout equals release 1.3.1's. From release 1.4.1 on the RTL and the
+# constraints differ, so the Makefile no longer includes it.
+
 # ------------------------------------------------------------------
 # Views and checksums
 # ------------------------------------------------------------------

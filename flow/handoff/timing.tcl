@@ -74,8 +74,9 @@ proc port_check {port side} {
   return [expr {$side eq "max" ? $period - $slack : -$slack}]
 }
 
-# The reset pins are bounded by a maximum delay alone, and the test pins
-# are held by case analysis.
+# The reset pins are bounded by a maximum delay alone. test_mode is held by
+# case analysis, and so is scan_en in func mode. In shift mode scan_en
+# reaches registers of both clocks, which one input clock cannot show.
 set untimed {clk_core clk_apb rst_core_n rst_apb_n scan_en test_mode}
 
 foreach port [get_ports -filter "direction == input" *] {
