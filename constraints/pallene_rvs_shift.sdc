@@ -105,9 +105,10 @@ set_input_delay {*}$apb_outside  -min 0    $scan_enable -add_delay
 
 # Each register is timed from scan_en against its own clock. The same pin
 # edge launched on the other clock would fall under the crossing bound below,
-# so those paths are cut.
-set_false_path -from [get_clocks clk_apb]  -through $scan_enable -to [get_clocks clk_core]
-set_false_path -from [get_clocks clk_core] -through $scan_enable -to [get_clocks clk_apb]
+# which is meant for the functional crossings, so it is bounded by one shift
+# period instead.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_apb]  -through $scan_enable -to [get_clocks clk_core]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -through $scan_enable -to [get_clocks clk_apb]
 
 # ------------------------------------------------------------------
 # Crossings between clk_core and clk_apb
