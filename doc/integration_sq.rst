@@ -458,3 +458,12 @@ The following items are open after run R42.
    and 9.
 3. Shift power has not been estimated for the derivative's layout (section
    6).
+4. Release 1.4.1 changed the RTL and the constraints, and run R47 laid the
+   derivative out again and signed it off (SIGNOFF PASS). Its figures are in
+   the Pallene-RVS Release 1.4.1 Record. The figures of these notes that
+   name runs R42 and R43 are those of release 1.4's layout, since the
+   derivative's hand-off tables were not written again. Its views of run R47
+   passed their read-back checks. Its clock skew at SS was 42.0 ps in R47,
+   over the plan's 40 ps (specification, section 18.5). scan_en is timed in
+   shift mode, with its worst setup slack +3,860.4 ps at SS and worst hold
+   slack +27.5 ps at FF in R47.

@@ -765,8 +765,9 @@ register centroid.
 ---------------
 
 The scan chains are stitched after the first global placement. The block has
-13,793 scan flops in the chains below, the 72 spare flops among them (run R37,
-with the weight copies of section 17.3). The 36 synchronizer flops are left
+13,794 scan flops in the chains below, the 72 spare flops among them (run R47,
+with the weight copies of section 17.3 and the commit handshake's flag of
+release 1.4.1). The 36 synchronizer flops are left
 out.
 
 .. table:: Table 20. Scan chains
@@ -850,7 +851,7 @@ region's registers by name, clusters them into the region's group count, and
 places each group at a cluster's centre, where the region's logic actually
 lies. The spacing is the mean distance from a group to the nearest other group
 of its region. Detailed placement then legalizes the groups with the rest. The
-spare flops join the scan chains, which hold 13,793 flops (section 9.3). The
+spare flops join the scan chains, which hold 13,794 flops (section 9.3). The
 registers and spacings above are those of run R37.
 
 10. Clocking

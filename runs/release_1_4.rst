@@ -76,7 +76,7 @@ north edge, mirrored so their pins face east, with the queue in the
 north-east corner facing west. The derivative's layout of commit 5a0852b
 equals R41's byte for byte (final DEF, netlist and SPEF). Its placed and
 routed pictures are runs/pallene_rvs_sq_placed.png and
-runs/pallene_rvs_sq_routed.png.
+runs/pallene_rvs_sq_routed.png at commit d25a366.
 
 4. Changes and their causes
 ===========================

@@ -56,6 +56,11 @@ FF. A dash marks a figure that the run did not produce.
    R43  2f45032  whole sign-off, clean    +17.6     0    +9.8       0         0    79,034  54.37%  Release 1.4
    R43  2f45032  square, same run         +54.0     0    +9.6       0         0    78,246  54.34%  Release 1.4
    R44  2f45032  release bars on R43      +17.6     0    +9.8       0         0    79,034  54.37%  Release 1.4
+   R45  2538ca9  slack, both layouts      +19.2     0    +7.7       0         --   --      --      Release 1.4.1
+   R46  0d868e9  whole sign-off, clean    +17.0     0    +9.1       0         0    --      --      Release 1.4.1
+   R47  13096dc  whole sign-off, clean    +17.0     0    +9.1       0         0    76,982  53.77%  Release 1.4.1
+   R47  13096dc  square, same run         +47.7     0    +8.6       0         0    76,768  53.74%  Release 1.4.1
+   R48  13096dc  release bars on R47      +17.0     0    +9.1       0         0    76,982  53.77%  Release 1.4.1
    ===  =======  =======================  ========  ===  =========  ========  ===  ======  ======  ===============
 
 R02's slack is the synthesis estimate and its cells exclude macros. R01 is the
@@ -111,3 +116,13 @@ release 1.4 from a clean checkout of commit 2f45032: both layouts and all
 three configurations, the released layout's slack at 1.25 GHz in its first
 row and the square's at 1.125 GHz in its second. R44 is the sign-off
 command's release runs of the three configurations on R43's build.
+
+R45 is the working copy of release 1.4.1's first RTL and constraint change
+on commit 2538ca9 (before the APB error flag's reset), laid out and timed
+with the sign-off command's slack and electrical checks of all three
+configurations. R46 is ``make signoff SIGNOFF_ARGS=--record`` of a clean
+checkout of commit 0d868e9; both grades of the released layout failed only
+the constrained check, in shift mode, and the run was stopped before the
+derivative's. R47 is the same command on commit 13096dc in the same
+checkout, whose layout stages from the ECO on were rebuilt. R48 is the
+sign-off command's release runs of the three configurations on R47's build.

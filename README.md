@@ -1,6 +1,6 @@
 # Pallene-RVS
 
-Release 1.4.
+Release 1.4.1.
 
 Pallene-RVS is the three-slope range-velocity solver of a coherent lidar SoC.
 For each pixel it takes the FFT peaks of three chirp slopes on three 64-bit
@@ -15,66 +15,63 @@ peak banks and one 128x64 result queue, in two footprints of one netlist:
 
 | `pallene_rvs` (released block) | `pallene_rvs_sq` (square derivative) |
 |---|---|
-| ![Routed layout of pallene_rvs, run R37](runs/pallene_rvs_routed.png) | ![Routed layout of pallene_rvs_sq, run R42](runs/pallene_rvs_sq_routed.png) |
+| ![Routed layout of pallene_rvs, run R47](runs/pallene_rvs_routed.png) | ![Routed layout of pallene_rvs_sq, run R47](runs/pallene_rvs_sq_routed.png) |
 | Three bank columns on the west half, queue in the north-east corner, lanes to the east | Three bank columns at the north edge, queue in the north-east corner, lanes south of the banks |
 
-The pictures were drawn from the layouts of runs R37 and R42, which run
-R43 rebuilt byte for byte (final DEF, netlist and SPEF).
+The pictures were drawn from the layouts of run R47.
 
 ## Status
 
-Release 1.4 adds the square derivative `pallene_rvs_sq` of the released
-block (specification, section 18). Run R43, a clean checkout of commit
-2f45032 with an empty build folder and the locked limits beside it, ran
-`make signoff SIGNOFF_ARGS=--record`, which builds both layouts from one
-synthesis and signs off all three configurations:
+Release 1.4.1 mends two functional faults and two constraints of release
+1.4 (record: [runs/release_1_4_1.rst](runs/release_1_4_1.rst)). The RTL and
+the constraints changed, so both layouts were built again by the same flow
+and all three configurations signed off again. Run R47 ran `make signoff
+SIGNOFF_ARGS=--record` in a clean checkout of commit 13096dc:
 
 - `pallene_rvs` (1.125 GHz): **SIGNOFF PASS**, 28 passed.
 - `pallene_rvs_1250` (1.25 GHz, same layout): **SIGNOFF PASS**, 28 passed.
 - `pallene_rvs_sq` (1.125 GHz): **SIGNOFF PASS**, 28 passed.
 
-Every project step of both layouts passed in the same run: the final
-netlists proved EQUIVALENT to the RTL, utilization (54.37%, 54.34%), SLVT
-(20.38%, 21.34%), fanout (14 sinks at worst in both), stage balance
-(38.2 ps, 47.6 ps), scan shift with all 512 SRAM words held and its planted
-fault failing, the clock trees against their plans, spares by region
-(1.55%, 1.56%), latency and clock gates, four-state and random starts, the
-eight planted RTL faults, the released layout's checksums and GDS XOR with
-their planted faults failing, both hand-offs (16 and 12 views) read back
-with their bad views failing (19 and 23), and the pins against release
-1.2.1's LEF and against the square's frozen table, each with a moved pin
-failing. make exited 0 after 223 minutes.
+The project's own steps of both layouts ran in the same run: the final
+netlists proved EQUIVALENT to the RTL, utilization (53.77%, 53.74%), SLVT
+(20.83%, 22.54%), fanout (15 sinks at worst in both), stage balance
+(38.8 ps, 35.6 ps), scan shift with all 512 SRAM words held and its planted
+fault failing, spares by region, latency and clock gates, the four-state
+and random starts, the 1,000 core-first starts, the eight planted RTL
+faults, the pins against release 1.2.1's LEF and against the square's frozen
+table with a moved pin failing, and the square's 12 renamed hand-off views
+with 23 bad views failing. Two steps failed, and stand in signoff/pending:
+the square's clock skew of 42.0 ps against its plan of 40 ps, and the check
+of the released block's written func constraints at FF, 2.0 ps below the
+source constraints' worst setup slack, after which its bad hand-off views
+did not run. make exited 2 after 128 minutes, its layouts having been built by the
+run's first call.
 
-The released layout rebuilt on the new scripts equals release 1.3.1's
-(commit 3776180) byte for byte: its final DEF, netlist and SPEF match the
-checksums in runs/release_1_3_1.sha256, and its GDS compares clean by XOR
-(44 layers, every text) against release 1.3.1's GDS rebuilt from its commit.
+Run R48, the sign-off command's release bars (`--release`), then ran on
+R47's build, each configuration in a folder of its own: **SIGNOFF PASS** for
+`pallene_rvs`, `pallene_rvs_1250` and `pallene_rvs_sq` (29 passed each, the
+record check among them; mutants 100% of all and 90.0% of control,
+survivors 98 and 101).
 
-Run R44 then ran the release bars (`--release`) of all three
-configurations on R43's build: **SIGNOFF PASS** for `pallene_rvs`,
-`pallene_rvs_1250` and `pallene_rvs_sq` (29 passed each, the record check
-among them; mutants 100% of all and 90.0% of control, survivors 98 and 101).
-signoff/pending is empty. `.ci/run` on a clean clone of the release
-commit 9040d6a, with an empty HOME and nothing else running, passed in
-968 s (16.1 minutes), within the aim of 20.
+Changes in release 1.4.1:
 
-Changes in release 1.4 (record: [runs/release_1_4.rst](runs/release_1_4.rst)):
-
-- The square derivative: the same netlist and top module laid out in a
-  194.94 x 194.94 um slot, with three bank columns at the north edge and the
-  lanes south of them, chosen from two placed and routed candidates (runs
-  R40, R41). Its pins keep the released edges and order, and its hand-off
-  views carry the name `pallene_rvs_sq` (12 views: GDS, LEF, netlist, SPEF,
-  and Liberty and SDC for func at 1.125 GHz and shift at SS and FF), each
-  checked equal to the signed-off view apart from the name.
-- One set of flow scripts builds both outlines, selected by `LAYOUT`, each
-  in its own folder and with its own bump feed points.
-- CI starts synthesis and both placed layouts first, and places the square
-  and runs its early sign-off. The late synthesis netlist of release
-  1.3.1's CI run came from make's scheduling, not from synthesis.
-- The planted equivalence fault is keyed on a kept register's data pin.
-- Two project checks are new for both layouts: the clock tree against its
-  plan, and the spare groups by region.
+- No port takes a transfer at the edge at which its domain's reset acts.
+  TREADY and PREADY are gated by the second stage of the reset
+  synchronizer, and an APB access held open across an APB reset ends after
+  it with PSLVERR = 1 and no effect. `+test=reset_edge` failed in every
+  trial before the mend.
+- After its reset the core loads only a commit request that rose after it
+  had seen the request low, so a request left at 1 from power-up is never
+  loaded and a commit open at a core reset is dropped.
+  `make random-start-core-first` failed on 13 of 1,000 random starts before
+  the mend.
+- The 10% SRAM derate now reaches the macros' setup and hold checks
+  (55 ps), and scan_en is timed in shift mode on its 4.0 ns budget. The
+  functional constraints' switch for free test pins, which no step set, is
+  gone.
+- The released layout no longer equals release 1.3.1's, so make signoff no
+  longer runs `make release-compare` and `make release-xor`. They stay in
+  scripts/release_compare.mk and run at commit d25a366 (release 1.4).
 
 Open items and weaknesses:
 
@@ -88,11 +85,25 @@ Open items and weaknesses:
   a bench that reaches inside the design (`bench/inside`), so the probe was
   not kept. Both are caught by the clock-gate bench, which does not count
   at a release, and 101 by the planted RTL fault `lane_multiply_gate_open`.
+- test_mode is a static pin, held by case analysis in both modes, and is
+  timed in no mode.
+- The core reset synchronizer's second stage now sits at the west edge,
+  beside the TREADY gates, about 210 um from its first stage, which leaves
+  about 460 ps instead of 630 ps for a metastable first stage to settle at
+  SS (design review DR-35). No bound holds the two stages together.
+- The internal reset acts at the third edge after the pin falls, or at the
+  fourth if the first stage resolves late. The simulations have no
+  metastability, so only the third is tested.
+- A testbench run started with options it was not written for (the
+  directed run with random initial values) printed errors without end
+  after `BENCH FAIL` and `$finish`, until it was stopped. The runs that
+  the project makes end.
 - Power, static drop, timing through the SRAMs and the shift power rest on
   typical-only models and are estimates. The macros' Liberty views charge
   their clock pin on every edge, so the shift power estimate cannot show the
   access energy that the SRAM hold removes; it was not estimated for the
-  derivative. The GDS holds the SRAMs as empty cells.
+  derivative and was not run again for release 1.4.1. The GDS holds the
+  SRAMs as empty cells.
 - In capture (test_mode 1, scan_en 0) the macros work as in function. The
   APB scan chain (462 flops) is not balanced with the 16 core chains, which
   would mix clock domains.
@@ -103,42 +114,39 @@ Open items and weaknesses:
 - Each block is one flat level, so chip-level hold is covered only by the
   6 ps margin.
 
-
-
 ## Targets and results
 
-The table gives each target as run R43 measured it (commit 2f45032), with
-the release bars named where they ran. The released block's figures equal
-release 1.3.1's (runs R37 and R38), since its layout is the same byte for
-byte.
+The table gives each target as run R47 measured it (commit 13096dc), with
+the release bars named where they ran.
 
 | Target | Specification | `pallene_rvs` at 1.25 GHz | `pallene_rvs` at 1.125 GHz | `pallene_rvs_sq` at 1.125 GHz |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS, release bars | **SIGNOFF PASS** (28 passed); release bars **passed** (R44, 29 passed) | **SIGNOFF PASS** (28 passed); release bars **passed** (R44, 29 passed) | **SIGNOFF PASS** (28 passed); release bars **passed** (R44, 29 passed) |
-| Setup at SS, func | at least 0 (aim +10 at 1.25 GHz) | **+17.6 ps** | +48.6 ps | +54.0 ps |
-| Setup at SS, shift | at least 0 | +591.1 ps | +591.1 ps | +594.3 ps |
-| Hold at SS and FF, both modes | at least +6 ps | +13.0 ps (SS), +9.8 ps (FF) | same | +13.8 ps (SS), +9.6 ps (FF) |
-| Slew, capacitance, fanout limits | none over | none over (worst slew 278 ps of 320) | same | none over (worst slew 277 ps of 320) |
-| Clock tree at SS | skew 40 ps; insertion 320 ps (released) or 330 ps (square); port registers within 30 ps of the mean | skew 39.7 ps, insertion 298 ps, port registers within 15.7 ps | same tree | skew 30.5 ps, insertion 306 ps, port registers within 9.4 ps |
+| Sign-off command | SIGNOFF PASS, release bars | **SIGNOFF PASS** (28 passed); release bars **passed** (29 passed) | **SIGNOFF PASS** (28 passed); release bars **passed** (29 passed) | **SIGNOFF PASS** (28 passed); release bars **passed** (29 passed) |
+| Setup at SS, func | at least 0 (aim +10 at 1.25 GHz) | **+17.0 ps** | +51.5 ps | +47.7 ps |
+| Setup at SS, shift | at least 0 | +599.1 ps | +599.1 ps | +601.8 ps |
+| Hold at SS and FF, both modes | at least +6 ps | +13.0 ps (SS), +9.1 ps (FF) | same | +16.4 ps (SS), +8.6 ps (FF) |
+| SRAM inputs (55 ps hold and setup requirement) | at least 0 | setup +132.5 ps (SS), hold +80.3 ps (SS), +14.1 ps (FF) | setup +221.5 ps (SS), hold as at 1.25 GHz | setup +173.0 ps (SS), hold +75.0 ps (SS), +12.1 ps (FF) |
+| scan_en in shift (4.0 ns budget) | at least 0 | setup +4,542.5 ps (SS), hold +31.5 ps (SS), +24.2 ps (FF) | same | setup +3,860.4 ps (SS), hold +36.6 ps (SS), +27.5 ps (FF) |
+| Slew, capacitance, fanout limits | none over | none over (worst slew 261 ps of 320) | same | none over (worst slew 266 ps of 320) |
+| Clock tree at SS | skew 40 ps; insertion 320 ps (released) or 330 ps (square); port registers within 30 ps of the mean | skew 39.4 ps, insertion 300 ps, port registers within 22.3 ps | same tree | **skew 42.0 ps, over the plan (signoff/pending)**, insertion 318 ps, port registers within 26.3 ps |
 | Throughput | at most 16 cycles/pixel; 64 Mpixels/s | 16 cycles, 78.1 Mpixels/s | 16 cycles, 70.3 Mpixels/s | 16 cycles, 70.3 Mpixels/s |
-| Power at TT on the workload | at most 65.0 mW | 47.8 mW (estimate) | 45.5 mW (estimate) | 45.7 mW (estimate) |
-| Static IR drop per rail | at most 3% | 1.13% VDD, 1.58% VSS (estimate) | 1.04%, 1.52% | 1.60% VDD, 0.90% VSS |
-| SLVT share | at most 35% | 20.38% | same layout | 21.34% |
+| Power at TT on the workload | at most 65.0 mW | 47.7 mW (estimate) | 45.4 mW (estimate) | 45.4 mW (estimate) |
+| Static IR drop per rail | at most 3% | 1.03% VDD, 1.56% VSS (estimate) | 1.00% VDD, 1.50% VSS | 1.65% VDD, 0.98% VSS (estimate) |
+| SLVT share | at most 35% | 20.83% | same layout | 22.54% |
 | Bank read to lane score | 9 cycles, fixed | 9 cycles for every pixel | same | same RTL |
 | Egress latency, TREADY at 1 | fixed, measured | rank 0 44, rank 1 45 cycles from the bank read | same | same RTL |
-| Lane and broadcast flop fanout | at most 16 sinks after routing | 14 sinks at worst | same | 14 sinks at worst |
-| Lane stage balance | within 15% of the period of the slowest stage | 38.2 ps (limit 120 ps) | same | 47.6 ps (limit 133 ps) |
-| Scan | 17 chains, shift through all, every SRAM word unchanged | 17 chains, 13,793 flops, all 512 words of the 7 macros unchanged | same | 17 chains, 13,793 flops, all 512 words unchanged |
-| DRC, LVS, routing | clean | 0 markers, LVS pass, 0 router violations | same | 0 markers, LVS pass (0 of 82,636 nets open), 0 router violations |
-| Coverage | at least 99.76% lines, 99.18% branches | 99.76%, 99.18% | same | same bench |
-| Mutants at a release | at least 100% of all, 90.0% of control | 100% of all (30 of 30), 90.0% of control (18 of 20), R44 | same (R44) | same (R44) |
+| Lane and broadcast flop fanout | at most 16 sinks after routing | 15 sinks at worst | same | 15 sinks at worst |
+| Lane stage balance | within 15% of the period of the slowest stage | 38.8 ps (limit 120 ps) | same | 35.6 ps (limit 133 ps) |
+| Scan | 17 chains, shift through all, every SRAM word unchanged | 17 chains, 13,794 flops, all 512 words of the 7 macros unchanged | same | 17 chains, 13,794 flops, all 512 words unchanged |
+| DRC, LVS, routing | clean | 0 markers, LVS pass (0 of 81,706 nets open), 0 router violations | same | 0 markers, LVS pass (0 of 81,491 nets open), 0 router violations |
+| Coverage | at least 99.76% lines, 99.18% branches | 99.76%, 99.19% | same | same bench |
+| Mutants at a release | at least 100% of all, 90.0% of control | 100% of all (30 of 30), 90.0% of control (18 of 20) | same | same |
 | Equivalence | final netlist proved against the RTL | EQUIVALENT | same netlist | EQUIVALENT |
-| Spare cells | 1% to 2% of placed cells, by region | 1,224 of 79,034 cells (1.55%), 72 groups in 8 regions | same | 1,224 of 78,246 cells (1.56%), 72 groups in 8 regions |
-| Outline | 238.140 x 159.570 um; 194.94 x 194.94 um | same, 54.37% utilization | same | 194.94 x 194.94 um, 54.34% utilization |
+| Spare cells | 1% to 2% of placed cells, by region | 1,224 of 76,982 cells (1.59%), 72 groups in 8 regions | same | 1,224 of 76,768 cells (1.59%), 72 groups in 8 regions |
+| Outline | 238.140 x 159.570 um; 194.94 x 194.94 um | same, 53.77% utilization | same | 194.94 x 194.94 um, 53.74% utilization |
 | Pins | release 1.2.1's LEF; the square's frozen table | equal, 422 pins (make lef-compare) | same LEF | equal to its frozen table, 420 signal pins |
-| Released layout | final DEF, netlist and SPEF equal to release 1.3.1's; GDS XOR clean | equal (3 checksums), XOR clean on 44 layers | same | |
-| Hand-off views | GDS, LEF, netlist, SPEF, Liberty and SDC at SS and FF | 16 views read back, 19 bad views failed; tables from R43 | same views | 12 views renamed `pallene_rvs_sq`, each equal to the signed-off view but for the name, read back, 23 bad views failed; tables from R43 |
-| make ci | passes on the release commit within 20 minutes | **passed in 968 s (16.1 min)** on the release commit 9040d6a, clean clone, empty HOME, nothing else running; release 1.3.1's took 27.6 min | | |
+| Hand-off views | GDS, LEF, netlist, SPEF, Liberty and SDC at SS and FF | 16 views written and read back, but the check of the written func constraints at FF **failed** by 2.0 ps (signoff/pending), so the bad views did not run; tables from R47 | same views | 12 views renamed `pallene_rvs_sq`, each equal to the signed-off view but for the name, read back, 23 bad views failed; tables of release 1.4 (R43) not written again |
+| make ci | passes on the release commit within 20 minutes | not yet timed on the release commit | | |
 
 
 ## Use
@@ -153,22 +161,23 @@ each runs. The ASAP7 platform is read where it lies under
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: testbench, coverage and mutants by sign-off, both layouts' flows through scan stitching, equivalence of the stitched netlist with the RTL, the early sign-off runs of all three configurations on the placed DEFs, the four-state and random-start simulations, and the project's own checks with their failing cases |
-| `make signoff` | Builds both layouts from a clean checkout to GDS, runs the whole sign-off of the three configurations in two batches, and for each layout the proof of the final netlist, the project's own checks, the hand-off views and the pin comparison; for the released layout also the planted RTL faults, the checksums of release 1.3.1 and the GDS XOR against it (about 3.7 hours) |
+| `make signoff` | Builds both layouts from a clean checkout to GDS, runs the whole sign-off of the three configurations in two batches, and for each layout the proof of the final netlist, the project's own checks, the hand-off views and the pin comparison; for the released layout also the planted RTL faults and the random starts (about 2.2 hours) |
 | `make LAYOUT=pallene_rvs_sq TARGET` | Any layout, check or hand-off target for the square derivative, in build/flow_sq, build/checks_sq and build/handoff_sq |
 | `make signoff-slack` | The sign-off command's slack and electrical checks of both grades, between layouts |
 | `make handoff`, `make test-handoff` | The hand-off views (GDS, LEF, netlist, SPEF, and Liberty and SDC for func at each grade and shift, at SS and FF) in build/handoff, read back, and the bad views that must fail; with LAYOUT=pallene_rvs_sq the derivative's 12 views, renamed and checked against the signed-off views |
 | `make handoff-tables RUN_NAME=Rnn` | The hand-off timing tables (clock latency, SRAM clock latency, port register offsets, worst paths, egress clock-to-output) from the hand-off views, one timing session per grade, mode and corner, written into the integration notes and the Hand-off Views document (about 15 minutes) |
 | `make check-scan`, `make shift-power` | Scan shift of the final netlist with every SRAM word preloaded and checked; shift power at TT and 100 MHz from that simulation's activity (an estimate; the traced build takes over an hour) |
 | `make lef-compare` | The hand-off LEF against one built from release 1.2.1's commit (about 11 minutes the first time), or the square's against its frozen pin table |
-| `make release-compare`, `make release-xor` | The released layout's final DEF, netlist and SPEF against release 1.3.1's checksums, and its GDS by XOR against release 1.3.1's rebuilt from its commit |
+| `make random-start-core-first` | The random start with the core reset alone first and the APB reset after the core's wait, from 1,000 seeds (about 5 minutes) |
 | `make path-classes`, `make signoff-classes` | Setup endpoints by path class, placed and signed off |
 
-The early sign-off run of the 1.125 GHz configuration reports
-max_delays_ns = 1.689. That is how the sign-off command reports the figure:
-the sum of the distinct set_max_delay values over the modes, 0.889 ns in func
-(one core period of the grade) and 0.8 ns in shift (one core period of the
-faster grade), not the bound of any one path. An early run on a copy of the
-constraints with the shift bound at 889 ps reported 0.889.
+The sign-off runs of the 1.125 GHz configuration report max_delays_ns =
+11.689. That is how the sign-off command reports the figure: the sum of the
+distinct set_max_delay values over the modes, 0.889 ns in func (one core
+period of the grade), and 0.8 ns (one core period of the faster grade) and
+10 ns (scan_en's launch on the other clock) in shift, not the bound of any
+one path. `make release-compare` and `make release-xor`, which compare the
+released layout with release 1.3.1's, run at commit d25a366 (release 1.4).
 
 `build/` is a build area and is never committed.
 
