@@ -51,7 +51,9 @@ Run R48, the sign-off command's release bars (`--release`), then ran on
 R47's build, each configuration in a folder of its own: **SIGNOFF PASS** for
 `pallene_rvs`, `pallene_rvs_1250` and `pallene_rvs_sq` (29 passed each, the
 record check among them; mutants 100% of all and 90.0% of control,
-survivors 98 and 101).
+survivors 98 and 101). `.ci/run` on a clean clone of the release commit
+895b926, with an empty HOME and nothing else running, passed in 880 s
+(14.7 minutes), within the aim of 20.
 
 Changes in release 1.4.1:
 
@@ -146,7 +148,7 @@ the release bars named where they ran.
 | Outline | 238.140 x 159.570 um; 194.94 x 194.94 um | same, 53.77% utilization | same | 194.94 x 194.94 um, 53.74% utilization |
 | Pins | release 1.2.1's LEF; the square's frozen table | equal, 422 pins (make lef-compare) | same LEF | equal to its frozen table, 420 signal pins |
 | Hand-off views | GDS, LEF, netlist, SPEF, Liberty and SDC at SS and FF | 16 views written and read back, but the check of the written func constraints at FF **failed** by 2.0 ps (signoff/pending), so the bad views did not run; tables from R47 | same views | 12 views renamed `pallene_rvs_sq`, each equal to the signed-off view but for the name, read back, 23 bad views failed; tables of release 1.4 (R43) not written again |
-| make ci | passes on the release commit within 20 minutes | not yet timed on the release commit | | |
+| make ci | passes on the release commit within 20 minutes | **passed in 880 s (14.7 min)** on the release commit 895b926, clean clone, empty HOME, nothing else running; release 1.4's took 968 s | | |
 
 
 ## Use
