@@ -44,8 +44,11 @@ with 23 bad views failing. Two steps failed, and stand in signoff/pending:
 the square's clock skew of 42.0 ps against its plan of 40 ps, and the check
 of the released block's written func constraints at FF, 2.0 ps below the
 source constraints' worst setup slack, after which its bad hand-off views
-did not run. make exited 2 after 128 minutes, its layouts having been built by the
-run's first call.
+did not run. make exited 2 after 128 minutes. The layouts came from run R46
+in the same checkout, and R47 rebuilt them from the ECO stage on, whose
+input, the shift constraints, had changed. The sign-off command passes all
+three configurations, but release 1.4.1 is not fully closed while these two
+project steps stand in signoff/pending.
 
 Run R48, the sign-off command's release bars (`--release`), then ran on
 R47's build, each configuration in a folder of its own: **SIGNOFF PASS** for
