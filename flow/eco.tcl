@@ -72,8 +72,168 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $r
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $reports/eco_${mode}_setup_before.rpt
 
 # ------------------------------------------------------------------
+# Clock balance
+# ------------------------------------------------------------------
+
+# The tree is balanced on estimated wires. Most clock nets extract below
+# their estimate, but one trunk can extract above it, and then its
+# registers arrive late and set the skew. In the functional pass the clock
+# buffers above the latest registers are swapped to a faster threshold
+# voltage until the skew at SS is within the aim. A swap keeps the
+# footprint and the pins, so the cell and its wires stay. The aim leaves
+# room for sign-off's extraction, which has read the skew 1.8 to 3.4 ps
+# above the layout's.
+set clock_skew_aim  34           ;# ps at SS; the plan allows 40
+set clock_swaps_max 24
+
+# Mean of early and late rising arrival of clk_core at SS, by register
+# clock pin, as the plan measures it; macros and clock gates are left out.
+proc core_register_arrivals {} {
+  set found {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene ss -digits 3 $pin]
+    if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      dict set found [get_full_name $pin] [expr {($early + $late) / 2.0}]
+    }
+  }
+  return $found
+}
+
+# earliest arrival, latest arrival, and the lateness beyond the aim summed
+proc arrival_figures {arrivals} {
+  global clock_skew_aim
+  set times  [lsort -real [dict values $arrivals]]
+  set early  [lindex $times 0]
+  set excess 0.0
+  foreach time $times {
+    set excess [expr {$excess + max(0.0, $time - $early - $clock_skew_aim)}]
+  }
+  return [list $early [lindex $times end] $excess]
+}
+
+# Clock buffers from a register up to the root, through the clock gates.
+# The SRAM taps are fixed by the tree step and are left out.
+proc clock_buffers_above {iterm} {
+  set found {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      if {![$inst isDoNotTouch]} {
+        lappend found [$inst getName]
+      }
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $found
+}
+
+# BUFx8_ASAP7_75t_R becomes BUFx8_ASAP7_75t_L, and that BUFx8_ASAP7_75t_SL
+proc faster_twin {master_name} {
+  set twins {_R _L _L _SL}
+  if {![regexp {^(.*_ASAP7_75t)(_[A-Z]+)$} $master_name -> stem flavor] || ![dict exists $twins $flavor]} {
+    return ""
+  }
+  set twin $stem[dict get $twins $flavor]
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+set swapped {}
+if {$mode eq "func"} {
+  set arrivals [core_register_arrivals]
+  set cones {}
+  dict for {pin time} $arrivals {
+    foreach name [clock_buffers_above [sta::sta_to_db_pin [get_pins $pin]]] {
+      dict lappend cones $name $pin
+    }
+  }
+  lassign [arrival_figures $arrivals] early late excess
+  set clock_report [open $reports/eco_func_clock.rpt w]
+  puts $clock_report [format "skew before %.1f ps (%.1f to %.1f), aim %d ps" \
+    [expr {$late - $early}] $early $late $clock_skew_aim]
+
+  # Buffers above late registers are tried with the purest cone first, and
+  # a swap stays only if it cuts the lateness without an earlier register.
+  set rejected {}
+  while {$late - $early > $clock_skew_aim && [dict size $swapped] < $clock_swaps_max} {
+    set counts {}
+    dict for {pin time} $arrivals {
+      if {$time > $early + $clock_skew_aim} {
+        foreach name [clock_buffers_above [sta::sta_to_db_pin [get_pins $pin]]] {
+          dict incr counts $name
+        }
+      }
+    }
+    set ranked {}
+    dict for {name count} $counts {
+      set size [llength [dict get $cones $name]]
+      lappend ranked [list $name [expr {double($count) / $size}] $count]
+    }
+    set ranked [lsort -real -decreasing -index 1 [lsort -integer -decreasing -index 2 $ranked]]
+
+    set accepted 0
+    foreach entry $ranked {
+      set name [lindex $entry 0]
+      set inst [$block findInst $name]
+      set from [[$inst getMaster] getName]
+      set to   [faster_twin $from]
+      if {$to eq "" || [dict exists $rejected $name,$to]} {
+        continue
+      }
+      replace_cell [get_cells $name] [get_lib_cells */$to]
+      set trial [core_register_arrivals]
+      lassign [arrival_figures $trial] trial_early trial_late trial_excess
+      if {$trial_excess < $excess - 0.01 && $trial_early >= $early - 0.01} {
+        dict set swapped $name $to
+        puts $clock_report [format "%-32s %-22s -> %-22s %4d of %4d registers late, skew %.1f ps" \
+          $name $from $to [lindex $entry 2] [llength [dict get $cones $name]] [expr {$trial_late - $trial_early}]]
+        set arrivals $trial
+        lassign [list $trial_early $trial_late $trial_excess] early late excess
+        set accepted 1
+        break
+      }
+      replace_cell [get_cells $name] [get_lib_cells */$from]
+      dict set rejected $name,$to 1
+    }
+    if {!$accepted} {
+      break
+    }
+  }
+  puts $clock_report [format "skew after %.1f ps (%.1f to %.1f), %d buffers swapped" \
+    [expr {$late - $early}] $early $late [dict size $swapped]]
+  close $clock_report
+  puts [format "eco func: clock skew %.1f ps at SS after %d buffer swaps" [expr {$late - $early}] [dict size $swapped]]
+}
+
+# ------------------------------------------------------------------
 # Work to do
 # ------------------------------------------------------------------
+
+if {[dict size $swapped]} {
+  set before [eco_figures]
+  write_figures after_clock $before
+}
 
 set needs_hold  [expr {[dict get $before hold_ends_ss] + [dict get $before hold_ends_ff] > 0}]
 set needs_setup [expr {[dict get $before setup_wns_ss_ps] < 0}]
@@ -81,6 +241,7 @@ set needs_limit [expr {[dict get $before slew_violators] + [dict get $before cap
                        + [dict get $before fanout_violators] > 0}]
 
 set actions [open $reports/eco_${mode}_actions.rpt w]
+puts $actions [format "%-24s %d" clock_buffers_swapped [dict size $swapped]]
 
 proc finish {} {
   global results output mode actions
@@ -93,8 +254,9 @@ proc finish {} {
 }
 
 if {!$needs_hold && !$needs_setup && !$needs_limit} {
-  puts $actions "nothing to do: setup met, hold above $eco_hold_margin ps at SS and FF, no slew, capacitance or fanout violator"
-  puts "eco $mode: nothing to do"
+  puts $actions "no repair: setup met, hold above $eco_hold_margin ps at SS and FF, no slew, capacitance or fanout violator"
+  puts "eco $mode: no repair"
+  # A swap changes no wire, so the extraction stands.
   file copy -force $results/$input.spef $results/$output.spef
   finish
   exit
