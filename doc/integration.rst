@@ -256,8 +256,9 @@ and its worst hold slack +24.2 ps at FF, on its 4.0 ns budget.
 The hand-off SDC gives these budgets as plain delays at the pins, one file for
 each grade, mode and corner. At SS the ingress inputs, for example, carry as
 their maximum input delay at 1.25 GHz the 520 ps budget on the reference
-register's late clock arrival. The figures for each corner are given in the Pallene-RVS
-Hand-off Views, section 5.
+register's late clock arrival, less the clock path pessimism that the timer
+gives back to the port's paths. The figures for each corner are given in the
+Pallene-RVS Hand-off Views, section 5.
 
 5. Resets
 =========

@@ -653,7 +653,7 @@ def budgets_block(context):
     text.append("")
 
     # reference registers, with the grades that share them
-    references, arrivals = {}, {}
+    references, arrivals, credits = {}, {}, {}
     for mode, grade in zip(modes, grades):
         for corner in CORNERS:
             for line in read_text(checks / f"sdc_source_{mode}_{corner}.txt").splitlines():
@@ -666,6 +666,10 @@ def budgets_block(context):
                     key = (clock, corner.upper(), short(re.sub(r"/CLK$", "", words[1])), f"{early:.2f} - {late:.2f}")
                     references.setdefault(key, []).append(grade_label(grade))
                     arrivals[(grade, clock, corner)] = late
+                elif words and words[0] == "credit":
+                    if len(words) != 4:
+                        fail(f"unparsed line in sdc_source_{mode}_{corner}.txt: {line}")
+                    credits[(grade, corner, words[1], words[2])] = number(words[3], line)
     rows = [list(key) + [", ".join(found)] for key, found in references.items()]
     text += [paragraph(
         "The source constraints give each port budget against a register near the mean clock arrival of its "
@@ -673,7 +677,10 @@ def budgets_block(context):
         "clock arrival at the corner is added to an input delay and taken off an output delay. The late arrival "
         "serves an input's maximum and an output's minimum, the early one the other two. The arrival includes the "
         "source constraints' BUFx2_ASAP7_75t_R driver at the clock pin and the derates, and the SDC keeps that "
-        "driver. The reference registers are given below with their arrivals."), "",
+        "driver. The timer gives each port path back the pessimism of the clock path that its register shares "
+        "with the reference, which a plain delay cannot carry per path. Each delay therefore gives back the "
+        "smallest such credit among its port's paths. The reference registers are given below with their "
+        "arrivals."), "",
         table("Table 8. Reference registers of the port budgets",
               ["Clock", "Corner", "Register", "Early - late (ps)", "Grades"], rows), ""]
 
@@ -683,10 +690,12 @@ def budgets_block(context):
         sdc = read_text(context["views"] / f"{top}_{mode}_ss.sdc")
         match = re.search(r"set_input_delay ([\d.]+) -clock \[get_clocks \{clk_core\}\] -max -add_delay "
                           r"\[get_ports \{s_axis_a_tdata\[0\]\}\]", sdc)
-        if not match or (grade, "clk_core", "ss") not in arrivals:
-            fail(f"no maximum input delay of s_axis_a_tdata[0] in {top}_{mode}_ss.sdc")
+        credit = credits.get((grade, "ss", "s_axis_a_tdata[0]", "max"))
+        if not match or (grade, "clk_core", "ss") not in arrivals or credit is None:
+            fail(f"no maximum input delay of s_axis_a_tdata[0] in {top}_{mode}_ss.sdc or its figures")
         delay, late = float(match.group(1)), arrivals[(grade, "clk_core", "ss")]
-        examples.append(f"{delay:.3f} ps ({delay - late:.0f} + {late:.3f}) in the {grade_label(grade)} constraints")
+        examples.append(f"{delay:.3f} ps ({delay - late + credit:.0f} + {late:.3f} - {credit:.3f}) "
+                        f"in the {grade_label(grade)} constraints")
     losses = {}
     for mode in modes + ["shift"]:
         for corner in CORNERS:
@@ -696,10 +705,10 @@ def budgets_block(context):
                 fail(f"no port slack figure in sdc_{mode}_{corner}.log")
             losses[corner] = max(losses.get(corner, 0.0), float(match.group(1)))
     text += [paragraph(
-        f"For example, the ingress inputs carry {' and '.join(examples)} as their maximum input delay at SS. Plain "
-        "delays lose the reconvergence credit between the reference and the capturing register, so a port path's "
-        f"slack can only fall, by {losses['ss']:.1f} ps at most at SS and {losses['ff']:.1f} ps at FF in every "
-        "mode."), ""]
+        f"For example, s_axis_a_tdata[0] carries {' and '.join(examples)} as its maximum input delay at SS. A "
+        "path whose register shares more of the tree with the reference than the port's other paths can only "
+        f"lose slack. Over all ports the slack fell by {losses['ss']:.3f} ps at most at SS and "
+        f"{losses['ff']:.3f} ps at FF in every mode."), ""]
 
     # port registers as the budgets count them
     rows = []

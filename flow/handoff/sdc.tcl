@@ -27,8 +27,11 @@ write_sdc -digits 3 $referenced
 
 # Each delay moves by the reference register's clock arrival: the late one
 # for an input's maximum and an output's minimum, the early one otherwise.
-# The constraints so lose the reconvergence credit between the reference
-# and the capturing register, and are never looser than the source.
+# The timer then gives each path back the pessimism of the clock path that
+# its register shares with the reference, which a plain delay cannot carry.
+# Each delay gives back the smallest such credit among its port's paths, so
+# the constraints are never looser than the source, and equal to it at the
+# paths that share least of the tree with the reference.
 proc reference_arrival {pin side} {
   global arrivals
   if {![info exists arrivals($pin,$side)]} {
@@ -37,16 +40,48 @@ proc reference_arrival {pin side} {
   return $arrivals($pin,$side)
 }
 
-set pattern {^(set_(input|output)_delay) ([-0-9.]+) (.*) -(min|max) (.*)-reference_pin \[get_pins \{([^\}]*)\}\] ?(.*)$}
+# The paths of a port reach every register at their far end. A count at
+# the cap could leave one out, so it stops the step.
+set path_cap 100000
+array set credits {}
+proc port_credit {port side} {
+  global credits path_cap
+  set key [get_full_name $port],$side
+  if {[info exists credits($key)]} {
+    return $credits($key)
+  }
+  if {[get_property $port direction] eq "input"} {
+    set paths [find_timing_paths -from $port -path_delay $side -group_path_count $path_cap -endpoint_path_count 1]
+  } else {
+    set paths [find_timing_paths -to $port -path_delay $side -group_path_count $path_cap \
+                 -endpoint_path_count $path_cap -unique_paths_to_endpoint]
+  }
+  if {[llength $paths] >= $path_cap} {
+    error "sdc: [get_full_name $port] has $path_cap paths or more, too many to find its credit"
+  }
+  set credit ""
+  foreach path $paths {
+    set pessimism [expr {abs([$path crpr]) * 1e12}]
+    if {$credit eq "" || $pessimism < $credit} {
+      set credit $pessimism
+    }
+  }
+  set credits($key) [expr {$credit eq "" ? 0.0 : $credit}]
+  return $credits($key)
+}
+
+set pattern {^(set_(input|output)_delay) ([-0-9.]+) (.*) -(min|max) (.*)-reference_pin \[get_pins \{([^\}]*)\}\] \[get_ports \{([^\}]*)\}\]$}
 
 set channel_in  [open $referenced]
 set channel_out [open $views/$name.sdc w]
 while {[gets $channel_in line] >= 0} {
-  if {[regexp $pattern $line -> command direction delay clock side middle pin ports]} {
-    set late [expr {($direction eq "input") == ($side eq "max")}]
+  if {[regexp $pattern $line -> command direction delay clock side middle pin port]} {
+    set late    [expr {($direction eq "input") == ($side eq "max")}]
     set arrival [reference_arrival $pin [expr {$late ? "max" : "min"}]]
-    set delay [expr {$direction eq "input" ? $delay + $arrival : $delay - $arrival}]
-    set line [format "%s %.3f %s -%s %s%s" $command $delay $clock $side $middle $ports]
+    set credit  [port_credit [get_ports $port] $side]
+    set shift   [expr {$late ? $arrival - $credit : $arrival + $credit}]
+    set delay   [expr {$direction eq "input" ? $delay + $shift : $delay - $shift}]
+    set line    [format "%s %.3f %s -%s %s\[get_ports {%s}\]" $command $delay $clock $side $middle $port]
   }
   puts $channel_out $line
 }
@@ -78,6 +113,11 @@ foreach key [array names arrivals *,max] {
   puts $channel [format "reference %s %.3f %.3f" $pin [reference_arrival $pin min] [reference_arrival $pin max]]
 }
 puts $channel [format "spread %.3f" $spread]
+
+foreach key [lsort [array names credits]] {
+  lassign [split $key ,] port side
+  puts $channel [format "credit %s %s %.3f" $port $side $credits($key)]
+}
 
 foreach port [get_ports -filter "direction != inout" *] {
   puts $channel "port [get_name $port] [port_slack $port max] [port_slack $port min]"
