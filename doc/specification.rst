@@ -2,10 +2,13 @@
 Pallene-RVS Specification
 =========================
 
-Release 1.4. The released layout, rebuilt in run R43 (commit 2f45032) byte
-for byte equal to release 1.3.1's, is signed off at two speed grades,
-1.125 GHz and 1.25 GHz (section 17), and the square-outline derivative
-``pallene_rvs_sq`` of the same netlist at 1.125 GHz (section 18). Release
+Release 1.4.2. The released layout and the square-outline derivative
+``pallene_rvs_sq`` of the same netlist, built in run R49 (commit fb6b88b),
+are signed off, the released layout at two speed grades, 1.125 GHz and
+1.25 GHz (section 17), and the derivative at 1.125 GHz (section 18).
+Release 1.4.1 (run R47, commit 13096dc) changed the RTL of the reset edges
+and the commit handshake (section 15). Release 1.4 was the layout of run
+R43 (commit 2f45032), byte for byte equal to release 1.3.1's. Release
 1.3.1 was run R37 (commit 3776180), with release 1.3's function, outline and
 pins; its SRAM wrappers hold the macros in scan shift (section 4.1). Release 1.3 was the layout of run R32 (commit 48aa02b).
 Release 1.2.1 was the base layout of run R18 with the change of section 16
@@ -765,7 +768,7 @@ register centroid.
 ---------------
 
 The scan chains are stitched after the first global placement. The block has
-13,794 scan flops in the chains below, the 72 spare flops among them (run R47,
+13,794 scan flops in the chains below, the 72 spare flops among them (run R49,
 with the weight copies of section 17.3 and the commit handshake's flag of
 release 1.4.1). The 36 synchronizer flops are left
 out.
@@ -868,6 +871,14 @@ the register-to-macro paths, which are short channel paths, and adds 60 ps to
 the read path, whose margin is large. The port registers are clocked near the
 tree's mean arrival, because their skew counts against the port budgets.
 clk_apb drives the small APB register file along the south edge.
+
+The tree is balanced on estimated wires, and after routing a clock net can
+extract above its estimate while most extract below it. The ECO stage on the
+routed database therefore reads the register arrivals on the extracted
+layout and swaps the clock buffers above the latest registers to a faster
+threshold voltage, in place, until the skew at SS is within 34 ps. That
+leaves room for sign-off's extraction, which has read the skew up to 3.4 ps
+above the layout's.
 
 11. Power grid
 ==============

@@ -61,6 +61,9 @@ FF. A dash marks a figure that the run did not produce.
    R47  13096dc  whole sign-off, clean    +17.0     0    +9.1       0         0    76,982  53.77%  Release 1.4.1
    R47  13096dc  square, same run         +47.7     0    +8.6       0         0    76,768  53.74%  Release 1.4.1
    R48  13096dc  release bars on R47      +17.0     0    +9.1       0         0    76,982  53.77%  Release 1.4.1
+   R49  fb6b88b  whole sign-off, clean    +17.0     0    +9.1       0         0    76,982  53.77%  Release 1.4.2
+   R49  fb6b88b  square, same run         +47.3     0    +8.6       0         0    76,768  53.74%  Release 1.4.2
+   R50  fb6b88b  release bars on R49      +17.0     0    +9.1       0         0    76,982  53.77%  Release 1.4.2
    ===  =======  =======================  ========  ===  =========  ========  ===  ======  ======  ===============
 
 R02's slack is the synthesis estimate and its cells exclude macros. R01 is the
@@ -126,3 +129,10 @@ the constrained check, in shift mode, and the run was stopped before the
 derivative's. R47 is the same command on commit 13096dc in the same
 checkout, whose layout stages from the ECO on were rebuilt. R48 is the
 sign-off command's release runs of the three configurations on R47's build.
+
+R49 is ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=5`` of a clean
+checkout of commit fb6b88b, with the ECO stage's clock balance and the
+hand-off constraints' pessimism credit. Its first call, with 7 jobs for each
+sign-off run, lost the 1.125 GHz run to the out-of-memory killer and was
+stopped; the second call reused its layouts. R50 is the sign-off command's
+release runs of the three configurations on R49's build.

@@ -9,8 +9,8 @@ pallene_rvs,hold_slack_ns,0.009083
 pallene_rvs,max_delays_ns,11.689
 pallene_rvs,period_ns,0.889
 pallene_rvs,pixel_rate_mpixels_per_s,70.3125
-pallene_rvs,power_mw,45.4145
-pallene_rvs,setup_slack_ns,0.051459
+pallene_rvs,power_mw,45.4146
+pallene_rvs,setup_slack_ns,0.050085
 pallene_rvs,synth_cells,63973
 pallene_rvs,timed_endpoints,72194
 pallene_rvs,wire_length_um,529356
@@ -40,7 +40,7 @@ pallene_rvs_sq,max_delays_ns,11.689
 pallene_rvs_sq,period_ns,0.889
 pallene_rvs_sq,pixel_rate_mpixels_per_s,70.3125
 pallene_rvs_sq,power_mw,45.4165
-pallene_rvs_sq,setup_slack_ns,0.047726
+pallene_rvs_sq,setup_slack_ns,0.047254
 pallene_rvs_sq,synth_cells,63973
 pallene_rvs_sq,timed_endpoints,72194
 pallene_rvs_sq,wire_length_um,512866

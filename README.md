@@ -1,6 +1,6 @@
 # Pallene-RVS
 
-Release 1.4.1.
+Release 1.4.2.
 
 Pallene-RVS is the three-slope range-velocity solver of a coherent lidar SoC.
 For each pixel it takes the FFT peaks of three chirp slopes on three 64-bit
@@ -15,48 +15,50 @@ peak banks and one 128x64 result queue, in two footprints of one netlist:
 
 | `pallene_rvs` (released block) | `pallene_rvs_sq` (square derivative) |
 |---|---|
-| ![Routed layout of pallene_rvs, run R47](runs/pallene_rvs_routed.png) | ![Routed layout of pallene_rvs_sq, run R47](runs/pallene_rvs_sq_routed.png) |
+| ![Routed layout of pallene_rvs, run R49](runs/pallene_rvs_routed.png) | ![Routed layout of pallene_rvs_sq, run R49](runs/pallene_rvs_sq_routed.png) |
 | Three bank columns on the west half, queue in the north-east corner, lanes to the east | Three bank columns at the north edge, queue in the north-east corner, lanes south of the banks |
 
-The pictures were drawn from the layouts of run R47.
+The pictures were drawn from the layouts of run R49.
 
 ## Status
 
-Release 1.4.1 mends two functional faults and two constraints of release
-1.4 (record: [runs/release_1_4_1.rst](runs/release_1_4_1.rst)). The RTL and
-the constraints changed, so both layouts were built again by the same flow
-and all three configurations signed off again. Run R47 ran `make signoff
-SIGNOFF_ARGS=--record` in a clean checkout of commit 13096dc:
+The block is signed off. Run R49 ran `make signoff SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=5` in a clean checkout of commit fb6b88b, and make exited 0
+after 124.5 minutes:
 
 - `pallene_rvs` (1.125 GHz): **SIGNOFF PASS**, 28 passed.
 - `pallene_rvs_1250` (1.25 GHz, same layout): **SIGNOFF PASS**, 28 passed.
 - `pallene_rvs_sq` (1.125 GHz): **SIGNOFF PASS**, 28 passed.
 
-The project's own steps of both layouts ran in the same run: the final
+Every project step of both layouts passed in the same run: the final
 netlists proved EQUIVALENT to the RTL, utilization (53.77%, 53.74%), SLVT
 (20.83%, 22.54%), fanout (15 sinks at worst in both), stage balance
-(38.8 ps, 35.6 ps), scan shift with all 512 SRAM words held and its planted
-fault failing, spares by region, latency and clock gates, the four-state
-and random starts, the 1,000 core-first starts, the eight planted RTL
-faults, the pins against release 1.2.1's LEF and against the square's frozen
-table with a moved pin failing, and the square's 12 renamed hand-off views
-with 23 bad views failing. Two steps failed, and stand in signoff/pending:
-the square's clock skew of 42.0 ps against its plan of 40 ps, and the check
-of the released block's written func constraints at FF, 2.0 ps below the
-source constraints' worst setup slack, after which its bad hand-off views
-did not run. make exited 2 after 128 minutes. The layouts came from run R46
-in the same checkout, and R47 rebuilt them from the ECO stage on, whose
-input, the shift constraints, had changed. The sign-off command passes all
-three configurations, but release 1.4.1 is not fully closed while these two
-project steps stand in signoff/pending.
+(38.8 ps, 35.6 ps), the clock plans (skew 35.0 ps and 36.1 ps against
+40 ps), scan shift with all 512 SRAM words held and its planted fault
+failing, spares by region, latency and clock gates, the four-state and
+random starts, the 1,000 core-first starts, the eight planted RTL faults,
+the pins against release 1.2.1's LEF and against the square's frozen table
+with a moved pin failing, and the hand-off views of both footprints read
+back, with 19 and 23 bad views failing. signoff/pending is empty.
 
-Run R48, the sign-off command's release bars (`--release`), then ran on
-R47's build, each configuration in a folder of its own: **SIGNOFF PASS** for
-`pallene_rvs`, `pallene_rvs_1250` and `pallene_rvs_sq` (29 passed each, the
-record check among them; mutants 100% of all and 90.0% of control,
-survivors 98 and 101). `.ci/run` on a clean clone of the release commit
-895b926, with an empty HOME and nothing else running, passed in 880 s
-(14.7 minutes), within the aim of 20.
+Run R50, the sign-off command's release bars (`--release`), then ran on
+R49's build, each configuration in a folder of its own: **SIGNOFF PASS** for
+`pallene_rvs`, `pallene_rvs_1250` and `pallene_rvs_sq` (29 passed each;
+mutants 100% of all and 90.0% of control, survivors 98 and 101).
+
+Changes in release 1.4.2 (record:
+[runs/release_1_4_2.rst](runs/release_1_4_2.rst)):
+
+- The ECO stage balances the clock tree on the routed extraction. While the
+  skew at SS exceeds 34 ps, it swaps a clock buffer above the latest
+  registers to a faster threshold voltage, in place. Each layout needed one
+  swap. The square's skew was 42.0 ps in release 1.4.1, over its plan.
+- Under the source constraints the timer credits each port path with the
+  clock pessimism that its register shares with the reference register. The
+  hand-off SDC now gives each port's plain delay back the smallest such
+  credit among the port's paths, so the written functional constraints at
+  FF no longer fall 2.0 ps below the source on the TREADY path from the
+  core reset synchronizer.
 
 Changes in release 1.4.1:
 
@@ -107,33 +109,39 @@ Open items and weaknesses:
   typical-only models and are estimates. The macros' Liberty views charge
   their clock pin on every edge, so the shift power estimate cannot show the
   access energy that the SRAM hold removes; it was not estimated for the
-  derivative and was not run again for release 1.4.1. The GDS holds the
-  SRAMs as empty cells.
+  derivative and was not run again for releases 1.4.1 and 1.4.2. The GDS
+  holds the SRAMs as empty cells.
 - In capture (test_mode 1, scan_en 0) the macros work as in function. The
   APB scan chain (462 flops) is not balanced with the 16 core chains, which
   would mix clock domains.
 - The scan check and the shift power simulation run in Verilator; the
   team's simulator was not tried on the gate netlist.
 - The layout stages' own extraction reads about 7 to 9 ps of setup below
-  sign-off's (tools/README.rst, section 1).
+  sign-off's (tools/README.rst, section 1), and the clock skew 1.8 to 3.4 ps
+  below it. The ECO stage's skew aim of 34 ps rests on that difference,
+  measured on two layouts.
+- A hand-off SDC port whose paths share different lengths of the tree with
+  the reference register can only lose slack against the source
+  constraints. In the derivative's SS views apb_pslverr loses 0.90 ps of
+  setup and 4.70 ps of hold.
 - Each block is one flat level, so chip-level hold is covered only by the
   6 ps margin.
 
 ## Targets and results
 
-The table gives each target as run R47 measured it (commit 13096dc), with
-the release bars named where they ran.
+The table gives each target as run R49 measured it (commit fb6b88b), with
+the release bars (run R50) named where they ran.
 
 | Target | Specification | `pallene_rvs` at 1.25 GHz | `pallene_rvs` at 1.125 GHz | `pallene_rvs_sq` at 1.125 GHz |
 |---|---|---|---|---|
 | Sign-off command | SIGNOFF PASS, release bars | **SIGNOFF PASS** (28 passed); release bars **passed** (29 passed) | **SIGNOFF PASS** (28 passed); release bars **passed** (29 passed) | **SIGNOFF PASS** (28 passed); release bars **passed** (29 passed) |
-| Setup at SS, func | at least 0 (aim +10 at 1.25 GHz) | **+17.0 ps** | +51.5 ps | +47.7 ps |
+| Setup at SS, func | at least 0 (aim +10 at 1.25 GHz) | **+17.0 ps** | +50.1 ps | +47.3 ps |
 | Setup at SS, shift | at least 0 | +599.1 ps | +599.1 ps | +601.8 ps |
 | Hold at SS and FF, both modes | at least +6 ps | +13.0 ps (SS), +9.1 ps (FF) | same | +16.4 ps (SS), +8.6 ps (FF) |
 | SRAM inputs (55 ps hold and setup requirement) | at least 0 | setup +132.5 ps (SS), hold +80.3 ps (SS), +14.1 ps (FF) | setup +221.5 ps (SS), hold as at 1.25 GHz | setup +173.0 ps (SS), hold +75.0 ps (SS), +12.1 ps (FF) |
-| scan_en in shift (4.0 ns budget) | at least 0 | setup +4,542.5 ps (SS), hold +31.5 ps (SS), +24.2 ps (FF) | same | setup +3,860.4 ps (SS), hold +36.6 ps (SS), +27.5 ps (FF) |
+| scan_en in shift (4.0 ns budget) | at least 0 | setup +4,541.1 ps (SS), hold +30.1 ps (SS), +24.6 ps (FF) | same | setup +3,860.4 ps (SS), hold +36.1 ps (SS), +28.2 ps (FF) |
 | Slew, capacitance, fanout limits | none over | none over (worst slew 261 ps of 320) | same | none over (worst slew 266 ps of 320) |
-| Clock tree at SS | skew 40 ps; insertion 320 ps (released) or 330 ps (square); port registers within 30 ps of the mean | skew 39.4 ps, insertion 300 ps, port registers within 22.3 ps | same tree | **skew 42.0 ps, over the plan (signoff/pending)**, insertion 318 ps, port registers within 26.3 ps |
+| Clock tree at SS | skew 40 ps; insertion 320 ps (released) or 330 ps (square); port registers within 30 ps of the mean | skew 35.0 ps, insertion 300 ps, port registers within 18.0 ps | same tree | skew 36.1 ps, insertion 318 ps, port registers within 21.4 ps |
 | Throughput | at most 16 cycles/pixel; 64 Mpixels/s | 16 cycles, 78.1 Mpixels/s | 16 cycles, 70.3 Mpixels/s | 16 cycles, 70.3 Mpixels/s |
 | Power at TT on the workload | at most 65.0 mW | 47.7 mW (estimate) | 45.4 mW (estimate) | 45.4 mW (estimate) |
 | Static IR drop per rail | at most 3% | 1.03% VDD, 1.56% VSS (estimate) | 1.00% VDD, 1.50% VSS | 1.65% VDD, 0.98% VSS (estimate) |
@@ -143,15 +151,15 @@ the release bars named where they ran.
 | Lane and broadcast flop fanout | at most 16 sinks after routing | 15 sinks at worst | same | 15 sinks at worst |
 | Lane stage balance | within 15% of the period of the slowest stage | 38.8 ps (limit 120 ps) | same | 35.6 ps (limit 133 ps) |
 | Scan | 17 chains, shift through all, every SRAM word unchanged | 17 chains, 13,794 flops, all 512 words of the 7 macros unchanged | same | 17 chains, 13,794 flops, all 512 words unchanged |
-| DRC, LVS, routing | clean | 0 markers, LVS pass (0 of 81,706 nets open), 0 router violations | same | 0 markers, LVS pass (0 of 81,491 nets open), 0 router violations |
+| DRC, LVS, routing | clean | 0 markers, LVS pass (0 of 81,704 nets open), 0 router violations | same | 0 markers, LVS pass (0 of 81,491 nets open), 0 router violations |
 | Coverage | at least 99.76% lines, 99.18% branches | 99.76%, 99.19% | same | same bench |
 | Mutants at a release | at least 100% of all, 90.0% of control | 100% of all (30 of 30), 90.0% of control (18 of 20) | same | same |
 | Equivalence | final netlist proved against the RTL | EQUIVALENT | same netlist | EQUIVALENT |
 | Spare cells | 1% to 2% of placed cells, by region | 1,224 of 76,982 cells (1.59%), 72 groups in 8 regions | same | 1,224 of 76,768 cells (1.59%), 72 groups in 8 regions |
 | Outline | 238.140 x 159.570 um; 194.94 x 194.94 um | same, 53.77% utilization | same | 194.94 x 194.94 um, 53.74% utilization |
 | Pins | release 1.2.1's LEF; the square's frozen table | equal, 422 pins (make lef-compare) | same LEF | equal to its frozen table, 420 signal pins |
-| Hand-off views | GDS, LEF, netlist, SPEF, Liberty and SDC at SS and FF | 16 views written and read back, but the check of the written func constraints at FF **failed** by 2.0 ps (signoff/pending), so the bad views did not run; tables from R47 | same views | 12 views renamed `pallene_rvs_sq`, each equal to the signed-off view but for the name, read back, 23 bad views failed; tables of release 1.4 (R43) not written again |
-| make ci | passes on the release commit within 20 minutes | **passed in 880 s (14.7 min)** on the release commit 895b926, clean clone, empty HOME, nothing else running; release 1.4's took 968 s | | |
+| Hand-off views | GDS, LEF, netlist, SPEF, Liberty and SDC at SS and FF | 16 views written and read back, written SDC within 0.001 ps of the source at every port, 19 bad views failed; tables from R49 | same views | 12 views renamed `pallene_rvs_sq`, each equal to the signed-off view but for the name, read back, 23 bad views failed; tables from R49 |
+| make ci | passes on the release commit within 20 minutes | not yet run on the release 1.4.2 commit; release 1.4.1's commit 895b926 passed in 880 s (14.7 min), clean clone, empty HOME, nothing else running | | |
 
 
 ## Use
@@ -166,7 +174,7 @@ each runs. The ASAP7 platform is read where it lies under
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: testbench, coverage and mutants by sign-off, both layouts' flows through scan stitching, equivalence of the stitched netlist with the RTL, the early sign-off runs of all three configurations on the placed DEFs, the four-state and random-start simulations, and the project's own checks with their failing cases |
-| `make signoff` | Builds both layouts from a clean checkout to GDS, runs the whole sign-off of the three configurations in two batches, and for each layout the proof of the final netlist, the project's own checks, the hand-off views and the pin comparison; for the released layout also the planted RTL faults and the random starts (about 2.2 hours) |
+| `make signoff` | Builds both layouts from a clean checkout to GDS, runs the whole sign-off of the three configurations in two batches, and for each layout the proof of the final netlist, the project's own checks, the hand-off views and the pin comparison; for the released layout also the planted RTL faults and the random starts (about 2.1 hours). With 47 GB of memory, give `SIGNOFF_JOBS=5`: the default of 7 jobs for each of the two side-by-side runs ran out of memory once |
 | `make LAYOUT=pallene_rvs_sq TARGET` | Any layout, check or hand-off target for the square derivative, in build/flow_sq, build/checks_sq and build/handoff_sq |
 | `make signoff-slack` | The sign-off command's slack and electrical checks of both grades, between layouts |
 | `make handoff`, `make test-handoff` | The hand-off views (GDS, LEF, netlist, SPEF, and Liberty and SDC for func at each grade and shift, at SS and FF) in build/handoff, read back, and the bad views that must fail; with LAYOUT=pallene_rvs_sq the derivative's 12 views, renamed and checked against the signed-off views |
