@@ -144,8 +144,9 @@ handoff-tables RUN_NAME=R49).
 =====================
 
 Run R50's release bars kept mutants at 100% of all and 90.0% of control,
-with survivors 98 and 101 as in release 1.4.1. ``.ci/run`` had not yet run
-on the release commit when this record was written.
+with survivors 98 and 101 as in release 1.4.1. ``.ci/run`` on a clean clone of
+the release commit 74d20da, with an empty HOME and nothing else running,
+passed in 892 s (14.9 minutes).
 
 - The layout's extraction reads the clock skew 1.8 to 3.4 ps below
   sign-off's. The ECO's aim of 34 ps covers that difference, which was

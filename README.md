@@ -159,7 +159,7 @@ the release bars (run R50) named where they ran.
 | Outline | 238.140 x 159.570 um; 194.94 x 194.94 um | same, 53.77% utilization | same | 194.94 x 194.94 um, 53.74% utilization |
 | Pins | release 1.2.1's LEF; the square's frozen table | equal, 422 pins (make lef-compare) | same LEF | equal to its frozen table, 420 signal pins |
 | Hand-off views | GDS, LEF, netlist, SPEF, Liberty and SDC at SS and FF | 16 views written and read back, written SDC within 0.001 ps of the source at every port, 19 bad views failed; tables from R49 | same views | 12 views renamed `pallene_rvs_sq`, each equal to the signed-off view but for the name, read back, 23 bad views failed; tables from R49 |
-| make ci | passes on the release commit within 20 minutes | not yet run on the release 1.4.2 commit; release 1.4.1's commit 895b926 passed in 880 s (14.7 min), clean clone, empty HOME, nothing else running | | |
+| make ci | passes on the release commit within 20 minutes | **passed in 892 s (14.9 min)** on the release commit 74d20da, clean clone, empty HOME, nothing else running; release 1.4.1's took 880 s | | |
 
 
 ## Use
