@@ -32,8 +32,9 @@ clknet_0__015443_ (150 um, nine leaf buffers) extracted at 23.6 fF against
 an estimate of 18.7 fF. The median clock net extracts at 0.77 of its
 estimate. The slower trunk slew (52.4 ps at the leaf input) made the leaf
 buffer clkbuf_leaf_1__015443_ (BUFx8, 17 registers) take 60.9 ps. The
-released block's skew in R47 was 39.4 ps, 0.6 ps inside its plan, for the
-same reason in another ingress branch.
+released block's skew in R47 was 39.4 ps, 0.6 ps inside its plan. Its
+latest registers, g_slope[1].u_ingress.g_slot[3].value_q, sit behind one of
+slope 1's slot clock gates. Their trunk was not compared with its estimate.
 
 The functional pass of the ECO stage now balances the tree on the routed
 extraction before it repairs timing (commit 41d3b34). While the skew at SS
